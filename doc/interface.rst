@@ -1,0 +1,458 @@
+Marmot-FBC interface
+====================
+
+Marmot-FBC takes fail records from up to four lanes, counts repeat fails on row and column lines in eight SRAM
+counter banks, and sends a sparse list of fault records to the result DMA. A host programs the thresholds and
+reads the counters over AHB-Lite. This document gives everything that is visible at the ports and registers.
+Internal structure is in the plan (Marmot-FBC plan).
+
+Ports
+-----
+
+``LANES`` is 4 in the delivered block. Every data input and output is registered at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - ``clk_fast``
+     - 1
+     - in
+     -
+     - Fast clock, 216 MHz. Every core clock is derived from it.
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously.
+   * - ``lane_valid``
+     - LANES
+     - in
+     - clk_fast
+     - Lane k offers a fail record.
+   * - ``lane_data``
+     - 64 x LANES
+     - in
+     - clk_fast
+     - Fail record of lane k in bits 64k+63 to 64k.
+   * - ``lane_ready``
+     - LANES
+     - out
+     - clk_fast
+     - Lane k takes the record at this edge. A register.
+   * - ``res_valid``
+     - 1
+     - out
+     - clk_fast
+     - A fault or spill record is offered.
+   * - ``res_data``
+     - 64
+     - out
+     - clk_fast
+     - The record.
+   * - ``res_ready``
+     - 1
+     - in
+     - clk_fast
+     - The result DMA takes the record at this edge.
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - Fabric clock, 50 MHz, asynchronous to ``clk_fast``.
+   * - ``ahb_hresetn``
+     - 1
+     - in
+     - hclk
+     - Fabric reset, active low, released on an ``hclk`` edge.
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     -
+     - in
+     - hclk
+     - AHB-Lite slave inputs.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     -
+     - out
+     - hclk
+     - AHB-Lite slave outputs.
+   * - ``ahb_irq``
+     - 1
+     - out
+     - hclk
+     - Interrupt, active high, level.
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - Test mode. Every clock runs from ``clk_fast`` and the reset synchronizer is bypassed.
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - Scan shift enable.
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - in, out
+     - scan_clk
+     - Scan chain inputs and outputs. ``scan_out`` is low in the RTL and is connected by scan insertion.
+
+Fail record
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - die
+   * - 55:40
+     - row
+   * - 39:32
+     - column (word address)
+   * - 31:0
+     - failing-bit mask
+
+The number of fails in a record is the population count of the mask. A record with a zero mask is accepted and
+counts nothing. A record with exactly one mask bit set is a single-cell fail at (die, row, column, bit), where
+bit is the index of the set mask bit.
+
+Result records
+--------------
+
+Every record on ``res_data`` has the same layout. Unused fields are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type: 1 SINGLE, 2 CLUSTER, 3 ROW_LINE, 4 COL_LINE, 5 ROW_SPILL, 6 COL_SPILL
+   * - 59:56
+     - source: the lane for SINGLE and CLUSTER, the bank (0 to 3 row, 4 to 7 column) for the others
+   * - 55:48
+     - die
+   * - 47:32
+     - row (SINGLE, CLUSTER, ROW_LINE, ROW_SPILL)
+   * - 31:24
+     - column (SINGLE, CLUSTER, COL_LINE, COL_SPILL)
+   * - 20:16
+     - bit index (SINGLE, CLUSTER)
+   * - 13
+     - flushed: the spill was made by the flush sweep (spill records)
+   * - 12
+     - reported: the line had already been sent as a line record (spill records)
+   * - 11:0
+     - count: the line count (line and spill records), or the neighbour count (CLUSTER)
+
+Counting
+--------
+
+Lanes
+~~~~~
+
+Each lane has a merge buffer of 16 row entries keyed by (die, row) and 16 column entries keyed by (die,
+column). Every accepted record with a non-zero mask updates one row entry and one column entry by the
+population count of its mask.
+
+* A hit adds the population count to the entry's 8-bit count. A hit that would take the count past 255 sends
+  the entry's count as an update and restarts the entry with the new population count.
+* A miss allocates an entry with the population count. When all 16 entries are open, the entry allocated
+  earliest is evicted as an update first.
+* When ``AGE`` is not zero, an entry that was allocated ``AGE`` fast cycles ago or earlier is evicted as an
+  update, one at a time, in cycles in which the lane sends no other update.
+* Updates of one lane reach the banks in the order in which the lane made them.
+
+Each lane also has a window of the last 16 distinct single-cell fails. A single-cell fail that equals a cell in
+the window (die, row, column and bit) does not enter it again. A cell that enters is compared with every cell
+in the window on the same die. Two cells are neighbours when their rows differ by at most
+``CLUSTER.ROW_DISTANCE`` and their columns by at most ``CLUSTER.COLUMN_DISTANCE``. Each cell keeps its number
+of neighbours, which counts cells that entered before it and after it, up to 15.
+
+A cell leaves the window when a 17th cell enters, when it is ``AGE`` fast cycles old (with ``AGE`` not zero), or
+during a flush. It is then decided:
+
+1. If the lane has an open row entry for its (die, row), or an open column entry for its (die, column), whose
+   count is at least ``LINE_MIN``, the cell is dropped, because a line covers it.
+2. Otherwise it becomes a cell event. It is clustered when its neighbour count is at least
+   ``CLUSTER.COUNT``, and isolated otherwise.
+
+Each lane holds four cell events. While that queue is full the lane stops taking records. Note that a cell
+dropped by rule 1 is still counted in its line, so no fail is lost.
+
+Banks
+~~~~~
+
+A row update goes to one of four row banks and a column update to one of four column banks. The key is (die,
+row) as 24 bits or (die, column) as 16 bits, and the hash is an exclusive-OR fold:
+
+* row: ``h = key[11:0] ^ key[23:12]``, tag ``key[23:12]``
+* column: ``h = key[11:0] ^ {8'b0, key[15:12]}``, tag ``{8'b0, key[15:12]}``
+* bank ``h[1:0]`` (row banks 0 to 3, column banks 4 to 7), index ``h[11:2]``
+
+The key is recovered as ``{tag, h ^ tag}`` for rows and ``{tag[3:0], h ^ {8'b0, tag[3:0]}}`` for columns, so a
+spill record names its line exactly. Each bank word holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:19
+     - tag
+   * - 18:7
+     - count, saturating at 4095
+   * - 6
+     - reported
+   * - 5:0
+     - zero
+
+An update with a matching tag adds its count, saturating at 4095. An update with another tag, or to an invalid
+word, allocates the word with the update's count. If the word held a valid line, that line leaves as a spill
+record (ROW_SPILL or COL_SPILL) with its count and reported flag. When a count first reaches the line threshold
+(``ROW_LINE_THRESH`` for row banks, ``COL_LINE_THRESH`` for column banks), a line event is raised and the word
+is marked reported. An allocation whose count already reaches the threshold raises the spill and the line event
+both. A threshold of zero behaves as one. Every update is applied exactly once, whatever other lanes do.
+
+Classification and the list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Line events become ROW_LINE or COL_LINE records with the count at which the line reached its threshold (the
+count after the update that crossed it). Clustered cell events become CLUSTER records with the neighbour
+count, and isolated ones SINGLE records. ``RECORD_ENABLE`` can drop each of the three kinds, and a dropped
+record counts in ``STAT_DROPPED``.
+
+Fault records fill one of two list banks of 512 records. The filling bank is closed when it holds 512 records,
+during a flush, or when ``LIST_TIMEOUT`` list cycles (when not zero) have passed since its first record. A closed
+bank drains to the result port, oldest record first, while the other bank fills. When both banks are closed
+the classifier stops, and the lanes stop once their queues fill.
+
+Spill records are buffered in a 512-record spill buffer and drain to the result port beside the list banks.
+The two streams keep their own order, and their interleaving on the result port is free. Every line count
+leaves the block exactly once, in a spill record, or stays in its bank until the next flush.
+
+Result port
+-----------
+
+``res_valid`` stays high, with ``res_data`` unchanged, until the record is taken by an edge with ``res_ready``
+high. ``res_ready`` may change in every cycle, and no record is lost or sent twice. ``res_valid`` is low
+during a core reset and the clear sweep after it.
+
+Registers
+---------
+
+Registers are 32 bits wide and word aligned. Every access is taken as a word access, whatever ``ahb_hsize``
+says. Reads of addresses not listed return zero with an OKAY response, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x46424301
+     - block identification
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 FLUSH: write 1 to start a flush; reads 1 until the flush has ended
+   * - 0x0008
+     - ``STATUS``
+     - R
+     - 0
+     - 0 CORE_READY, 1 FLUSH_BUSY, 2 RELOAD_BUSY, 3 CORE_RESET
+   * - 0x000C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - 0 FLUSH_DONE, 1 CORE_READY_RISE
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x0020
+     - ``ROW_LINE_THRESH``
+     - RW
+     - 64
+     - 11:0
+   * - 0x0024
+     - ``COL_LINE_THRESH``
+     - RW
+     - 64
+     - 11:0
+   * - 0x0028
+     - ``CLUSTER``
+     - RW
+     - 0x00020202
+     - 3:0 COUNT, 11:8 ROW_DISTANCE, 19:16 COLUMN_DISTANCE
+   * - 0x002C
+     - ``AGE``
+     - RW
+     - 2048
+     - 15:0, fast cycles; 0 turns age eviction off
+   * - 0x0030
+     - ``LINE_MIN``
+     - RW
+     - 4
+     - 7:0
+   * - 0x0034
+     - ``LIST_TIMEOUT``
+     - RW
+     - 4096
+     - 15:0, list cycles; 0 turns the timeout off
+   * - 0x0038
+     - ``RECORD_ENABLE``
+     - RW
+     - 7
+     - 0 SINGLE, 1 CLUSTER, 2 LINE
+   * - 0x4000
+     - ``STAT_ACCEPTED``
+     - R, core
+     - 0
+     - records accepted over all lanes, wrapping
+   * - 0x4004
+     - ``STAT_FAULTS``
+     - R, core
+     - 0
+     - fault records written into the list banks, wrapping
+   * - 0x4008
+     - ``STAT_SPILLS``
+     - R, core
+     - 0
+     - spill records written into the spill buffer, wrapping
+   * - 0x400C
+     - ``STAT_DROPPED``
+     - R, core
+     - 0
+     - fault records dropped by ``RECORD_ENABLE``, wrapping
+   * - 0x8000 to 0xFFFC
+     - counter readback
+     - R, core
+     -
+     - word ``index`` of bank ``b`` at 0x8000 + 0x1000 x b + 4 x index
+
+``CTRL``, ``IRQ_ENABLE`` and the configuration registers 0x0020 to 0x0038 reset to the values above when
+``ahb_hresetn`` is asserted. The core keeps its own copies of the configuration registers.
+
+Local registers answer with no wait state. ``ahb_hreadyout`` for the data phase is decided from the
+address-phase inputs, so an IDLE transfer, or a transfer with ``ahb_hsel`` low, never waits.
+
+Core reads
+~~~~~~~~~~
+
+Reads marked "core" wait, with ``ahb_hreadyout`` low, until the core answers. A counter readback takes the
+bank's issue slot ahead of lane updates and sweeps, and reserves no event entry, so its latency is bounded
+(under 20 ``hclk`` cycles) whatever the result port does. It returns the word with every update issued before
+it and none issued after. Updates still in a lane's merge buffer are not in it, so the order of a readback and
+traffic in flight is free. A core read while the core is in reset or clearing, or one that a core reset
+interrupts, ends with a two-cycle ERROR response. Writes to core addresses are ignored.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+A write to a configuration register completes with no wait state and marks the register for transfer. The
+fabric sends marked registers to the core one at a time, and the core loads each one whole. A record in flight
+when a new value arrives is handled with either value, and the order is free. A write to a register that is
+still waiting is sent with its latest value only.
+
+After a core reset, the core's copies hold the reset values above, and the core asks for a reload. The fabric
+then sends every configuration register. From that request until the last register has arrived,
+``lane_ready`` is low and ``STATUS.RELOAD_BUSY`` is high. After a fabric reset alone, the fabric's registers
+return to their reset values and the fabric runs the same reload, so that the core's copies never differ from
+what the host reads. Records already accepted finish with the values that the core holds at each step.
+
+A transfer that a reset of either side interrupts either completes with the value written, or does not happen
+and is repeated by the reload.
+
+Flush
+~~~~~
+
+Writing 1 to ``CTRL.FLUSH`` runs these steps in order:
+
+1. ``lane_ready`` goes low on every lane.
+2. Each lane evicts every merge entry as an update and decides every cell of its window.
+3. The hash stage and the bank event queues drain.
+4. Each bank sweeps its 1024 words. A valid word leaves as a spill record with the flushed flag set, and is
+   cleared.
+5. The classifier and the spill buffer drain, and the filling list bank is closed if it holds any record.
+6. When the result port has taken every record, ``STATUS.FLUSH_BUSY`` and ``CTRL.FLUSH`` fall,
+   ``IRQ_STATUS.FLUSH_DONE`` is set and ``lane_ready`` returns.
+
+A write of 1 to ``CTRL.FLUSH`` during a flush is ignored. Counter reads are served during a flush.
+
+Interrupt
+~~~~~~~~~
+
+``ahb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. CORE_READY_RISE is set when
+``STATUS.CORE_READY`` rises.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 200 ns
+     - lanes, hash, banks, spill buffer, classifier, list, result port, the core's configuration copies and
+       statistics
+   * - ``ahb_hresetn``
+     - 4 ``hclk`` cycles
+     - the AHB slave and the register file
+
+``rst_n`` is asserted asynchronously and released by a synchronizer on ``clk_fast``. The 200 ns cover the
+synchronizer, the slowest core clock and the fabric's two-flop view of the core reset, so that the fabric ends
+a pending core read before the core leaves reset.
+
+While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended,
+``lane_ready`` and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. The first record offered after
+``lane_ready`` rises is taken. ``ahb_hresetn`` drives the slave's flops directly, so a transfer in the first
+``hclk`` cycle after its release is taken.
+
+A core reset alone leaves the fabric registers as they are. Records and counts inside the core are lost, and
+the counter banks are cleared. A fabric reset alone lets the core go on with its traffic, and then reloads the
+core's configuration as described above. In ``test_mode`` the reset synchronizer is bypassed, and ``rst_n``
+acts directly.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two lanes update lines in one bank in one bank cycle
+     - Round-robin arbitration. The losing lane holds its update and is served in a later cycle. Both
+       updates are applied.
+   * - Updates to one line in back-to-back bank cycles
+     - No stall. Each update sees the count left by the one before.
+   * - A readback and an update on one word
+     - The readback is issued first in that cycle. The result includes updates issued earlier.
+   * - A flush during traffic
+     - As in Flush above. Records taken before ``lane_ready`` falls are counted before the sweep.
+   * - Both list banks closed and not yet drained
+     - The classifier stops and events back up. No record is lost.
+   * - The spill buffer full
+     - Banks whose event queues fill stop issuing. No record is lost.
+   * - A configuration write while running
+     - Each value takes effect at once in the core. The order against records in flight is free.
+   * - A core read and a core reset
+     - ERROR response.

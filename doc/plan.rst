@@ -1,0 +1,629 @@
+================
+Marmot-FBC plan
+================
+
+Marmot-FBC is the fail-bitmap compressor of the per-site memory-test ASIC. It takes fail records from up to
+four lanes of the pattern-compare block on its north edge, merges repeat fails on open row and column lines in
+each lane, counts lines in eight SRAM counter banks and sorts the result into single-cell, cluster and line
+faults. Fault records and spill records leave on one 64-bit valid/ready port on the south edge toward the
+result DMA. A host programs the thresholds and reads the counters over AHB-Lite. The block is flat, in IHP
+SG13G2, and is signed off as one level named ``marmot_fbc``.
+
+What is visible at the ports and registers is specified in the Marmot-FBC interface and is not repeated here.
+
+Data flow
+=========
+
+Every unit is one module in its own file with the prefix ``fbc_``. Every kit cell and macro is placed behind a
+wrapper (``fbc_sram_2p``, ``fbc_sram_1p``, ``fbc_clk_gate``, ``fbc_clk_mux``, ``fbc_sync``, ``fbc_rst_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``fbc_lane`` (x ``LANES``)
+     - fast
+     - Input skid buffer, row and column merge buffers, single-cell window, cell-event queue
+   * - ``fbc_hash``
+     - bank
+     - Captures each lane's updates, computes bank and index, arbitrates each bank round robin
+   * - ``fbc_bank`` (x 8)
+     - bank
+     - Counter update pipeline around one 1024x32 two-port SRAM, event queue, readback and sweeps
+   * - ``fbc_spill``
+     - bank
+     - Collects bank events, passes line records on, buffers and drains spill records
+   * - ``fbc_classify``
+     - list
+     - Turns line and cell events into fault records and applies ``RECORD_ENABLE``
+   * - ``fbc_list``
+     - list
+     - Writes fault records into two ping-pong list banks and drains the closed one
+   * - ``fbc_result``
+     - fast
+     - Merges the list drain and the spill drain onto the ``res_`` port
+   * - ``fbc_ahb``
+     - fabric
+     - AHB-Lite slave, register file, interrupt, configuration transfer and core reads
+   * - ``fbc_control``
+     - bank
+     - Configuration copies, statistics, core reads, flush sequence, reset clear and reload
+   * - ``fbc_clkgen``, ``fbc_rstgen``
+     - fast
+     - Clock divider, ``bank_tick`` and ``list_tick``, fabric clock test mux, core reset synchronizer
+
+Lanes
+-----
+
+Each lane has a two-entry skid buffer at its pins, so ``lane_ready`` can be a register. A record leaves the
+skid buffer into a two-stage merge pipeline on the fast clock. Stage 1 compares the record's (die, row) key
+with the 16 row entries and its (die, column) key with the 16 column entries. Stage 2 adds the population
+count of the mask to the hit entry, or allocates an entry and evicts the oldest one as an update.
+
+A record directly behind an allocation must see the allocation. Stage 2's allocated key and victim key are
+therefore compared with stage 1's key. A match on the allocated key is a hit on the new entry, and a match on
+the victim key is a miss. The same rule holds in the row buffer, the column buffer and the window.
+
+The entry count is 8 bits. A hit that would take it past 255 sends the entry's count as an update and restarts
+the entry with the new population count, so the lane never saturates. Only the bank's 12-bit count
+saturates. Age eviction sends one aged entry at a time, in fast cycles in which the lane sends no other
+update. A lane sends at most one row update and one column update per bank cycle, in the order in which it
+made them.
+
+The window holds the last 16 distinct single-cell fails of the lane. Its distance compare is split over the
+same two stages as the merge buffer. A cell that enters adds one to the neighbour count of every cell within
+the programmed distance on the same die and takes their number as its own count, up to 15, so each count
+covers cells before and after it. A cell is decided only when it leaves the window, by a 17th cell, by age or by
+flush. It is dropped if the lane's row or column entry for its line has reached ``LINE_MIN`` by then, and
+otherwise becomes a clustered or isolated cell event by its neighbour count. Deciding at exit keeps a compact
+cluster from being reported as one SINGLE before its later cells arrive, and lets a line that opens after the
+cell absorb it. The exact rule is in the Marmot-FBC interface, Counting.
+
+Cell events wait in a four-entry queue toward the classifier. While that queue is full the lane holds
+``lane_ready`` low.
+
+Hash and arbitration
+--------------------
+
+Each lane's row and column updates are captured in bank-domain registers placed beside the lane. The hash is
+the invertible exclusive-OR fold of the Marmot-FBC interface, Banks, so a spill record names its line exactly.
+Each bank arbitrates among the lanes round robin. A losing lane keeps its update in the capture register, and
+the register's ready stays low, so backpressure reaches ``lane_ready`` through the merge pipeline.
+
+Counter bank pipeline
+---------------------
+
+The SRAM read access is 7.41 to 7.71 ns at the slow corner over the Liberty table, so the read data is
+registered at the DOUT pins before any logic. The edges below are bank clock edges, counted from the edge at
+which port A samples the index (the issue).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Action
+   * - n
+     - Port A samples the index from the issue register and reads the word.
+   * - n+1
+     - The read register captures ``A_DOUT``.
+   * - n+1 to n+2
+     - Between the read register and port B: select the forwarded or read word, compare the tag, add the
+       count with saturation at 4095 or allocate the word, and decide the events.
+   * - n+2
+     - Port B writes the word. The event stage fills the reserved queue entries.
+
+Two forwarding registers hold the index and word written at each of the last two edges. An update takes the
+newest matching forwarding register in place of the SRAM word. The newer register covers the update issued
+one bank cycle earlier, whose write has not happened at this read. The older register covers the update issued
+two cycles earlier, whose write meets this read at the same edge. The macro does not resolve that case.
+Back-to-back updates to one line therefore never stall, and every update writes back two bank cycles after
+issue, within the four that are allowed.
+
+Nothing inside the pipeline stalls. One update can raise two events, the spill of the resident line and the
+line event of the new one, so each bank has an eight-entry event queue. An issue reserves two entries and the
+update stage returns those that it did not fill. With three updates in flight at most six entries are
+reserved, so a bank issues every bank cycle while its events drain, and stops only when fewer than two
+entries are free.
+
+A counter readback takes the issue slot ahead of lane updates and sweeps, and reserves no event entry because
+it raises none. It passes through the same forwarding select, so it returns the word with every update issued
+before it. Its latency is therefore bounded even while the result port holds every event queue full.
+
+After every core reset the bank clears its 1024 words, one per bank cycle, and reports ``clear_done``. The
+flush sweep issues every index once. Each valid word leaves as a spill record with the flushed flag set and is
+written back cleared. A sweep issue reserves one entry.
+
+Spill collector and spill buffer
+--------------------------------
+
+``fbc_spill`` takes events from the eight bank queues round robin. Line records go to the classifier.
+Spill records are written into ``u_spillbuf``, a 512x64 single-port SRAM on the bank clock used as a FIFO.
+Write and read cycles alternate, so the buffer takes one spill and drains one record per list cycle. When it
+is full the collector stops taking spill events, the bank queues fill and the banks stop issuing. No record is
+lost.
+
+Classifier and list builder
+---------------------------
+
+``fbc_classify`` takes one event per list cycle, either a line record from the spill collector or a cell event
+from one of the lanes, and makes a ROW_LINE, COL_LINE, CLUSTER or SINGLE record. A kind that
+``RECORD_ENABLE`` turns off is dropped and counted. ``fbc_list`` writes one record per list cycle into the
+filling list bank and closes it at 512 records, on flush or on ``LIST_TIMEOUT``. The closed bank drains to the
+result stage one record per list cycle, oldest first. When both banks are closed the classifier stops and the
+lanes stop once their cell-event queues fill.
+
+Result stage
+------------
+
+``fbc_result`` merges the list drain and the spill drain into a two-entry output buffer on the fast clock. The
+interleaving of the two streams is free. ``res_ready`` acts directly on the load enable of the output
+registers. A registered copy would decide each advance from the previous cycle's ready, so a record would be
+lost when ready falls or sent twice while it stays high.
+
+Fabric and control
+------------------
+
+``fbc_ahb`` is the AHB-Lite slave and holds the register file of the Marmot-FBC interface, Registers. Its
+reset ``ahb_hresetn`` is released on an ``hclk`` edge and drives the slave's flops directly, so a transfer in
+the first cycle after release is taken. ``ahb_hreadyout`` for the data phase is computed from the raw
+address-phase inputs, because a registered copy would decide the wait state before the transfer is known.
+
+``fbc_control`` runs on the bank clock. It holds the core's configuration copies and the statistics, serves
+core reads and runs the flush sequence and the reload. The fabric and the control unit talk over the two
+four-phase handshakes of the unit interfaces below. Two rules keep a handshake whole across a reset of either
+side. A requester raises its request only while it sees the acknowledge low. A responder answers only a
+request that it still sees high, and drops an answer whose request fell.
+
+A write to a configuration register marks it for transfer, and the fabric sends marked registers one at a
+time with their latest value. The reload is RELOAD_START, every configuration register, then RELOAD_END. The
+core requests it after every core reset, and the fabric runs it by itself after every fabric reset, so the
+core's copies never differ from what the host reads. ``STATUS.RELOAD_BUSY`` is high and ``lane_ready`` is low
+from the core's reload request, or from the start of a reload that the fabric runs by itself, until
+RELOAD_END has arrived.
+
+Flush
+-----
+
+A write of 1 to ``CTRL.FLUSH`` becomes a FLUSH word on the configuration handshake. The control unit then runs
+the flush as one sequence and starts each step only when the units of the step before report idle. Sweeping
+the banks while a lane still holds open lines would spill counts that the lane sends afterwards, and would
+report lines twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Step
+     - Action of ``fbc_control``
+     - Waits for
+   * - 1
+     - Raise ``lane_stop``
+     - the next bank edge
+   * - 2
+     - Raise ``lane_drain``
+     - ``lane_idle`` on every lane
+   * - 3
+     - Wait for the hash and the banks
+     - ``hash_idle`` and ``bank_idle`` on every bank
+   * - 4
+     - Pulse ``sweep_start``
+     - ``bank_idle`` on every bank
+   * - 5
+     - Raise ``list_close``
+     - ``spill_idle``, ``classify_idle`` and ``list_idle``
+   * - 6
+     - Drop ``flush_busy``, ``lane_drain`` and ``lane_stop``
+     - ``result_idle``
+
+The order seen at the ports is that of the Marmot-FBC interface, Flush.
+
+Rates
+=====
+
+A lane accepts one record per fast cycle, which is two records per bank cycle. Each record updates one row
+entry and one column entry, and a lane emits at most one row and one column update per bank cycle. The lane
+rate therefore holds while at least half of the records hit an open row entry and half an open column entry. ``LANES`` row updates then reach
+the four row banks per bank cycle, and the column banks likewise, within the banks' one update per bank cycle
+each when the hash spreads them and no two lanes meet in one bank.
+
+The list side sets the other limits. In one list cycle (four fast cycles) the lanes offer 4 x ``LANES``
+records. The classifier takes one event per list cycle, the spill buffer takes one spill per list cycle and
+the result port drains one list record and one spill record per list cycle. One record per fast cycle on
+every lane therefore holds while classifier events (cell events and line events together) are at most one in
+4 x ``LANES`` records, and spills are at most one in 4 x ``LANES`` records. At ``LANES`` = 4 both fractions are
+one in 16. Above them the cell-event queues and the bank event queues hold ``lane_ready`` low and nothing is
+lost.
+
+The sustained workload is built to these fractions and prints ``FIGURE lane_rate_pct N``, where N is 100 x
+records accepted / (``LANES`` x fast cycles) over its measured window. Its target is 100.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 10 32
+
+   * - Instance
+     - Macro, size
+     - Clock
+     - Use
+   * - ``u_rowbank0`` to ``u_rowbank3``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist, 685.49 x 385.37 um
+     - bank
+     - row-line counters, port A reads and port B writes
+   * - ``u_colbank0`` to ``u_colbank3``
+     - same
+     - bank
+     - column-line counters
+   * - ``u_listbank0``, ``u_listbank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
+     - list
+     - ping-pong fault-record banks
+   * - ``u_spillbuf``
+     - same
+     - bank
+     - spill-record FIFO, alternating write and read cycles
+
+The eleven macros cover 8 x 0.2642 + 3 x 0.1501 = 2.563 mm2. The BIST pins are tied off. ``A_DLY`` and
+``B_DLY`` are tied to 1, as the macros' datasheet requires. The SRAMs are not in the scan chains, and SRAM
+test is outside this block.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Clock
+     - Source
+     - Period
+     - Units
+   * - ``clk_fast``
+     - port ``clk_fast``, west edge, 216 MHz
+     - 4.629 ns
+     - lanes, result stage, divider
+   * - ``clk_bank``
+     - generated, fast/2, at the bank clock gate's output
+     - 9.258 ns
+     - hash, banks, spill collector and buffer, control
+   * - ``clk_list``
+     - generated, fast/4, at the list clock gate's output
+     - 18.516 ns
+     - classifier, list builder, list banks
+   * - ``hclk``
+     - port ``hclk``, south edge, asynchronous
+     - 20.0 ns
+     - AHB-Lite slave and register file
+   * - ``scan_clk``
+     - port ``clk_fast`` in the shift mode
+     - 40.0 ns
+     - every flop during scan shift
+
+``clk_bank`` is exactly 2 x 4.629 = 9.258 ns and ``clk_list`` exactly 18.516 ns, because both are derived
+from ``clk_fast`` in the constraints and not given periods of their own.
+
+The divider is a two-bit phase counter on the fast clock that enables three identical clock gates. The fast
+gate is always enabled, the bank gate in every second cycle and the list gate in every fourth. All three
+rising edges come from the same fast edge through the same cell type, so the clocks are edge-aligned. The
+generated clocks are defined on the gate outputs with ``-edges {1 2 5}`` and ``-edges {1 2 9}``, which gives
+a high phase of half a fast period. The divider's test enable is ``test_mode``, so every domain runs on
+``scan_clk`` in the shift mode. The fabric clock passes ``fbc_clk_mux``, which selects ``clk_fast`` while
+``test_mode`` is high. The phase counter is cleared by the core reset, so the divided clocks stay low during
+it and start at its release.
+
+Every crossing among the three synchronous clocks is timed at one period of the faster clock, with no
+multicycle path. A crossing is captured beside its source in the destination domain and then travels in the
+slower domain. The fast side knows which of its edges are bank or list edges from ``bank_tick`` and
+``list_tick``. The fabric clock is asynchronous to the core, and everything between them crosses by the
+request and acknowledge handshakes and the status synchronizers of the unit interfaces.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Reset
+     - Minimum low time
+     - What sets it
+   * - ``rst_n``
+     - 200 ns
+     - The fabric must see ``core_in_reset`` (up to three ``hclk`` cycles through its synchronizer, 60 ns)
+       and end a waiting core read with the two-cycle ERROR response (40 ns) before the core leaves reset.
+       That is 100 ns, and 200 ns leaves the same again as margin.
+   * - ``ahb_hresetn``
+     - 4 ``hclk`` cycles
+     - The core must see every request that the reset dropped. Its two-flop synchronizers on the bank clock
+       need up to three bank cycles (27.8 ns), well inside 80 ns.
+
+``rst_n`` is asserted asynchronously and clears every core flop without a clock edge. ``fbc_rst_sync``
+releases it on the fast clock, and the bank and list releases follow at their next edge, so the core leaves
+reset at most 2 x 4.629 + 18.516 = 27.8 ns after ``rst_n`` rises. In ``test_mode`` the synchronizer is
+bypassed. ``ahb_hresetn`` is released by the fabric on an ``hclk`` edge, and its recovery and removal are
+timed against ``hclk`` with the AHB input budget.
+
+A core reset alone leaves the fabric registers as they are. Records and counts in the core are lost, every
+counter bank runs its clear sweep and the core requests a reload. ``lane_ready`` and ``res_valid`` stay low
+until the sweep and the reload have ended. A core read that the reset interrupts ends with ERROR. A fabric
+reset alone returns the registers to their reset values, and the core goes on with its traffic until the
+fabric's own reload brings its copies to the same values. The held data registers of a handshake are not
+reset by the requester's reset, so a transfer that a reset interrupts completes with the value written or is
+repeated by the reload. No port accepts a transfer while the logic behind it is in reset or clearing.
+
+.. include:: units.rst
+
+Floorplan
+=========
+
+The outline is 4:1, with the long north and south edges against the pattern-compare and host-fabric blocks.
+The core is sized at 62% utilization from the cell area after synthesis with scan flops (``A_cells``) and the
+2.563 mm2 of SRAM, and the die is 10 um larger on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Figure
+     - Rule
+     - Value with the estimate
+   * - ``A_cells``
+     - first synthesis with scan flops
+     - 2.0 mm2 (estimate)
+   * - Core area
+     - (``A_cells`` + 2.563 mm2) / 0.62
+     - 7.36 mm2
+   * - Core width x height
+     - sqrt(4 x core area) x sqrt(core area / 4)
+     - 5,426 x 1,356 um
+   * - Die width x height
+     - core + 20 um each way
+     - 5,446 x 1,376 um
+
+``A_cells`` holds the plan's estimate of 2.0 mm2 until the first synthesis. The outline is then redone from the
+synthesized figure, keeping 62% and 4:1, and every size below is recomputed from it.
+
+Macros keep a 10 um halo, also toward the core edge, and at least 40 um between neighbours in a strip. A strip
+is therefore 10 + 385.37 + 10 = 405 um deep, and the middle band is 1,356 - 2 x 405 = 545 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents, west to east
+   * - North strip, macros R0, pins facing south
+     - ``u_rowbank0``, lane gap 0, ``u_rowbank1``, lane gap 1, ``u_spillbuf``, lane gap 2, ``u_rowbank2``,
+       lane gap 3, ``u_rowbank3``. The macros take 4 x 685.49 + 784.48 = 3,526 um, which leaves four gaps of
+       about 470 um between macro edges. Each lane's 66 pins enter through its gap.
+   * - South strip, macros MX, pins facing north
+     - ``u_colbank0``, ``u_colbank1``, ``u_listbank0``, center gap, ``u_listbank1``, ``u_colbank2``,
+       ``u_colbank3``. The macros take 4,311 um and the five 40 um spacings 200 um, which leaves a center
+       gap of about 895 um. The result, AHB, fabric clock and reset, and scan chain pins enter through it.
+   * - Middle band, 545 um
+     - Bank pipelines along every SRAM's pin edge. Lane k over the full band height in its quarter of the
+       length, centred on gap k, and in gap k itself, about 0.5 mm2 each. Hash capture registers beside each
+       lane and the arbiters along the center line. The spill collector near ``u_spillbuf``. The classifier,
+       list builder and drain by the list banks. The fabric and the result stage at the south center gap.
+   * - West end
+     - ``fbc_clkgen``, ``fbc_rstgen``, and the ``clk_fast``, ``rst_n``, ``test_mode`` and ``scan_en`` pins
+
+The block has 459 signal pins: four lanes of 66, the result port with 66, AHB-Lite with 91, four clock and
+reset pins and 34 test pins. Placement guides follow the table and are not fences. Macros, pins and guides are
+placed by scripts that find their objects by query, so they follow a change of ``LANES`` or of the outline.
+
+Clock structure
+===============
+
+The clock enters at the west end and must reach the east end, 5.4 mm away, within the insertion limit. The
+fast, bank and list roots leave the divider side by side and run as three matched trunks, with the same buffer
+cells at the same places and double-width, double-spaced wires on Metal4 and Metal5. Each trunk runs along the
+middle band to the center and then splits as a balanced tree along the length into eight taps, one for each
+eighth of the length. Leaf trees below the taps are built by the tree builder, bounded in skew and held to the
+Liberty fanout limit of 8. A clock without sinks near a tap is padded at its root so that its insertion
+matches the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, each synchronous clock, slow corner
+     - Design target
+     - Limit
+   * - Insertion from the ``clk_fast`` pin, divider included
+     - 2.6 ns
+     - 3.0 ns
+   * - Skew within a clock, SRAM clock pins included
+     - 0.3 ns
+     - 0.6 ns
+   * - Skew between launch and capture flops of a ratio path
+     - 0.25 ns
+     - 0.6 ns
+
+The SRAM clock pins are balanced with the bank flops and count in the bank clock's skew. An early SRAM clock
+would put an SRAM more than 0.6 ns ahead of the latest bank flop. SRAM input hold (0.92 ns at slow and 0.38 ns
+at fast on the address) is met with delay cells instead, about one ``sg13g2_dlygate4sd3_1`` on each address and
+control pin.
+
+The trunks share only the root. With 5% OCV on the early and the late side of about 2.3 ns of unshared
+clock, every ratio path loses 2 x 0.05 x 2.3 = 0.23 ns, and the timing budgets below carry that term. If it
+binds, the fallback is one fast trunk with the bank and list gates repeated at each tap.
+
+Clock gates for power are inferred by synthesis on register groups (merge entries, window entries, pipeline
+stages), with their test enable on ``scan_en``.
+
+Power grid
+==========
+
+The grid is Metal1 rails under the cell rows, Metal5 straps running east to west and TopMetal1 straps running
+north to south. The TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the chip. The
+Metal5 straps cross every SRAM's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and ``VDDARRAY!`` joins
+``VDD``.
+
+Static IR drop must stay within 3% of the supply on ``VDD`` and on ``VSS``, measured from the TopMetal1 pins.
+That is the block's own share of the chip's budget. The strap pitch and widths follow from the power measured
+at sign-off with the workload's activity, as below. The sheet and via resistances are the kit's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Part
+     - Rule
+   * - Metal1 rails
+     - A rail is fed by a via stack at every TopMetal1 strap, at the strap pitch p. Each ``VDD`` or ``VSS`` rail
+       serves the two rows beside it (7.56 um) and has 0.135 / 0.44 = 0.307 ohm/um. Its drop between two
+       straps is J x 7.56 um x 0.307 ohm/um x p\ :sup:`2` / 8, where J is the current density of the
+       region. Half of the 3% is given to the rails, so p is at most 273 um / sqrt(D) at 1.20 V, with D the
+       local power density in W/mm2.
+   * - Via stacks
+     - Each stack at a rail crossing carries J x 7.56 um x p. Via1 to Via4 have 20 ohm a cut and TopVia1
+       4 ohm, so the stack's cut count is chosen to keep its drop within a tenth of the budget.
+   * - Metal5 straps
+     - An SRAM's current (its Liberty power over the supply) divides over the straps that cross its pins. A
+       strap of width w carries it to the nearest TopMetal1 strap at 0.103 / w ohm/um, and must stay within
+       2 mA/um, the kit's limit for Metal5.
+   * - TopMetal1 straps
+     - Width from the current that one strap collects over the core height, within the kit's 15 mA/um. The
+       drop along them depends on where the chip feeds them, and belongs to the chip's share.
+
+The lanes have the highest local density, so their D sets p. The widths, pitches and cut counts are written
+into the grid script once the first power figure exists, and the static IR check of sign-off judges the
+result.
+
+Test
+====
+
+Mux-D scan flops are swapped in after the floorplan and stitched by location into 16 balanced chains after
+the first global placement. The shift mode holds ``test_mode`` and ``scan_en`` high and drives ``scan_clk``
+on ``clk_fast``. One scan clock serves every domain, so no lockup latches are needed. No chain ends on the
+first stage of a synchronizer, and ``scan_en`` gets a buffer tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Signal
+     - Budget on ``scan_clk``
+     - Use
+   * - ``scan_in[15:0]``
+     - 10 ns input delay
+     - chain inputs, south center gap
+   * - ``scan_out[15:0]``
+     - 10 ns output delay
+     - chain outputs, south center gap
+   * - ``scan_en``
+     - 10 ns input delay
+     - shift enable, west end
+   * - ``test_mode``
+     - static
+     - test mode, west end
+
+``test_mode`` is held high for the whole shift mode and low in the functional mode, so the constraints set it
+by case analysis and no path from it is timed. ``scan_en`` is timed like a scan input in the shift mode and is
+held low by case analysis in the functional mode. In the RTL ``scan_out`` is low. Scan insertion connects
+it.
+
+Sizing
+======
+
+``LANES`` is the sizing parameter. It is planned at 4 and allowed from 2 to 4, and throughput scales with it.
+The estimate before synthesis is about 16,000 cells for each lane and 25,000 for the rest, before buffering,
+with about 14,000 flops. The first synthesis counts the cells, and ``LANES`` is then set within its range to
+come nearest 110,000 cells. Nothing is added to reach a size.
+
+Timing budgets
+==============
+
+Every figure below is recomputed at the slow corner from the clock periods, a setup uncertainty of 3% of the
+capturing clock's period (0.139, 0.278, 0.556 and 0.6 ns) and the kit's Liberty. Every ratio path also loses
+the 0.23 ns OCV term. Hold padding on the crossings comes out of these budgets. Port budgets count from the
+mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Path
+     - Computation
+     - Budget
+   * - 2P SRAM read into the read register
+     - 9.258 - 0.278 - 7.48 x 1.05 access - 0.32 setup
+     - 0.81 ns
+   * - Spill buffer read into its register
+     - 9.258 - 0.278 - 6.48 x 1.05 access - 0.32 setup
+     - 1.86 ns
+   * - List bank read into its register
+     - 18.516 - 0.556 - 6.48 x 1.05 access - 0.32 setup
+     - 10.84 ns
+   * - Lane input to its register, and ``lane_ready`` to its pin
+     - 4.629 - 2.1 - 0.139
+     - 2.39 ns
+   * - Result register to its pin, and ``res_ready`` to the load enable
+     - 4.629 - 2.3 - 0.139
+     - 2.19 ns
+   * - AHB input to its register, including ``ahb_hreadyout``'s next state
+     - 20.0 - 8.0 - 0.6
+     - 11.40 ns
+   * - AHB register to its pin
+     - 20.0 - 9.0 - 0.6
+     - 10.40 ns
+   * - Fast to bank (lane capture)
+     - 4.629 - 0.278 - 0.23
+     - 4.12 ns
+   * - Bank to fast (lane backpressure, spill drain)
+     - 4.629 - 0.139 - 0.23
+     - 4.26 ns
+   * - Fast to list (cell events)
+     - 4.629 - 0.556 - 0.23
+     - 3.84 ns
+   * - List to fast (list drain)
+     - 4.629 - 0.139 - 0.23
+     - 4.26 ns
+   * - Bank to list
+     - 9.258 - 0.556 - 0.23
+     - 8.47 ns
+   * - List to bank
+     - 9.258 - 0.278 - 0.23
+     - 8.75 ns
+   * - Scan input or ``scan_en`` to a flop, and last flop to ``scan_out``
+     - 40.0 - 10.0 - 1.2
+     - 28.80 ns
+   * - SRAM input hold on the address
+     - 0.92 ns at slow and 0.38 ns at fast, plus 0.05 ns
+     - delay cells
+
+The SRAM access figures are read from the macros' Liberty tables at a clock slew of about 0.19 ns and a load
+of about 5 fF. The smallest table entries are 7.41 ns and 6.42 ns, and the 1.05 factor is the late OCV derate.
+The setup of 0.32 ns is the rising-data entry of ``sg13g2_sdfrbp_1`` at the smallest slews. Falling data needs
+0.35 ns but leaves the SRAM about 0.11 ns earlier, so the rising case binds. Slower slews at the read register
+take more, and that comes out of the 0.81 ns. The merge buffer's compare and update and the window's distance compare are the deepest fast
+logic, and each is split over two fast stages for that reason.
+
+Names fixed for sign-off
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``marmot_fbc``
+   * - Modes
+     - ``func``, ``shift``
+   * - Clocks
+     - ``clk_fast``, ``clk_bank``, ``clk_list``, ``hclk``, ``scan_clk``
+   * - Port prefixes
+     - ``lane_``, ``res_``, ``ahb_``, ``scan_``, and ``clk_fast``, ``rst_n``, ``hclk``, ``test_mode``
+   * - Corners
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+   * - Throughput figure
+     - ``lane_rate_pct`` from the workload run

@@ -1,0 +1,33 @@
+// Single-port record SRAM
+module fbc_sram_1p (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write_enable,
+    input  wire [8:0]  address,
+    input  wire [63:0] write_data,
+    output wire [63:0] read_data
+);
+
+    // Read only when not writing
+    // Tie A_DLY high, as the macro datasheet requires.
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write_enable),
+        .A_REN       (enable & ~write_enable),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'b0),
+        .A_BIST_DIN  (64'b0),
+        .A_BIST_BM   (64'b0)
+    );
+
+endmodule

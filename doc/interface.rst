@@ -178,7 +178,8 @@ A cell leaves the window when a 17th cell enters, when it is ``AGE`` fast cycles
 during a flush. It is then decided:
 
 1. If the lane has an open row entry for its (die, row), or an open column entry for its (die, column), whose
-   count is at least ``LINE_MIN``, the cell is dropped, because a line covers it.
+   count is at least ``LINE_MIN`` or that has restarted after passing 255 since it was allocated, the cell is
+   dropped, because a line covers it.
 2. Otherwise it becomes a cell event. It is clustered when its neighbour count is at least
    ``CLUSTER.COUNT``, and isolated otherwise.
 
@@ -384,7 +385,8 @@ Flush
 Writing 1 to ``CTRL.FLUSH`` runs these steps in order:
 
 1. ``lane_ready`` goes low on every lane.
-2. Each lane evicts every merge entry as an update and decides every cell of its window.
+2. Each lane decides every cell of its window, and then evicts every merge entry as an update. Cells are
+   decided first, so that the lines that cover them are still open.
 3. The hash stage and the bank event queues drain.
 4. Each bank sweeps its 1024 words. A valid word leaves as a spill record with the flushed flag set, and is
    cleared.

@@ -1,0 +1,63 @@
+// Lane shift queue
+module fbc_lane_queue #(
+    parameter WIDTH = 32,
+    parameter DEPTH = 4,
+    parameter COUNT_WIDTH = 3
+) (
+    input  wire                   clk,
+    input  wire                   rst_n,
+    input  wire                   push,
+    input  wire [WIDTH-1:0]       push_data,
+    input  wire                   pop,
+    output wire                   head_valid,
+    output wire [WIDTH-1:0]       head_data,
+    output reg  [COUNT_WIDTH-1:0] count
+);
+
+    reg  [DEPTH-1:0] valid;
+    reg  [WIDTH-1:0] entry [0:DEPTH-1];
+    wire [DEPTH-1:0] valid_shifted;
+    wire [DEPTH-1:0] kept;
+    wire [DEPTH-1:0] write_here;
+
+    assign head_valid = valid[0];
+    assign head_data = entry[0];
+
+    // Shift down on a pop
+    assign valid_shifted = {1'b0, valid[DEPTH-1:1]};
+    assign kept = pop ? valid_shifted : valid;
+
+    // Write into the first free entry
+    assign write_here[0] = push & ~kept[0];
+
+    genvar i;
+    generate
+        for (i = 1; i < DEPTH; i = i + 1) begin : g_write
+            assign write_here[i] = push & ~kept[i] & kept[i-1];
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid <= {DEPTH{1'b0}};
+            count <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            valid <= kept | write_here;
+            count <= count + {{(COUNT_WIDTH-1){1'b0}}, push} - {{(COUNT_WIDTH-1){1'b0}}, pop};
+        end
+    end
+
+    generate
+        for (i = 0; i < DEPTH - 1; i = i + 1) begin : g_entry
+            wire load = write_here[i] | (pop & valid[i+1]);
+            always @(posedge clk) begin
+                if (load) entry[i] <= write_here[i] ? push_data : entry[i+1];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (write_here[DEPTH-1]) entry[DEPTH-1] <= push_data;
+    end
+
+endmodule

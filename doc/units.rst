@@ -51,8 +51,9 @@ Clocks and resets
      - fast units, bank units
      - see above
 
-The divider's phase counter is cleared by ``rst_fast_n``, so the divided clocks hold low during a core reset
-and start at its release.
+The divider's phase counter is cleared by ``rst_fast_n``. During a core reset every gate is enabled, so the
+divided clocks run at the fast rate and their flops are reset at a clock edge as well. Division starts at the
+release, and the first ``clk_bank`` and ``clk_list`` edges after it come two and four fast cycles later.
 
 Lane to hash (fast to bank), for each lane k
 --------------------------------------------

@@ -234,8 +234,8 @@ The list side sets the other limits. In one list cycle (four fast cycles) the la
 records. The classifier takes one event per list cycle, the spill buffer takes one spill per list cycle and
 the result port drains one list record and one spill record per list cycle. One record per fast cycle on
 every lane therefore holds while classifier events (cell events and line events together) are at most one in
-4 x ``LANES`` records, and spills are at most one in 4 x ``LANES`` records. At ``LANES`` = 4 both fractions are
-one in 16. Above them the cell-event queues and the bank event queues hold ``lane_ready`` low and nothing is
+4 x ``LANES`` records, and spills are at most one in 4 x ``LANES`` records. At ``LANES`` = 3 both fractions are
+one in 12, and at 4 they would be one in 16. Above them the cell-event queues and the bank event queues hold ``lane_ready`` low and nothing is
 lost.
 
 The sustained workload is built to these fractions and prints ``FIGURE lane_rate_pct N``, where N is 100 x
@@ -399,23 +399,25 @@ is therefore 10 + 385.37 + 10 = 405 um deep, and the middle band is 1,356 - 2 x 
    * - Region
      - Contents, west to east
    * - North strip, macros R0, pins facing south
-     - ``u_rowbank0``, lane gap 0, ``u_rowbank1``, lane gap 1, ``u_spillbuf``, lane gap 2, ``u_rowbank2``,
-       lane gap 3, ``u_rowbank3``. The macros take 4 x 685.49 + 784.48 = 3,526 um, which leaves four gaps of
-       about 470 um between macro edges. Each lane's 66 pins enter through its gap.
+     - ``u_rowbank0``, gap 0, ``u_rowbank1``, gap 1, ``u_spillbuf``, gap 2, ``u_rowbank2``, gap 3,
+       ``u_rowbank3``. The macros take 4 x 685.49 + 784.48 = 3,526 um, and the rest of the width is shared
+       equally by the four gaps. With ``LANES`` = 3, lane 0 enters through gap 0 and lane 2 through gap 3.
+       Lane 1 sits in the middle third, on both sides of ``u_spillbuf``: its valid, ready and data bits 31:0
+       enter through gap 1 and data bits 63:32 through gap 2.
    * - South strip, macros MX, pins facing north
      - ``u_colbank0``, ``u_colbank1``, ``u_listbank0``, center gap, ``u_listbank1``, ``u_colbank2``,
        ``u_colbank3``. The macros take 4,311 um and the five 40 um spacings 200 um, which leaves a center
        gap of about 895 um. The result, AHB, fabric clock and reset, and scan chain pins enter through it.
    * - Middle band, 545 um
-     - Bank pipelines along every SRAM's pin edge. Lane k over the full band height in its quarter of the
-       length, centred on gap k, and in gap k itself, about 0.5 mm2 each. Hash capture registers beside each
+     - Bank pipelines along every SRAM's pin edge. Lane k over the full band height in its third of the
+       length, and in the gaps of that third. Hash capture registers beside each
        lane and the arbiters along the center line. The spill collector near ``u_spillbuf``. The classifier,
        list builder and drain by the list banks. The fabric and the result stage at the south center gap.
    * - West end
      - ``fbc_clkgen``, ``fbc_rstgen``, and the ``clk_fast``, ``rst_n``, ``test_mode`` and ``scan_en`` pins
 
-The block has 459 signal pins: four lanes of 66, the result port with 66, AHB-Lite with 91, four clock and
-reset pins and 34 test pins. Placement guides follow the table and are not fences. Macros, pins and guides are
+The block has 393 signal pins at ``LANES`` = 3: three lanes of 66, the result port with 66, AHB-Lite with 91,
+four clock and reset pins and 34 test pins. Placement guides follow the table and are not fences. Macros, pins and guides are
 placed by scripts that find their objects by query, so they follow a change of ``LANES`` or of the outline.
 
 Clock structure
@@ -534,9 +536,42 @@ Sizing
 ======
 
 ``LANES`` is the sizing parameter. It is planned at 4 and allowed from 2 to 4, and throughput scales with it.
-The estimate before synthesis is about 16,000 cells for each lane and 25,000 for the rest, before buffering,
+The estimate before synthesis was about 16,000 cells for each lane and 25,000 for the rest, before buffering,
 with about 14,000 flops. The first synthesis counts the cells, and ``LANES`` is then set within its range to
 come nearest 110,000 cells. Nothing is added to reach a size.
+
+The first full synthesis, at ``LANES`` = 4, gave 140,287 cells and 23,842 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``fbc_lane``, each of four
+     - 25,631
+     - 3,938
+     - 396,376
+   * - ``fbc_bank``, eight together
+     - 26,422
+     - 6,024
+     -
+   * - every other unit together
+     - 11,341
+     - 2,066
+     -
+   * - total
+     - 140,287
+     - 23,842
+     -
+
+A lane is larger than estimated because every merge entry and window cell keeps its allocation time for the
+age rule, and because each cell leaving the window is compared with every row and column entry of its lane.
+Each lane costs about 25,600 cells, so ``LANES`` = 3 comes to about 114,700 cells and ``LANES`` = 4 to
+140,300. The block is therefore built with ``LANES`` = 3, which is 4% over the plan's size of 110,000, and the
+lane rate is specified per lane as before. The run record of the first synthesis keeps the figures.
 
 Timing budgets
 ==============

@@ -2,7 +2,7 @@ Unit interfaces
 ===============
 
 This section fixes the signals between the units, so that each unit can be built and tested on its own. Names
-are those of the unit's ports. Widths are for ``LANES`` = 4.
+are those of the unit's ports. Widths are given for one lane, or for ``LANES`` lanes where a bus carries them all.
 
 Transfers between clocks
 ------------------------

@@ -1,6 +1,6 @@
 // Marmot-FBC top
 module marmot_fbc #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input  wire                clk_fast,
     input  wire                rst_n,

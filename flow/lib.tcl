@@ -1,0 +1,204 @@
+# Flow procedures
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Instance name as written in the RTL hierarchy
+# The netlist reader escapes brackets inside hierarchical names, so they are unescaped here.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Standard cells under one hierarchical prefix
+proc cells_under {prefix} {
+  set found {}
+  set length [string length $prefix]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string equal -length $length $prefix [plain_name $inst]] && ![[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Spread ports evenly over one stretch of a die edge
+proc place_pin_row {ports layer edge from to} {
+  set count [llength $ports]
+  if {$count == 0} {
+    error "place_pin_row: no ports for the $edge edge"
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set step [expr {($to - $from) / double($count)}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    switch $edge {
+      north { set location [list $along [microns [$die yMax]]] }
+      south { set location [list $along [microns [$die yMin]]] }
+      west  { set location [list [microns [$die xMin]] $along] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Placement guides
+# The placer keeps every cell of a region inside it and every other cell out, which makes any
+# region a fence. Guides are therefore kept as boxes and member prefixes beside the database,
+# and placement starts each member inside its boxes and lets it move from there.
+set guides {}
+
+proc add_guide {name boxes prefixes} {
+  set count 0
+  foreach prefix $prefixes {
+    incr count [llength [cells_under $prefix]]
+  }
+  if {$count == 0} {
+    puts "guide $name: no cells under $prefixes, none made"
+    return
+  }
+  lappend ::guides [list $name $boxes $prefixes]
+  puts "guide $name: $count cells in [llength $boxes] boxes"
+}
+
+proc write_guides {file_name} {
+  set file [open $file_name w]
+  puts $file "# Placement guides, written by the flow's floorplan stage"
+  puts $file [list set guides $::guides]
+  close $file
+}
+
+proc guide_members {guide} {
+  set members {}
+  foreach prefix [lindex $guide 2] {
+    set members [concat $members [cells_under $prefix]]
+  }
+  return $members
+}
+
+proc inside_boxes {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Move guide members that lie outside their boxes to the nearest point inside
+proc pull_into_guides {} {
+  foreach guide $::guides {
+    lassign $guide name boxes
+    set moved 0
+    set members [guide_members $guide]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set x [microns $x]
+      set y [microns $y]
+      if {[inside_boxes $x $y $boxes]} {
+        continue
+      }
+      set best ""
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set near_x [expr {min(max($x, $x0), $x1 - 20.0)}]
+        set near_y [expr {min(max($y, $y0), $y1 - 4.0)}]
+        set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $near_x $near_y]
+        }
+      }
+      $inst setLocation [dbu [lindex $best 1]] [dbu [lindex $best 2]]
+      incr moved
+    }
+    puts "guide $name: $moved of [llength $members] cells moved into the guide"
+  }
+}
+
+# Share of each guide's members inside it, and the cell density in its boxes
+proc report_guides {} {
+  set block [ord::get_db_block]
+  foreach guide $::guides {
+    lassign $guide name boxes
+    set members [guide_members $guide]
+    set inside 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr inside [inside_boxes [microns $x] [microns $y] $boxes]
+    }
+    set box_area 0.0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {[inside_boxes [microns $x] [microns $y] $boxes]} {
+        set cell_area [expr {$cell_area + [[$inst getMaster] getArea] / 1e6}]
+      }
+    }
+    puts [format "guide %s: %d of %d members inside, density %.1f%% of %.0f um2" $name $inside \
+      [llength $members] [expr {100.0 * $cell_area / $box_area}] $box_area]
+  }
+}
+
+# Stage database and DEF
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  puts "saved $::build/$name.odb and $name.def"
+}
+
+# Elapsed time of a step
+proc report_step_time {label start} {
+  puts [format "time %s: %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Global route capacity per layer
+# Metal2 carries most pin access, so it keeps the largest reserve.
+proc set_route_capacity {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# Worst setup slack per clock
+proc report_clock_slack {label} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set ends [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts [format "slack %s %s: no paths" $label $name]
+      continue
+    }
+    # Path slack comes back in seconds
+    puts [format "slack %s %s: %.3f ns" $label $name [expr {[[lindex $ends 0] slack] * 1e9}]]
+  }
+}
+
+# Picture of a stage's DEF, drawn by OpenROAD
+proc save_picture {name} {
+  set script [file join $::root scripts layout_picture.tcl]
+  if {[catch {exec env QT_QPA_PLATFORM=offscreen DEF=$::build/$name.def PNG=$::build/$name.png \
+      openroad -exit $script >& $::build/reports/${name}_picture.log} message]} {
+    error "picture of $name failed: $message"
+  }
+  puts "picture: $::build/$name.png"
+}

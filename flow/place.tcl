@@ -1,0 +1,81 @@
+# Placement
+
+set input 2_floorplan
+source [file join [file dirname [info script]] setup.tcl]
+set start [clock milliseconds]
+
+# Buffer every port
+buffer_ports -inputs -outputs
+
+# Place globally for timing
+# At 62% the rows outside the SRAMs hold cells at about 47% on average, so a target of 60% lets
+# units pack near their pins and still leaves room for the tree and repair.
+set step [clock milliseconds]
+global_placement -timing_driven -density 0.60
+report_step_time "global placement" $step
+
+# Start guided cells inside their guides
+# The placer takes regions only as fences, so guides act as start positions for the second pass.
+source $build/2_floorplan_guides.tcl
+pull_into_guides
+
+# Hold the clock and reset generators at the west end
+# The divider gates start every core clock next to clk_fast, so the placer may not pull them
+# towards the middle of their loads.
+set west_cells [guide_members [lsearch -inline -index 0 $guides west]]
+foreach inst $west_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Stitch the scan chains by location
+source $flow_dir/scan_stitch.tcl
+
+# Place again from there, with the chains
+set step [clock milliseconds]
+global_placement -timing_driven -incremental -density 0.60
+foreach inst $west_cells {
+  $inst setPlacementStatus PLACED
+}
+report_step_time "incremental placement" $step
+
+# Repair slew, load and fanout
+# scan_en is held by case analysis in the functional constraints, so -case_ports is needed for its tree.
+set step [clock milliseconds]
+estimate_parasitics -placement
+repair_design -case_ports
+report_step_time "repair" $step
+
+# Legalize and refine
+set step [clock milliseconds]
+detailed_placement
+improve_placement
+check_placement
+report_step_time "detailed placement" $step
+
+# Report area and timing
+estimate_parasitics -placement
+report_design_area
+report_clock_slack placed
+report_tns
+report_wns
+report_worst_slack -min
+report_check_types -violators > $build/reports/3_place_checks.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $build/reports/3_place_paths.rpt
+report_checks -path_delay max -fields {slew cap fanout} > $build/reports/3_place_worst.rpt
+
+# Report how well the guides held
+report_guides
+
+# Estimate congestion
+set_route_capacity
+set step [clock milliseconds]
+if {![check_routability -report_file $build/reports/3_place_congestion.rpt]} {
+  puts "congestion: the placement will not route clean, see reports/3_place_congestion.rpt"
+} else {
+  puts "congestion: the placement routes clean"
+}
+report_step_time "congestion estimate" $step
+
+save_stage 3_place
+save_picture 3_place
+report_step_time "placement stage" $start

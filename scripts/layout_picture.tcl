@@ -1,0 +1,27 @@
+# Layout picture from a DEF
+
+set def_file $::env(DEF)
+set png_file $::env(PNG)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+# Read the views and the layout
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_lef $sram_lef/$master.lef
+}
+read_def $def_file
+
+# Draw cells and macros over the grid, without signal wires
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 2000}]
+save_image -width $width \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Layers/TopMetal1 false} \
+  -display_option {Layers/TopMetal2 false} \
+  -display_option {Layers/Metal1 false} \
+  $png_file
+puts "picture: $png_file"

@@ -156,6 +156,10 @@ module fbc_hash #(
                     if (candidate >= LANES) begin
                         candidate = candidate - LANES;
                     end
+                    // Wrap once more for the unused winner code, so that no index passes the request vector
+                    if (candidate >= LANES) begin
+                        candidate = candidate - LANES;
+                    end
                     if (!found && request[candidate]) begin
                         grant[candidate] = 1'b1;
                         winner = candidate[1:0];

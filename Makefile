@@ -1,0 +1,180 @@
+# Marmot-FBC build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+DESIGN := marmot_fbc
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+VIEWS := $(BUILD)/views
+THREADS := 8
+export THREADS
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL := $(sort $(wildcard rtl/*.v))
+CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
+FLOW_SDC := constraints/func.sdc
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl views.tcl)
+FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
+STAMP := flow/stamp.sh
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# Hours allowed to each step
+SYNTH_HOURS := 1
+FLOORPLAN_HOURS := 1
+PLACE_HOURS := 2
+CTS_HOURS := 2
+ROUTE_HOURS := 4
+FINISH_HOURS := 2
+EQUIV_WALL_S := 1800
+export EQUIV_WALL_S
+
+STAGE_ENV = BUILD=$(abspath $(BUILD)) SDC=$(abspath $(FLOW_SDC)) NETLIST=$(abspath $(BUILD)/1_synth.v)
+
+.PHONY: all bench synth floorplan place cts route finish views equiv equiv-route equiv-final \
+	early signoff ci ci-signoff floorplan-check clean FORCE
+
+all: views
+
+$(STAMPS) $(LOGS) $(VIEWS):
+	@mkdir -p $@
+
+# Testbench
+bench:
+	@echo "bench: tb/run.sh"
+	SIMULATOR=$(SIMULATOR) tb/run.sh
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(RTL) $(SYNTHESIS_SCRIPT) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth | $(LOGS)
+	@echo "synth: $(words $(RTL)) RTL files"
+	rm -rf $(BUILD)/synth_hints
+	mkdir -p $(BUILD)/reports
+	BUILD=$(abspath $(BUILD)) RTL_FILES="$(abspath $(RTL))" SDC=$(abspath $(FLOW_SDC)) \
+		timeout $(SYNTH_HOURS)h $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
+	$(CONNECT_GATE_TEST) $(BUILD)/1_synth_mapped.v $@
+	cat $(BUILD)/reports/synth_units.txt
+
+# Layout stages, each restarting from the database of the one before
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+
+$(STAMPS)/floorplan: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+
+$(STAMPS)/place: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BUILD)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+
+$(STAMPS)/cts: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+
+$(STAMPS)/route: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+
+$(STAMPS)/finish: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BUILD)/5_route.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v
+$(STAMPS)/place: $(BUILD)/2_floorplan.odb
+$(STAMPS)/cts: $(BUILD)/3_place.odb
+$(STAMPS)/route: $(BUILD)/4_cts.odb
+$(STAMPS)/finish: $(BUILD)/5_route.odb
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan | $(LOGS)
+	@echo "floorplan: $(BUILD)"
+	$(STAGE_ENV) timeout $(FLOORPLAN_HOURS)h $(ROUTE_SCRIPT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(BUILD)/3_place.odb: $(STAMPS)/place | $(LOGS)
+	@echo "place: $(BUILD)"
+	$(STAGE_ENV) timeout $(PLACE_HOURS)h $(ROUTE_SCRIPT) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LOGS)
+	@echo "cts: $(BUILD)"
+	$(STAGE_ENV) timeout $(CTS_HOURS)h $(ROUTE_SCRIPT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(BUILD)/5_route.odb: $(STAMPS)/route | $(LOGS)
+	@echo "route: $(BUILD)"
+	$(STAGE_ENV) timeout $(ROUTE_HOURS)h $(ROUTE_SCRIPT) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish | $(LOGS)
+	@echo "finish: $(BUILD)"
+	$(STAGE_ENV) timeout $(FINISH_HOURS)h $(ROUTE_SCRIPT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# Netlist of a layout stage, for the equivalence check
+$(BUILD)/%.v: $(BUILD)/%.odb
+	@echo "netlist: $@"
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) | $(ROUTE_STDIN) > $(LOGS)/$*_netlist.log 2>&1
+
+# Equivalence of the synthesized netlist and the RTL
+equiv: $(BUILD)/1_synth.v
+	$(EQUIVALENCE) $(BUILD)/equiv/synth $(BUILD)/reference.v $(BUILD)/1_synth.v \
+		$(BUILD)/reference.findings $(BUILD)/synth_hints
+
+# Equivalence of a layout netlist and the RTL, with the scan outputs taken off both
+$(BUILD)/reference_noscan.v: $(STAMPS)/synth
+	@echo "reference without scan outputs"
+	$(SYNTHESIS_REFERENCE) --remove-port scan_out --findings $(BUILD)/reference_noscan.findings \
+		-o $@ $(abspath $(RTL)) > $(LOGS)/reference_noscan.log 2>&1
+
+equiv-route: $(BUILD)/5_route.v $(BUILD)/reference_noscan.v
+	REMOVE_PORT=scan_out $(EQUIVALENCE) $(BUILD)/equiv/route $(BUILD)/reference_noscan.v $(BUILD)/5_route.v \
+		$(BUILD)/reference_noscan.findings $(BUILD)/synth_hints
+
+equiv-final: $(BUILD)/6_final.odb $(BUILD)/reference_noscan.v
+	REMOVE_PORT=scan_out $(EQUIVALENCE) $(BUILD)/equiv/final $(BUILD)/reference_noscan.v $(BUILD)/6_final.v \
+		$(BUILD)/reference_noscan.findings $(BUILD)/synth_hints
+
+# Constraints and taps on the placed design
+early: $(BUILD)/3_place.odb
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/$(DESIGN).early
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
+		--chains $(BUILD)/scan_chains.txt
+
+# Hand-off views
+views: $(VIEWS)/$(DESIGN).v
+
+$(STAMPS)/views: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BUILD)/6_final.odb flow/views.tcl $(CONSTRAINTS) -- $(THREADS)
+
+$(STAMPS)/views: $(BUILD)/6_final.odb
+
+$(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(VIEWS) $(LOGS)
+	@echo "views: $(VIEWS)"
+	$(STAGE_ENV) CORNER=slow $(ROUTE_SCRIPT) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	$(STAGE_ENV) CORNER=fast $(ROUTE_SCRIPT) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(CONSTRAINTS) $(VIEWS)/
+	cp $(BUILD)/6_final.v $@
+	ls -l $(VIEWS)
+
+# Sign-off of the whole flow
+signoff: views equiv-final floorplan-check
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+
+# What CI runs on every landing
+ci-signoff:
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: ci-signoff early floorplan-check equiv-route
+
+clean:
+	rm -rf $(BUILD)

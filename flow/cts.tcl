@@ -3,12 +3,178 @@
 set input 3_place
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock milliseconds]
+set block [ord::get_db_block]
 
-# Build the trees within IHP's fanout limit of 8
-# The skew bound keeps the tree builder from trading skew for slack, which the ratio paths cannot take.
+# Find the core and the middle band
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set row_height 3.78
+set band_y0 $core_y0
+set band_y1 $core_y1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set band_y0 [expr {max($band_y0, [microns [$box yMax]])}]
+  } else {
+    set band_y1 [expr {min($band_y1, [microns [$box yMin]])}]
+  }
+}
+set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
+puts [format "clock trunks: middle band %.1f to %.1f um" $band_y0 $band_y1]
+
+source $flow_dir/clock_trunks.tcl
+set trunk_step [expr {$core_width / 4.0}]
+
+# Build the three matched trunks side by side
+set gates {
+  clk_fast u_clkgen.u_fast_gate.u_cell
+  clk_bank u_clkgen.u_bank_gate.u_cell
+  clk_list u_clkgen.u_list_gate.u_cell
+}
+set clock_taps [dict create]
+set clock_roots [dict create]
+set index 0
+foreach {clock gate_name} $gates {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "clock trunks: no divider gate $gate_name"
+  }
+  set root [[$gate findITerm GCLK] getNet]
+  set y [expr {$band_middle + ($index - 1) * 2 * $row_height}]
+  dict set clock_roots $clock $root
+  dict set clock_taps $clock [build_trunk $clock $root $y]
+  incr index
+}
+
+# Move the fabric clock mux to the fabric
+# hclk enters in the south centre, so the mux is placed beside its pin, and clk_fast, which the mux
+# selects only in test mode, is repeated there from the west end.
+set mux [$block findInst u_clkgen.u_hclk_mux.u_cell]
+set hclk_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set hclk_x [microns [$hclk_box xMin]]
+$mux setLocation [dbu $hclk_x] [dbu [snap_to_row [expr {$core_y0 + 8 * $row_height}]]]
+set test_input [$mux findITerm A1]
+set fast_port_net [$test_input getNet]
+$test_input disconnect
+set test_net [add_trunk_run hclk_test $core_x0 $hclk_x [expr {$band_middle - 6 * $row_height}] $fast_port_net]
+set test_net [add_trunk_buffer hclk_test_south $hclk_x [expr {($core_y0 + $band_middle) / 2.0}] $test_net]
+$test_input connect $test_net
+set hclk_net [[$mux findITerm X] getNet]
+
+# Give the divider and reset flops a net of their own
+# They sit on clk_fast ahead of the gates, so they are padded to the leaves' arrival below.
+set early_sinks {}
+foreach iterm [$fast_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getMaster] eq $trunk_master || [string match *slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend early_sinks $iterm
+}
+set early_driver [add_trunk_buffer divider_clock_root [expr {$core_x0 + 20.0}] $band_middle $fast_port_net]
+foreach iterm $early_sinks {
+  $iterm disconnect
+  $iterm connect $early_driver
+}
+puts "clock trunks: [llength $early_sinks] flops on clk_fast ahead of the gates"
+
+# Legalize the trunk buffers and hold them in place
+set step [clock milliseconds]
+detailed_placement
+foreach inst $trunk_buffers {
+  $inst setPlacementStatus FIRM
+}
+puts "clock trunks: [llength $trunk_buffers] buffers of $trunk_cell"
+report_step_time "trunks" $step
+
+# Build the leaf trees below the taps, bounded in skew
+# Nets behind the power clock gates are listed too, because the tree builder leaves out any net that
+# the list does not name.
+set leaf_nets {}
+foreach clock [dict keys $clock_taps] {
+  foreach net [dict get $clock_taps $clock] {
+    lappend leaf_nets [$net getName]
+  }
+}
+lappend leaf_nets [$hclk_net getName] [$early_driver getName]
+set gated 0
+foreach inst [$block getInsts] {
+  if {[string match *slgcp* [[$inst getMaster] getName]] && ![string match u_clkgen.* [$inst getName]]} {
+    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    incr gated
+  }
+}
+puts "clock trunks: [llength $leaf_nets] nets for the leaf trees, $gated behind clock gates"
+set tap_sinks [dict create]
+foreach clock [dict keys $clock_taps] {
+  foreach net [dict get $clock_taps $clock] {
+    dict set tap_sinks [$net getName] [sinks_of $net]
+  }
+}
+set early_sinks [sinks_of $early_driver]
+set step [clock milliseconds]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
-report_step_time "clock tree" $start
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+report_step_time "leaf trees" $step
+
+# Pad early taps to the latest tap of their clock
+set step [clock milliseconds]
+set clock_sinks [dict create]
+foreach clock [dict keys $clock_taps] {
+  dict set clock_sinks $clock {}
+  set latest 0.0
+  foreach net [dict get $clock_taps $clock] {
+    set latest [expr {max($latest, [mean_arrival [dict get $tap_sinks [$net getName]]])}]
+  }
+  foreach net [dict get $clock_taps $clock] {
+    set sinks [dict get $tap_sinks [$net getName]]
+    pad_to [$net getName] $net $sinks $latest sg13g2_buf_8
+    dict set clock_sinks $clock [concat [dict get $clock_sinks $clock] $sinks]
+  }
+}
+
+# Pad early clocks at their root to the latest clock
+set latest 0.0
+foreach clock [dict keys $clock_sinks] {
+  set latest [expr {max($latest, [mean_arrival [dict get $clock_sinks $clock]])}]
+}
+# A strong pad behind a weak gate only sharpens the edge and adds nothing, so the root pads are small.
+foreach clock [dict keys $clock_sinks] {
+  pad_to $clock [dict get $clock_roots $clock] [dict get $clock_sinks $clock] $latest sg13g2_buf_2
+}
+
+# Pad the divider and reset flops to the fast leaves
+pad_to divider_clock $early_driver $early_sinks [mean_arrival [dict get $clock_sinks clk_fast]] sg13g2_buf_8
+report_step_time "padding" $step
+
+# Legalize and hold the tree cells that were placed here
+detailed_placement
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match clock_pad_* [$inst getName]] || [lsearch -exact $trunk_buffers $inst] >= 0} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    incr held
+  }
+}
+puts "clock trunks: $held trunk and pad buffers held"
+
+# Route the trunks double width and double spaced on Metal4 and Metal5
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set ruled 0
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
+  incr ruled
+}
+puts "clock trunks: $ruled nets on the trunk rule"
 
 # Read the constraints again with the tree built
 set ::clock_tree_built 1
@@ -26,6 +192,10 @@ report_step_time "repair" $step
 estimate_parasitics -placement
 report_clock_skew > $build/reports/4_cts_skew.rpt
 report_clock_latency > $build/reports/4_cts_latency.rpt
+foreach clock [dict keys $clock_sinks] {
+  puts [format "clock %s: mean arrival %.3f ns over %d sinks" $clock \
+    [mean_arrival [dict get $clock_sinks $clock]] [llength [dict get $clock_sinks $clock]]]
+}
 report_clock_slack "clock tree"
 report_worst_slack -min
 report_design_area

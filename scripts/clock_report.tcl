@@ -1,0 +1,243 @@
+# Clock insertion and skew report
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set layout $::env(LAYOUT)
+set corner $::env(CORNER)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/func.sdc"}]
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "auto"}]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+# Limits and design targets, in ns
+set synchronous_clocks {clk_fast clk_bank clk_list}
+set insertion_limit 3.0
+set insertion_target 2.6
+set skew_limit 0.6
+set skew_target 0.3
+set ratio_limit 0.6
+set ratio_target 0.25
+set ratio_kinds {
+  {clk_fast clk_bank} {clk_bank clk_fast}
+  {clk_bank clk_list} {clk_list clk_bank}
+  {clk_fast clk_list} {clk_list clk_fast}
+}
+
+set failures 0
+
+proc report_figure {name value limit target} {
+  set verdict [expr {$value <= $limit ? "pass" : "MISS"}]
+  if {$verdict eq "MISS"} {
+    incr ::failures
+  }
+  puts [format "%-34s %7.3f ns   limit %.2f   target %.2f   %s" $name $value $limit $target $verdict]
+}
+
+proc fail {message} {
+  puts "clock report: $message"
+  puts "FAIL"
+  exit 2
+}
+
+# Read one corner
+# Several corners in one session mix the latencies of generated clocks, so each session loads one.
+# The SRAMs ship no -40 C view, so the fast corner uses their 1.32 V, -55 C models.
+switch $corner {
+  slow {
+    set cell_lib sg13g2_stdcell_slow_1p08V_125C
+    set sram_lib slow_1p08V_125C
+  }
+  fast {
+    set cell_lib sg13g2_stdcell_fast_1p32V_m40C
+    set sram_lib fast_1p32V_m55C
+  }
+  default {
+    fail "unknown corner '$corner'"
+  }
+}
+puts "clock report: $corner corner, $layout"
+read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_lib.lib
+}
+
+# Read the layout
+if {![file exists $layout]} {
+  fail "no layout at $layout"
+}
+switch [file extension $layout] {
+  .odb {
+    read_db $layout
+  }
+  .def {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach master $sram_masters {
+      read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
+    read_def $layout
+  }
+  default {
+    fail "a layout must be a .odb or a .def"
+  }
+}
+
+# Read the constraints with propagated clocks
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+
+# Extract the routed layout, or estimate from placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$parasitics eq "auto"} {
+  set parasitics [expr {$routed ? "extract" : "placement"}]
+}
+switch $parasitics {
+  extract {
+    if {!$routed} {
+      fail "extraction asked for, but the clock nets have no wires"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  }
+  placement {
+    estimate_parasitics -placement
+  }
+  default {
+    fail "unknown parasitics '$parasitics'"
+  }
+}
+puts "clock report: parasitics by $parasitics"
+
+# Sort the register clock pins by clock
+# Clock gates are part of the tree, not its sinks. Arrivals are the timer's late ones, rising edge,
+# with the derates of the constraints. Skew compares late with late, so it holds no OCV term.
+set sinks [dict create]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match *lgcp* $cell]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  if {[llength $clocks] > 1} {
+    fail "[get_full_name $pin] has [llength $clocks] clocks"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    fail "no arrival at [get_full_name $pin]"
+  }
+  dict lappend sinks [get_name $clocks] [list $arrival [get_full_name $pin]]
+}
+if {[llength $unclocked] > 0} {
+  puts "clock report: [llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
+  incr failures
+}
+
+# Report insertion and skew within each clock, SRAM clock pins included
+if {$corner eq "slow"} {
+  foreach clock [concat $synchronous_clocks hclk] {
+    if {![dict exists $sinks $clock]} {
+      fail "clock $clock reaches no register"
+    }
+    set ordered [lsort -real -index 0 [dict get $sinks $clock]]
+    lassign [lindex $ordered 0] earliest first_pin
+    lassign [lindex $ordered end] latest last_pin
+    set srams [llength [lsearch -all [dict get $sinks $clock] {* u_*bank*.u_mem/*}]]
+    incr srams [llength [lsearch -all [dict get $sinks $clock] {* u_spillbuf.u_mem/*}]]
+    puts [format "%s: %d sinks (%d SRAM clock pins), arrival %.3f to %.3f ns" $clock [llength $ordered] \
+      $srams $earliest $latest]
+    puts "  earliest $first_pin"
+    puts "  latest   $last_pin"
+    if {$clock eq "hclk"} {
+      puts [format "%-34s %7.3f ns   no limit, asynchronous" "hclk skew" [expr {$latest - $earliest}]]
+      continue
+    }
+    report_figure "$clock insertion" $latest $insertion_limit $insertion_target
+    report_figure "$clock skew" [expr {$latest - $earliest}] $skew_limit $skew_target
+  }
+}
+
+# Find the capture clock pin of a path's endpoint
+proc clock_pin_of {pin} {
+  set inst [get_property $pin instance]
+  set name [get_full_name $inst]
+  if {[dict exists $::clock_pins $name]} {
+    return [dict get $::clock_pins $name]
+  }
+  set found ""
+  foreach candidate [get_pins -of_objects $inst] {
+    if {[get_property $candidate is_register_clock]} {
+      set found $candidate
+      break
+    }
+  }
+  dict set ::clock_pins $name $found
+  return $found
+}
+set clock_pins [dict create]
+
+# Report launch-to-capture skew on every ratio path
+# Each endpoint that a clock reaches from another is paired with every register of the launching
+# clock in its fan-in. Skew is capture arrival minus launch arrival, and its largest size binds.
+foreach kind $ratio_kinds {
+  lassign $kind launch capture
+  set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  set pairs 0
+  set worst ""
+  foreach end $ends {
+    set end_pin [get_property $end endpoint]
+    set capture_pin [clock_pin_of $end_pin]
+    if {$capture_pin eq ""} {
+      continue
+    }
+    set capture_arrival [get_property $capture_pin arrival_max_rise]
+    foreach start [get_fanin -to $end_pin -startpoints_only -flat] {
+      if {![get_property $start is_register_clock]} {
+        continue
+      }
+      set clocks [get_property $start clocks]
+      if {[lsearch -exact [get_name $clocks] $launch] < 0} {
+        continue
+      }
+      set skew [expr {$capture_arrival - [get_property $start arrival_max_rise]}]
+      incr pairs
+      if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
+        set worst [list $skew [get_full_name $start] [get_full_name $capture_pin]]
+      }
+    }
+  }
+  if {$pairs == 0} {
+    puts "$launch to $capture: no register pairs found"
+    incr failures
+    continue
+  }
+  lassign $worst skew from to
+  puts [format "%s to %s: %d pairs on %d endpoints, worst %+.3f ns" $launch $capture $pairs [llength $ends] $skew]
+  puts "  from $from"
+  puts "  to   $to"
+  report_figure "$launch to $capture skew ($corner)" [expr {abs($skew)}] $ratio_limit $ratio_target
+}
+
+# Give the verdict
+if {$failures > 0} {
+  puts "clock report: $failures misses"
+  puts "FAIL"
+  exit 1
+}
+puts "PASS"
+exit 0

@@ -33,8 +33,15 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt(4.0 * $core_area)}]
 set sites [expr {int(round($core_width / $site_width))}]
 set rows [expr {int(round($core_width / 4.0 / $row_height))}]
-# Rows and sites are given exactly, so the margins are exact and the die corner sits just off the origin.
-initialize_floorplan -site CoreSite -sites $sites -rows $rows -core_space $core_margin
+# Start the core on the site grid, so that the margins are exact and the die corner sits just off the origin.
+set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + $sites * $site_width}]
+set core_y1 [expr {$core_y0 + $rows * $row_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list [expr {$core_x0 - $core_margin}] [expr {$core_y0 - $core_margin}] \
+    [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
@@ -53,7 +60,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-align_tracks
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Sort the macros into the two strips
@@ -159,7 +165,10 @@ foreach inst $macros {
     [expr {max($core_x0, [microns [$box xMin]] - $halo)}] [expr {max($core_y0, [microns [$box yMin]] - $halo)}] \
     [expr {min($core_x1, [microns [$box xMax]] + $halo)}] [expr {min($core_y1, [microns [$box yMax]] + $halo)}]]
 }
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# Cut rows around the macros
+# Row pieces shorter than 80 um, as in the 40 um channels of the south strip, may meet no TopMetal1 strap
+# of one net, so they are dropped rather than left with rails that nothing feeds.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
 
 # Find the middle band between the strips
 set sram_height [microns [[[lindex $north 0] getMaster] getHeight]]
@@ -167,7 +176,7 @@ set band_y0 [expr {$core_y0 + $sram_height + $halo}]
 set band_y1 [expr {$core_y1 - $sram_height - $halo}]
 puts [format "middle band %.1f um" [expr {$band_y1 - $band_y0}]]
 
-# Place lane pins over their gaps
+# Give each gap to the lane whose share of the length holds its centre
 proc ports_matching {args} {
   set found {}
   foreach pattern $args {
@@ -180,14 +189,41 @@ proc ports_matching {args} {
   return [lsort -dictionary -unique $found]
 }
 set lanes [llength [ports_matching lane_valid*]]
+set lane_length [expr {$core_width / $lanes}]
 for {set k 0} {$k < $lanes} {incr k} {
-  set data {}
-  for {set bit [expr {64 * $k}]} {$bit < 64 * ($k + 1)} {incr bit} {
-    lappend data "lane_data\[$bit\]"
+  set gaps_of_lane($k) {}
+}
+foreach gap $lane_gaps {
+  lassign $gap gap_x0 gap_x1
+  set k [expr {min($lanes - 1, int((($gap_x0 + $gap_x1) / 2.0 - $core_x0) / $lane_length))}]
+  lappend gaps_of_lane($k) $gap
+}
+for {set k 0} {$k < $lanes} {incr k} {
+  if {[llength $gaps_of_lane($k)] == 0} {
+    error "floorplan: lane $k has no gap in the north strip"
   }
-  lassign [lindex $lane_gaps $k] gap_x0 gap_x1
-  place_pin_row [concat "lane_valid\[$k\]" $data "lane_ready\[$k\]"] Metal4 north \
-    [expr {$gap_x0 + 2 * $halo}] [expr {$gap_x1 - 2 * $halo}]
+  puts [format "lane %d: %d gap(s) from %.1f um" $k [llength $gaps_of_lane($k)] [lindex $gaps_of_lane($k) 0 0]]
+}
+
+# Place lane pins over their gaps
+# A lane with two gaps takes valid, ready and the low data half in the western one and the high half
+# in the eastern one.
+for {set k 0} {$k < $lanes} {incr k} {
+  set gaps $gaps_of_lane($k)
+  set share [expr {64 / [llength $gaps]}]
+  for {set part 0} {$part < [llength $gaps]} {incr part} {
+    set ports {}
+    set first [expr {64 * $k + $part * $share}]
+    set last [expr {$part == [llength $gaps] - 1 ? 64 * $k + 63 : $first + $share - 1}]
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend ports "lane_data\[$bit\]"
+    }
+    if {$part == 0} {
+      set ports [concat "lane_valid\[$k\]" $ports "lane_ready\[$k\]"]
+    }
+    lassign [lindex $gaps $part] gap_x0 gap_x1
+    place_pin_row $ports Metal4 north [expr {$gap_x0 + 2 * $halo}] [expr {$gap_x1 - 2 * $halo}]
+  }
 }
 
 # Place the south centre pins
@@ -259,16 +295,18 @@ set west_width 60.0
 add_guide west [list [list $core_x0 [expr {$band_middle - 60.0}] [expr {$core_x0 + $west_width}] [expr {$band_middle + 60.0}]]] \
   {u_clkgen. u_rstgen.}
 
-# Guide each lane to its quarter and its gap
+# Guide each lane to its share of the length and its gaps
 set lane_y0 [expr {$band_y0 + $south_depth}]
 set lane_y1 [expr {$band_y1 - $north_depth}]
 for {set k 0} {$k < $lanes} {incr k} {
-  set x0 [expr {max($core_x0 + $west_width, $core_x0 + $k * $core_width / $lanes)}]
-  set x1 [expr {$core_x0 + ($k + 1) * $core_width / $lanes}]
-  lassign [lindex $lane_gaps $k] gap_x0 gap_x1
-  add_guide lane$k [list [list $x0 $lane_y0 $x1 $lane_y1] \
-    [list [expr {$gap_x0 + $halo}] $lane_y1 [expr {$gap_x1 - $halo}] $core_y1]] \
-    [list "g_lane\[$k\].u_lane."]
+  set x0 [expr {max($core_x0 + $west_width, $core_x0 + $k * $lane_length)}]
+  set x1 [expr {$core_x0 + ($k + 1) * $lane_length}]
+  set boxes [list [list $x0 $lane_y0 $x1 $lane_y1]]
+  foreach gap $gaps_of_lane($k) {
+    lassign $gap gap_x0 gap_x1
+    lappend boxes [list [expr {$gap_x0 + $halo}] $lane_y1 [expr {$gap_x1 - $halo}] $core_y1]
+  }
+  add_guide lane$k $boxes [list "g_lane\[$k\].u_lane."]
 }
 
 # Guide the spill collector under the spill buffer

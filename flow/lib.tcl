@@ -193,11 +193,58 @@ proc report_clock_slack {label} {
   }
 }
 
+# Worst hold slack at each corner
+proc report_hold_slack {label} {
+  foreach corner {slow fast} {
+    set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
+    if {[llength $ends] == 0} {
+      error "hold $label $corner: no paths"
+    }
+    set path [lindex $ends 0]
+    puts [format "hold %s %s: %.3f ns at %s" $label $corner [expr {[$path slack] * 1e9}] \
+      [get_full_name [$path endpoint]]]
+  }
+}
+
+# Merge a stage's DEF with the cell and SRAM GDS in KLayout
+# The technology file is made for each run, because its LEF paths count from the DEF's folder.
+# The SRAM LEFs also name bit-cell placeholders that their GDS does not hold, so those stay empty.
+proc merge_gds {name} {
+  set sram_gds {}
+  set sram_lefs {}
+  foreach master $::sram_masters {
+    lappend sram_gds $::kit/sg13g2_sram/gds/$master.gds
+    lappend sram_lefs $::kit/sg13g2_sram/lef/$master.lef
+  }
+  exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $::platform/sg13g2.lyt --output $::build/klayout.lyt \
+    --lef-files $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef {*}$sram_lefs \
+    --reference-dir $::build --map-files $::platform/sg13g2.map
+  exec env GDS_ALLOW_EMPTY=RM_IHPSG13_.P_BITKIT_16x2_.* klayout -zz -rd design_name=$::design \
+    -rd in_def=$::build/$name.def -rd in_files=[join [concat $::platform/gds/sg13g2_stdcell.gds $sram_gds] " "] \
+    -rd seal_file= -rd out_file=$::build/$name.gds -rd tech_file=$::build/klayout.lyt \
+    -rd layer_map=$::platform/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py \
+    >& $::build/reports/${name}_gds_merge.log
+  puts "gds: $::build/$name.gds"
+}
+
+# Time a routed layout on extracted wires at both corners
+proc time_extracted {name label} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+  report_clock_slack $label
+  report_hold_slack $label
+  report_tns
+}
+
 # Picture of a stage's DEF, drawn by OpenROAD
 proc save_picture {name} {
   set script [file join $::root scripts layout_picture.tcl]
   if {[catch {exec env QT_QPA_PLATFORM=offscreen DEF=$::build/$name.def PNG=$::build/$name.png \
-      openroad -exit $script >& $::build/reports/${name}_picture.log} message]} {
+      openroad -gui -no_init -no_splash -exit $script >& $::build/reports/${name}_picture.log} message]} {
     error "picture of $name failed: $message"
   }
   puts "picture: $::build/$name.png"

@@ -17,20 +17,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Via1 to Via4, two of 4 ohm on TopVia1) has about 18 ohm and dominates the drop, so with straps
 # of each net every 75.6 um a stack feeds 9 uA and drops 0.2 mV; the rail itself adds 0.03 mV.
 # That leaves a factor of ten on local density and on the measured power within 36 mV (3%).
-# The rails join TopMetal1 directly, which leaves Metal5 in the middle band to the signals.
-# Rows cut short by a macro halo can end far from a strap, so their rail ends are fed as well.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 18.9
+
+# Metal5 straps east to west over the whole core
+# A via stack from a rail to TopMetal1 is dropped where it would pass through a Metal5 strap, and a
+# rail that loses all its stacks stops the grid (PDN-0179). Each strap therefore lies midway between
+# two rails: its pitch of 30.24 um is eight rows, and the offset, which places the strap's centre line,
+# is half a row.
+# One strap of each net every 30.24 um crosses the shortest SRAM supply pin column (VDD! of the
+# 512x64 macro, 38.8 um tall) at least once in either orientation.
+set row_height 3.78
+set strap_width 2.0
+set strap_pitch [expr {8 * $row_height}]
+add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$row_height / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# SRAM grids on Metal5
-# VDD! covers only the 39 to 47 um of each pin column next to the signal pins, so Metal5 straps
-# repeat every 30 um to cross it at least once in every orientation.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 30.0 -offset 6.0
+# Join the SRAM supply pins to the Metal5 straps
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen -feed_rail_ends
+pdngen
 report_step_time "power grid" $pdn_start

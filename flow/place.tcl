@@ -4,6 +4,11 @@ set input 2_floorplan
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock milliseconds]
 
+# Free scan_en for buffering
+# The functional constraints hold scan_en at 0, and a port under case analysis gets neither a port
+# buffer nor a tree. The constraints are read again once its tree is built.
+unset_case_analysis [get_ports scan_en]
+
 # Buffer every port
 buffer_ports -inputs -outputs
 
@@ -39,10 +44,10 @@ foreach inst $west_cells {
 report_step_time "incremental placement" $step
 
 # Repair slew, load and fanout
-# scan_en is held by case analysis in the functional constraints, so -case_ports is needed for its tree.
 set step [clock milliseconds]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
+read_sdc $sdc
 report_step_time "repair" $step
 
 # Legalize and refine
@@ -56,24 +61,20 @@ report_step_time "detailed placement" $step
 estimate_parasitics -placement
 report_design_area
 report_clock_slack placed
+report_hold_slack placed
 report_tns
-report_wns
-report_worst_slack -min
 report_check_types -violators > $build/reports/3_place_checks.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $build/reports/3_place_paths.rpt
 report_checks -path_delay max -fields {slew cap fanout} > $build/reports/3_place_worst.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $build/reports/3_place_hold.rpt
 
 # Report how well the guides held
 report_guides
 
-# Estimate congestion
+# Route globally to judge congestion
 set_route_capacity
 set step [clock milliseconds]
-if {![check_routability -report_file $build/reports/3_place_congestion.rpt]} {
-  puts "congestion: the placement will not route clean, see reports/3_place_congestion.rpt"
-} else {
-  puts "congestion: the placement routes clean"
-}
+global_route -allow_congestion -congestion_report_file $build/reports/3_place_congestion.rpt
 report_step_time "congestion estimate" $step
 
 save_stage 3_place

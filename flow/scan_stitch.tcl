@@ -11,6 +11,8 @@ if {$chain_count == 0} {
 }
 
 # Find the clock source behind a pin, through buffers, inverters and clock gates
+# The walk stops at the clock generator's cells, so that a flop names the divider gate or mux that
+# clocks it.
 set clock_sources [dict create]
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -36,7 +38,9 @@ proc trace_clock {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    if {[string match u_clkgen.* [plain_name $inst]]} {
+      return [plain_name $inst]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
       set net [[$inst findITerm CLK] getNet]
@@ -53,14 +57,19 @@ proc trace_clock {net} {
 set scan_masters [dict values $scan_twins]
 set fabric {}
 set core {}
+set bank {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
     continue
   }
-  if {[string match u_clkgen.u_hclk_mux.* [clock_source [$inst findITerm CLK]]]} {
+  set source [clock_source [$inst findITerm CLK]]
+  if {[string match u_clkgen.u_hclk_mux.* $source]} {
     lappend fabric $inst
   } else {
     lappend core $inst
+  }
+  if {[string match u_clkgen.u_bank_gate.* $source]} {
+    lappend bank $inst
   }
 }
 set flop_count [expr {[llength $fabric] + [llength $core]}]
@@ -113,21 +122,46 @@ proc end_on_plain_flop {flops} {
   return [concat [lreplace $flops $index $index] [list $moved]]
 }
 
-# Gather the fabric flops at the start of the chain where the first of them falls
-# Only the link from the last fabric flop to the next core flop then joins the two domains, and that
-# link never starts on a synchronizer.
+# Gather the fabric flops into one run between two bank clock flops
+# The run starts the chain where the first fabric flop falls, behind the bank flop nearest to it, and ends
+# in the bank flop nearest to its last flop. Both links between the domains are then hclk to clk_bank
+# crossings, which the constraints bound, and neither touches a synchronizer. A fabric flop right behind a
+# scan_in port would take a crossing from the port's clock that nothing bounds.
+proc nearest_bank_flop {target taken} {
+  lassign [$target getLocation] target_x target_y
+  set best ""
+  foreach inst $::bank {
+    if {[is_synchronizer $inst] || [lsearch -exact $taken $inst] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "scan stitch: no bank clock flop is left to border the fabric flops"
+  }
+  return $best
+}
 if {[llength $fabric] > 0} {
   set ordered_fabric [end_on_plain_flop [lsort -command by_serpentine $fabric]]
   set first [lsearch -exact $path [lindex $ordered_fabric 0]]
   for {set chain 0} {[lindex $chain_starts [expr {$chain + 1}]] <= $first} {incr chain} {}
+  lassign [nearest_bank_flop [lindex $ordered_fabric 0] {}] sender sender_distance
+  lassign [nearest_bank_flop [lindex $ordered_fabric end] [list $sender]] receiver receiver_distance
   set rest {}
   foreach inst $path {
-    if {[lsearch -exact $fabric $inst] < 0} {
+    if {[lsearch -exact $fabric $inst] < 0 && $inst ne $sender && $inst ne $receiver} {
       lappend rest $inst
     }
   }
   set at [lindex $chain_starts $chain]
-  set path [concat [lrange $rest 0 [expr {$at - 1}]] $ordered_fabric [lrange $rest $at end]]
+  set path [concat [lrange $rest 0 [expr {$at - 1}]] [list $sender] $ordered_fabric [list $receiver] \
+    [lrange $rest $at end]]
+  puts [format "scan stitch: the fabric flops follow %s (%.0f um) and lead into %s (%.0f um)" \
+    [plain_name $sender] [microns $sender_distance] [plain_name $receiver] [microns $receiver_distance]]
 }
 
 # Cut the path into chains that end on plain flops

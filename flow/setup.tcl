@@ -55,7 +55,6 @@ read_sdc $sdc
 
 # Set wire RC
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Keep clock gates and hold cells out of repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}

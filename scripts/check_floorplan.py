@@ -217,9 +217,30 @@ def check_halo(report, placed, masters, macros):
     report.item("macro halo", not intruders, f"{len(intruders)} cells within {HALO_UM:.0f} um of an SRAM" + (f", such as {intruders[0]}" if intruders else ""))
 
 
-def check_pins(report, placed, layers, gaps):
+def lane_spans(placed, lane_gaps, core):
+    """Gap of every lane pin: a gap belongs to the lane whose share of the length holds its centre,
+    and a lane with several gaps has its data bits split evenly over them, valid and ready in the first"""
+    lanes = len([p for p in placed["pins"] if re.match(r"lane_valid\[\d+\]$", p)])
+    if lanes == 0:
+        raise CheckError("the DEF has no lane_valid ports")
+    length = (core[2] - core[0]) / lanes
+    owned = {k: [] for k in range(lanes)}
+    for gap in lane_gaps:
+        owned[min(lanes - 1, int(((gap[0] + gap[1]) / 2 - core[0]) / length))].append(gap)
+    spans = {}
+    for k, gaps in owned.items():
+        if not gaps:
+            raise CheckError(f"lane {k} has no gap in the north strip")
+        share = 64 // len(gaps)
+        for bit in range(64):
+            spans[f"lane_data[{64 * k + bit}]"] = gaps[min(len(gaps) - 1, bit // share)]
+        spans[f"lane_valid[{k}]"] = spans[f"lane_ready[{k}]"] = gaps[0]
+    return spans
+
+
+def check_pins(report, placed, layers, gaps, core):
     die = placed["die"]
-    lane_gaps = gaps["north"]
+    spans = lane_spans(placed, gaps["north"], core)
     centre = gaps["south"][2] if len(gaps["south"]) > 2 else None
     misplaced = []
     counts = {"north": 0, "south": 0, "west": 0}
@@ -229,11 +250,11 @@ def check_pins(report, placed, layers, gaps):
         if pin["status"] is None or pin["layer"] is None:
             misplaced.append(f"{name} unplaced")
             continue
-        lane = re.match(r"lane_(valid|ready)\[(\d+)\]$", name)
-        data = re.match(r"lane_data\[(\d+)\]$", name)
-        if lane or data:
-            index = int(lane.group(2)) if lane else int(data.group(1)) // 64
-            edge, span = "north", lane_gaps[index] if index < len(lane_gaps) else None
+        if name.startswith("lane_"):
+            if name not in spans:
+                misplaced.append(f"{name} belongs to no lane")
+                continue
+            edge, span = "north", spans[name]
         elif name in WEST_PORTS:
             edge, span = "west", None
         elif name in SOUTH_PORTS or any(name.startswith(p) for p in SOUTH_PREFIXES):
@@ -362,7 +383,7 @@ def main():
         core = check_outline(report, floorplan, masters, 3.78)
         macros, gaps = check_macros(report, placed, masters, core)
         check_halo(report, placed, masters, macros)
-        check_pins(report, placed, layers, gaps)
+        check_pins(report, placed, layers, gaps, core)
         check_chains(report, placed, args.chains)
         check_layers(report, placed, args.flow)
     except (CheckError, KeyError, ValueError, IndexError, OSError) as error:

@@ -50,6 +50,11 @@ awk '/^ *- lane_data\[70\] /{pin=1} pin && /FIXED \(/{sub(/\( [0-9]+ /, "( 90000
     "$build/3_place.def" > "$work/moved.def"
 expect_fail "pin moved" "pin sides" "$build/2_floorplan.def" "$work/moved.def" "$build/scan_chains.txt"
 
+# Move a pin of lane 1's high data half into its low half's gap
+awk '/^ *- lane_data\[100\] /{pin=1} pin && /FIXED \(/{sub(/\( [0-9]+ /, "( 2100000 "); pin=0} {print}' \
+    "$build/3_place.def" > "$work/split.def"
+expect_fail "pin in the wrong half" "pin sides" "$build/2_floorplan.def" "$work/split.def" "$build/scan_chains.txt"
+
 # Drop one flop from the chain order
 grep -v '^0 5 ' "$build/scan_chains.txt" > "$work/short_chains.txt"
 expect_fail "flop left out" "every scan flop" "$build/2_floorplan.def" "$build/3_place.def" "$work/short_chains.txt"

@@ -12,10 +12,33 @@ foreach master {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
   read_lef $sram_lef/$master.lef
 }
 read_def $def_file
+set block [ord::get_db_block]
 
-# Draw cells and macros over the grid, without signal wires
+# Colour each lane, the banks, and the hash and spill units
+# Names keep the netlist's escaped brackets, so the ? stands for the backslash.
+set lanes 0
+while {[$block findBTerm "lane_valid\[$lanes\]"] ne "NULL"} {
+  incr lanes
+}
+set groups {}
+for {set k 0} {$k < $lanes} {incr k} {
+  lappend groups [list "g_lane?\\\[$k*"]
+}
+lappend groups g_bank* {u_hash* u_spill*}
+set colour 0
+foreach group $groups {
+  set count 0
+  foreach pattern $group {
+    incr count [select -type Inst -name $pattern -highlight $colour]
+  }
+  puts "colour $colour: $count cells of $group"
+  incr colour
+}
+
+# Draw the whole die with cells and macros, without wires
+set die [$block getDieArea]
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 2000}]
-save_image -width $width \
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width $width \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

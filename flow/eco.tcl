@@ -1,0 +1,118 @@
+# Timing ECO on the routed layout
+
+set input 6_final
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set start [clock milliseconds]
+set block [ord::get_db_block]
+
+# Time the layout as it stands
+time_extracted 7_eco_before "before eco"
+
+# Record every cell and the pins of every net
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Take out the fill cells
+remove_fillers
+
+# Repair limits, setup, then hold with the routing stage's margin
+# Setup repair on global routes can leave a net over the fanout limit of 8, which only repair_design mends.
+set step [clock milliseconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+report_step_time "repair" $step
+
+# Legalize only new and changed cells
+# Every cell that the repair left alone is locked, so that legalizing moves none of its routed neighbours.
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+legalize_new_cells
+
+# Find the nets that the repair touched
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+puts "eco: [llength [$block getInsts]] cells, [dict size $touched] nets to route again"
+
+# Route the touched nets again
+set step [clock milliseconds]
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -or_seed 1 -verbose 1
+check_antennas -report_file $build/reports/7_eco_antennas.rpt
+report_step_time "route" $step
+
+# Fill the rows again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+save_stage 7_eco
+write_verilog $build/7_eco.v
+
+# Time the repaired layout
+time_extracted 7_eco "after eco"
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end > $build/reports/7_eco_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $build/reports/7_eco_hold.rpt
+
+# Merge the GDS
+set step [clock milliseconds]
+merge_gds 7_eco
+report_step_time "GDS merge" $step
+report_step_time "eco stage" $start

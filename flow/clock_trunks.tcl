@@ -1,7 +1,12 @@
 # Clock trunks
 
-set trunk_cell sg13g2_buf_16
+# Build the matched trunks of inverters
+# An inverter stage is about 65 ps faster than sg13g2_buf_16 at the slow corner on the same wire, and
+# every path from a gate to a tap has the same even number of stages, so the taps keep the gate's phase.
+set trunk_cell sg13g2_inv_16
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set trunk_buffers {}
 set trunk_nets {}
 
@@ -10,19 +15,30 @@ proc snap_to_row {y} {
   return [expr {$::core_y0 + $rows * $::row_height}]
 }
 
-# Place one trunk buffer on a net and return the net that it drives
-proc add_trunk_buffer {name x y input} {
+# Place one trunk cell on a net and return the net that it drives
+proc add_trunk_cell {name master x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::trunk_master $name]
+  set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [dbu [expr {$x - 6.0}]] [dbu [snap_to_row $y]]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  [$inst findITerm X] connect $output
+  [$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] connect $output
   lappend ::trunk_buffers $inst
   lappend ::trunk_nets $output
   return $output
+}
+
+proc add_trunk_buffer {name x y input} {
+  return [add_trunk_cell $name $::repeater_master $x $y $input]
+}
+
+# Stop on a trunk that would invert its clock
+proc check_trunk_phase {clock stages} {
+  if {[string match *inv* $::trunk_cell] && $stages % 2 != 0} {
+    error "clock trunk $clock: $stages inverting stages from the gate to the taps"
+  }
 }
 
 # Repeat a net along y from one x to another, one buffer per step
@@ -48,8 +64,8 @@ proc sink_x {iterm} {
 }
 
 # Build one clock's trunk from its gate output to the taps that have sinks
-# The run to the centre and every branch below it use the same cell and step for every tap, so each
-# tap sees the same cells and wire lengths from the gate.
+# Every path from the gate has the same cells and wire lengths. Each branch point has one driver per
+# branch, so no trunk cell drives more than one direction.
 proc build_trunk {clock root y} {
   set sinks {}
   foreach iterm [$root getITerms] {
@@ -68,12 +84,25 @@ proc build_trunk {clock root y} {
     $iterm disconnect
   }
 
-  # Run to the centre, then split into halves, quarters and eighths
+  # Run from the gate to the centre
   set eighth [expr {$::core_width / 8.0}]
   set centre [expr {$::core_x0 + 4 * $eighth}]
   set gate_x [microns [lindex [[[$root getFirstOutput] getInst] getLocation] 0]]
-  set root_net [add_trunk_buffer ${clock}_trunk_root [expr {$gate_x + 20.0}] $y $root]
-  set centre_net [add_trunk_run ${clock}_trunk_centre [expr {$gate_x + 20.0}] $centre $y $root_net]
+  set start [expr {$gate_x + 20.0}]
+
+  # Drive the root inverter through a small buffer
+  # The gate is a weak cell, and sg13g2_inv_16 has 41 fF at its input. A root pad between the gate and
+  # the inverter would then speed the clock up rather than delay it.
+  set net [add_trunk_cell ${clock}_trunk_gate_buffer $::gate_buffer_master [expr {$gate_x + 10.0}] $y $root]
+  set net [add_trunk_cell ${clock}_trunk_root $::trunk_master $start $y $net]
+  set steps [expr {max(1, int(round(($centre - $start) / $::trunk_step)))}]
+  for {set k 1} {$k < $steps} {incr k} {
+    set x [expr {$start + ($centre - $start) * $k / double($steps)}]
+    set net [add_trunk_cell ${clock}_trunk_centre_$k $::trunk_master $x $y $net]
+  }
+  check_trunk_phase $clock [expr {$steps + 4}]
+
+  # Split into halves, quarters and eighths
   set taps {}
   foreach half {0 1} {
     set half_taps [lsearch -all -inline -regexp [dict keys $by_tap] "^\[[expr {4 * $half}]-[expr {4 * $half + 3}]\]$"]
@@ -81,17 +110,20 @@ proc build_trunk {clock root y} {
       continue
     }
     set half_x [expr {$::core_x0 + (2 + 4 * $half) * $eighth}]
-    set half_net [add_trunk_run ${clock}_trunk_half$half $centre $half_x $y $centre_net]
+    set half_net [add_trunk_cell ${clock}_trunk_centre_half$half $::trunk_master \
+      [expr {$centre + (2 * $half - 1) * 6.0}] $y $net]
     foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set quarter_taps [lsearch -all -inline -regexp [dict keys $by_tap] "^\[[expr {2 * $quarter}][expr {2 * $quarter + 1}]\]$"]
       if {[llength $quarter_taps] == 0} {
         continue
       }
       set quarter_x [expr {$::core_x0 + (1 + 2 * $quarter) * $eighth}]
-      set quarter_net [add_trunk_run ${clock}_trunk_quarter$quarter $half_x $quarter_x $y $half_net]
+      set branch_net [add_trunk_cell ${clock}_trunk_half_quarter$quarter $::trunk_master \
+        [expr {$half_x + ($quarter % 2 * 2 - 1) * 6.0}] $y $half_net]
+      set quarter_net [add_trunk_cell ${clock}_trunk_quarter$quarter $::trunk_master $quarter_x $y $branch_net]
       foreach tap [lsort -integer $quarter_taps] {
         set tap_x [expr {$::core_x0 + (0.5 + $tap) * $eighth}]
-        set tap_net [add_trunk_buffer ${clock}_trunk_tap$tap $tap_x $y $quarter_net]
+        set tap_net [add_trunk_cell ${clock}_trunk_tap$tap $::trunk_master $tap_x $y $quarter_net]
         foreach iterm [dict get $by_tap $tap] {
           $iterm connect $tap_net
         }
@@ -125,6 +157,7 @@ proc mean_arrival {iterms} {
 # Delay a net until its sinks reach a target arrival
 # Pad buffers go in one at a time beside the net's driver, so the trunk and the leaf tree below stay
 # as built, and each one is timed before the next, because the delay of a buffer depends on its load.
+# A pad that passes the target by more than it was short is taken out again.
 set pad_count 0
 proc pad_to {label net iterms target cell} {
   set before [mean_arrival $iterms]
@@ -142,10 +175,94 @@ proc pad_to {label net iterms target cell} {
     if {$after - $arrival < 0.005} {
       error "clock pad $label: a pad buffer moved the arrival by [expr {$after - $arrival}] ns"
     }
+    if {$after - $target > $target - $arrival} {
+      remove_pad $net
+      incr added -1
+      estimate_parasitics -placement
+      break
+    }
     set step [expr {$after - $arrival}]
     set arrival $after
   }
   puts [format "clock pad %s: %d buffers, %.3f to %.3f ns against %.3f ns" $label $added $before $arrival $target]
+}
+
+# Take out the pad that drives a net
+proc remove_pad {net} {
+  set pad [[$net getFirstOutput] getInst]
+  set pad_input [[$pad findITerm A] getNet]
+  set driver [$pad_input getFirstOutput]
+  [$pad findITerm A] disconnect
+  [$pad findITerm X] disconnect
+  odb::dbInst_destroy $pad
+  $driver disconnect
+  $driver connect $net
+  odb::dbNet_destroy $pad_input
+}
+
+# Arrival at any pin
+proc pin_arrival {iterm} {
+  set name "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise]
+}
+
+# Register clock pins at the ends of a clock net, through its buffers
+proc leaf_sinks {net} {
+  set found {}
+  foreach iterm [sinks_of $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set output [[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]]
+      lappend found {*}[leaf_sinks [$output getNet]]
+    } elseif {![$master isBlock] && [string match *slgcp* [$master getName]]} {
+      lappend found {*}[leaf_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Hang late clock gates higher in the leaf tree
+# The tree builder clusters a gate with the registers, so the gate and the buffers behind it come on
+# top of the leaf arrival. Each gate moves up one tree level at a time while that brings its registers
+# nearer to the mean of the plain registers of its tap.
+proc raise_clock_gates {tap_net sinks} {
+  set plain {}
+  set gates {}
+  foreach iterm $sinks {
+    if {[string match *slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend plain $iterm
+    }
+  }
+  set target [mean_arrival $plain]
+  foreach clock_pin $gates {
+    set gate [$clock_pin getInst]
+    set late [expr {[mean_arrival [leaf_sinks [[$gate findITerm GCLK] getNet]]] - $target}]
+    set levels 0
+    while {1} {
+      set net [$clock_pin getNet]
+      if {$net eq $tap_net} {
+        break
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match clkbuf_* [$driver getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      set gain [expr {[pin_arrival [$net getFirstOutput]] - [pin_arrival [$upper getFirstOutput]]}]
+      if {$gain > 2 * $late} {
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      set late [expr {$late - $gain}]
+      incr levels
+    }
+    puts [format "clock gate %s: up %d levels, registers %+.3f ns from the tap" [plain_name $gate] $levels $late]
+  }
 }
 
 # Sinks of a net

@@ -55,7 +55,8 @@ foreach {clock gate_name} $gates {
 
 # Move the fabric clock mux to the fabric
 # hclk enters in the south centre, so the mux is placed beside its pin, and clk_fast, which the mux
-# selects only in test mode, is repeated there from the west end.
+# selects only in test mode, is repeated there from a buffer beside the clk_fast pin. That buffer keeps
+# the long run off the port net, whose slew would otherwise slow the three divider gates.
 set mux [$block findInst u_clkgen.u_hclk_mux.u_cell]
 set hclk_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
 set hclk_x [microns [$hclk_box xMin]]
@@ -63,7 +64,9 @@ $mux setLocation [dbu $hclk_x] [dbu [snap_to_row [expr {$core_y0 + 8 * $row_heig
 set test_input [$mux findITerm A1]
 set fast_port_net [$test_input getNet]
 $test_input disconnect
-set test_net [add_trunk_run hclk_test $core_x0 $hclk_x [expr {$band_middle - 6 * $row_height}] $fast_port_net]
+set test_y [expr {$band_middle - 6 * $row_height}]
+set test_net [add_trunk_buffer hclk_test_port [expr {$core_x0 + 12.0}] $test_y $fast_port_net]
+set test_net [add_trunk_run hclk_test [expr {$core_x0 + 12.0}] $hclk_x $test_y $test_net]
 set test_net [add_trunk_buffer hclk_test_south $hclk_x [expr {($core_y0 + $band_middle) / 2.0}] $test_net]
 $test_input connect $test_net
 set hclk_net [[$mux findITerm X] getNet]
@@ -73,7 +76,7 @@ set hclk_net [[$mux findITerm X] getNet]
 set early_sinks {}
 foreach iterm [$fast_port_net getITerms] {
   set inst [$iterm getInst]
-  if {[$inst getMaster] eq $trunk_master || [string match *slgcp* [[$inst getMaster] getName]]} {
+  if {[lsearch -exact $trunk_buffers $inst] >= 0 || [string match *slgcp* [[$inst getMaster] getName]]} {
     continue
   }
   lappend early_sinks $iterm
@@ -85,13 +88,35 @@ foreach iterm $early_sinks {
 }
 puts "clock trunks: [llength $early_sinks] flops on clk_fast ahead of the gates"
 
+# Route the trunks double width and double spaced on Metal4 and Metal5
+# The rule goes on before the leaf trees, so that padding is timed on the wires that will be routed.
+# Tap nets get it after the leaf trees, because the nets that the tree builder adds behind a net take
+# over its layers. The divider flops' own net stays on the normal rule.
+set tap_net_names {}
+foreach clock [dict keys $clock_taps] {
+  foreach net [dict get $clock_taps $clock] {
+    lappend tap_net_names [$net getName]
+  }
+}
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set ruled 0
+foreach net $trunk_nets {
+  if {[lsearch -exact $tap_net_names [$net getName]] >= 0 || $net eq $early_driver} {
+    continue
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
+  incr ruled
+}
+puts "clock trunks: $ruled nets on the trunk rule above the taps"
+
 # Legalize the trunk buffers and hold them in place
 set step [clock milliseconds]
 detailed_placement
 foreach inst $trunk_buffers {
   $inst setPlacementStatus FIRM
 }
-puts "clock trunks: [llength $trunk_buffers] buffers of $trunk_cell"
+puts "clock trunks: [llength $trunk_buffers] trunk cells"
 report_step_time "trunks" $step
 
 # Build the leaf trees below the taps, bounded in skew
@@ -123,6 +148,14 @@ set step [clock milliseconds]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
 report_step_time "leaf trees" $step
+
+# Bring the registers behind clock gates in line with their tap
+estimate_parasitics -placement
+foreach clock [dict keys $clock_taps] {
+  foreach net [dict get $clock_taps $clock] {
+    raise_clock_gates $net [dict get $tap_sinks [$net getName]]
+  }
+}
 
 # Pad early taps to the latest tap of their clock
 set step [clock milliseconds]
@@ -166,15 +199,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock trunks: $held trunk and pad buffers held"
 
-# Route the trunks double width and double spaced on Metal4 and Metal5
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+# Give the tap nets the trunk rule
 set ruled 0
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
-  incr ruled
+foreach clock [dict keys $clock_taps] {
+  foreach net [dict get $clock_taps $clock] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
+    incr ruled
+  }
 }
-puts "clock trunks: $ruled nets on the trunk rule"
+puts "clock trunks: $ruled tap nets on the trunk rule"
 
 # Read the constraints again with the tree built
 set ::clock_tree_built 1

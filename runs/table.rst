@@ -37,3 +37,23 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 140,287 synthesized
      - 62% floorplan, 65% final
+   * - ``phys`` (3 lanes, second pass)
+     - RTL of ``7e91855``, layout scripts of this change, tree script of ``db2d654``
+     - routed GDS and ECO
+     - +0.037 / +0.579 / +1.340 / +7.961
+     - 0.00
+     - +0.113 (fast), +0.414 (slow)
+     - none over capacity
+     - 0
+     - 105,583 synthesized, 129,699 final, 2.13 mm2 of cells
+     - 62% floorplan, 65% final
+   * - ``clock2/run2`` (3 lanes)
+     - clock scripts of this change, uncommitted, on the placement of ``clock``
+     - clock tree
+     - -0.223 / +0.241 / +1.094 / +7.251 (divider gate enables)
+     - -1.3
+     - -0.72 (scan link)
+     - not routed
+     - not routed
+     - not counted
+     - 64.6% after the tree

@@ -23,7 +23,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
-STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl finish.tcl views.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl views.tcl)
 FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
 STAMP := flow/stamp.sh
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -82,7 +82,7 @@ $(STAMPS)/place: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/cts: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/3_place.odb flow/cts.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/route: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
@@ -166,8 +166,39 @@ $(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(VIEWS) $(LOGS)
 	cp $(BUILD)/6_final.v $@
 	ls -l $(VIEWS)
 
+# Scan chains of the final netlist
+DFT := build/dft
+SIMULATE := tools/simulate.sh
+FINAL_NETLIST := $(BUILD)/6_final.v
+
+scan-shift: $(BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --simulate $(SIMULATE) --netlist $(FINAL_NETLIST) \
+		--chains $(BUILD)/scan_chains.txt --out $(DFT)/scan/final
+
+scan-shift-demo: $(BUILD)/6_final.odb
+	python3 scripts/scan_shift.py --simulate $(SIMULATE) --break-chains --netlist $(FINAL_NETLIST) \
+		--chains $(BUILD)/scan_chains.txt --out $(DFT)/scan/broken
+
+# Reset values of the RTL and netlists
+reset-check: $(BUILD)/1_synth.v $(BUILD)/6_final.odb
+	SIMULATE=$(SIMULATE) scripts/reset_check.sh --out $(DFT)/reset $(BUILD)/1_synth.v $(FINAL_NETLIST)
+
+reset-check-demo:
+	SIMULATE=$(SIMULATE) scripts/reset_check.sh --break-rtl --out $(DFT)/reset_broken
+
+# Clock insertion, skew and ratio-path skew at both corners
+clock-report: $(BUILD)/6_final.odb
+	LAYOUT=$(abspath $(BUILD)/6_final.odb) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_slow.log
+	LAYOUT=$(abspath $(BUILD)/6_final.odb) CORNER=fast $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_fast.log
+
+# Coverage of the bench
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(DFT)/signoff_coverage
+
+.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report coverage
+
 # Sign-off of the whole flow
-signoff: views equiv-final floorplan-check
+signoff: views equiv-final floorplan-check scan-shift reset-check clock-report
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
 
 # What CI runs on every landing

@@ -197,6 +197,17 @@ coverage:
 
 .PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report coverage
 
+# Slack, hold and router violations of the routed stage against the pending list
+route-check: $(BUILD)/5_route.odb
+	python3 scripts/check_route.py $(LOGS)/5_route.log signoff/pending
+
+# Show the route check failing on a log with one clock made negative
+route-check-demo: $(BUILD)/5_route.odb
+	sed -E 's/^(slack global route clk_bank: )[0-9.-]+/\1-0.500/' $(LOGS)/5_route.log > $(BUILD)/route_bad.log
+	! python3 scripts/check_route.py $(BUILD)/route_bad.log signoff/pending
+
+.PHONY: route-check route-check-demo
+
 # Sign-off of the whole flow
 signoff: views equiv-final floorplan-check scan-shift reset-check clock-report
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
@@ -205,7 +216,7 @@ signoff: views equiv-final floorplan-check scan-shift reset-check clock-report
 ci-signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: ci-signoff early floorplan-check equiv-route
+ci: ci-signoff early floorplan-check route-check route-check-demo equiv-route
 
 clean:
 	rm -rf $(BUILD)

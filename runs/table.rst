@@ -48,7 +48,7 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 105,583 synthesized, 129,699 final, 2.13 mm2 of cells
      - 62% floorplan, 65% final
    * - ``clock2/run2`` (3 lanes)
-     - clock scripts of this change, uncommitted, on the placement of ``clock``
+     - clock scripts of ``14b450e`` on the placement of ``build/clock``
      - clock tree
      - -0.223 / +0.241 / +1.094 / +7.251 (divider gate enables)
      - -1.3
@@ -57,3 +57,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - not routed
      - not counted
      - 64.6% after the tree
+   * - ``build/marmot_fbc`` (3 lanes, matched trunks)
+     - ``82aaf99``
+     - detailed route
+     - -0.242 / +0.428 / +1.027 / +8.056 (global route)
+     - 
+     - +0.435 slow, +0.152 fast (global route)
+     - none over real capacity
+     - 0
+     - 105,405 synthesized
+     - 62% floorplan, 65% after the tree

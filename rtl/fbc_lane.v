@@ -268,6 +268,11 @@ module fbc_lane (
     wire        enter_pending;
     wire        window_idle;
     wire        leave_credit;
+    wire        window_drain;
+
+    // Drain the window only once every record taken has entered it
+    // Records still in the skid buffer when the flush starts must meet the open lines and the window first.
+    assign window_drain = lane_drain & ~skid_valid & ~first_valid;
 
     fbc_lane_window u_window (
         .clk(clk),
@@ -284,7 +289,7 @@ module fbc_lane (
         .in_col_low(first_col_low),
         .in_col_high(first_col_high),
         .leave_credit(leave_credit),
-        .drain(lane_drain),
+        .drain(window_drain),
         .leave_valid(leave_valid),
         .leave_cell(leave_cell),
         .enter_pending(enter_pending),

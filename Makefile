@@ -214,7 +214,7 @@ signoff: views equiv-final floorplan-check scan-shift reset-check clock-report
 
 # What CI runs on every landing
 ci-signoff:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 ci: ci-signoff early floorplan-check route-check route-check-demo equiv-route
 

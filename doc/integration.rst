@@ -20,10 +20,11 @@ Ports by edge
      - Clock
      - Placement
    * - North
-     - ``lane_valid[k]``, ``lane_data[64k+63:64k]``, ``lane_ready[k]`` for k = 0 to 3
-     - 264
+     - ``lane_valid[k]``, ``lane_data[64k+63:64k]``, ``lane_ready[k]`` for k = 0 to 2
+     - 198
      - ``clk_fast``
-     - 66 pins for lane k in lane gap k, west to east
+     - lane 0 in gap 0, lane 2 in gap 3, lane 1 split over gaps 1 and 2 beside ``u_spillbuf`` (valid,
+       ready and data 31:0 in gap 1, data 63:32 in gap 2)
    * - South
      - ``res_valid``, ``res_data[63:0]``, ``res_ready``
      - 66
@@ -52,7 +53,7 @@ Ports by edge
      -
      - west end
 
-That is 459 signal pins, all on Metal1 to Metal5. The pin positions are fixed in the LEF view. Every data
+That is 393 signal pins at ``LANES`` = 3, all on Metal1 to Metal5. The pin positions are fixed in the LEF view. Every data
 input and output is registered at its pin inside the block, except that ``res_ready`` and the AHB
 address-phase inputs act on their pin registers' enables directly.
 

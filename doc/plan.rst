@@ -2,8 +2,8 @@
 Marmot-FBC plan
 ================
 
-Marmot-FBC is the fail-bitmap compressor of the per-site memory-test ASIC. It takes fail records from up to
-four lanes of the pattern-compare block on its north edge, merges repeat fails on open row and column lines in
+Marmot-FBC is the fail-bitmap compressor of the per-site memory-test ASIC. It takes fail records from three
+lanes (the sizing parameter allows two to four) of the pattern-compare block on its north edge, merges repeat fails on open row and column lines in
 each lane, counts lines in eight SRAM counter banks and sorts the result into single-cell, cluster and line
 faults. Fault records and spill records leave on one 64-bit valid/ready port on the south edge toward the
 result DMA. A host programs the thresholds and reads the counters over AHB-Lite. The block is flat, in IHP

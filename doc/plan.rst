@@ -314,8 +314,16 @@ rising edges come from the same fast edge through the same cell type, so the clo
 generated clocks are defined on the gate outputs with ``-edges {1 2 5}`` and ``-edges {1 2 9}``, which gives
 a high phase of half a fast period. The divider's test enable is ``test_mode``, so every domain runs on
 ``scan_clk`` in the shift mode. The fabric clock passes ``fbc_clk_mux``, which selects ``clk_fast`` while
-``test_mode`` is high. The phase counter is cleared by the core reset, so the divided clocks stay low during
-it and start at its release.
+``test_mode`` is high. The phase counter is cleared by the core reset, and every gate is enabled while it is
+low, so the divided clocks run at the fast rate during the reset and start dividing at its release.
+
+The phase counter and the reset synchronizer run on ``clk_core``, behind the always-enabled fast gate. Their
+flops therefore hang on the fast trunk with the registers that read ``bank_tick``, ``list_tick`` and
+``rst_fast_n``, and only the three gates and the fabric clock mux load the ``clk_fast`` pin. The enables of
+the bank and list gates then come from registers at the leaf latency and are captured at the gates near the
+pin, which leaves them a fast period less the insertion. Padding the counter flops to the leaf latency from
+placement estimates instead put them 0.7 ns after the extracted leaves (run ``build/marmot_fbc``, commit
+``7061efb``).
 
 Every crossing among the three synchronous clocks is timed at one period of the faster clock, with no
 multicycle path. A crossing is captured beside its source in the destination domain and then travels in the
@@ -344,7 +352,7 @@ Resets
        need up to three bank cycles (27.8 ns), well inside 80 ns.
 
 ``rst_n`` is asserted asynchronously and clears every core flop without a clock edge. ``fbc_rst_sync``
-releases it on the fast clock, and the bank and list releases follow at their next edge, so the core leaves
+releases it on the fast clock (``clk_core``), and the bank and list releases follow at their next edge, so the core leaves
 reset at most 2 x 4.629 + 18.516 = 27.8 ns after ``rst_n`` rises. In ``test_mode`` the synchronizer is
 bypassed. ``ahb_hresetn`` is released by the fabric on an ``hclk`` edge, and its recovery and removal are
 timed against ``hclk`` with the AHB input budget.

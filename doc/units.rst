@@ -16,7 +16,8 @@ an edge of the slower clock from ``bank_tick`` or ``list_tick``:
 * ``list_tick`` is high during each fast cycle that ends at a ``clk_list`` edge. Sampled at a ``clk_bank``
   edge, it is high exactly when that edge is also a ``clk_list`` edge.
 
-Both are registers on ``clk_fast`` in ``fbc_clkgen``. The valid and ready of a transfer are registers of their
+Both are registers of ``fbc_clkgen`` on the fast clock behind its always-enabled gate (``clk_core``), so they hang
+on the fast trunk with the registers that read them. The valid and ready of a transfer are registers of their
 own sides. A source holds valid and its data until the transfer, and a destination may drop ready at any
 edge of its own clock.
 

@@ -17,8 +17,10 @@ module fbc_clkgen (
     wire list_enable;
 
     // Count fast cycles
-    // Use bank_tick as the low phase bit and mark the last of four cycles with list_tick.
-    always @(posedge clk_fast or negedge rst_n) begin
+    // Use bank_tick as the low phase bit and mark the last of four cycles with list_tick. The counter runs
+    // behind the always-enabled fast gate, so its flops hang on the fast trunk with the registers that read
+    // the ticks, rather than on the clock pin ahead of the gates.
+    always @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             phase     <= 1'b0;
             bank_tick <= 1'b0;

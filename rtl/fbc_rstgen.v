@@ -1,6 +1,6 @@
 // Core reset generator
 module fbc_rstgen (
-    input  wire clk_fast,
+    input  wire clk_core,
     input  wire clk_bank,
     input  wire clk_list,
     input  wire rst_n,
@@ -13,9 +13,9 @@ module fbc_rstgen (
     reg bank_release;
     reg list_release;
 
-    // Synchronize the release to the fast clock
+    // Synchronize the release to the fast clock behind its gate
     fbc_rst_sync u_rst_sync (
-        .clk        (clk_fast),
+        .clk        (clk_core),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
         .sync_rst_n (rst_fast_n)

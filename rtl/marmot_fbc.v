@@ -169,7 +169,7 @@ module marmot_fbc #(
     );
 
     fbc_rstgen u_rstgen (
-        .clk_fast   (clk_fast),
+        .clk_core   (clk_core),
         .clk_bank   (clk_bank),
         .clk_list   (clk_list),
         .rst_n      (rst_n),

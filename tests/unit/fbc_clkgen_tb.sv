@@ -48,7 +48,7 @@ module fbc_clkgen_tb;
     );
 
     fbc_rstgen u_rstgen (
-        .clk_fast   (clk_fast),
+        .clk_core   (clk_core),
         .clk_bank   (clk_bank),
         .clk_list   (clk_list),
         .rst_n      (rst_n),

@@ -2,6 +2,7 @@
 module fbc_clkgen (
     input  wire clk_fast,
     input  wire rst_n,
+    input  wire rst_gate_n,
     input  wire test_mode,
     input  wire hclk,
     output wire clk_core,
@@ -34,9 +35,11 @@ module fbc_clkgen (
 
     // Run the divided clocks at the fast rate during a core reset
     // Their flops then see clock edges while the reset is low, so every one is reset even where a
-    // simulation starts with the reset already low and no edge on it.
-    assign bank_enable = bank_tick | ~rst_n;
-    assign list_enable = list_tick | ~rst_n;
+    // simulation starts with the reset already low and no edge on it. The enables take the synchronizer's
+    // own output rather than the core reset, whose buffer tree would come on top of a path that has a
+    // fast period less the insertion. The two differ only in test mode, where the gates pass every edge.
+    assign bank_enable = bank_tick | ~rst_gate_n;
+    assign list_enable = list_tick | ~rst_gate_n;
 
     // Gate the three core clocks
     fbc_clk_gate u_fast_gate (

@@ -3,7 +3,8 @@ module fbc_rst_sync (
     input  wire clk,
     input  wire rst_n,
     input  wire test_mode,
-    output wire sync_rst_n
+    output wire sync_rst_n,
+    output wire synced_n
 );
 
     reg stage1;
@@ -22,5 +23,6 @@ module fbc_rst_sync (
 
     // Bypass in test mode so that the reset pin is controllable
     assign sync_rst_n = test_mode ? rst_n : stage2;
+    assign synced_n   = stage2;
 
 endmodule

@@ -6,6 +6,7 @@ module fbc_rstgen (
     input  wire rst_n,
     input  wire test_mode,
     output wire rst_fast_n,
+    output wire rst_gate_n,
     output wire rst_bank_n,
     output wire rst_list_n
 );
@@ -18,7 +19,8 @@ module fbc_rstgen (
         .clk        (clk_core),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
-        .sync_rst_n (rst_fast_n)
+        .sync_rst_n (rst_fast_n),
+        .synced_n   (rst_gate_n)
     );
 
     // Release the divided domains at their first edge

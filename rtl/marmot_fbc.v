@@ -37,6 +37,7 @@ module marmot_fbc #(
     wire bank_tick;
     wire list_tick;
     wire rst_fast_n;
+    wire rst_gate_n;
     wire rst_bank_n;
     wire rst_list_n;
 
@@ -156,16 +157,17 @@ module marmot_fbc #(
     assign scan_out = 16'b0;
 
     fbc_clkgen u_clkgen (
-        .clk_fast  (clk_fast),
-        .rst_n     (rst_fast_n),
-        .test_mode (test_mode),
-        .hclk      (hclk),
-        .clk_core  (clk_core),
-        .clk_bank  (clk_bank),
-        .clk_list  (clk_list),
-        .bank_tick (bank_tick),
-        .list_tick (list_tick),
-        .hclk_int  (hclk_int)
+        .clk_fast   (clk_fast),
+        .rst_n      (rst_fast_n),
+        .rst_gate_n (rst_gate_n),
+        .test_mode  (test_mode),
+        .hclk       (hclk),
+        .clk_core   (clk_core),
+        .clk_bank   (clk_bank),
+        .clk_list   (clk_list),
+        .bank_tick  (bank_tick),
+        .list_tick  (list_tick),
+        .hclk_int   (hclk_int)
     );
 
     fbc_rstgen u_rstgen (
@@ -175,6 +177,7 @@ module marmot_fbc #(
         .rst_n      (rst_n),
         .test_mode  (test_mode),
         .rst_fast_n (rst_fast_n),
+        .rst_gate_n (rst_gate_n),
         .rst_bank_n (rst_bank_n),
         .rst_list_n (rst_list_n)
     );

@@ -13,6 +13,7 @@ module fbc_clkgen_tb;
     wire list_tick;
     wire hclk_int;
     wire rst_fast_n;
+    wire rst_gate_n;
     wire rst_bank_n;
     wire rst_list_n;
 
@@ -36,8 +37,9 @@ module fbc_clkgen_tb;
 
     fbc_clkgen u_clkgen (
         .clk_fast  (clk_fast),
-        .rst_n     (rst_fast_n),
-        .test_mode (test_mode),
+        .rst_n      (rst_fast_n),
+        .rst_gate_n (rst_gate_n),
+        .test_mode  (test_mode),
         .hclk      (hclk),
         .clk_core  (clk_core),
         .clk_bank  (clk_bank),
@@ -54,6 +56,7 @@ module fbc_clkgen_tb;
         .rst_n      (rst_n),
         .test_mode  (test_mode),
         .rst_fast_n (rst_fast_n),
+        .rst_gate_n (rst_gate_n),
         .rst_bank_n (rst_bank_n),
         .rst_list_n (rst_list_n)
     );

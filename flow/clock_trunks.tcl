@@ -225,8 +225,9 @@ proc leaf_sinks {net} {
 
 # Hang late clock gates higher in the leaf tree
 # The tree builder clusters a gate with the registers, so the gate and the buffers behind it come on
-# top of the leaf arrival. Each gate moves up one tree level at a time while that brings its registers
-# nearer to the mean of the plain registers of its tap.
+# top of the leaf arrival. Each gate goes up the tree while that brings its registers nearer to the mean
+# of the plain registers of its tap. The tree has inverting levels, so the gate lands only on a net of
+# the tap's phase, and only where that net keeps within the kit's fanout limit of 8.
 proc raise_clock_gates {tap_net sinks} {
   set plain {}
   set gates {}
@@ -241,12 +242,11 @@ proc raise_clock_gates {tap_net sinks} {
   foreach clock_pin $gates {
     set gate [$clock_pin getInst]
     set late [expr {[mean_arrival [leaf_sinks [[$gate findITerm GCLK] getNet]]] - $target}]
+    set net [$clock_pin getNet]
+    set inverted 0
     set levels 0
-    while {1} {
-      set net [$clock_pin getNet]
-      if {$net eq $tap_net} {
-        break
-      }
+    set chosen [list $net $late 0]
+    while {$net ne $tap_net} {
       set driver [[$net getFirstOutput] getInst]
       if {![string match clkbuf_* [$driver getName]]} {
         break
@@ -256,10 +256,20 @@ proc raise_clock_gates {tap_net sinks} {
       if {$gain > 2 * $late} {
         break
       }
-      $clock_pin disconnect
-      $clock_pin connect $upper
+      if {[string match *inv* [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net $upper
       set late [expr {$late - $gain}]
       incr levels
+      if {!$inverted && [llength [sinks_of $net]] < 8} {
+        set chosen [list $net $late $levels]
+      }
+    }
+    lassign $chosen net late levels
+    if {$levels > 0} {
+      $clock_pin disconnect
+      $clock_pin connect $net
     }
     puts [format "clock gate %s: up %d levels, registers %+.3f ns from the tap" [plain_name $gate] $levels $late]
   }

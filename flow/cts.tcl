@@ -71,27 +71,20 @@ set test_net [add_trunk_buffer hclk_test_south $hclk_x [expr {($core_y0 + $band_
 $test_input connect $test_net
 set hclk_net [[$mux findITerm X] getNet]
 
-# Give the divider and reset flops a net of their own
-# They sit on clk_fast ahead of the gates, so they are padded to the leaves' arrival below.
-set early_sinks {}
+# Check that only the divider gates hang on the clock pin
+# The divider and reset synchronizer flops run behind the fast gate, so every register reaches a trunk.
 foreach iterm [$fast_port_net getITerms] {
   set inst [$iterm getInst]
-  if {[lsearch -exact $trunk_buffers $inst] >= 0 || [string match *slgcp* [[$inst getMaster] getName]]} {
+  if {[$iterm isOutputSignal] || [lsearch -exact $trunk_buffers $inst] >= 0 || [string match *slgcp* [[$inst getMaster] getName]]} {
     continue
   }
-  lappend early_sinks $iterm
+  error "clock trunks: [plain_name $inst] hangs on the clk_fast pin ahead of the gates"
 }
-set early_driver [add_trunk_buffer divider_clock_root [expr {$core_x0 + 20.0}] $band_middle $fast_port_net]
-foreach iterm $early_sinks {
-  $iterm disconnect
-  $iterm connect $early_driver
-}
-puts "clock trunks: [llength $early_sinks] flops on clk_fast ahead of the gates"
 
 # Route the trunks double width and double spaced on Metal4 and Metal5
 # The rule goes on before the leaf trees, so that padding is timed on the wires that will be routed.
 # Tap nets get it after the leaf trees, because the nets that the tree builder adds behind a net take
-# over its layers. The divider flops' own net stays on the normal rule.
+# over its layers.
 set tap_net_names {}
 foreach clock [dict keys $clock_taps] {
   foreach net [dict get $clock_taps $clock] {
@@ -101,7 +94,7 @@ foreach clock [dict keys $clock_taps] {
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set ruled 0
 foreach net $trunk_nets {
-  if {[lsearch -exact $tap_net_names [$net getName]] >= 0 || $net eq $early_driver} {
+  if {[lsearch -exact $tap_net_names [$net getName]] >= 0} {
     continue
   }
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -128,7 +121,7 @@ foreach clock [dict keys $clock_taps] {
     lappend leaf_nets [$net getName]
   }
 }
-lappend leaf_nets [$hclk_net getName] [$early_driver getName]
+lappend leaf_nets [$hclk_net getName]
 set gated 0
 foreach inst [$block getInsts] {
   if {[string match *slgcp* [[$inst getMaster] getName]] && ![string match u_clkgen.* [$inst getName]]} {
@@ -143,7 +136,6 @@ foreach clock [dict keys $clock_taps] {
     dict set tap_sinks [$net getName] [sinks_of $net]
   }
 }
-set early_sinks [sinks_of $early_driver]
 set step [clock milliseconds]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
@@ -183,8 +175,6 @@ foreach clock [dict keys $clock_sinks] {
   pad_to $clock [dict get $clock_roots $clock] [dict get $clock_sinks $clock] $latest sg13g2_buf_2
 }
 
-# Pad the divider and reset flops to the fast leaves
-pad_to divider_clock $early_driver $early_sinks [mean_arrival [dict get $clock_sinks clk_fast]] sg13g2_buf_8
 report_step_time "padding" $step
 
 # Legalize and hold the tree cells that were placed here

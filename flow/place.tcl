@@ -12,6 +12,16 @@ unset_case_analysis [get_ports scan_en]
 # Buffer every port
 buffer_ports -inputs -outputs
 
+# Buffer the core reset, which buffer_ports leaves out
+# The buffer is held, because repair would otherwise take it out again.
+insert_buffer -buffer_cell sg13g2_buf_4 -net rst_n -buffer_name rst_n_port -net_name rst_n_port
+foreach iterm [[[ord::get_db_block] findNet rst_n] getITerms] {
+  if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    error "placement: rst_n still reaches [plain_name [$iterm getInst]] unbuffered"
+  }
+  [$iterm getInst] setDoNotTouch 1
+}
+
 # Place globally for timing
 # At 62% the rows outside the SRAMs hold cells at about 47% on average, so a target of 60% lets
 # units pack near their pins and still leaves room for the tree and repair.

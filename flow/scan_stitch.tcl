@@ -111,12 +111,51 @@ proc is_synchronizer {inst} {
   return [regexp {(^|\.)u_\w*sync\w*(\[\d+\])?\.} [plain_name $inst]]
 }
 
-# Move the last flop of a list that is no synchronizer to its end
+# Tell flops whose reset pin is tied off
+# Synthesis may share a tie cell through buffers, so the driver is traced back through them.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Move the last flop of a list that is no synchronizer and has a reset to its end
+# A chain that ends on a flop without a reset leaves scan_out unknown after reset while scan_en is low.
 proc end_on_plain_flop {flops} {
   set last [expr {[llength $flops] - 1}]
-  for {set index $last} {$index >= 0 && [is_synchronizer [lindex $flops $index]]} {incr index -1} {}
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set inst [lindex $flops $index]
+    if {![is_synchronizer $inst] && [has_reset $inst]} {
+      break
+    }
+  }
   if {$index < 0} {
-    error "scan stitch: a chain or segment holds only synchronizer flops"
+    error "scan stitch: a chain or segment holds no reset flop outside the synchronizers"
   }
   set moved [lindex $flops $index]
   return [concat [lreplace $flops $index $index] [list $moved]]
@@ -172,11 +211,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Give a flop's output pin a net
+set scan_q_count 0
 proc output_net {inst} {
   set pin [$inst findITerm Q]
   set net [$pin getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    set net [odb::dbNet_create [ord::get_db_block] "scan_q_[incr ::scan_q_count]"]
     $pin connect $net
   }
   return $net
@@ -196,8 +236,10 @@ proc port_buffer {port_name} {
       return [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${port_name}_buffer"]
-  set other [odb::dbNet_create $block "${port_name}_buffered"]
+  # Name the buffer without brackets, which parasitics files would read as a bus index
+  set plain [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${plain}_buffer"]
+  set other [odb::dbNet_create $block "${plain}_buffered"]
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $other
@@ -209,8 +251,22 @@ proc port_buffer {port_name} {
     [$buffer findITerm X] connect $net
     [$buffer findITerm A] connect $other
   }
+  # Place the buffer 10 um inside the pin, so that a wire joins the two
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  set die [[ord::get_db_block] getDieArea]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+  set inset [dbu 10.0]
+  if {$y - [$die yMin] < $inset} {
+    incr y $inset
+  } elseif {[$die yMax] - $y < $inset} {
+    incr y -$inset
+  } elseif {$x - [$die xMin] < $inset} {
+    incr x $inset
+  } else {
+    incr x -$inset
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
 }
@@ -241,10 +297,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $inst
     incr position
   }
+  $in_buffer setDoNotTouch 1
   set out_buffer [port_buffer "scan_out\[$chain\]"]
   set out_input [$out_buffer findITerm A]
   $out_input disconnect
   $out_input connect $link
+  $out_buffer setDoNotTouch 1
   puts "chain $chain: [llength $flops] flops, ends on [plain_name [lindex $flops end]]"
 }
 close $order

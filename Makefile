@@ -24,6 +24,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl views.tcl)
+FINAL := $(BUILD)/7_eco
 FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
 STAMP := flow/stamp.sh
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -35,12 +36,13 @@ PLACE_HOURS := 2
 CTS_HOURS := 2
 ROUTE_HOURS := 4
 FINISH_HOURS := 2
+ECO_HOURS := 2
 EQUIV_WALL_S := 1800
 export EQUIV_WALL_S
 
-STAGE_ENV = BUILD=$(abspath $(BUILD)) SDC=$(abspath $(FLOW_SDC)) NETLIST=$(abspath $(BUILD)/1_synth.v)
+STAGE_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL)) SDC=$(abspath $(FLOW_SDC)) NETLIST=$(abspath $(BUILD)/1_synth.v)
 
-.PHONY: all bench synth floorplan place cts route finish views equiv equiv-route equiv-final \
+.PHONY: all bench synth floorplan place cts route finish eco views equiv equiv-route equiv-final \
 	early signoff ci ci-signoff floorplan-check clean FORCE
 
 all: views
@@ -74,6 +76,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
+eco: $(FINAL).odb
 
 $(STAMPS)/floorplan: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
@@ -90,11 +93,15 @@ $(STAMPS)/route: FORCE | $(STAMPS)
 $(STAMPS)/finish: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/5_route.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
+$(STAMPS)/eco: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BUILD)/6_final.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb
 $(STAMPS)/cts: $(BUILD)/3_place.odb
 $(STAMPS)/route: $(BUILD)/4_cts.odb
 $(STAMPS)/finish: $(BUILD)/5_route.odb
+$(STAMPS)/eco: $(BUILD)/6_final.odb
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan | $(LOGS)
 	@echo "floorplan: $(BUILD)"
@@ -116,6 +123,19 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish | $(LOGS)
 	@echo "finish: $(BUILD)"
 	$(STAGE_ENV) timeout $(FINISH_HOURS)h $(ROUTE_SCRIPT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
+# Repair the last violations on the routed layout, which is then the final one
+# Setup and limits are repaired at both corners in the functional mode, then hold at the fast corner
+# alone in that mode, then hold in the shift mode.
+$(FINAL).odb: $(STAMPS)/eco | $(LOGS)
+	@echo "eco: $(BUILD)"
+	$(STAGE_ENV) ECO_INPUT=6_final ECO_OUTPUT=7_1_setup ECO_REPAIR=setup \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_setup.log
+	$(STAGE_ENV) ECO_INPUT=7_1_setup ECO_OUTPUT=7_2_hold ECO_REPAIR=hold CORNERS=fast \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_hold.log
+	$(STAGE_ENV) ECO_INPUT=7_2_hold ECO_OUTPUT=$(notdir $(FINAL)) ECO_REPAIR=hold ECO_GDS=1 \
+		SDC=$(abspath constraints/shift.sdc) \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
 # Netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
 	@echo "netlist: $@"
@@ -136,8 +156,8 @@ equiv-route: $(BUILD)/5_route.v $(BUILD)/reference_noscan.v
 	REMOVE_PORT=scan_out $(EQUIVALENCE) $(BUILD)/equiv/route $(BUILD)/reference_noscan.v $(BUILD)/5_route.v \
 		$(BUILD)/reference_noscan.findings $(BUILD)/synth_hints
 
-equiv-final: $(BUILD)/6_final.odb $(BUILD)/reference_noscan.v
-	REMOVE_PORT=scan_out $(EQUIVALENCE) $(BUILD)/equiv/final $(BUILD)/reference_noscan.v $(BUILD)/6_final.v \
+equiv-final: $(FINAL).odb $(BUILD)/reference_noscan.v
+	REMOVE_PORT=scan_out $(EQUIVALENCE) $(BUILD)/equiv/final $(BUILD)/reference_noscan.v $(FINAL).v \
 		$(BUILD)/reference_noscan.findings $(BUILD)/synth_hints
 
 # Constraints and taps on the placed design
@@ -153,43 +173,43 @@ floorplan-check: $(BUILD)/3_place.odb
 views: $(VIEWS)/$(DESIGN).v
 
 $(STAMPS)/views: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/6_final.odb flow/views.tcl $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(FINAL).odb flow/views.tcl $(CONSTRAINTS) -- $(THREADS)
 
-$(STAMPS)/views: $(BUILD)/6_final.odb
+$(STAMPS)/views: $(FINAL).odb
 
 $(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(VIEWS) $(LOGS)
 	@echo "views: $(VIEWS)"
 	$(STAGE_ENV) CORNER=slow $(ROUTE_SCRIPT) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
 	$(STAGE_ENV) CORNER=fast $(ROUTE_SCRIPT) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(FINAL).gds $(VIEWS)/$(DESIGN).gds
 	cp $(CONSTRAINTS) $(VIEWS)/
-	cp $(BUILD)/6_final.v $@
+	cp $(FINAL).v $@
 	ls -l $(VIEWS)
 
 # Scan chains of the final netlist
 DFT := build/dft
 SIMULATE := tools/simulate.sh
-FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_NETLIST := $(FINAL).v
 
-scan-shift: $(BUILD)/6_final.odb
+scan-shift: $(FINAL).odb
 	python3 scripts/scan_shift.py --simulate $(SIMULATE) --netlist $(FINAL_NETLIST) \
 		--chains $(BUILD)/scan_chains.txt --out $(DFT)/scan/final
 
-scan-shift-demo: $(BUILD)/6_final.odb
+scan-shift-demo: $(FINAL).odb
 	python3 scripts/scan_shift.py --simulate $(SIMULATE) --break-chains --netlist $(FINAL_NETLIST) \
 		--chains $(BUILD)/scan_chains.txt --out $(DFT)/scan/broken
 
 # Reset values of the RTL and netlists
-reset-check: $(BUILD)/1_synth.v $(BUILD)/6_final.odb
+reset-check: $(BUILD)/1_synth.v $(FINAL).odb
 	SIMULATE=$(SIMULATE) scripts/reset_check.sh --out $(DFT)/reset $(BUILD)/1_synth.v $(FINAL_NETLIST)
 
 reset-check-demo:
 	SIMULATE=$(SIMULATE) scripts/reset_check.sh --break-rtl --out $(DFT)/reset_broken
 
 # Clock insertion, skew and ratio-path skew at both corners
-clock-report: $(BUILD)/6_final.odb
-	LAYOUT=$(abspath $(BUILD)/6_final.odb) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_slow.log
-	LAYOUT=$(abspath $(BUILD)/6_final.odb) CORNER=fast $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_fast.log
+clock-report: $(FINAL).odb
+	LAYOUT=$(abspath $(FINAL).odb) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_slow.log
+	LAYOUT=$(abspath $(FINAL).odb) CORNER=fast $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_fast.log
 
 # Coverage of the bench
 coverage:
@@ -209,12 +229,19 @@ route-check-demo: $(BUILD)/5_route.odb
 .PHONY: route-check route-check-demo
 
 # Sign-off of the whole flow
-signoff: views equiv-final floorplan-check scan-shift reset-check clock-report
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG)
+# The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
+OWN_CHECKS := equiv-final floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report
+
+signoff: views
+	status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	echo "own checks and sign-off: exit $$status"; \
+	exit $$status
 
 # What CI runs on every landing
 ci-signoff:
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci: ci-signoff early floorplan-check route-check route-check-demo equiv-route
 

@@ -1,13 +1,16 @@
 # Timing ECO on the routed layout
 
-set input 6_final
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set repair $::env(ECO_REPAIR)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock milliseconds]
 set block [ord::get_db_block]
+puts "eco: $input to $output, $repair repair at [join $corners { and }], constraints [file tail $sdc]"
 
 # Time the layout as it stands
-time_extracted 7_eco_before "before eco"
+time_extracted ${output}_before "before eco"
 
 # Record every cell and the pins of every net
 proc net_pins {net} {
@@ -32,13 +35,25 @@ foreach net [$block getNets] {
 # Take out the fill cells
 remove_fillers
 
-# Repair limits, setup, then hold with the routing stage's margin
+# Repair limits and setup, or hold alone
 # Setup repair on global routes can leave a net over the fanout limit of 8, which only repair_design mends.
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, so setup and slew keep a margin
+# over the flow's nominal extraction.
 set step [clock milliseconds]
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+switch $repair {
+  setup {
+    repair_design -slew_margin 10
+    repair_timing -setup -setup_margin 0.1
+    repair_timing -hold -hold_margin 0.05
+  }
+  hold {
+    repair_timing -hold -hold_margin 0.05
+  }
+  default {
+    error "eco: unknown repair '$repair'"
+  }
+}
 report_step_time "repair" $step
 
 # Legalize only new and changed cells
@@ -93,8 +108,8 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -or_seed 1 -verbose 1
-check_antennas -report_file $build/reports/7_eco_antennas.rpt
+detailed_route -output_drc $build/reports/${output}_drc.rpt -or_seed 1 -verbose 1
+check_antennas -report_file $build/reports/${output}_antennas.rpt
 report_step_time "route" $step
 
 # Fill the rows again
@@ -102,17 +117,19 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-save_stage 7_eco
-write_verilog $build/7_eco.v
+save_stage $output
+write_verilog $build/$output.v
 
 # Time the repaired layout
-time_extracted 7_eco "after eco"
+time_extracted $output "after eco"
 report_design_area
-report_checks -path_delay max -group_path_count 5 -format end > $build/reports/7_eco_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $build/reports/7_eco_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $build/reports/${output}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $build/reports/${output}_hold.rpt
 
-# Merge the GDS
-set step [clock milliseconds]
-merge_gds 7_eco
-report_step_time "GDS merge" $step
+# Merge the GDS of the last round
+if {[info exists ::env(ECO_GDS)] && $::env(ECO_GDS)} {
+  set step [clock milliseconds]
+  merge_gds $output
+  report_step_time "GDS merge" $step
+}
 report_step_time "eco stage" $start

@@ -195,7 +195,7 @@ proc report_clock_slack {label} {
 
 # Worst hold slack at each corner
 proc report_hold_slack {label} {
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
     if {[llength $ends] == 0} {
       error "hold $label $corner: no paths"
@@ -228,11 +228,11 @@ proc merge_gds {name} {
   puts "gds: $::build/$name.gds"
 }
 
-# Time a routed layout on extracted wires at both corners
+# Time a routed layout on extracted wires at the loaded corners
 proc time_extracted {name label} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$name.spef
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     read_spef -corner $corner $::build/$name.spef
   }
   report_clock_slack $label

@@ -25,13 +25,18 @@ set scan_twins {
 }
 
 # Read Liberty per corner
-# The SRAMs ship no -40 C view, so the fast corner uses their 1.32 V, -55 C models.
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $sram_masters {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+# The SRAMs ship no -40 C view, so the fast corner uses their 1.32 V, -55 C models. A session that
+# repairs hold alone loads the fast corner alone, because with both loaded a divided clock takes the
+# slow corner's latency up to its gate at the fast corner too.
+set corners [env_or CORNERS {slow fast}]
+set cell_corner {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
+set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/[dict get $cell_corner $corner].lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib
+  }
 }
 
 # Read LEF and netlist, or the previous stage

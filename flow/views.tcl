@@ -32,7 +32,7 @@ foreach master $sram_masters {
 }
 
 # Read the final layout and its functional constraints, without input drivers
-read_db $build/6_final.odb
+read_db $build/$::env(FINAL).odb
 set ::clock_tree_built 1
 set ::timing_model_views 1
 read_sdc $::env(SDC)

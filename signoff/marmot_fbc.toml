@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/marmot_fbc/1_synth.v"
-def = "build/marmot_fbc/6_final.def"
-gds = "build/marmot_fbc/6_final.gds"
+def = "build/marmot_fbc/7_eco.def"
+gds = "build/marmot_fbc/7_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -39,3 +39,51 @@ workload = "test=workload"
 
 [decks]
 extra_rules = false
+
+# AHB-Lite inputs that a word-only register file does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize"]
+reason = "registers are word aligned and every access is taken as a word access, whatever ahb_hsize says (Marmot-FBC interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ, told apart from IDLE and BUSY by ahb_htrans[1] alone"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 19 (CLUSTER.COLUMN_DISTANCE), so the upper write data is never stored"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rstgen.u_rst_sync.stage1", "u_rstgen.u_rst_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released by the two-flop synchronizer on the fast clock"
+
+# Request, acknowledge and status levels between the fabric and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.cfg_req", "u_ahb.rd_req", "u_control.cfg_ack", "u_control.rd_ack", "u_control.core_ready",
+        "u_control.flush_busy", "u_control.reload_request", "u_control.core_in_reset"]
+reason = "four-phase request and acknowledge levels and slow status levels, each through a two-flop synchronizer"
+
+# Data held across the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cfg_addr", "u_ahb.cfg_data"]
+reason = "the fabric holds the configuration write from cfg_req rising until cfg_ack is seen, and the core loads it only on its synchronized cfg_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.rd_addr"]
+reason = "the fabric holds the read address from rd_req rising until rd_ack is seen, and the core uses it only on its synchronized rd_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.rd_data", "u_control.rd_error"]
+reason = "the core holds the read data and error from rd_ack rising until rd_req falls, and the fabric takes them only on its synchronized rd_ack"

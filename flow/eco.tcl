@@ -38,12 +38,14 @@ remove_fillers
 # Repair limits and setup, or hold alone
 # Setup repair on global routes can leave a net over the fanout limit of 8, which only repair_design mends.
 # Sign-off times the slow corner with 1.12 times the extracted capacitance, so setup and slew keep a margin
-# over the flow's nominal extraction.
+# over the flow's nominal extraction. The last setup misses are worth more than the little area that
+# closing them takes, so the repair is told to spend area more freely than its default.
 set step [clock milliseconds]
 global_route -start_incremental
 switch $repair {
   setup {
     repair_design -slew_margin 10
+    set_opt_config -area_per_period 20
     repair_timing -setup -setup_margin 0.1
     repair_timing -hold -hold_margin 0.05
   }

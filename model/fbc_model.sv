@@ -347,12 +347,15 @@ package fbc_model_pkg;
       return e.restarted ? e.restart_seq : e.alloc_seq;
     endfunction
 
+    // Drop a cell whose open line reaches LINE_MIN, or that has restarted past 255 since its allocation
     function bit covered(cell_t c);
       foreach (row_entries[i])
-        if (row_entries[i].key == {c.die, c.row} && row_entries[i].count >= int'(cfg.line_min))
+        if (row_entries[i].key == {c.die, c.row} &&
+            (row_entries[i].count >= int'(cfg.line_min) || row_entries[i].restarted))
           return 1;
       foreach (col_entries[i])
-        if (col_entries[i].key == {c.die, 8'b0, c.col} && col_entries[i].count >= int'(cfg.line_min))
+        if (col_entries[i].key == {c.die, 8'b0, c.col} &&
+            (col_entries[i].count >= int'(cfg.line_min) || col_entries[i].restarted))
           return 1;
       return 0;
     endfunction

@@ -9,7 +9,9 @@ module marmot_fbc_tb;
   real fast_period = 4.629;
   real hclk_period = 20.0;
   logic clk_fast = 0;
-  logic hclk = 0;
+  logic hclk_free = 0;
+  bit   hclk_from_fast = 0;
+  wire  hclk;
 
   initial begin
     void'($value$plusargs("period_ns=%f", fast_period));
@@ -18,11 +20,14 @@ module marmot_fbc_tb;
 
   initial begin
     #3.1;
-    forever #(hclk_period / 2.0) hclk = ~hclk;
+    forever #(hclk_period / 2.0) hclk_free = ~hclk_free;
   end
 
+  // In test mode the fabric runs on clk_fast, so the bench's AHB master follows it there
+  assign hclk = hclk_from_fast ? clk_fast : hclk_free;
+
   // Design
-  logic                rst_n = 1;
+  logic                rst_n = 0;
   logic [LANES-1:0]    lane_valid = 0;
   logic [64*LANES-1:0] lane_data = 0;
   wire  [LANES-1:0]    lane_ready;
@@ -121,6 +126,9 @@ module marmot_fbc_tb;
   int        rst_low_samples = 0;
   bit        held_pending = 0;
   bit [63:0] held_data = 0;
+  int        quiet_cycles = 2048;
+  longint    last_accept_cycle[LANES];
+  bit [63:0] results_seen[$];
 
   logic [LANES-1:0] lane_ready_seen = 0;
   logic             irq_seen = 0;
@@ -180,6 +188,7 @@ module marmot_fbc_tb;
           offered_cycles++;
           if (lane_ready[k] === 1'b1) begin
             sb.accept(k, lane_queue[k].pop_front(), fast_cycle);
+            last_accept_cycle[k] = fast_cycle;
             offer[k] = 0;
             accepted_total++;
             lane_accepted[k]++;
@@ -200,6 +209,7 @@ module marmot_fbc_tb;
       if (res_valid === 1'b1) begin
         if (res_ready) begin
           sb.result(res_data);
+          results_seen.push_back(res_data);
           results_total++;
         end else begin
           held_pending = 1;
@@ -309,6 +319,29 @@ module marmot_fbc_tb;
         n += lane_queue[k].size();
       return n;
     endfunction
+
+    // Check that lanes with equal traffic on one bank share it, and that none finishes while another holds half of its own
+    task automatic wait_lanes_fair(int limit_cycles, string where);
+      int start_size[LANES];
+      bit judged = 0;
+      foreach (start_size[k])
+        start_size[k] = lane_queue[k].size();
+      for (int waited = 0; queued() > 0 || offer.or() != 0; waited++) begin
+        @(negedge clk_fast);
+        if (waited > limit_cycles) begin
+          fail($sformatf("%s: lanes still hold %0d records after %0d cycles", where, queued(), limit_cycles));
+          return;
+        end
+        for (int k = 0; k < LANES && !judged; k++)
+          if (lane_queue[k].size() == 0 && !offer[k]) begin
+            judged = 1;
+            for (int j = 0; j < LANES; j++)
+              if (2 * lane_queue[j].size() > start_size[j])
+                fail($sformatf("%s: lane %0d finished while lane %0d still held %0d of its %0d records",
+                               where, k, j, lane_queue[j].size(), start_size[j]));
+          end
+      end
+    endtask
 
     task automatic wait_lanes_empty(int limit_cycles, string where);
       int waited = 0;
@@ -433,7 +466,7 @@ module marmot_fbc_tb;
       sb.core_reset();
       #(low_ns);
       rst_n = 1;
-      quiet_until = fast_cycle + 2048;
+      quiet_until = fast_cycle + quiet_cycles;
     endtask
 
     task automatic fabric_reset_pulse(int cycles);
@@ -458,6 +491,7 @@ module marmot_fbc_tb;
 
     task automatic start_block();
       // Let the reset synchronizers fill with ones first, so that the assertion below is an edge inside
+      rst_n = 1;
       #60;
       rst_n = 0;
       ahb_hresetn = 0;
@@ -470,6 +504,32 @@ module marmot_fbc_tb;
       rst_n = 1;
       quiet_until = fast_cycle + 2048;
       wait_core_ready("start");
+      clear_irq();
+    endtask
+
+    // Hold rst_n low from time zero, so that no falling edge resets the core's flops
+    task automatic power_on_block();
+      bit [31:0] data;
+      bit error;
+      int waits;
+      $display("[%0t] %s: power-on reset", $time, test_name);
+      ahb_hresetn = 0;
+      sb.core_reset();
+      host.reset();
+      #100;
+      @(negedge hclk);
+      ahb_hresetn = 1;
+      hclk_cycles(4);
+      read_reg(ADDR_STATUS, data);
+      if (data[STATUS_CORE_READY] || !data[STATUS_CORE_RESET])
+        fail($sformatf("STATUS %h during the power-on core reset", data));
+      ahb_read(ADDR_STAT_ACCEPTED, data, error, waits);
+      if (!error)
+        fail("STAT_ACCEPTED read during the power-on core reset did not end with ERROR");
+      hclk_cycles(4);
+      rst_n = 1;
+      quiet_until = fast_cycle + quiet_cycles;
+      wait_core_ready("power-on");
       clear_irq();
     endtask
 
@@ -671,10 +731,91 @@ module marmot_fbc_tb;
       end
       wait_lanes_empty(5000, "tag misses");
       flush_and_check("tag misses and spills");
+
+      // Take every merge entry past 255
+      $display("[%0t] lines: every merge entry past 255", $time);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      for (int round = 0; round < 9; round++)
+        for (int c = 0; c < 16; c++)
+          for (int k = 0; k < LANES; k++)
+            push(k, 8'(k), 16'(600 + 16 * k + c), 8'(40 + 16 * k + c), 32'hFFFF_FFFF);
+      wait_lanes_empty(5000, "entries past 255");
+      flush_and_check("every merge entry past 255");
+
+      // Age out entries in the cycles of hits that may overflow
+      // A hit near 255 must hold back the age eviction, or the two updates meet in one cycle.
+      $display("[%0t] lines: age evictions beside overflowing hits", $time);
+      configure(ADDR_AGE, 40);
+      for (int k = 0; k < LANES; k++) begin
+        int fresh = 0;
+        for (int i = 0; i < 2000; i++) begin
+          if ($urandom_range(3) == 0) begin
+            push(k, 8'(k), 16'(700 + fresh % 50), 8'(100 + fresh % 60), mask_of(2, fresh));
+            fresh++;
+          end else begin
+            push(k, 8'(k), 16'(800 + i % 4), 8'd90, 32'hFFFF_FFFF);
+          end
+        end
+      end
+      wait_lanes_empty(20000, "age evictions beside overflows");
+      sb.age_can_act();
+      flush_and_check("age evictions beside overflowing hits");
+
+      // Hold an old tail back with misses, then send a hit that overflows
+      // Each round allocates 15 entries, so over 16 rounds the hot entry sits once in every slot.
+      $display("[%0t] lines: age eviction against an overflowing hit in every slot", $time);
+      configure(ADDR_AGE, 12);
+      for (int k = 0; k < LANES; k++)
+        for (int round = 0; round < 16; round++) begin
+          bit [7:0] die = 8'(50 + k);
+          bit [15:0] row = 16'(1200 + 16 * k + round);
+          bit [7:0] first = 8'(15 * round);
+          push(k, die, row, first, mask_of(2));
+          for (int i = 0; i < 7; i++)
+            push(k, die, row, first + 8'd1, 32'hFFFF_FFFF);
+          for (int i = 2; i < 15; i++)
+            push(k, die, row, first + 8'(i), mask_of(2));
+          push(k, die, row, first + 8'd1, 32'hFFFF_FFFF);
+          wait_lanes_empty(1000, "overflowing hit against an age eviction");
+          fast_cycles(80);
+        end
+      sb.age_can_act();
+      flush_and_check("age eviction against an overflowing hit");
+      configure(ADDR_AGE, 0);
     endtask
 
     task automatic test_cells();
+      // Send compact clusters on every lane with AGE on, soon after the core reset
+      $display("[%0t] cells: clusters with AGE on", $time);
+      // Space a chain of 20 cells, each a neighbour of the next, so that one that ages out too early misses it
+      configure(ADDR_AGE, 3000);
+      configure(ADDR_LINE_MIN, 255);
+      for (int i = 0; i < 20; i++) begin
+        for (int k = 0; k < LANES; k++)
+          push(k, 8'(5 + k), 16'(10 + i % 2), 8'(20 + 2 * i), 32'h8);
+        fast_cycles(20);
+      end
+
+      // Add cells at the top row and column, whose neighbour bounds clip
+      for (int k = 0; k < LANES; k++) begin
+        push(k, 8'(5 + k), 16'hFFFF, 8'hFF, 32'h1);
+        push(k, 8'(5 + k), 16'hFFFE, 8'hFE, 32'h1);
+      end
+      wait_lanes_empty(1000, "clusters with AGE on");
+      flush_and_check("clusters with AGE on");
+
+      // Repeat every cell of a full window, in both orders
+      $display("[%0t] cells: repeats of every window slot", $time);
       configure(ADDR_AGE, 0);
+      configure(ADDR_LINE_MIN, 255);
+      for (int k = 0; k < LANES; k++)
+        for (int pass = 0; pass < 3; pass++)
+          for (int i = 0; i < 16; i++)
+            push(k, 8'(20 + k), 16'd900, 8'd50, 32'h1 << ((pass == 2) ? 15 - i : i));
+      wait_lanes_empty(2000, "window repeats");
+      flush_and_check("repeats of every window slot");
+      configure(ADDR_LINE_MIN, 4);
 
       // Compact cluster on an empty lane
       $display("[%0t] cells: compact cluster", $time);
@@ -759,7 +900,7 @@ module marmot_fbc_tb;
       for (int i = 0; i < 300; i++)
         for (int k = 0; k < LANES; k++)
           push(k, 0, row_in_bank(1, (i % 20) * 4 + k), 8'(k * 4 + (i % 4) * 16), random_mask(1 + $urandom_range(4)));
-      wait_lanes_empty(20000, "row bank conflicts");
+      wait_lanes_fair(20000, "row bank conflicts");
       if (stalled_cycles == start_stalled)
         fail("every lane on one bank and lane_ready never went low");
       $display("[%0t] conflicts: stalled %0d of %0d offered lane cycles", $time, stalled_cycles - start_stalled,
@@ -771,7 +912,7 @@ module marmot_fbc_tb;
         for (int k = 0; k < LANES; k++) begin
           push(k, 3, 16'(5000 + (i % 3)), 8'(6 + 4 * (i % 24)), random_mask(1 + $urandom_range(3)));
         end
-      wait_lanes_empty(20000, "column bank conflicts");
+      wait_lanes_fair(20000, "column bank conflicts");
       flush_and_check("column bank conflicts");
     endtask
 
@@ -835,6 +976,24 @@ module marmot_fbc_tb;
       res_mode = RES_RANDOM;
       res_ready_pct = 30;
       flush_and_check("spill buffer full");
+
+      // Close each list bank after one list cycle with a slow result port, so the classifier backs up often
+      $display("[%0t] pingpong: list timeout of one cycle", $time);
+      configure(ADDR_LIST_TIMEOUT, 1);
+      configure(ADDR_ROW_THRESH, 20);
+      configure(ADDR_COL_THRESH, 4095);
+      res_mode = RES_RANDOM;
+      res_ready_pct = 15;
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 300; i++) begin
+          if (i % 3 == 0)
+            push(k, 8'(k), 16'(3000 + i), 8'(k), 32'hFFFF_FFFF);
+          else
+            push(k, 8'(k), 16'(4000 + i), 8'(i), 32'h1 << (i % 32));
+        end
+      wait_lanes_empty(40000, "list timeout of one cycle");
+      flush_and_check("list timeout of one cycle");
+      configure(ADDR_LIST_TIMEOUT, 4096);
       res_mode = RES_ALWAYS;
     endtask
 
@@ -1164,6 +1323,30 @@ module marmot_fbc_tb;
       end
       sb.age_can_act();
       clear_irq();
+      flush_and_check("resets during transfers");
+
+      // Reset the core with records held at the blocked result port
+      $display("[%0t] core_reset: result port blocked", $time);
+      configure(ADDR_AGE, 0);
+      configure(ADDR_ROW_THRESH, 20);
+      configure(ADDR_COL_THRESH, 30);
+      configure(ADDR_LIST_TIMEOUT, 4);
+      res_mode = RES_HOLD;
+      for (int i = 0; i < 96; i++)
+        push(i % LANES, 8'(30 + i % LANES), 16'(2000 + 4 * i), 8'(i), 32'hFFFF_FFFF);
+      fast_cycles(4000);
+      if (res_valid !== 1'b1)
+        fail("no record waiting at the blocked result port before the core reset");
+      core_reset_pulse(200.0);
+      res_mode = RES_ALWAYS;
+      reload_model();
+      wait_core_ready("after a reset with the result port blocked");
+      clear_irq();
+      configure(ADDR_LIST_TIMEOUT, 4096);
+      for (int i = 0; i < 12; i++)
+        push(i % LANES, 8'(40 + i % LANES), 16'(3000 + 4 * i), 8'(i), 32'h0000_FFFF);
+      wait_lanes_empty(4000, "after a reset with the result port blocked");
+      flush_and_check("after a reset with the result port blocked");
     endtask
 
     task automatic test_fabric_reset();
@@ -1245,6 +1428,41 @@ module marmot_fbc_tb;
         wait_lanes_empty(30000, "after the reset");
         flush_and_check($sformatf("reset round %0d", round));
       end
+
+      // Enter test mode under both resets, so that every clock then runs from clk_fast
+      $display("[%0t] resets: test mode", $time);
+      rst_n = 0;
+      ahb_hresetn = 0;
+      ahb_hsel = 0;
+      ahb_htrans = 0;
+      sb.core_reset();
+      host.reset();
+      #100;
+      test_mode = 1;
+      hclk_period = fast_period;
+      hclk_from_fast = 1;
+      quiet_cycles = 1024;
+      #300;
+      @(negedge hclk);
+      ahb_hresetn = 1;
+      #7.3;
+      rst_n = 1;
+      quiet_until = fast_cycle + quiet_cycles;
+      wait_core_ready("test mode");
+      expect_reg(ADDR_ID, ID_VALUE, "ID in test mode");
+      expect_reg(ADDR_IRQ_STATUS, 32'h2, "CORE_READY_RISE in test mode", 32'h2);
+      clear_irq();
+      configure(ADDR_ROW_THRESH, 77);
+      expect_reg(ADDR_ROW_THRESH, 77, "ROW_LINE_THRESH in test mode");
+
+      // Reset the core alone in test mode, where rst_n acts directly
+      $display("[%0t] resets: core reset in test mode", $time);
+      core_reset_pulse(200.0);
+      expect_reg(ADDR_STATUS, 0, "STATUS right after a core reset in test mode", 32'h1);
+      reload_model();
+      wait_core_ready("after a core reset in test mode");
+      expect_reg(ADDR_ROW_THRESH, 77, "ROW_LINE_THRESH after a core reset in test mode");
+      clear_irq();
     endtask
 
     task automatic test_workload(bit overload);
@@ -1354,7 +1572,10 @@ module marmot_fbc_tb;
     end
     $display("[%0t] %s: seed %0d, fast period %0.3f ns", $time, test_name, seed, fast_period);
 
-    bench.start_block();
+    if (test_name == "resets")
+      bench.power_on_block();
+    else
+      bench.start_block();
     case (test_name)
       "lines":        bench.test_lines();
       "cells":        bench.test_cells();

@@ -226,8 +226,8 @@ proc leaf_sinks {net} {
 # Hang late clock gates higher in the leaf tree
 # The tree builder clusters a gate with the registers, so the gate and the buffers behind it come on
 # top of the leaf arrival. Each gate goes up the tree while that brings its registers nearer to the mean
-# of the plain registers of its tap. The tree has inverting levels, so the gate lands only on a net of
-# the tap's phase, and only where that net keeps within the kit's fanout limit of 8.
+# of the plain registers of its tap, and lands on the level that comes nearest. The tree has inverting
+# levels, so that level must carry the tap's phase and keep within the kit's fanout limit of 8.
 proc raise_clock_gates {tap_net sinks} {
   set plain {}
   set gates {}
@@ -262,7 +262,7 @@ proc raise_clock_gates {tap_net sinks} {
       set net $upper
       set late [expr {$late - $gain}]
       incr levels
-      if {!$inverted && [llength [sinks_of $net]] < 8} {
+      if {!$inverted && [llength [sinks_of $net]] < 8 && abs($late) < abs([lindex $chosen 1])} {
         set chosen [list $net $late $levels]
       }
     }

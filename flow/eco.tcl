@@ -37,20 +37,21 @@ remove_fillers
 
 # Repair limits and setup, or hold alone
 # Setup repair on global routes can leave a net over the fanout limit of 8, which only repair_design mends.
-# Sign-off times the slow corner with 1.12 times the extracted capacitance, so setup and slew keep a margin
-# over the flow's nominal extraction. The last setup misses are worth more than the little area that
-# closing them takes, so the repair is told to spend area more freely than its default.
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast one with 0.88
+# times it, so setup, slew, load and hold keep margins over the flow's nominal extraction. The last setup
+# misses are worth more than the little area that closing them takes, so the repair is told to spend
+# area more freely than its default.
 set step [clock milliseconds]
 global_route -start_incremental
 switch $repair {
   setup {
-    repair_design -slew_margin 10
-    set_opt_config -area_per_period 20
-    repair_timing -setup -setup_margin 0.1
+    repair_design -slew_margin 10 -cap_margin 10
+    set_opt_config -area_per_period 50
+    repair_timing -setup -setup_margin 0.15
     repair_timing -hold -hold_margin 0.05
   }
   hold {
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin 0.1
   }
   default {
     error "eco: unknown repair '$repair'"

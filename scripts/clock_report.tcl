@@ -106,8 +106,12 @@ switch $parasitics {
     if {!$routed} {
       fail "extraction asked for, but the clock nets have no wires"
     }
+    # Extraction alone leaves the timer on its estimates, so the parasitics go through a SPEF file
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $layout].clock_report_$corner.spef
+    write_spef $spef
+    read_spef $spef
   }
   placement {
     estimate_parasitics -placement

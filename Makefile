@@ -230,11 +230,13 @@ route-check-demo: $(BUILD)/5_route.odb
 
 # Sign-off of the whole flow
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS :=
 OWN_CHECKS := equiv-final floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report
 
 signoff: views
 	status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	echo "own checks and sign-off: exit $$status"; \
 	exit $$status

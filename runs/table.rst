@@ -67,3 +67,43 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 105,405 synthesized
      - 62% floorplan, 65% after the tree
+   * - ``build/marmot_fbc`` (first whole sign-off)
+     - ``7061efb``, ECO of that commit
+     - routed GDS, ECO, whole sign-off
+     - sign-off: setup -0.059 (func, slow)
+     - 
+     - sign-off: -0.493 (shift), -0.040 (func, fast)
+     - none over real capacity
+     - 0 (sign-off drc and routing pass)
+     - 105,402 synthesized, 129,433 placed
+     - 64.9% final
+   * - ``build/run_b`` (tree and stitch fixes)
+     - RTL of ``880bd92``, flow of ``4246b1b``
+     - routed GDS, ECO
+     - -1.118 at the tree (divider gate enables); ECO +0.035 / +0.331 / +1.166 / +7.839
+     - 
+     - shift mode closed by the ECO (-0.220 before)
+     - none over real capacity
+     - 0
+     - not counted
+     - not counted
+   * - ``build/run_c``
+     - RTL of ``49c6434``, flow of ``00fb5d5``
+     - routed GDS, ECO, whole sign-off
+     - -0.020 / +0.448 / +0.795 / +8.000 (global route); sign-off setup -0.093, recovery -0.066
+     - 
+     - sign-off: -0.035 (shift, fast)
+     - none over real capacity
+     - 0 (sign-off drc and routing pass)
+     - 104,844 synthesized, 130,866 placed
+     - 65.2% final
+   * - ``build/run_d``, and the release run (clean clone)
+     - RTL of ``49c6434``, flow of ``2581a47``; release run on ``fda5453``, same layout
+     - routed GDS, ECO, whole sign-off
+     - -0.014 after the ECO (flow); sign-off setup -0.104, recovery -0.066
+     - 
+     - closed in both modes at sign-off
+     - none over real capacity
+     - 0
+     - see the release run
+     - see the release run

@@ -321,9 +321,8 @@ The phase counter and the reset synchronizer run on ``clk_core``, behind the alw
 flops therefore hang on the fast trunk with the registers that read ``bank_tick``, ``list_tick`` and
 ``rst_fast_n``, and only the three gates and the fabric clock mux load the ``clk_fast`` pin. The enables of
 the bank and list gates then come from registers at the leaf latency and are captured at the gates near the
-pin, which leaves them a fast period less the insertion. Padding the counter flops to the leaf latency from
-placement estimates instead put them 0.7 ns after the extracted leaves (run ``build/marmot_fbc``, commit
-``7061efb``).
+pin, which leaves them a fast period less the insertion. The flow no longer needs a padding net of its
+own for these flops.
 
 Every crossing among the three synchronous clocks is timed at one period of the faster clock, with no
 multicycle path. A crossing is captured beside its source in the destination domain and then travels in the

@@ -43,9 +43,12 @@ Causes and fixes
      - the ECO stage repairs in three rounds (setup and limits, hold at the fast corner alone, hold in the
        shift mode) with margins
    * - own clock report: clk_fast skew 0.846 ns, ratio-path skew 0.758 ns
-     - the divider and reset synchronizer flops sat on the clock pin and were padded to the leaves from
-       placement estimates
-     - RTL ``880bd92``: they run on ``clk_core`` and hang on the fast trunk
+     - not a fault of the layout. The report then extracted the wires but never handed them to the timer
+       (mended in ``e85c57e``). Read again with the mended report, the same layout gives clk_fast skew
+       0.246 ns and ratio-path skew 0.172 ns, within the limits
+     - RTL ``880bd92`` was made on the wrong figures: the divider and reset synchronizer flops run on
+       ``clk_core`` and hang on the fast trunk. It is kept, because ``49c6434`` builds on it and the
+       padding net is gone
    * - own four-state reset check on the layout netlist
      - 15 chains ended on flops without a reset
      - every chain ends on a flop whose reset is driven
@@ -117,6 +120,9 @@ What is still open
   trunks, or a retiming stage per lane, are the candidates.
 * The test-mode section of ``test=resets`` fails in gate-level simulation of both netlists (the core stays
   in reset, STATUS 0x0C), while the RTL passes. It is not diagnosed.
+* clk_fast skew grew from 0.246 ns (``build/marmot_fbc``, mended report) to 0.577 ns in the release run.
+  The fanout limit on raised clock gates, which the electrical check asked for, leaves half of the lane
+  gates 0.35 to 0.40 ns late. This is the same cause as the setup miss above.
 * The signoff command's clock skew figure reads 1.222 ns where the own report, from the register and SRAM
   clock pins, reads 0.578 ns for clk_fast. The clocks check passes.
 * The IR drop is static, fed over the block's 71 pin shapes of each supply on TopMetal1. The chip's real

@@ -24,15 +24,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.0f um2 with scan flops, macros %.0f um2 (%d)" $cell_area $macro_area [llength $macros]]
 
-# Size the core at 62% and 4:1, snapped to rows and sites
-set utilization 0.62
+# Take the core frozen at RTL freeze
+# The outline was sized at 62% and 4:1 from the frozen netlist's cells with scan flops (1,908,417 um2) and
+# the SRAMs (2,563,645 um2), and stays fixed since then: a later fix raises utilization, not the outline.
 set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt(4.0 * $core_area)}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_width / 4.0 / $row_height))}]
+set sites 11190
+set rows 355
 # Start the core on the site grid, so that the margins are exact and the die corner sits just off the origin.
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -50,8 +49,10 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height \
-  [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um (%.0f um2), utilization %.2f%%" $core_width $core_height \
+  [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] \
+  [expr {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin)}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make tracks on the cells' grid
 # The platform's own Metal1 to Metal5 pitches miss the cell pins, which slows the router by a third.

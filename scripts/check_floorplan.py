@@ -8,6 +8,10 @@ import sys
 
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
+# The outline frozen at RTL freeze, and the most that a later fix may fill it before it needs a new one
+FROZEN_CORE_UM = (5371.20, 1341.90)
+DIE_AREA_GOAL_UM2 = 7350000
+UTILIZATION_CEILING = 0.66
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.01
 DIE_MARGIN_UM = 10.0
@@ -155,14 +159,18 @@ def check_outline(report, floorplan, masters, row_height):
             raise CheckError(f"{name}: master {component['master']} is in no LEF")
         cells += master["width"] * master["height"]
     utilization = cells / area
-    report.item("utilization at the floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{100 * utilization:.2f}% (target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
+    report.item("utilization at the floorplan", UTILIZATION - UTILIZATION_TOLERANCE <= utilization <= UTILIZATION_CEILING,
+                f"{100 * utilization:.2f}% of the frozen outline (started at {100 * UTILIZATION:.0f}%, at most {100 * UTILIZATION_CEILING:.0f}%)")
+    report.item("frozen core", all(abs(a - b) < 0.01 for a, b in zip((width, height), FROZEN_CORE_UM)),
+                f"{width:.2f} x {height:.2f} um (frozen {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f})")
     aspect = width / height
     report.item("outline aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE, f"{width:.2f} x {height:.2f} um, {aspect:.3f}:1")
     die = floorplan["die"]
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
     report.item("die margin", all(abs(m - DIE_MARGIN_UM) < 0.01 for m in margins),
                 "west, south, east, north " + ", ".join(f"{m:.2f}" for m in margins) + " um")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.item("die area", die_area <= DIE_AREA_GOAL_UM2, f"{die_area:,.0f} um2 (at most {DIE_AREA_GOAL_UM2:,})")
     return core
 
 

@@ -23,6 +23,7 @@ name = "fast_1p32V_m40C"
 role = "fast"
 
 # Functional clocks, setup uncertainty 3% of each period, hold 50 ps
+# The bank and list periods are exactly two and four fast periods, as the divider makes them.
 [[timing.clock]]
 name = "clk_fast"
 modes = ["func"]
@@ -32,13 +33,13 @@ uncertainty_ns = [0.05, 0.139]
 [[timing.clock]]
 name = "clk_bank"
 modes = ["func"]
-period_ns = 9.259
+period_ns = 9.258
 uncertainty_ns = [0.05, 0.278]
 
 [[timing.clock]]
 name = "clk_list"
 modes = ["func"]
-period_ns = 18.518
+period_ns = 18.516
 uncertainty_ns = [0.05, 0.556]
 
 [[timing.clock]]
@@ -85,3 +86,8 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_lane_rate_pct"
 min = 100
+
+# Outline at RTL freeze: 4:1 at 62% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 7350000

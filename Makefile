@@ -16,7 +16,7 @@ THREADS := 8
 export THREADS
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -135,6 +135,11 @@ $(FINAL).odb: $(STAMPS)/eco | $(LOGS)
 	$(STAGE_ENV) ECO_INPUT=7_2_hold ECO_OUTPUT=$(notdir $(FINAL)) ECO_REPAIR=hold ECO_GDS=1 \
 		SDC=$(abspath constraints/shift.sdc) \
 		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	for corner in slow fast; do for mode in func shift; do \
+		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) \
+			timeout 1h $(ROUTE_SCRIPT) flow/final_timing.tcl > $(LOGS)/7_eco_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+		cat $(BUILD)/reports/$(notdir $(FINAL))_timing_$${mode}_$$corner.txt; \
+	done; done
 
 # Netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
@@ -217,14 +222,19 @@ coverage:
 
 .PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report coverage
 
-# Slack, hold and router violations of the routed stage against the pending list
-route-check: $(BUILD)/5_route.odb
-	python3 scripts/check_route.py $(LOGS)/5_route.log signoff/pending
+# Router violations, unrouted nets and extracted slack of the final layout against the pending list
+FINAL_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/$(notdir $(FINAL))_timing_$(mode)_$(corner).txt))
 
-# Show the route check failing on a log with one clock made negative
-route-check-demo: $(BUILD)/5_route.odb
-	sed -E 's/^(slack global route clk_bank: )[0-9.-]+/\1-0.500/' $(LOGS)/5_route.log > $(BUILD)/route_bad.log
-	! python3 scripts/check_route.py $(BUILD)/route_bad.log signoff/pending
+route-check: $(FINAL).odb
+	python3 scripts/check_route.py --log $(LOGS)/7_eco.log --pending signoff/pending $(FINAL_TIMING)
+
+# Show the route check failing on a negative slack and on a log without the unrouted-net count
+route-check-demo: $(FINAL).odb
+	sed -E 's/: [0-9.-]+ ns at /: -0.500 ns at /' $(word 1,$(FINAL_TIMING)) > $(BUILD)/route_bad_timing.txt
+	! python3 scripts/check_route.py --log $(LOGS)/7_eco.log --pending signoff/pending \
+		$(BUILD)/route_bad_timing.txt $(wordlist 2,4,$(FINAL_TIMING))
+	grep -v '^unrouted nets:' $(LOGS)/7_eco.log > $(BUILD)/route_bad.log
+	! python3 scripts/check_route.py --log $(BUILD)/route_bad.log --pending signoff/pending $(FINAL_TIMING)
 
 .PHONY: route-check route-check-demo
 
@@ -245,7 +255,7 @@ signoff: views
 ci-signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff early floorplan-check route-check route-check-demo equiv-route
+ci: ci-signoff early floorplan-check route-check route-check-demo equiv-final
 
 clean:
 	rm -rf $(BUILD)

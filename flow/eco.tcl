@@ -9,8 +9,11 @@ set start [clock milliseconds]
 set block [ord::get_db_block]
 puts "eco: $input to $output, $repair repair at [join $corners { and }], constraints [file tail $sdc]"
 
-# Time the layout as it stands
-time_extracted ${output}_before "before eco"
+# Time the layout as it stands, on the parasitics that the stage before extracted from it
+read_corners $input
+report_clock_slack "before eco"
+report_hold_slack "before eco"
+report_tns
 
 # Record every cell and the pins of every net
 proc net_pins {net} {
@@ -37,17 +40,16 @@ remove_fillers
 
 # Repair limits and setup, or hold alone
 # Setup repair on global routes can leave a net over the fanout limit of 8, which only repair_design mends.
-# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast one with 0.88
-# times it, so setup, slew, load and hold keep margins over the flow's nominal extraction. The last setup
-# misses are worth more than the little area that closing them takes, so the repair is told to spend
-# area more freely than its default.
+# The parasitics are sign-off's, scaled by corner, so the margins only cover the change that routing the
+# repaired nets again brings. The last setup misses are worth more than the little area that closing them
+# takes, so the repair is told to spend area more freely than its default.
 set step [clock milliseconds]
 global_route -start_incremental
 switch $repair {
   setup {
     repair_design -slew_margin 10 -cap_margin 10
     set_opt_config -area_per_period 50
-    repair_timing -setup -setup_margin 0.15
+    repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
   }
   hold {
@@ -113,6 +115,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route -output_drc $build/reports/${output}_drc.rpt -or_seed 1 -verbose 1
 check_antennas -report_file $build/reports/${output}_antennas.rpt
+report_unrouted
 report_step_time "route" $step
 
 # Fill the rows again

@@ -206,6 +206,23 @@ proc report_hold_slack {label} {
   }
 }
 
+# Count signal nets with two or more pins and no wire
+proc report_unrouted {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
+    }
+  }
+  puts "unrouted nets: [llength $unrouted]"
+  foreach name [lrange $unrouted 0 9] {
+    puts "  unrouted $name"
+  }
+}
+
 # Merge a stage's DEF with the cell and SRAM GDS in KLayout
 # The technology file is made for each run, because its LEF paths count from the DEF's folder.
 # The SRAM LEFs also name bit-cell placeholders that their GDS does not hold, so those stay empty.
@@ -228,13 +245,106 @@ proc merge_gds {name} {
   puts "gds: $::build/$name.gds"
 }
 
-# Time a routed layout on extracted wires at the loaded corners
-proc time_extracted {name label} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::build/$name.spef
+# Capacitance scale of each corner
+# Sign-off extracts IHP's nominal rules and scales every capacitance by 1.12 at the slow corner (max RC) and
+# by 0.88 at the fast one (min RC), the spread of the kit's other rule sets. The flow's estimates and
+# extractions use the same scales, so that its repairs aim at the figures that sign-off reads.
+set rc_scale {slow 1.12 fast 0.88}
+
+# Resistance of each cut layer, in ohms, as the technology LEF states it
+# The platform's wire settings give the vias a tenth of that, and sign-off takes the LEF's figure.
+proc lef_cut_resistance {} {
+  set file [open $::platform/lef/sg13g2_tech.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set found [dict create]
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {$layer ne "" && [regexp "^END $layer\\s*\$" $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
   }
+  if {[dict size $found] == 0} {
+    error "lef_cut_resistance: no cut layer resistance in the technology LEF"
+  }
+  return $found
+}
+
+# Set each corner's wire RC for estimates
+# The platform's layer and wire figures are taken as nominal and scaled like sign-off's extraction, and
+# the vias get the LEF's resistance, in kilohms as the session counts.
+proc set_corner_rc {} {
+  set file [open $::platform/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set cuts [lef_cut_resistance]
+  set count 0
+  foreach corner $::corners {
+    set scale [dict get $::rc_scale $corner]
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        incr count
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+        set_wire_rc $kind -corner $corner -resistance $r -capacitance [expr {$c * $scale}]
+        incr count
+      } elseif {[regexp {^set_layer_rc -via (\S+) -resistance} $line -> via]} {
+        set_layer_rc -via $via -corner $corner -resistance [expr {[dict get $cuts $via] / 1000.0}]
+        incr count
+      } elseif {[regexp {^set_} $line]} {
+        error "set_corner_rc: cannot read '$line'"
+      }
+    }
+  }
+  puts "wire RC: $count settings for [join $::corners { and }], capacitance scaled by corner"
+}
+
+# Extract a routed layout as sign-off does, and read each corner's scaled parasitics
+# The layout's DEF is extracted in OpenROAD, as sign-off does it, because the router's own extraction
+# read setup 35 ps worse than sign-off's on the same layout. Every corner's file is written, whichever
+# corners are loaded, so that the next ECO round starts from them.
+proc extract_corners {name def} {
+  set step [clock milliseconds]
+  set nominal $::build/$name.spef
+  if {[catch {exec env DEF=$def SPEF=$nominal openroad -no_init -exit [file join $::flow_dir extract.tcl] \
+      >& $::build/reports/${name}_extract.log} message]} {
+    error "extraction of $name failed: $message"
+  }
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  if {[string first "*C_UNIT 1 PF" $text] < 0 || [string first "*D_NET" $text] < 0} {
+    error "extract_corners: $name.spef has no routed net or no '*C_UNIT 1 PF' line to scale"
+  }
+  dict for {corner scale} $::rc_scale {
+    set file [open $::build/${name}_$corner.spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $file
+  }
+  read_corners $name
+  report_step_time "extraction of $name" $step
+}
+
+# Read each loaded corner's scaled parasitics
+proc read_corners {name} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}
+
+# Time a routed layout on extracted wires at the loaded corners
+proc time_extracted {name label {def ""}} {
+  if {$def eq ""} {
+    set def $::build/$name.def
+  }
+  extract_corners $name $def
   report_clock_slack $label
   report_hold_slack $label
   report_tns

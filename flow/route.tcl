@@ -37,6 +37,7 @@ report_step_time "detailed route" $step
 
 # Check antennas on the routed nets
 check_antennas -report_file $build/reports/5_route_antennas.rpt
+report_unrouted
 
 save_stage 5_route
 report_step_time "routing stage" $start

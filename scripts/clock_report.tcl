@@ -59,7 +59,7 @@ switch $corner {
   }
 }
 puts "clock report: $corner corner, $layout"
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+read_liberty $platform/lib/$cell_lib.lib
 foreach master $sram_masters {
   read_liberty $kit/sg13g2_sram/lib/${master}_$sram_lib.lib
 }
@@ -106,11 +106,23 @@ switch $parasitics {
     if {!$routed} {
       fail "extraction asked for, but the clock nets have no wires"
     }
-    # Extraction alone leaves the timer on its estimates, so the parasitics go through a SPEF file
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Extract the layout's DEF as sign-off does, and scale the capacitance to the corner
+    # Extraction alone leaves the timer on its estimates, so the parasitics go through a SPEF file.
+    source $root/flow/lib.tcl
     set spef [file rootname $layout].clock_report_$corner.spef
-    write_spef $spef
+    if {[catch {exec env DEF=[file rootname $layout].def SPEF=$spef openroad -no_init -exit $root/flow/extract.tcl \
+        >& [file rootname $layout].clock_report_${corner}_extract.log} message]} {
+      fail "extraction failed: $message"
+    }
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+      fail "$spef has no '*C_UNIT 1 PF' line to scale"
+    }
+    set file [open $spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $rc_scale $corner] PF"] $text]
+    close $file
     read_spef $spef
   }
   placement {
@@ -172,6 +184,22 @@ if {$corner eq "slow"} {
     }
     report_figure "$clock insertion" $latest $insertion_limit $insertion_target
     report_figure "$clock skew" [expr {$latest - $earliest}] $skew_limit $skew_target
+  }
+
+  # Report the leaf skew inside each lane
+  set lanes [dict create]
+  foreach sink [dict get $sinks clk_fast] {
+    if {[regexp {^g_lane\[(\d+)\]\.} [string map {\\ {}} [lindex $sink 1]] -> lane]} {
+      dict lappend lanes $lane [lindex $sink 0]
+    }
+  }
+  if {[dict size $lanes] == 0} {
+    fail "no clk_fast sink lies in a lane"
+  }
+  foreach lane [lsort -integer [dict keys $lanes]] {
+    set ordered [lsort -real [dict get $lanes $lane]]
+    puts [format "clk_fast in lane %d: %d sinks, arrival %.3f to %.3f ns, skew %.3f ns" $lane [llength $ordered] \
+      [lindex $ordered 0] [lindex $ordered end] [expr {[lindex $ordered end] - [lindex $ordered 0]}]]
   }
 }
 

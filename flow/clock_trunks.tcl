@@ -223,58 +223,6 @@ proc leaf_sinks {net} {
   return $found
 }
 
-# Hang late clock gates higher in the leaf tree
-# The tree builder clusters a gate with the registers, so the gate and the buffers behind it come on
-# top of the leaf arrival. Each gate goes up the tree while that brings its registers nearer to the mean
-# of the plain registers of its tap, and lands on the level that comes nearest. The tree has inverting
-# levels, so that level must carry the tap's phase and keep within the kit's fanout limit of 8.
-proc raise_clock_gates {tap_net sinks} {
-  set plain {}
-  set gates {}
-  foreach iterm $sinks {
-    if {[string match *slgcp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates $iterm
-    } else {
-      lappend plain $iterm
-    }
-  }
-  set target [mean_arrival $plain]
-  foreach clock_pin $gates {
-    set gate [$clock_pin getInst]
-    set late [expr {[mean_arrival [leaf_sinks [[$gate findITerm GCLK] getNet]]] - $target}]
-    set net [$clock_pin getNet]
-    set inverted 0
-    set levels 0
-    set chosen [list $net $late 0]
-    while {$net ne $tap_net} {
-      set driver [[$net getFirstOutput] getInst]
-      if {![string match clkbuf_* [$driver getName]]} {
-        break
-      }
-      set upper [[$driver findITerm A] getNet]
-      set gain [expr {[pin_arrival [$net getFirstOutput]] - [pin_arrival [$upper getFirstOutput]]}]
-      if {$gain > 2 * $late} {
-        break
-      }
-      if {[string match *inv* [[$driver getMaster] getName]]} {
-        set inverted [expr {!$inverted}]
-      }
-      set net $upper
-      set late [expr {$late - $gain}]
-      incr levels
-      if {!$inverted && [llength [sinks_of $net]] < 8 && abs($late) < abs([lindex $chosen 1])} {
-        set chosen [list $net $late $levels]
-      }
-    }
-    lassign $chosen net late levels
-    if {$levels > 0} {
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    puts [format "clock gate %s: up %d levels, registers %+.3f ns from the tap" [plain_name $gate] $levels $late]
-  }
-}
-
 # Sinks of a net
 proc sinks_of {net} {
   set found {}

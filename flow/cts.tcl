@@ -113,8 +113,9 @@ puts "clock trunks: [llength $trunk_buffers] trunk cells"
 report_step_time "trunks" $step
 
 # Build the leaf trees below the taps, bounded in skew
-# Nets behind the power clock gates are listed too, because the tree builder leaves out any net that
-# the list does not name.
+# The nets behind the lane and unit clock gates are left off the list, so that the tree builder builds them
+# as branches of their tap's tree and balances them against its plain registers. Listed as nets of their
+# own, each got a tree of its own behind a gate that hung among the registers of a leaf, 0.4 ns late.
 set leaf_nets {}
 foreach clock [dict keys $clock_taps] {
   foreach net [dict get $clock_taps $clock] {
@@ -122,14 +123,7 @@ foreach clock [dict keys $clock_taps] {
   }
 }
 lappend leaf_nets [$hclk_net getName]
-set gated 0
-foreach inst [$block getInsts] {
-  if {[string match *slgcp* [[$inst getMaster] getName]] && ![string match u_clkgen.* [$inst getName]]} {
-    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
-    incr gated
-  }
-}
-puts "clock trunks: [llength $leaf_nets] nets for the leaf trees, $gated behind clock gates"
+puts "clock trunks: [llength $leaf_nets] nets for the leaf trees"
 set tap_sinks [dict create]
 foreach clock [dict keys $clock_taps] {
   foreach net [dict get $clock_taps $clock] {
@@ -140,14 +134,6 @@ set step [clock milliseconds]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
 report_step_time "leaf trees" $step
-
-# Bring the registers behind clock gates in line with their tap
-estimate_parasitics -placement
-foreach clock [dict keys $clock_taps] {
-  foreach net [dict get $clock_taps $clock] {
-    raise_clock_gates $net [dict get $tap_sinks [$net getName]]
-  }
-}
 
 # Pad early taps to the latest tap of their clock
 set step [clock milliseconds]

@@ -615,6 +615,52 @@ module marmot_fbc_tb;
       lane_queue[lane].push_back(fail_record(die, row, col, mask));
     endfunction
 
+    function automatic bit [63:0] cell_record(bit [3:0] kind, int lane, bit [7:0] die, bit [15:0] row, bit [7:0] col,
+                                              bit [4:0] bit_index, int count = 0);
+      return {kind, 4'(lane), die, row, col, 3'b0, bit_index, 4'b0, 12'(count)};
+    endfunction
+
+    // Compare the cell records received since `first` with an exact list
+    function automatic void expect_cell_records(int first, bit [63:0] expected[$], string where);
+      int wanted[bit [63:0]];
+      int unexpected = 0;
+      int missing = 0;
+      foreach (expected[i])
+        wanted[expected[i]]++;
+      for (int i = first; i < results_seen.size(); i++) begin
+        bit [63:0] r = results_seen[i];
+        if (r[63:60] != TYPE_SINGLE && r[63:60] != TYPE_CLUSTER)
+          continue;
+        if (wanted.exists(r) && wanted[r] > 0) begin
+          wanted[r]--;
+        end else begin
+          unexpected++;
+          if (unexpected <= 8)
+            sb.error($sformatf("%s: unexpected cell record %s", where, record_text(r)));
+        end
+      end
+      foreach (wanted[r])
+        if (wanted[r] > 0) begin
+          missing++;
+          if (missing <= 8)
+            sb.error($sformatf("%s: missing cell record %s", where, record_text(r)));
+        end
+      $display("[%0t] %s: %0d cell records expected, %0d unexpected, %0d missing", $time, where, expected.size(),
+               unexpected, missing);
+    endfunction
+
+    // Offer one record on each lane in fast cycle `cycle`, or as soon after as the lane takes it
+    task automatic offer_lanes(longint cycle, bit [63:0] records[LANES], output longint taken[LANES]);
+      while (fast_cycle < cycle - 1)
+        @(negedge clk_fast);
+      #(fast_period * 0.3);
+      for (int k = 0; k < LANES; k++)
+        lane_queue[k].push_back(records[k]);
+      wait_lanes_empty(400, "timed record");
+      for (int k = 0; k < LANES; k++)
+        taken[k] = last_accept_cycle[k];
+    endtask
+
     function automatic void row_at(int bank, int index, int tag, output bit [7:0] die, output bit [15:0] row);
       row_from_word(bank, index, 12'(tag), die, row);
     endfunction
@@ -786,6 +832,9 @@ module marmot_fbc_tb;
     endtask
 
     task automatic test_cells();
+      int first_result;
+      bit [63:0] expected[$];
+
       // Send compact clusters on every lane with AGE on, soon after the core reset
       $display("[%0t] cells: clusters with AGE on", $time);
       // Space a chain of 20 cells, each a neighbour of the next, so that one that ages out too early misses it
@@ -818,14 +867,16 @@ module marmot_fbc_tb;
       configure(ADDR_LINE_MIN, 4);
 
       // Compact cluster on an empty lane
+      // LINE_MIN is set before any record is queued, so that the epoch stays exact.
       $display("[%0t] cells: compact cluster", $time);
+      configure(ADDR_LINE_MIN, 10);
+      first_result = results_seen.size();
       push(0, 5, 10, 20, 32'h8);
       push(0, 5, 10, 21, 32'h8);
       push(0, 5, 11, 20, 32'h8);
       push(0, 5, 11, 21, 32'h8);
 
       // First cell of a 200-fail row is covered by its line when it leaves
-      configure(ADDR_LINE_MIN, 10);
       push(1, 6, 500, 3, 32'h1);
       for (int i = 0; i < 6; i++)
         push(1, 6, 500, 3, 32'hFFFF_FFFF);
@@ -834,6 +885,15 @@ module marmot_fbc_tb;
         push(1, 7, 16'(1000 + 100 * (i % 2)), 8'(10 * i), 32'h1 << i);
       wait_lanes_empty(3000, "cells");
       flush_and_check("compact cluster and covered cell");
+
+      // Expect each cluster cell with its three neighbours, the 16 far cells alone, and the covered cell dropped
+      expected.delete();
+      for (int r = 10; r <= 11; r++)
+        for (int c = 20; c <= 21; c++)
+          expected.push_back(cell_record(TYPE_CLUSTER, 0, 5, 16'(r), 8'(c), 3, 3));
+      for (int i = 0; i < 16; i++)
+        expected.push_back(cell_record(TYPE_SINGLE, 1, 7, 16'(1000 + 100 * (i % 2)), 8'(10 * i), 5'(i)));
+      expect_cell_records(first_result, expected, "compact cluster and covered cell");
 
       // Allocation hazards in the row buffer (lane 2) and column buffer (lane 0)
       $display("[%0t] cells: back-to-back allocation hazards", $time);
@@ -890,6 +950,129 @@ module marmot_fbc_tb;
         end
       wait_lanes_empty(8000, "random cells");
       flush_and_check("random cells");
+
+      test_age_exact();
+    endtask
+
+    // The age compare is registered in two stages, so an entry or a cell leaves two fast cycles after it
+    // reaches AGE. Both rules below carry this lag.
+    localparam int AGE_LAG = 2;
+
+    // Time cell exits and line evictions against AGE on every lane at once
+    // A cell that leaves by age is covered when its row opens no later than AGE + AGE_LAG cycles after the
+    // cell was taken. A cell that a 17th cell pushes out is covered when its row was opened less than
+    // AGE + AGE_LAG cycles before the 17th cell. Each trial sits just inside or just outside that bound.
+    task automatic test_age_exact();
+      int age_values[3] = '{32, 211, 1000};
+      int window_trials[3] = '{32, 2, 2};
+      int merge_trials[3] = '{64, 2, 2};
+      int window_index = 0;
+      int merge_index = 0;
+      configure(ADDR_LINE_MIN, 20);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      foreach (age_values[a]) begin
+        int age = age_values[a];
+        int first_result = results_seen.size();
+        bit [63:0] expected[$];
+        int covered = 0;
+        longint next_start;
+        $display("[%0t] cells: exact age %0d, %0d window and %0d merge trials", $time, age, window_trials[a],
+                 merge_trials[a]);
+        configure(ADDR_AGE, age);
+        next_start = fast_cycle + 8;
+
+        // Window: P opens the row, C is the cell on it, and Q reopens the row near C's exit
+        // One cell enters per trial, so 16 trials in a row place C in every window slot.
+        for (int i = 0; i < window_trials[a]; i++) begin
+          bit outside = (i >= window_trials[a] / 2);
+          bit [15:0] row = 16'(1000 + 8 * window_index);
+          bit [4:0] bit_index = 5'(window_index % 32);
+          bit [63:0] records[LANES];
+          longint opened[LANES];
+          longint entered[LANES];
+          longint reopened[LANES];
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 100, mask_of(2));
+          offer_lanes(next_start, records, opened);
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 10, 32'h1 << bit_index);
+          offer_lanes(opened[0] + 5, records, entered);
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 200, mask_of(24));
+          offer_lanes(entered[0] + age + AGE_LAG + outside, records, reopened);
+          for (int k = 0; k < LANES; k++) begin
+            if (reopened[k] - entered[k] != age + AGE_LAG + outside)
+              fail($sformatf("exact age: lane %0d reopened its row %0d cycles after the cell, not %0d", k,
+                             reopened[k] - entered[k], age + AGE_LAG + outside));
+            if (reopened[k] - entered[k] <= age + AGE_LAG)
+              covered++;
+            else
+              expected.push_back(cell_record(TYPE_SINGLE, k, 8'(100 + k), row, 10, bit_index));
+          end
+          next_start = reopened[0] + age + 20;
+          window_index++;
+        end
+
+        // Merge: R opens the row, C is the cell on it, 15 cells of one far word fill the window, and X pushes C out
+        // Three rows are allocated per trial, so 16 trials in a row place R in every row entry. The
+        // allocation cycle takes two phases 2 apart, so that bit 1 of its time is seen both ways.
+        for (int j = 0; j < merge_trials[a]; j++) begin
+          bit outside = ((j / 16) % 2 == 1) || (merge_trials[a] < 16 && j >= merge_trials[a] / 2);
+          int phase = 2 * ((j / 32) % 2);
+          bit [15:0] row = 16'(3000 + 8 * merge_index);
+          bit [15:0] far_row = 16'(6000 + 8 * merge_index);
+          bit [4:0] bit_index = 5'(merge_index % 32);
+          bit [63:0] records[LANES];
+          longint opened[LANES];
+          longint entered[LANES];
+          longint pushed[LANES];
+          while (next_start % 4 != phase)
+            next_start++;
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 200, mask_of(24));
+          offer_lanes(next_start, records, opened);
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 40, 32'h1 << bit_index);
+          offer_lanes(opened[0] + 10, records, entered);
+          for (int m = 0; m < 15; m++)
+            for (int k = 0; k < LANES; k++)
+              push(k, 8'(100 + k), far_row, 60, 32'h1 << m);
+          wait_lanes_empty(400, "window fill");
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), far_row, 60, 32'h1 << 15);
+          offer_lanes(opened[0] + age + AGE_LAG - 1 + outside, records, pushed);
+          for (int k = 0; k < LANES; k++) begin
+            if (pushed[k] - opened[k] != age + AGE_LAG - 1 + outside)
+              fail($sformatf("exact age: lane %0d sent its 17th cell %0d cycles after the row, not %0d", k,
+                             pushed[k] - opened[k], age + AGE_LAG - 1 + outside));
+            if (pushed[k] - opened[k] <= age + AGE_LAG - 1)
+              covered++;
+            else
+              expected.push_back(cell_record(TYPE_SINGLE, k, 8'(100 + k), row, 40, bit_index));
+            for (int m = 0; m < 16; m++)
+              expected.push_back(cell_record(TYPE_CLUSTER, k, 8'(100 + k), far_row, 60, 5'(m), 15));
+          end
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), 16'(9000 + 8 * merge_index), 250, mask_of(2));
+          offer_lanes(pushed[0] + 5, records, pushed);
+
+          // Let the 17 cell events of every lane pass the classifier, which takes one a list cycle
+          next_start = pushed[0] + age + 17 * 4 * LANES + 60;
+          merge_index++;
+        end
+
+        fast_cycles(int'(next_start - fast_cycle) + 40);
+        sb.age_can_act();
+        flush_and_check($sformatf("exact age %0d", age));
+        $display("[%0t] cells: exact age %0d, %0d cells covered, %0d left alone", $time, age, covered,
+                 expected.size() - 16 * LANES * merge_trials[a]);
+        expect_cell_records(first_result, expected, $sformatf("exact age %0d", age));
+      end
+      configure(ADDR_AGE, 0);
+      configure(ADDR_LINE_MIN, 4);
+      configure(ADDR_ROW_THRESH, 64);
+      configure(ADDR_COL_THRESH, 64);
     endtask
 
     task automatic test_conflicts();

@@ -30,7 +30,7 @@ mkdir -p "$BUILD" "$LOGS"
 # Build the bench once
 echo "building the bench in $BUILD"
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module marmot_fbc_tb --Mdir "$BUILD" -o marmot_fbc_tb \
-    model/fbc_model.sv tb/fbc_ahb_checker.sv tb/marmot_fbc_tb.sv "$RTL"/*.v \
+    model/fbc_model.sv tb/fbc_ahb_checker.sv tb/fbc_hold_checker.sv tb/marmot_fbc_tb.sv "$RTL"/*.v \
     "$KIT"/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
     "$KIT"/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     "$KIT"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \

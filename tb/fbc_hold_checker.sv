@@ -28,17 +28,19 @@ module fbc_fabric_hold_checker (
   // that the reset cut short.
   always @(posedge clk) begin
     if (cfg_open && (cfg_addr !== cfg_addr_held || cfg_data !== cfg_data_held))
-      $error("hold: u_ahb.cfg_addr/cfg_data changed from %h/%h to %h/%h before cfg_ack was seen",
-             cfg_addr_held, cfg_data_held, cfg_addr, cfg_data);
+      $error("hold: u_ahb.cfg_addr/cfg_data changed from %h/%h to %h/%h before cfg_ack was seen%s",
+             cfg_addr_held, cfg_data_held, cfg_addr, cfg_data, rst_n ? "" : ", in a fabric reset");
     if (rd_open && rd_addr !== rd_addr_held)
-      $error("hold: u_ahb.rd_addr changed from %h to %h before rd_ack was seen", rd_addr_held, rd_addr);
+      $error("hold: u_ahb.rd_addr changed from %h to %h before rd_ack was seen%s", rd_addr_held, rd_addr,
+             rst_n ? "" : ", in a fabric reset");
 
-    // Close each window on the acknowledge, or on the release of a fabric reset
+    // Close each window on the acknowledge, on the release of a fabric reset, or once it has failed
     // The fabric also withdraws a read that the core's reset ends with ERROR, and the core, being in
     // reset, never loads that address.
-    if (cfg_open && rst_n && (cfg_ack_seen || reset_seen))
+    if (cfg_open && ((rst_n && (cfg_ack_seen || reset_seen)) || cfg_addr !== cfg_addr_held ||
+                     cfg_data !== cfg_data_held))
       cfg_open <= 0;
-    if (rd_open && rst_n && (rd_ack_seen || reset_seen || !rd_req))
+    if (rd_open && ((rst_n && (rd_ack_seen || reset_seen || !rd_req)) || rd_addr !== rd_addr_held))
       rd_open <= 0;
     reset_seen <= !rst_n;
 
@@ -82,7 +84,7 @@ module fbc_core_hold_checker (
     if (rd_open && rd_req && (rd_data !== rd_data_held || rd_error !== rd_error_held))
       $error("hold: u_control.rd_data/rd_error changed from %h/%b to %h/%b before rd_req fell",
              rd_data_held, rd_error_held, rd_data, rd_error);
-    if (rd_open && !rd_req)
+    if (rd_open && (!rd_req || rd_data !== rd_data_held || rd_error !== rd_error_held))
       rd_open <= 0;
 
     // Open the window where rd_ack rose

@@ -1530,6 +1530,8 @@ module marmot_fbc_tb;
         push(i % LANES, 8'(40 + i % LANES), 16'(3000 + 4 * i), 8'(i), 32'h0000_FFFF);
       wait_lanes_empty(4000, "after a reset with the result port blocked");
       flush_and_check("after a reset with the result port blocked");
+
+      sweep_transfer_resets(1, 0);
     endtask
 
     task automatic test_fabric_reset();
@@ -1575,9 +1577,13 @@ module marmot_fbc_tb;
       end
       sb.age_can_act();
       flush_and_check("fabric reset during transfers");
+
+      sweep_transfer_resets(0, 1);
     endtask
 
     task automatic test_resets();
+      sweep_transfer_resets(1, 1);
+
       $display("[%0t] resets: core reset of 200 ns in mid-traffic", $time);
       configure(ADDR_AGE, 0);
       for (int round = 0; round < 3; round++) begin
@@ -1646,6 +1652,343 @@ module marmot_fbc_tb;
       wait_core_ready("after a core reset in test mode");
       expect_reg(ADDR_ROW_THRESH, 77, "ROW_LINE_THRESH after a core reset in test mode");
       clear_irq();
+    endtask
+
+    // Bank words that the reset sweeps read back, kept free of random traffic
+    bit sweep_words[int];
+    int sweep_probe = 0;
+    int reload_read_errors = 0;
+    int reload_reads = 0;
+    int outcomes[string];
+
+    function automatic void reserve_word(int bank, int index);
+      sweep_words[bank * 1024 + index] = 1;
+    endfunction
+
+    function automatic bit reserved(bit is_col, bit [7:0] die, bit [15:0] line);
+      return sweep_words.exists(line_bank(is_col, die, line) * 1024 + line_index(is_col, die, line));
+    endfunction
+
+    function automatic void push_fails(int lane, bit [7:0] die, bit [15:0] row, bit [7:0] col, int count);
+      while (count > 0) begin
+        int bits = (count > 32) ? 32 : count;
+        push(lane, die, row, col, mask_of(bits));
+        count -= bits;
+      end
+    endfunction
+
+    function automatic void sweep_traffic(int records);
+      for (int i = 0; i < records; i++) begin
+        bit [7:0] die = 8'($urandom_range(200, 255));
+        bit [15:0] row = 16'($urandom);
+        bit [7:0] col = 8'($urandom);
+        if (!reserved(0, die, row) && !reserved(1, die, {8'b0, col}))
+          push($urandom_range(LANES - 1), die, row, col, random_mask($urandom_range(1, 4)));
+      end
+    endfunction
+
+    // Give readback words A (bank 2 word 300) and B (bank 3 word 301) known counts
+    // Their records load one column line on die 0, which no check reads.
+    task automatic plant_known_words();
+      bit [31:0] word;
+      if (sb.expected_word(2, 300, word) && word == 0)
+        push_fails(0, 0, row_in_bank(2, 300), 8'hFF, 77);
+      if (sb.expected_word(3, 301, word) && word == 0)
+        push_fails(1, 0, row_in_bank(3, 301), 8'hFF, 150);
+      wait_lanes_empty(4000, "known words");
+      fast_cycles(int'(sb.cfg.age) + 300);
+    endtask
+
+    // Put threshold - 1 and threshold fails on two row and two column words, whose reported flags then
+    // show the thresholds that the core holds
+    task automatic probe_thresholds(string where);
+      int m = sweep_probe % 64;
+      bit [31:0] word;
+      bit [31:0] expected;
+      sweep_probe++;
+      for (int s = 0; s < 2; s++) begin
+        push_fails(0, 0, row_in_bank(s, 200 + m), 8'hFF, sb.cfg.thresh_of(0) - 1 + s);
+        push_fails(1, 1, 16'hFFFC, 8'(4 * m + s), sb.cfg.thresh_of(1) - 1 + s);
+      end
+      wait_lanes_empty(8000, where);
+      fast_cycles(int'(sb.cfg.age) + 200);
+      for (int s = 0; s < 2; s++) begin
+        if (!sb.expected_word(s, 200 + m, expected))
+          fail($sformatf("%s: bench fault, row probe word %0d shared", where, 200 + m));
+        read_reg(ADDR_COUNTERS + 16'(16'h1000 * s + 4 * (200 + m)), word);
+        if (word != expected)
+          fail($sformatf("%s: row threshold probe word %h, expected %h (ROW_LINE_THRESH %0d)", where, word,
+                         expected, sb.cfg.row_thresh));
+        if (!sb.expected_word(4 + s, 64 + m, expected))
+          fail($sformatf("%s: bench fault, column probe word %0d shared", where, 64 + m));
+        read_reg(ADDR_COUNTERS + 16'(16'h1000 * (4 + s) + 4 * (64 + m)), word);
+        if (word != expected)
+          fail($sformatf("%s: column threshold probe word %h, expected %h (COL_LINE_THRESH %0d)", where, word,
+                         expected, sb.cfg.col_thresh));
+      end
+    endtask
+
+    // Check that the master drives `addr` in the cycle that starts at this fabric edge
+    task automatic expect_address_now(bit [15:0] addr, string where);
+      #0.5;
+      if (ahb_hsel !== 1'b1 || ahb_htrans !== 2'b10 || ahb_haddr !== addr)
+        fail($sformatf("%s: bench fault, transfer to %h not driven in the planned cycle", where, addr));
+    endtask
+
+    // Place a reset of minimum length `delay` fabric cycles after the address phase of one transfer
+    // A configuration write (ROW_LINE_THRESH) or a readback of word A is the transfer. Random traffic and a
+    // random result port make the start state, and `clearing` first resets the core so that the readback
+    // meets its clear sweep. Each reset is followed by transfers in the first fabric cycle after it ends.
+    task automatic reset_in_transfer(bit core, bit fabric, bit write, bit clearing, int delay, string kind,
+                                     bit [31:0] col_value, output int completed);
+      ahb_xfer_t xs[$];
+      ahb_xfer_t during[$];
+      ahb_xfer_t after_fabric[$];
+      ahb_xfer_t after_core[$];
+      bit [15:0] target = write ? ADDR_ROW_THRESH : ADDR_COUNTERS + 16'h2000 + 16'(4 * 300);
+      bit [31:0] value = 32'($urandom_range(20, 200));
+      bit [31:0] cluster_value = $urandom & 32'h000F_0F0F;
+      bit [31:0] word_a = 0;
+      bit [31:0] word_b = 0;
+      real offset = $urandom_range(0, 19000) / 1000.0;
+      real address_time;
+      real core_time = -1.0;
+      real fabric_time = -1.0;
+      real done_time;
+      string where = $sformatf("%s %0d cycles into a ", kind, delay);
+      string what;
+
+      if (write)
+        what = "configuration write";
+      else if (clearing)
+        what = "counter readback in the clear sweep";
+      else
+        what = "counter readback";
+      where = {where, what};
+
+      // Start from traffic in flight and a random result port
+      sweep_traffic($urandom_range(0, 300));
+      res_mode = RES_RANDOM;
+      res_ready_pct = $urandom_range(20, 100);
+      if (clearing) begin
+        core_reset_pulse(200.0);
+        hclk_cycles($urandom_range(4, 200));
+      end
+      void'(sb.expected_word(2, 300, word_a));
+      void'(sb.expected_word(3, 301, word_b));
+      while (write && value == host.row_thresh)
+        value = 32'($urandom_range(20, 200));
+      xs.push_back(xfer(target, write, value));
+      if (write)
+        host.write(ADDR_ROW_THRESH, value);
+
+      // Post the transfer just after an edge, so that its address phase starts at the next one
+      @(negedge hclk);
+      #1;
+      fork
+        ahb_run(xs);
+        begin
+          @(negedge hclk);
+          address_time = $realtime;
+          fork
+            expect_address_now(target, where);
+          join_none
+          hclk_cycles(delay);
+          fork
+            if (fabric) begin
+              ahb_hresetn = 0;
+              fabric_time = $realtime;
+              host.reset();
+
+              // A write while the fabric is in reset must not be taken
+              #1;
+              during.push_back(xfer(ADDR_CLUSTER, 1, cluster_value));
+              ahb_run(during);
+              while ($realtime < fabric_time + 2.5 * hclk_period)
+                @(negedge hclk);
+              #1;
+
+              // Release after exactly four cycles, with a write in the first cycle after it
+              release_fabric_reset = 1;
+              after_fabric.push_back(xfer(ADDR_COL_THRESH, 1, col_value));
+              after_fabric.push_back(xfer(ADDR_COL_THRESH, 0));
+              after_fabric.push_back(xfer(ADDR_ROW_THRESH, 0));
+              after_fabric.push_back(xfer(ADDR_CLUSTER, 0));
+              if (!core)
+                after_fabric.push_back(xfer(ADDR_COUNTERS + 16'h3000 + 16'(4 * 301), 0));
+              fork
+                begin
+                  @(posedge ahb_hresetn);
+                  if ($realtime - fabric_time < 4 * hclk_period - 0.01 || $realtime - fabric_time > 4 * hclk_period + 0.01)
+                    fail($sformatf("%s: bench fault, fabric reset low for %0.1f ns", where,
+                                   $realtime - fabric_time));
+                  expect_address_now(ADDR_COL_THRESH, {where, ", first cycle after the fabric reset"});
+                end
+              join_none
+              ahb_run(after_fabric);
+              host.write(ADDR_COL_THRESH, col_value);
+            end
+            if (core) begin
+              #(offset);
+              core_time = $realtime;
+              core_reset_pulse(200.0);
+
+              // A core read in the first cycle after the core reset meets the clear sweep
+              if (!fabric)
+                after_core.push_back(xfer(ADDR_COL_THRESH, 1, col_value));
+              after_core.push_back(xfer(ADDR_STATUS, 0));
+              after_core.push_back(xfer(ADDR_STAT_ACCEPTED, 0));
+              fork
+                begin
+                  @(negedge hclk);
+                  expect_address_now(after_core[0].addr, {where, ", first cycle after the core reset"});
+                end
+              join_none
+              ahb_run(after_core);
+              if (!fabric)
+                host.write(ADDR_COL_THRESH, col_value);
+            end
+          join
+        end
+      join
+
+      // Judge the transfer that the reset met by when its data phase ended
+      completed = 1 + xs[0].waits;
+      done_time = address_time + (completed + 0.5) * hclk_period;
+      if (fabric && done_time > fabric_time)
+        outcomes[{what, " cut by the fabric reset"}]++;
+      else if (core && done_time > core_time)
+        outcomes[{what, xs[0].error ? " ended ERROR after the core reset began" :
+                        " ended OKAY after the core reset began"}]++;
+      else
+        outcomes[{what, " ended before the reset"}]++;
+      if (fabric && done_time > fabric_time) begin
+        // Cut short by the bus reset, so its response means nothing
+      end else if (write) begin
+        if (xs[0].error || xs[0].waits != 0)
+          fail($sformatf("%s: the write had error %0b and %0d wait states", where, xs[0].error, xs[0].waits));
+      end else if (clearing) begin
+        if (!xs[0].error)
+          fail($sformatf("%s: readback during the clear sweep ended OKAY with %h", where, xs[0].rdata));
+      end else if (!core || done_time < core_time) begin
+        if (xs[0].error || xs[0].rdata != word_a)
+          fail($sformatf("%s: readback before the reset gave error %0b, %h, expected %h", where, xs[0].error,
+                         xs[0].rdata, word_a));
+      end else if (!xs[0].error) begin
+        // The fabric may take an answer already in its synchronizer, within three of its cycles
+        if (done_time > core_time + 3 * hclk_period || xs[0].rdata != word_a)
+          fail($sformatf("%s: readback ended OKAY with %h %0.1f ns after the core reset began (word %h)", where,
+                         xs[0].rdata, done_time - core_time, word_a));
+      end
+
+      // Transfers in the first cycle after each reset
+      if (fabric) begin
+        if (after_fabric[0].error || after_fabric[0].waits != 0)
+          fail($sformatf("%s: write in the first cycle after the fabric reset: error %0b, %0d wait states", where,
+                         after_fabric[0].error, after_fabric[0].waits));
+        if (after_fabric[1].rdata != col_value)
+          fail($sformatf("%s: COL_LINE_THRESH reads %0d after a write in the first cycle, expected %0d", where,
+                         after_fabric[1].rdata, col_value));
+        if (after_fabric[2].rdata != 64)
+          fail($sformatf("%s: ROW_LINE_THRESH reads %0d after the fabric reset", where, after_fabric[2].rdata));
+        if (after_fabric[3].rdata != fbc_config::reset_of(ADDR_CLUSTER))
+          fail($sformatf("%s: CLUSTER reads %h, so a write during the fabric reset was taken", where,
+                         after_fabric[3].rdata));
+        // An OKAY with another word would be the answer to the read that the reset cut short
+        if (!core)
+          reload_reads++;
+        if (!core && !after_fabric[4].error && after_fabric[4].rdata != word_b)
+          fail($sformatf("%s: readback of word B after the fabric reset gave %h, expected %h", where,
+                         after_fabric[4].rdata, word_b));
+        if (!core && after_fabric[4].error)
+          reload_read_errors++;
+      end
+      if (core) begin
+        int n = after_core.size();
+        if (!fabric && (after_core[0].error || after_core[0].waits != 0))
+          fail($sformatf("%s: write in the first cycle after the core reset: error %0b, %0d wait states", where,
+                         after_core[0].error, after_core[0].waits));
+        if (after_core[n - 2].rdata[STATUS_CORE_READY])
+          fail($sformatf("%s: STATUS %h in the first cycle after the core reset", where, after_core[n - 2].rdata));
+        if (!after_core[n - 1].error)
+          fail($sformatf("%s: core read in the first cycle after the core reset ended OKAY", where));
+      end
+
+      // The core's copies match the fabric's once the reload has run
+      reload_model();
+      wait_core_ready(where);
+      clear_irq();
+      hclk_cycles(16);
+      if (fabric)
+        configure(ADDR_AGE, 16);
+      if (write) begin
+        expect_reg(ADDR_ROW_THRESH, host.row_thresh, where);
+        probe_thresholds(where);
+      end
+      if (core)
+        plant_known_words();
+    endtask
+
+    // Sweep one kind of reset over every cycle of a configuration write and of a counter readback
+    task automatic sweep_transfer_resets(bit core, bit fabric);
+      string kind = "fabric reset";
+      int completed;
+
+      // One first-cycle write value for the whole sweep, because line records within an epoch are judged
+      // against one threshold
+      bit [31:0] col_value = 32'($urandom_range(20, 200));
+      if (core)
+        kind = fabric ? "both resets" : "core reset";
+      $display("[%0t] %s: sweep over configuration writes and readbacks", $time, kind);
+      outcomes.delete();
+      sweep_words.delete();
+      reserve_word(2, 300);
+      reserve_word(3, 301);
+      for (int m = 0; m < 64; m++) begin
+        reserve_word(0, 200 + m);
+        reserve_word(1, 200 + m);
+        reserve_word(4, 64 + m);
+        reserve_word(5, 64 + m);
+      end
+      // Give the known words and the lines that the probes load their crossings at the sweep's thresholds
+      configure(ADDR_AGE, 16);
+      configure(ADDR_ROW_THRESH, 64);
+      configure(ADDR_COL_THRESH, col_value);
+      plant_known_words();
+
+      // Writes: the idle handshake ends eight fabric cycles after the address phase
+      for (int delay = 0; delay <= 10; delay++)
+        reset_in_transfer(core, fabric, 1, 0, delay, kind, col_value, completed);
+
+      // Readbacks, until the reset lands three cycles after the read has ended
+      for (int delay = 0; delay <= 30; delay++) begin
+        reset_in_transfer(core, fabric, 0, 0, delay, kind, col_value, completed);
+        if (delay > completed + 3)
+          break;
+      end
+      if (core)
+        for (int delay = 0; delay <= 30; delay++) begin
+          reset_in_transfer(core, fabric, 0, 1, delay, kind, col_value, completed);
+          if (delay > completed + 3)
+            break;
+        end
+
+      foreach (outcomes[text])
+        $display("[%0t] %s: %s: %0d", $time, kind, text, outcomes[text]);
+
+      // The core is neither in reset nor clearing during the reload after a fabric reset
+      if (reload_reads > 0) begin
+        $display("[%0t] %s: %0d of %0d readbacks during the reload after the fabric reset ended with ERROR", $time,
+                 kind, reload_read_errors, reload_reads);
+        if (reload_read_errors > 0)
+          fail($sformatf("%s: counter readbacks during the reload after a fabric reset ended with ERROR (%0d of %0d)",
+                         kind, reload_read_errors, reload_reads));
+      end
+
+      res_mode = RES_ALWAYS;
+      wait_lanes_empty(40000, kind);
+      sb.age_can_act();
+      flush_and_check({kind, " sweep"});
     endtask
 
     task automatic test_workload(bit overload);
@@ -1728,7 +2071,7 @@ module marmot_fbc_tb;
   end
 
   // Watchdog
-  real limit_us = 600.0;
+  real limit_us = 1200.0;
   initial begin
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);

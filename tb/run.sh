@@ -50,7 +50,7 @@ for run in "${RUNS[@]}"; do
   log="$LOGS/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 60 "$BUILD/marmot_fbc_tb" $run +period_ns=$PERIOD_NS > "$log" 2>&1
+  timeout 60 "$BUILD/marmot_fbc_tb" $run +period_ns=$PERIOD_NS +verilator+error+limit+100 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
@@ -60,6 +60,8 @@ for run in "${RUNS[@]}"; do
   else
     failed=$((failed + 1))
     verdict=FAIL
+    first=$(grep -m1 'BENCH FAIL\|%Error\|^ERROR' "$log")
+    [ -n "$first" ] && last=$first
   fi
   printf '%-28s %-5s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$last"
 done

@@ -23,16 +23,22 @@ module fbc_fabric_hold_checker (
   logic        reset_seen = 0;
   bit          announced = 0;
 
+  function automatic string during_reset(logic reset_n);
+    if (reset_n)
+      return "";
+    return ", in a fabric reset";
+  endfunction
+
   // Read at each edge what the edge before left, so a request that rose there has its data in place.
   // A fabric reset keeps the window open until its release, because the core may still load the word
   // that the reset cut short.
   always @(posedge clk) begin
     if (cfg_open && (cfg_addr !== cfg_addr_held || cfg_data !== cfg_data_held))
       $error("hold: u_ahb.cfg_addr/cfg_data changed from %h/%h to %h/%h before cfg_ack was seen%s",
-             cfg_addr_held, cfg_data_held, cfg_addr, cfg_data, rst_n ? "" : ", in a fabric reset");
+             cfg_addr_held, cfg_data_held, cfg_addr, cfg_data, during_reset(rst_n));
     if (rd_open && rd_addr !== rd_addr_held)
       $error("hold: u_ahb.rd_addr changed from %h to %h before rd_ack was seen%s", rd_addr_held, rd_addr,
-             rst_n ? "" : ", in a fabric reset");
+             during_reset(rst_n));
 
     // Close each window on the acknowledge, on the release of a fabric reset, or once it has failed
     // The fabric also withdraws a read that the core's reset ends with ERROR, and the core, being in

@@ -1765,6 +1765,7 @@ module marmot_fbc_tb;
       else
         what = "counter readback";
       where = {where, what};
+      $display("[%0t] %s", $time, where);
 
       // Start from traffic in flight and a random result port
       sweep_traffic($urandom_range(0, 300));

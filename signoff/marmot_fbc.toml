@@ -87,3 +87,12 @@ reason = "the fabric holds the read address from rd_req rising until rd_ack is s
 scheme = "qualified"
 from = ["u_control.rd_data", "u_control.rd_error"]
 reason = "the core holds the read data and error from rd_ack rising until rd_req falls, and the fabric takes them only on its synchronized rd_ack"
+
+# Checks of the data held over the fabric and core handshakes. They bind into fbc_ahb and fbc_control,
+# which the main bench may not reach because it also runs on the netlists, so this bench is the main one
+# with those checks added, on the runs that reset either side during transfers.
+[[extra_bench]]
+top = "marmot_fbc_tb"
+files = ["model/fbc_model.sv", "tb/fbc_ahb_checker.sv", "tb/fbc_hold_checker.sv", "tb/marmot_fbc_tb.sv"]
+plusargs = ["+test=ahb", "+test=core_reset", "+test=fabric_reset", "+test=resets"]
+timescale = "1ns/1ps"

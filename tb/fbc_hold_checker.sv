@@ -29,9 +29,9 @@ module fbc_fabric_hold_checker (
     return ", in a fabric reset";
   endfunction
 
-  // Read at each edge what the edge before left, so a request that rose there has its data in place.
-  // A fabric reset keeps the window open until its release, because the core may still load the word
-  // that the reset cut short.
+  // Check at each edge what the edge before left
+  // A fabric reset keeps a window open until its release, because the core may still load the word that
+  // the reset cut short.
   always @(posedge clk) begin
     if (cfg_open && (cfg_addr !== cfg_addr_held || cfg_data !== cfg_data_held))
       $error("hold: u_ahb.cfg_addr/cfg_data changed from %h/%h to %h/%h before cfg_ack was seen%s",
@@ -40,9 +40,9 @@ module fbc_fabric_hold_checker (
       $error("hold: u_ahb.rd_addr changed from %h to %h before rd_ack was seen%s", rd_addr_held, rd_addr,
              during_reset(rst_n));
 
-    // Close each window on the acknowledge, on the release of a fabric reset, or once it has failed
-    // The fabric also withdraws a read that the core's reset ends with ERROR, and the core, being in
-    // reset, never loads that address.
+    // Close the windows
+    // A read that the fabric withdraws for a core reset also closes, because the core in reset never
+    // loads its address.
     if (cfg_open && ((rst_n && (cfg_ack_seen || reset_seen)) || cfg_addr !== cfg_addr_held ||
                      cfg_data !== cfg_data_held))
       cfg_open <= 0;
@@ -50,7 +50,7 @@ module fbc_fabric_hold_checker (
       rd_open <= 0;
     reset_seen <= !rst_n;
 
-    // Open a window where a request rose
+    // Open a window on each new request
     if (rst_n && cfg_req && !cfg_req_last) begin
       if (!announced)
         $display("[%0t] hold: fabric side checker sees its first request", $time);
@@ -84,8 +84,9 @@ module fbc_core_hold_checker (
   logic        rd_error_held = 0;
   bit          announced = 0;
 
-  // Keep the window open through a core reset, because the fabric may already hold rd_ack in its
-  // synchronizer and take the answer after the reset has begun
+  // Check the answer until rd_req falls
+  // The window stays open through a core reset, because the fabric may already hold rd_ack in its
+  // synchronizer and take the answer after the reset has begun.
   always @(posedge clk) begin
     if (rd_open && rd_req && (rd_data !== rd_data_held || rd_error !== rd_error_held))
       $error("hold: u_control.rd_data/rd_error changed from %h/%b to %h/%b before rd_req fell",
@@ -93,7 +94,7 @@ module fbc_core_hold_checker (
     if (rd_open && (!rd_req || rd_data !== rd_data_held || rd_error !== rd_error_held))
       rd_open <= 0;
 
-    // Open the window where rd_ack rose
+    // Open a window on each new answer
     if (rd_ack && !rd_ack_last && rd_req) begin
       if (!announced)
         $display("[%0t] hold: core side checker sees its first answer", $time);
@@ -107,7 +108,8 @@ module fbc_core_hold_checker (
 
 endmodule
 
-// Both checkers sit inside their units. A netlist has no such modules, and the binds then bind nothing.
+// Bind into the units
+// A netlist has no such modules, and the binds then bind nothing.
 bind fbc_ahb fbc_fabric_hold_checker u_fabric_hold_checker (
   .clk          (clk),
   .rst_n        (rst_n),

@@ -620,7 +620,7 @@ module marmot_fbc_tb;
       return {kind, 4'(lane), die, row, col, 3'b0, bit_index, 4'b0, 12'(count)};
     endfunction
 
-    // Compare the cell records received since `first` with an exact list
+    // Compare cell records with an exact list
     function automatic void expect_cell_records(int first, bit [63:0] expected[$], string where);
       int wanted[bit [63:0]];
       int unexpected = 0;
@@ -649,7 +649,7 @@ module marmot_fbc_tb;
                unexpected, missing);
     endfunction
 
-    // Offer one record on each lane in fast cycle `cycle`, or as soon after as the lane takes it
+    // Offer one timed record per lane
     task automatic offer_lanes(longint cycle, bit [63:0] records[LANES], output longint taken[LANES]);
       while (fast_cycle < cycle - 1)
         @(negedge clk_fast);
@@ -886,7 +886,7 @@ module marmot_fbc_tb;
       wait_lanes_empty(3000, "cells");
       flush_and_check("compact cluster and covered cell");
 
-      // Expect each cluster cell with its three neighbours, the 16 far cells alone, and the covered cell dropped
+      // Expect the exact cell records
       expected.delete();
       for (int r = 10; r <= 11; r++)
         for (int c = 20; c <= 21; c++)
@@ -958,10 +958,10 @@ module marmot_fbc_tb;
     // reaches AGE. Both rules below carry this lag.
     localparam int AGE_LAG = 2;
 
-    // Time cell exits and line evictions against AGE on every lane at once
-    // A cell that leaves by age is covered when its row opens no later than AGE + AGE_LAG cycles after the
-    // cell was taken. A cell that a 17th cell pushes out is covered when its row was opened less than
-    // AGE + AGE_LAG cycles before the 17th cell. Each trial sits just inside or just outside that bound.
+    // Time cell exits and row evictions against AGE
+    // A cell that leaves by age is covered when its row opens at most AGE + AGE_LAG cycles after the cell.
+    // A cell that a 17th cell pushes out is covered while its row is younger than AGE + AGE_LAG cycles.
+    // Each trial sits one cycle inside or outside the bound.
     task automatic test_age_exact();
       int age_values[3] = '{32, 211, 1000};
       int window_trials[3] = '{32, 2, 2};
@@ -1654,7 +1654,7 @@ module marmot_fbc_tb;
       clear_irq();
     endtask
 
-    // Bank words that the reset sweeps read back, kept free of random traffic
+    // Words read back by the sweeps
     bit sweep_words[int];
     int sweep_probe = 0;
     int reload_read_errors = 0;
@@ -1687,8 +1687,8 @@ module marmot_fbc_tb;
       end
     endfunction
 
-    // Give readback words A (bank 2 word 300) and B (bank 3 word 301) known counts
-    // Their records load one column line on die 0, which no check reads.
+    // Plant known counts in words A and B
+    // Their records also load one column line on die 0, which no check reads.
     task automatic plant_known_words();
       bit [31:0] word;
       if (sb.expected_word(2, 300, word) && word == 0)
@@ -1699,8 +1699,8 @@ module marmot_fbc_tb;
       fast_cycles(int'(sb.cfg.age) + 300);
     endtask
 
-    // Put threshold - 1 and threshold fails on two row and two column words, whose reported flags then
-    // show the thresholds that the core holds
+    // Probe the core's thresholds
+    // Threshold - 1 and threshold fails on two words show the threshold through their reported flags.
     task automatic probe_thresholds(string where);
       int m = sweep_probe % 64;
       bit [31:0] word;
@@ -1728,17 +1728,16 @@ module marmot_fbc_tb;
       end
     endtask
 
-    // Check that the master drives `addr` in the cycle that starts at this fabric edge
+    // Check the planned address phase
     task automatic expect_address_now(bit [15:0] addr, string where);
       #0.5;
       if (ahb_hsel !== 1'b1 || ahb_htrans !== 2'b10 || ahb_haddr !== addr)
         fail($sformatf("%s: bench fault, transfer to %h not driven in the planned cycle", where, addr));
     endtask
 
-    // Place a reset of minimum length `delay` fabric cycles after the address phase of one transfer
-    // A configuration write (ROW_LINE_THRESH) or a readback of word A is the transfer. Random traffic and a
-    // random result port make the start state, and `clearing` first resets the core so that the readback
-    // meets its clear sweep. Each reset is followed by transfers in the first fabric cycle after it ends.
+    // Reset one transfer `delay` fabric cycles after its address phase
+    // The transfer is a ROW_LINE_THRESH write or a readback of word A. With `clearing` the readback meets
+    // the clear sweep of an earlier core reset.
     task automatic reset_in_transfer(bit core, bit fabric, bit write, bit clearing, int delay, string kind,
                                      bit [31:0] col_value, output int completed);
       ahb_xfer_t xs[$];
@@ -1853,7 +1852,7 @@ module marmot_fbc_tb;
         end
       join
 
-      // Judge the transfer that the reset met by when its data phase ended
+      // Judge the interrupted transfer
       completed = 1 + xs[0].waits;
       done_time = address_time + (completed + 0.5) * hclk_period;
       if (fabric && done_time > fabric_time)
@@ -1882,7 +1881,7 @@ module marmot_fbc_tb;
                          xs[0].rdata, done_time - core_time, word_a));
       end
 
-      // Transfers in the first cycle after each reset
+      // Judge the first-cycle transfers
       if (fabric) begin
         if (after_fabric[0].error || after_fabric[0].waits != 0)
           fail($sformatf("%s: write in the first cycle after the fabric reset: error %0b, %0d wait states", where,
@@ -1915,7 +1914,7 @@ module marmot_fbc_tb;
           fail($sformatf("%s: core read in the first cycle after the core reset ended OKAY", where));
       end
 
-      // The core's copies match the fabric's once the reload has run
+      // Compare the core's copies after the reload
       reload_model();
       wait_core_ready(where);
       clear_irq();
@@ -1930,7 +1929,7 @@ module marmot_fbc_tb;
         plant_known_words();
     endtask
 
-    // Sweep one kind of reset over every cycle of a configuration write and of a counter readback
+    // Sweep one reset kind over the write and readback handshakes
     task automatic sweep_transfer_resets(bit core, bit fabric);
       string kind = "fabric reset";
       int completed;
@@ -1951,17 +1950,18 @@ module marmot_fbc_tb;
         reserve_word(4, 64 + m);
         reserve_word(5, 64 + m);
       end
-      // Give the known words and the lines that the probes load their crossings at the sweep's thresholds
+      // Set the sweep's thresholds before any line crosses them
       configure(ADDR_AGE, 16);
       configure(ADDR_ROW_THRESH, 64);
       configure(ADDR_COL_THRESH, col_value);
       plant_known_words();
 
-      // Writes: the idle handshake ends eight fabric cycles after the address phase
+      // Sweep writes
+      // The idle handshake ends eight fabric cycles after the address phase.
       for (int delay = 0; delay <= 10; delay++)
         reset_in_transfer(core, fabric, 1, 0, delay, kind, col_value, completed);
 
-      // Readbacks, until the reset lands three cycles after the read has ended
+      // Sweep readbacks until three cycles past their end
       for (int delay = 0; delay <= 30; delay++) begin
         reset_in_transfer(core, fabric, 0, 0, delay, kind, col_value, completed);
         if (delay > completed + 3)
@@ -1977,7 +1977,8 @@ module marmot_fbc_tb;
       foreach (outcomes[text])
         $display("[%0t] %s: %s: %0d", $time, kind, text, outcomes[text]);
 
-      // The core is neither in reset nor clearing during the reload after a fabric reset
+      // Judge readbacks during the fabric's reload
+      // The core is neither in reset nor clearing then.
       if (reload_reads > 0) begin
         $display("[%0t] %s: %0d of %0d readbacks during the reload after the fabric reset ended with ERROR", $time,
                  kind, reload_read_errors, reload_reads);

@@ -157,12 +157,12 @@ dropped. The read window also ends when the fabric withdraws a read with ERROR f
 core is then in reset and never loads that address. A change in a window is an ``$error``, which stops a
 Verilator run unless ``+verilator+error+limit`` is given, as ``tb/run.sh`` does.
 
-Sign-off forbids the main bench to reach inside the design, because the same bench runs on the netlists,
-and its design check failed on the two binds. The checker therefore runs in every run of ``tb/run.sh`` and in
-an extra bench of ``signoff/marmot_fbc.toml`` on ``test=ahb``, ``core_reset``, ``fabric_reset`` and
-``resets``, which counts for coverage and mutants but not at a release and never on a netlist. It was seen to
-fail on faults 3 and 1 above and, for ``rd_addr``, on a copy of the RTL outside the repository that loads
-``rd_addr`` in every cycle. It runs in the simulator as well.
+Sign-off's design check rejects a main bench that reaches inside the design, and it failed on the two
+binds. The same bench also runs on the netlists, which have no such modules. The checker therefore runs in
+every run of ``tb/run.sh`` and in an extra bench of ``signoff/marmot_fbc.toml`` on ``test=ahb``,
+``core_reset``, ``fabric_reset`` and ``resets``, which counts for coverage and mutants but not at a release
+and never on a netlist. It was seen to fail on faults 3 and 1 above and, for ``rd_addr``, on a copy of the
+RTL outside the repository that loads ``rd_addr`` in every cycle. It runs in the simulator as well.
 
 Mutants
 -------
@@ -221,8 +221,16 @@ of the unmutated design.
 
 Sign-off's coverage and mutant checks need every run to pass on the RTL. On this branch ``test=core_reset``
 and ``test=fabric_reset`` fail on faults 1 and 2, and the extra bench fails on faults 1 and 3, so both checks
-stop with an error and give no figure, and ``make ci`` fails. The figures of ``build/signoff/scratch`` come
-from a copy of the bench outside the repository in which the three failing checks print their finding and
+stop with an error and give no figure, and ``make ci`` fails. The last run, ``signoff run
+signoff/marmot_fbc.toml --only bench,coverage,mutants`` on commit ``3a8d48d``, ended::
+
+    OPEN  bench        14 of 16 items passed, 66 s
+    ERROR coverage     1 of 2 items passed, 68 s
+            error run: run test=core_reset of marmot_fbc_tb does not pass: BENCH FAIL, ...
+    ERROR mutants      0 of 1 items passed, 72 s
+    SIGNOFF FAIL marmot_fbc (not signed off): 0 passed; failed: coverage, mutants; open: bench; ...
+
+The figures of ``build/signoff/scratch`` come from a copy of the bench outside the repository in which the three failing checks print their finding and
 do not fail. They show what the checks give once the faults are mended, and are not the branch's result.
 
 Run time

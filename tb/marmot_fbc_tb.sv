@@ -615,6 +615,52 @@ module marmot_fbc_tb;
       lane_queue[lane].push_back(fail_record(die, row, col, mask));
     endfunction
 
+    function automatic bit [63:0] cell_record(bit [3:0] kind, int lane, bit [7:0] die, bit [15:0] row, bit [7:0] col,
+                                              bit [4:0] bit_index, int count = 0);
+      return {kind, 4'(lane), die, row, col, 3'b0, bit_index, 4'b0, 12'(count)};
+    endfunction
+
+    // Compare cell records with an exact list
+    function automatic void expect_cell_records(int first, bit [63:0] expected[$], string where);
+      int wanted[bit [63:0]];
+      int unexpected = 0;
+      int missing = 0;
+      foreach (expected[i])
+        wanted[expected[i]]++;
+      for (int i = first; i < results_seen.size(); i++) begin
+        bit [63:0] r = results_seen[i];
+        if (r[63:60] != TYPE_SINGLE && r[63:60] != TYPE_CLUSTER)
+          continue;
+        if (wanted.exists(r) && wanted[r] > 0) begin
+          wanted[r]--;
+        end else begin
+          unexpected++;
+          if (unexpected <= 8)
+            sb.error($sformatf("%s: unexpected cell record %s", where, record_text(r)));
+        end
+      end
+      foreach (wanted[r])
+        if (wanted[r] > 0) begin
+          missing++;
+          if (missing <= 8)
+            sb.error($sformatf("%s: missing cell record %s", where, record_text(r)));
+        end
+      $display("[%0t] %s: %0d cell records expected, %0d unexpected, %0d missing", $time, where, expected.size(),
+               unexpected, missing);
+    endfunction
+
+    // Offer one timed record per lane
+    task automatic offer_lanes(longint cycle, bit [63:0] records[LANES], output longint taken[LANES]);
+      while (fast_cycle < cycle - 1)
+        @(negedge clk_fast);
+      #(fast_period * 0.3);
+      for (int k = 0; k < LANES; k++)
+        lane_queue[k].push_back(records[k]);
+      wait_lanes_empty(400, "timed record");
+      for (int k = 0; k < LANES; k++)
+        taken[k] = last_accept_cycle[k];
+    endtask
+
     function automatic void row_at(int bank, int index, int tag, output bit [7:0] die, output bit [15:0] row);
       row_from_word(bank, index, 12'(tag), die, row);
     endfunction
@@ -786,6 +832,9 @@ module marmot_fbc_tb;
     endtask
 
     task automatic test_cells();
+      int first_result;
+      bit [63:0] expected[$];
+
       // Send compact clusters on every lane with AGE on, soon after the core reset
       $display("[%0t] cells: clusters with AGE on", $time);
       // Space a chain of 20 cells, each a neighbour of the next, so that one that ages out too early misses it
@@ -818,14 +867,16 @@ module marmot_fbc_tb;
       configure(ADDR_LINE_MIN, 4);
 
       // Compact cluster on an empty lane
+      // LINE_MIN is set before any record is queued, so that the epoch stays exact.
       $display("[%0t] cells: compact cluster", $time);
+      configure(ADDR_LINE_MIN, 10);
+      first_result = results_seen.size();
       push(0, 5, 10, 20, 32'h8);
       push(0, 5, 10, 21, 32'h8);
       push(0, 5, 11, 20, 32'h8);
       push(0, 5, 11, 21, 32'h8);
 
       // First cell of a 200-fail row is covered by its line when it leaves
-      configure(ADDR_LINE_MIN, 10);
       push(1, 6, 500, 3, 32'h1);
       for (int i = 0; i < 6; i++)
         push(1, 6, 500, 3, 32'hFFFF_FFFF);
@@ -834,6 +885,15 @@ module marmot_fbc_tb;
         push(1, 7, 16'(1000 + 100 * (i % 2)), 8'(10 * i), 32'h1 << i);
       wait_lanes_empty(3000, "cells");
       flush_and_check("compact cluster and covered cell");
+
+      // Expect the exact cell records
+      expected.delete();
+      for (int r = 10; r <= 11; r++)
+        for (int c = 20; c <= 21; c++)
+          expected.push_back(cell_record(TYPE_CLUSTER, 0, 5, 16'(r), 8'(c), 3, 3));
+      for (int i = 0; i < 16; i++)
+        expected.push_back(cell_record(TYPE_SINGLE, 1, 7, 16'(1000 + 100 * (i % 2)), 8'(10 * i), 5'(i)));
+      expect_cell_records(first_result, expected, "compact cluster and covered cell");
 
       // Allocation hazards in the row buffer (lane 2) and column buffer (lane 0)
       $display("[%0t] cells: back-to-back allocation hazards", $time);
@@ -890,6 +950,129 @@ module marmot_fbc_tb;
         end
       wait_lanes_empty(8000, "random cells");
       flush_and_check("random cells");
+
+      test_age_exact();
+    endtask
+
+    // The age compare is registered in two stages, so an entry or a cell leaves two fast cycles after it
+    // reaches AGE. Both rules below carry this lag.
+    localparam int AGE_LAG = 2;
+
+    // Time cell exits and row evictions against AGE
+    // A cell that leaves by age is covered when its row opens at most AGE + AGE_LAG cycles after the cell.
+    // A cell that a 17th cell pushes out is covered while its row is younger than AGE + AGE_LAG cycles.
+    // Each trial sits one cycle inside or outside the bound.
+    task automatic test_age_exact();
+      int age_values[3] = '{32, 211, 1000};
+      int window_trials[3] = '{32, 2, 2};
+      int merge_trials[3] = '{64, 2, 2};
+      int window_index = 0;
+      int merge_index = 0;
+      configure(ADDR_LINE_MIN, 20);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      foreach (age_values[a]) begin
+        int age = age_values[a];
+        int first_result = results_seen.size();
+        bit [63:0] expected[$];
+        int covered = 0;
+        longint next_start;
+        $display("[%0t] cells: exact age %0d, %0d window and %0d merge trials", $time, age, window_trials[a],
+                 merge_trials[a]);
+        configure(ADDR_AGE, age);
+        next_start = fast_cycle + 8;
+
+        // Window: P opens the row, C is the cell on it, and Q reopens the row near C's exit
+        // One cell enters per trial, so 16 trials in a row place C in every window slot.
+        for (int i = 0; i < window_trials[a]; i++) begin
+          bit outside = (i >= window_trials[a] / 2);
+          bit [15:0] row = 16'(1000 + 8 * window_index);
+          bit [4:0] bit_index = 5'(window_index % 32);
+          bit [63:0] records[LANES];
+          longint opened[LANES];
+          longint entered[LANES];
+          longint reopened[LANES];
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 100, mask_of(2));
+          offer_lanes(next_start, records, opened);
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 10, 32'h1 << bit_index);
+          offer_lanes(opened[0] + 5, records, entered);
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 200, mask_of(24));
+          offer_lanes(entered[0] + age + AGE_LAG + outside, records, reopened);
+          for (int k = 0; k < LANES; k++) begin
+            if (reopened[k] - entered[k] != age + AGE_LAG + outside)
+              fail($sformatf("exact age: lane %0d reopened its row %0d cycles after the cell, not %0d", k,
+                             reopened[k] - entered[k], age + AGE_LAG + outside));
+            if (reopened[k] - entered[k] <= age + AGE_LAG)
+              covered++;
+            else
+              expected.push_back(cell_record(TYPE_SINGLE, k, 8'(100 + k), row, 10, bit_index));
+          end
+          next_start = reopened[0] + age + 20;
+          window_index++;
+        end
+
+        // Merge: R opens the row, C is the cell on it, 15 cells of one far word fill the window, and X pushes C out
+        // Three rows are allocated per trial, so 16 trials in a row place R in every row entry. The
+        // allocation cycle takes two phases 2 apart, so that bit 1 of its time is seen both ways.
+        for (int j = 0; j < merge_trials[a]; j++) begin
+          bit outside = ((j / 16) % 2 == 1) || (merge_trials[a] < 16 && j >= merge_trials[a] / 2);
+          int phase = 2 * ((j / 32) % 2);
+          bit [15:0] row = 16'(3000 + 8 * merge_index);
+          bit [15:0] far_row = 16'(6000 + 8 * merge_index);
+          bit [4:0] bit_index = 5'(merge_index % 32);
+          bit [63:0] records[LANES];
+          longint opened[LANES];
+          longint entered[LANES];
+          longint pushed[LANES];
+          while (next_start % 4 != phase)
+            next_start++;
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 200, mask_of(24));
+          offer_lanes(next_start, records, opened);
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), row, 40, 32'h1 << bit_index);
+          offer_lanes(opened[0] + 10, records, entered);
+          for (int m = 0; m < 15; m++)
+            for (int k = 0; k < LANES; k++)
+              push(k, 8'(100 + k), far_row, 60, 32'h1 << m);
+          wait_lanes_empty(400, "window fill");
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), far_row, 60, 32'h1 << 15);
+          offer_lanes(opened[0] + age + AGE_LAG - 1 + outside, records, pushed);
+          for (int k = 0; k < LANES; k++) begin
+            if (pushed[k] - opened[k] != age + AGE_LAG - 1 + outside)
+              fail($sformatf("exact age: lane %0d sent its 17th cell %0d cycles after the row, not %0d", k,
+                             pushed[k] - opened[k], age + AGE_LAG - 1 + outside));
+            if (pushed[k] - opened[k] <= age + AGE_LAG - 1)
+              covered++;
+            else
+              expected.push_back(cell_record(TYPE_SINGLE, k, 8'(100 + k), row, 40, bit_index));
+            for (int m = 0; m < 16; m++)
+              expected.push_back(cell_record(TYPE_CLUSTER, k, 8'(100 + k), far_row, 60, 5'(m), 15));
+          end
+          foreach (records[k])
+            records[k] = fail_record(8'(100 + k), 16'(9000 + 8 * merge_index), 250, mask_of(2));
+          offer_lanes(pushed[0] + 5, records, pushed);
+
+          // Let the 17 cell events of every lane pass the classifier, which takes one a list cycle
+          next_start = pushed[0] + age + 17 * 4 * LANES + 60;
+          merge_index++;
+        end
+
+        fast_cycles(int'(next_start - fast_cycle) + 40);
+        sb.age_can_act();
+        flush_and_check($sformatf("exact age %0d", age));
+        $display("[%0t] cells: exact age %0d, %0d cells covered, %0d left alone", $time, age, covered,
+                 expected.size() - 16 * LANES * merge_trials[a]);
+        expect_cell_records(first_result, expected, $sformatf("exact age %0d", age));
+      end
+      configure(ADDR_AGE, 0);
+      configure(ADDR_LINE_MIN, 4);
+      configure(ADDR_ROW_THRESH, 64);
+      configure(ADDR_COL_THRESH, 64);
     endtask
 
     task automatic test_conflicts();
@@ -1347,6 +1530,8 @@ module marmot_fbc_tb;
         push(i % LANES, 8'(40 + i % LANES), 16'(3000 + 4 * i), 8'(i), 32'h0000_FFFF);
       wait_lanes_empty(4000, "after a reset with the result port blocked");
       flush_and_check("after a reset with the result port blocked");
+
+      sweep_transfer_resets(1, 0);
     endtask
 
     task automatic test_fabric_reset();
@@ -1392,9 +1577,13 @@ module marmot_fbc_tb;
       end
       sb.age_can_act();
       flush_and_check("fabric reset during transfers");
+
+      sweep_transfer_resets(0, 1);
     endtask
 
     task automatic test_resets();
+      sweep_transfer_resets(1, 1);
+
       $display("[%0t] resets: core reset of 200 ns in mid-traffic", $time);
       configure(ADDR_AGE, 0);
       for (int round = 0; round < 3; round++) begin
@@ -1463,6 +1652,345 @@ module marmot_fbc_tb;
       wait_core_ready("after a core reset in test mode");
       expect_reg(ADDR_ROW_THRESH, 77, "ROW_LINE_THRESH after a core reset in test mode");
       clear_irq();
+    endtask
+
+    // Words read back by the sweeps
+    bit sweep_words[int];
+    int sweep_probe = 0;
+    int reload_read_errors = 0;
+    int reload_reads = 0;
+    int outcomes[string];
+
+    function automatic void reserve_word(int bank, int index);
+      sweep_words[bank * 1024 + index] = 1;
+    endfunction
+
+    function automatic bit reserved(bit is_col, bit [7:0] die, bit [15:0] line);
+      return sweep_words.exists(line_bank(is_col, die, line) * 1024 + line_index(is_col, die, line));
+    endfunction
+
+    function automatic void push_fails(int lane, bit [7:0] die, bit [15:0] row, bit [7:0] col, int count);
+      while (count > 0) begin
+        int bits = (count > 32) ? 32 : count;
+        push(lane, die, row, col, mask_of(bits));
+        count -= bits;
+      end
+    endfunction
+
+    function automatic void sweep_traffic(int records);
+      for (int i = 0; i < records; i++) begin
+        bit [7:0] die = 8'($urandom_range(200, 255));
+        bit [15:0] row = 16'($urandom);
+        bit [7:0] col = 8'($urandom);
+        if (!reserved(0, die, row) && !reserved(1, die, {8'b0, col}))
+          push($urandom_range(LANES - 1), die, row, col, random_mask($urandom_range(1, 4)));
+      end
+    endfunction
+
+    // Plant known counts in words A and B
+    // Their records also load one column line on die 0, which no check reads.
+    task automatic plant_known_words();
+      bit [31:0] word;
+      if (sb.expected_word(2, 300, word) && word == 0)
+        push_fails(0, 0, row_in_bank(2, 300), 8'hFF, 77);
+      if (sb.expected_word(3, 301, word) && word == 0)
+        push_fails(1, 0, row_in_bank(3, 301), 8'hFF, 150);
+      wait_lanes_empty(4000, "known words");
+      fast_cycles(int'(sb.cfg.age) + 300);
+    endtask
+
+    // Probe the core's thresholds
+    // Threshold - 1 and threshold fails on two words show the threshold through their reported flags.
+    task automatic probe_thresholds(string where);
+      int m = sweep_probe % 64;
+      bit [31:0] word;
+      bit [31:0] expected;
+      sweep_probe++;
+      for (int s = 0; s < 2; s++) begin
+        push_fails(0, 0, row_in_bank(s, 200 + m), 8'hFF, sb.cfg.thresh_of(0) - 1 + s);
+        push_fails(1, 1, 16'hFFFC, 8'(4 * m + s), sb.cfg.thresh_of(1) - 1 + s);
+      end
+      wait_lanes_empty(8000, where);
+      fast_cycles(int'(sb.cfg.age) + 200);
+      for (int s = 0; s < 2; s++) begin
+        if (!sb.expected_word(s, 200 + m, expected))
+          fail($sformatf("%s: bench fault, row probe word %0d shared", where, 200 + m));
+        read_reg(ADDR_COUNTERS + 16'(16'h1000 * s + 4 * (200 + m)), word);
+        if (word != expected)
+          fail($sformatf("%s: row threshold probe word %h, expected %h (ROW_LINE_THRESH %0d)", where, word,
+                         expected, sb.cfg.row_thresh));
+        if (!sb.expected_word(4 + s, 64 + m, expected))
+          fail($sformatf("%s: bench fault, column probe word %0d shared", where, 64 + m));
+        read_reg(ADDR_COUNTERS + 16'(16'h1000 * (4 + s) + 4 * (64 + m)), word);
+        if (word != expected)
+          fail($sformatf("%s: column threshold probe word %h, expected %h (COL_LINE_THRESH %0d)", where, word,
+                         expected, sb.cfg.col_thresh));
+      end
+    endtask
+
+    // Check the planned address phase
+    task automatic expect_address_now(bit [15:0] addr, string where);
+      #0.5;
+      if (ahb_hsel !== 1'b1 || ahb_htrans !== 2'b10 || ahb_haddr !== addr)
+        fail($sformatf("%s: bench fault, transfer to %h not driven in the planned cycle", where, addr));
+    endtask
+
+    // Reset one transfer `delay` fabric cycles after its address phase
+    // The transfer is a ROW_LINE_THRESH write or a readback of word A. With `clearing` the readback meets
+    // the clear sweep of an earlier core reset.
+    task automatic reset_in_transfer(bit core, bit fabric, bit write, bit clearing, int delay, string kind,
+                                     bit [31:0] col_value, output int completed);
+      ahb_xfer_t xs[$];
+      ahb_xfer_t during[$];
+      ahb_xfer_t after_fabric[$];
+      ahb_xfer_t after_core[$];
+      bit [15:0] target = write ? ADDR_ROW_THRESH : ADDR_COUNTERS + 16'h2000 + 16'(4 * 300);
+      bit [31:0] value = 32'($urandom_range(20, 200));
+      bit [31:0] cluster_value = $urandom & 32'h000F_0F0F;
+      bit [31:0] word_a = 0;
+      bit [31:0] word_b = 0;
+      real offset = $urandom_range(0, 19000) / 1000.0;
+      real address_time;
+      real core_time = -1.0;
+      real fabric_time = -1.0;
+      real done_time;
+      string where = $sformatf("%s %0d cycles into a ", kind, delay);
+      string what;
+
+      if (write)
+        what = "configuration write";
+      else if (clearing)
+        what = "counter readback in the clear sweep";
+      else
+        what = "counter readback";
+      where = {where, what};
+      $display("[%0t] %s", $time, where);
+
+      // Start from traffic in flight and a random result port
+      sweep_traffic($urandom_range(0, 300));
+      res_mode = RES_RANDOM;
+      res_ready_pct = $urandom_range(20, 100);
+      if (clearing) begin
+        core_reset_pulse(200.0);
+        hclk_cycles($urandom_range(4, 200));
+      end
+      void'(sb.expected_word(2, 300, word_a));
+      void'(sb.expected_word(3, 301, word_b));
+      while (write && value == host.row_thresh)
+        value = 32'($urandom_range(20, 200));
+      xs.push_back(xfer(target, write, value));
+      if (write)
+        host.write(ADDR_ROW_THRESH, value);
+
+      // Post the transfer just after an edge, so that its address phase starts at the next one
+      @(negedge hclk);
+      #1;
+      fork
+        ahb_run(xs);
+        begin
+          @(negedge hclk);
+          address_time = $realtime;
+          fork
+            expect_address_now(target, where);
+          join_none
+          hclk_cycles(delay);
+          fork
+            if (fabric) begin
+              ahb_hresetn = 0;
+              fabric_time = $realtime;
+              host.reset();
+
+              // A write while the fabric is in reset must not be taken
+              #1;
+              during.push_back(xfer(ADDR_CLUSTER, 1, cluster_value));
+              ahb_run(during);
+              while ($realtime < fabric_time + 2.5 * hclk_period)
+                @(negedge hclk);
+              #1;
+
+              // Release after exactly four cycles, with a write in the first cycle after it
+              release_fabric_reset = 1;
+              after_fabric.push_back(xfer(ADDR_COL_THRESH, 1, col_value));
+              after_fabric.push_back(xfer(ADDR_COL_THRESH, 0));
+              after_fabric.push_back(xfer(ADDR_ROW_THRESH, 0));
+              after_fabric.push_back(xfer(ADDR_CLUSTER, 0));
+              if (!core)
+                after_fabric.push_back(xfer(ADDR_COUNTERS + 16'h3000 + 16'(4 * 301), 0));
+              fork
+                begin
+                  @(posedge ahb_hresetn);
+                  if ($realtime - fabric_time < 4 * hclk_period - 0.01 || $realtime - fabric_time > 4 * hclk_period + 0.01)
+                    fail($sformatf("%s: bench fault, fabric reset low for %0.1f ns", where,
+                                   $realtime - fabric_time));
+                  expect_address_now(ADDR_COL_THRESH, {where, ", first cycle after the fabric reset"});
+                end
+              join_none
+              ahb_run(after_fabric);
+              host.write(ADDR_COL_THRESH, col_value);
+            end
+            if (core) begin
+              #(offset);
+              core_time = $realtime;
+              core_reset_pulse(200.0);
+
+              // A core read in the first cycle after the core reset meets the clear sweep
+              if (!fabric)
+                after_core.push_back(xfer(ADDR_COL_THRESH, 1, col_value));
+              after_core.push_back(xfer(ADDR_STATUS, 0));
+              after_core.push_back(xfer(ADDR_STAT_ACCEPTED, 0));
+              fork
+                begin
+                  @(negedge hclk);
+                  expect_address_now(after_core[0].addr, {where, ", first cycle after the core reset"});
+                end
+              join_none
+              ahb_run(after_core);
+              if (!fabric)
+                host.write(ADDR_COL_THRESH, col_value);
+            end
+          join
+        end
+      join
+
+      // Judge the interrupted transfer
+      completed = 1 + xs[0].waits;
+      done_time = address_time + (completed + 0.5) * hclk_period;
+      if (fabric && done_time > fabric_time)
+        outcomes[{what, " cut by the fabric reset"}]++;
+      else if (core && done_time > core_time)
+        outcomes[{what, xs[0].error ? " ended ERROR after the core reset began" :
+                        " ended OKAY after the core reset began"}]++;
+      else
+        outcomes[{what, " ended before the reset"}]++;
+      if (fabric && done_time > fabric_time) begin
+        // Cut short by the bus reset, so its response means nothing
+      end else if (write) begin
+        if (xs[0].error || xs[0].waits != 0)
+          fail($sformatf("%s: the write had error %0b and %0d wait states", where, xs[0].error, xs[0].waits));
+      end else if (clearing) begin
+        if (!xs[0].error)
+          fail($sformatf("%s: readback during the clear sweep ended OKAY with %h", where, xs[0].rdata));
+      end else if (!core || done_time < core_time) begin
+        if (xs[0].error || xs[0].rdata != word_a)
+          fail($sformatf("%s: readback before the reset gave error %0b, %h, expected %h", where, xs[0].error,
+                         xs[0].rdata, word_a));
+      end else if (!xs[0].error) begin
+        // The fabric may take an answer already in its synchronizer, within three of its cycles
+        if (done_time > core_time + 3 * hclk_period || xs[0].rdata != word_a)
+          fail($sformatf("%s: readback ended OKAY with %h %0.1f ns after the core reset began (word %h)", where,
+                         xs[0].rdata, done_time - core_time, word_a));
+      end
+
+      // Judge the first-cycle transfers
+      if (fabric) begin
+        if (after_fabric[0].error || after_fabric[0].waits != 0)
+          fail($sformatf("%s: write in the first cycle after the fabric reset: error %0b, %0d wait states", where,
+                         after_fabric[0].error, after_fabric[0].waits));
+        if (after_fabric[1].rdata != col_value)
+          fail($sformatf("%s: COL_LINE_THRESH reads %0d after a write in the first cycle, expected %0d", where,
+                         after_fabric[1].rdata, col_value));
+        if (after_fabric[2].rdata != 64)
+          fail($sformatf("%s: ROW_LINE_THRESH reads %0d after the fabric reset", where, after_fabric[2].rdata));
+        if (after_fabric[3].rdata != fbc_config::reset_of(ADDR_CLUSTER))
+          fail($sformatf("%s: CLUSTER reads %h, so a write during the fabric reset was taken", where,
+                         after_fabric[3].rdata));
+        // An OKAY with another word would be the answer to the read that the reset cut short
+        if (!core)
+          reload_reads++;
+        if (!core && !after_fabric[4].error && after_fabric[4].rdata != word_b)
+          fail($sformatf("%s: readback of word B after the fabric reset gave %h, expected %h", where,
+                         after_fabric[4].rdata, word_b));
+        if (!core && after_fabric[4].error)
+          reload_read_errors++;
+      end
+      if (core) begin
+        int n = after_core.size();
+        if (!fabric && (after_core[0].error || after_core[0].waits != 0))
+          fail($sformatf("%s: write in the first cycle after the core reset: error %0b, %0d wait states", where,
+                         after_core[0].error, after_core[0].waits));
+        if (after_core[n - 2].rdata[STATUS_CORE_READY])
+          fail($sformatf("%s: STATUS %h in the first cycle after the core reset", where, after_core[n - 2].rdata));
+        if (!after_core[n - 1].error)
+          fail($sformatf("%s: core read in the first cycle after the core reset ended OKAY", where));
+      end
+
+      // Compare the core's copies after the reload
+      reload_model();
+      wait_core_ready(where);
+      clear_irq();
+      hclk_cycles(16);
+      if (fabric)
+        configure(ADDR_AGE, 16);
+      if (write) begin
+        expect_reg(ADDR_ROW_THRESH, host.row_thresh, where);
+        probe_thresholds(where);
+      end
+      if (core)
+        plant_known_words();
+    endtask
+
+    // Sweep one reset kind over the write and readback handshakes
+    task automatic sweep_transfer_resets(bit core, bit fabric);
+      string kind = "fabric reset";
+      int completed;
+
+      // One first-cycle write value for the whole sweep, because line records within an epoch are judged
+      // against one threshold
+      bit [31:0] col_value = 32'($urandom_range(20, 200));
+      if (core)
+        kind = fabric ? "both resets" : "core reset";
+      $display("[%0t] %s: sweep over configuration writes and readbacks", $time, kind);
+      outcomes.delete();
+      sweep_words.delete();
+      reserve_word(2, 300);
+      reserve_word(3, 301);
+      for (int m = 0; m < 64; m++) begin
+        reserve_word(0, 200 + m);
+        reserve_word(1, 200 + m);
+        reserve_word(4, 64 + m);
+        reserve_word(5, 64 + m);
+      end
+      // Set the sweep's thresholds before any line crosses them
+      configure(ADDR_AGE, 16);
+      configure(ADDR_ROW_THRESH, 64);
+      configure(ADDR_COL_THRESH, col_value);
+      plant_known_words();
+
+      // Sweep writes
+      // The idle handshake ends eight fabric cycles after the address phase.
+      for (int delay = 0; delay <= 10; delay++)
+        reset_in_transfer(core, fabric, 1, 0, delay, kind, col_value, completed);
+
+      // Sweep readbacks until three cycles past their end
+      for (int delay = 0; delay <= 30; delay++) begin
+        reset_in_transfer(core, fabric, 0, 0, delay, kind, col_value, completed);
+        if (delay > completed + 3)
+          break;
+      end
+      if (core)
+        for (int delay = 0; delay <= 30; delay++) begin
+          reset_in_transfer(core, fabric, 0, 1, delay, kind, col_value, completed);
+          if (delay > completed + 3)
+            break;
+        end
+
+      foreach (outcomes[text])
+        $display("[%0t] %s: %s: %0d", $time, kind, text, outcomes[text]);
+
+      // Judge readbacks during the fabric's reload
+      // The core is neither in reset nor clearing then.
+      if (reload_reads > 0) begin
+        $display("[%0t] %s: %0d of %0d readbacks during the reload after the fabric reset ended with ERROR", $time,
+                 kind, reload_read_errors, reload_reads);
+        if (reload_read_errors > 0)
+          fail($sformatf("%s: counter readbacks during the reload after a fabric reset ended with ERROR (%0d of %0d)",
+                         kind, reload_read_errors, reload_reads));
+      end
+
+      res_mode = RES_ALWAYS;
+      wait_lanes_empty(40000, kind);
+      sb.age_can_act();
+      flush_and_check({kind, " sweep"});
     endtask
 
     task automatic test_workload(bit overload);
@@ -1545,7 +2073,7 @@ module marmot_fbc_tb;
   end
 
   // Watchdog
-  real limit_us = 600.0;
+  real limit_us = 1200.0;
   initial begin
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);

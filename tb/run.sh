@@ -30,7 +30,7 @@ mkdir -p "$BUILD" "$LOGS"
 # Build the bench once
 echo "building the bench in $BUILD"
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module marmot_fbc_tb --Mdir "$BUILD" -o marmot_fbc_tb \
-    model/fbc_model.sv tb/fbc_ahb_checker.sv tb/marmot_fbc_tb.sv "$RTL"/*.v \
+    model/fbc_model.sv tb/fbc_ahb_checker.sv tb/fbc_hold_checker.sv tb/marmot_fbc_tb.sv "$RTL"/*.v \
     "$KIT"/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
     "$KIT"/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     "$KIT"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -50,7 +50,7 @@ for run in "${RUNS[@]}"; do
   log="$LOGS/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 60 "$BUILD/marmot_fbc_tb" $run +period_ns=$PERIOD_NS > "$log" 2>&1
+  timeout 60 "$BUILD/marmot_fbc_tb" $run +period_ns=$PERIOD_NS +verilator+error+limit+100 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
@@ -60,6 +60,8 @@ for run in "${RUNS[@]}"; do
   else
     failed=$((failed + 1))
     verdict=FAIL
+    first=$(grep -m1 'BENCH FAIL\|%Error\|^ERROR' "$log")
+    [ -n "$first" ] && last=$first
   fi
   printf '%-28s %-5s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$last"
 done

@@ -108,6 +108,7 @@ module fbc_ahb (
     wire        cfg_free;
     wire        reload_begin;
     wire        send_reload;
+    reg         fabric_running;
     wire        send_flush;
     wire        send_dirty;
     wire [2:0]  dirty_index;
@@ -341,7 +342,7 @@ module fbc_ahb (
 
     // Pick the next configuration word
     // A reload comes first, then a flush, then the lowest marked register.
-    assign cfg_free     = ~cfg_req & ~cfg_ack_seen;
+    assign cfg_free     = ~cfg_req & ~cfg_ack_seen & fabric_running;
     assign reload_begin = reload_request_seen & ~reload_active & ~reload_ending;
     assign send_reload  = cfg_free & reload_active;
     assign send_flush   = cfg_free & ~reload_active & flush_send;
@@ -373,7 +374,16 @@ module fbc_ahb (
 
     // Run the configuration handshake
     // Leave the held word without reset. A transfer that a fabric reset cuts short
-    // then still delivers the value that was written.
+    // then still delivers the value that was written. No word is picked during the reset, so the held
+    // word stays as it was while the core may still load it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fabric_running <= 1'b0;
+        end else begin
+            fabric_running <= 1'b1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_req       <= 1'b0;

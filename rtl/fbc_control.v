@@ -68,6 +68,7 @@ module fbc_control #(
     reg        condition_seen;
     reg        reload_busy;
     reg        read_waiting;
+    reg        counters_ready;
     reg [2:0]  read_bank;
     reg [31:0] stat_accepted;
     reg [31:0] stat_faults;
@@ -171,12 +172,14 @@ module fbc_control #(
     // Track reset, readiness and lane stop
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            core_in_reset <= 1'b1;
-            core_ready    <= 1'b0;
-            lane_stop     <= 1'b1;
+            core_in_reset  <= 1'b1;
+            core_ready     <= 1'b0;
+            counters_ready <= 1'b0;
+            lane_stop      <= 1'b1;
         end else begin
-            core_in_reset <= 1'b0;
-            core_ready    <= all_clear & ~reload_request & ~reload_busy & ~core_in_reset;
+            core_in_reset  <= 1'b0;
+            core_ready     <= all_clear & ~reload_request & ~reload_busy & ~core_in_reset;
+            counters_ready <= all_clear & ~core_in_reset;
             lane_stop     <= ~core_ready | reload_start | reload_busy | reload_request | flush_request | flush_busy;
         end
     end
@@ -277,6 +280,9 @@ module fbc_control #(
     end
 
     // Serve core reads
+    // Counters are read once the clear sweep has ended, during a reload too. The answer has no reset,
+    // because a core reset can meet an acknowledge that is already in the fabric's synchronizer, and the
+    // fabric must then still read the answer that was given.
     assign rd_start      = rd_req_seen & ~rd_ack & ~read_waiting;
     assign stat_selected = (rd_addr[3:2] == 2'd0) ? stat_accepted :
                            (rd_addr[3:2] == 2'd1) ? stat_faults :
@@ -291,9 +297,8 @@ module fbc_control #(
             read_bank    <= 3'd0;
             rb_valid     <= 8'd0;
             rb_index     <= 10'd0;
-            rd_error     <= 1'b0;
         end else begin
-            if (rd_start & core_ready & rd_addr[15]) begin
+            if (rd_start & counters_ready & rd_addr[15]) begin
                 read_waiting <= 1'b1;
                 read_bank    <= rd_addr[14:12];
                 rb_valid     <= 8'd1 << rd_addr[14:12];
@@ -303,21 +308,21 @@ module fbc_control #(
                 rb_valid     <= 8'd0;
             end
 
-            if ((rd_start & ~(core_ready & rd_addr[15])) | (read_waiting & rb_done[read_bank])) begin
+            if ((rd_start & ~(counters_ready & rd_addr[15])) | (read_waiting & rb_done[read_bank])) begin
                 rd_ack <= 1'b1;
             end else if (!rd_req_seen) begin
                 rd_ack <= 1'b0;
-            end
-
-            if (rd_start) begin
-                rd_error <= ~core_ready;
             end
         end
     end
 
     // Hold the answer while ack is high
     always @(posedge clk) begin
-        if (rd_start & ~core_ready) begin
+        if (rd_start) begin
+            rd_error <= ~counters_ready;
+        end
+
+        if (rd_start & ~counters_ready) begin
             rd_data <= 32'd0;
         end else if (rd_start & ~rd_addr[15]) begin
             rd_data <= (rd_addr[15:4] == 12'h400) ? stat_selected : 32'd0;

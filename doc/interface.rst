@@ -164,8 +164,9 @@ population count of its mask.
   the entry's count as an update and restarts the entry with the new population count.
 * A miss allocates an entry with the population count. When all 16 entries are open, the entry allocated
   earliest is evicted as an update first.
-* When ``AGE`` is not zero, an entry that was allocated ``AGE`` fast cycles ago or earlier is evicted as an
-  update, one at a time, in cycles in which the lane sends no other update.
+* When ``AGE`` is not zero, an entry that was allocated ``AGE`` + 2 fast cycles ago or earlier is evicted as
+  an update, one at a time, in cycles in which the lane sends no other update. The 2 cycles are the two
+  register stages of the age compare.
 * Updates of one lane reach the banks in the order in which the lane made them.
 
 Each lane also has a window of the last 16 distinct single-cell fails. A single-cell fail that equals a cell in
@@ -174,8 +175,8 @@ in the window on the same die. Two cells are neighbours when their rows differ b
 ``CLUSTER.ROW_DISTANCE`` and their columns by at most ``CLUSTER.COLUMN_DISTANCE``. Each cell keeps its number
 of neighbours, which counts cells that entered before it and after it, up to 15.
 
-A cell leaves the window when a 17th cell enters, when it is ``AGE`` fast cycles old (with ``AGE`` not zero), or
-during a flush. It is then decided:
+A cell leaves the window when a 17th cell enters, when it is ``AGE`` + 2 fast cycles old (with ``AGE`` not
+zero, as for the line entries), or during a flush. It is then decided:
 
 1. If the lane has an open row entry for its (die, row), or an open column entry for its (die, column), whose
    count is at least ``LINE_MIN`` or that has restarted after passing 255 since it was allocated, the cell is

@@ -298,6 +298,19 @@ module marmot_fbc_tb;
     end
   endtask
 
+  // Test-mode pins
+  // The test-mode section of test=resets sets rst_n and test_mode through this process. In test mode
+  // those two pins alone drive the reset bypass of a netlist, and Verilator updates such logic after a
+  // write from a module process but not after one from class code.
+  bit   test_pin_mode = 0;
+  bit   test_pin_rst_n = 0;
+  event test_pins_set;
+
+  always @(test_pins_set) begin
+    test_mode = test_pin_mode;
+    rst_n = test_pin_rst_n;
+  end
+
   // Bench procedures. A class keeps each one a function of its own in the simulator.
   class fbc_bench;
 
@@ -1394,6 +1407,13 @@ module marmot_fbc_tb;
       flush_and_check("fabric reset during transfers");
     endtask
 
+    // Drive test_mode and rst_n from the module's test-pin process
+    task automatic set_test_pins(bit mode, bit reset);
+      test_pin_mode = mode;
+      test_pin_rst_n = reset;
+      -> test_pins_set;
+    endtask
+
     task automatic test_resets();
       $display("[%0t] resets: core reset of 200 ns in mid-traffic", $time);
       configure(ADDR_AGE, 0);
@@ -1438,7 +1458,7 @@ module marmot_fbc_tb;
       sb.core_reset();
       host.reset();
       #100;
-      test_mode = 1;
+      set_test_pins(1, 0);
       hclk_period = fast_period;
       hclk_from_fast = 1;
       quiet_cycles = 1024;
@@ -1446,7 +1466,7 @@ module marmot_fbc_tb;
       @(negedge hclk);
       ahb_hresetn = 1;
       #7.3;
-      rst_n = 1;
+      set_test_pins(1, 1);
       quiet_until = fast_cycle + quiet_cycles;
       wait_core_ready("test mode");
       expect_reg(ADDR_ID, ID_VALUE, "ID in test mode");
@@ -1457,7 +1477,11 @@ module marmot_fbc_tb;
 
       // Reset the core alone in test mode, where rst_n acts directly
       $display("[%0t] resets: core reset in test mode", $time);
-      core_reset_pulse(200.0);
+      set_test_pins(1, 0);
+      sb.core_reset();
+      #200;
+      set_test_pins(1, 1);
+      quiet_until = fast_cycle + quiet_cycles;
       expect_reg(ADDR_STATUS, 0, "STATUS right after a core reset in test mode", 32'h1);
       reload_model();
       wait_core_ready("after a core reset in test mode");

@@ -3,6 +3,7 @@
   "files": [
     "rtl/fbc_sync.v",
     "rtl/fbc_rst_sync.v",
+    "rtl/fbc_rst_retime.v",
     "rtl/fbc_clk_gate.v",
     "rtl/fbc_clk_mux.v",
     "rtl/fbc_sram_1p.v",

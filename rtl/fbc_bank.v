@@ -3,7 +3,9 @@ module fbc_bank #(
     parameter BANK = 0
 ) (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        clk_core,
+    input  wire        rst_sync_n,
+    input  wire        test_mode,
     input  wire [11:0] cfg_thresh,
     input  wire        upd_valid,
     input  wire [9:0]  upd_index,
@@ -27,6 +29,16 @@ module fbc_bank #(
     output wire [9:0]  sram_write_address,
     output wire [31:0] sram_write_data
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk_core),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     localparam [1:0] KIND_UPDATE = 2'd0;
     localparam [1:0] KIND_READBACK = 2'd1;

@@ -3,7 +3,9 @@ module fbc_classify #(
     parameter LANES = 4
 ) (
     input  wire                clk,
-    input  wire                rst_n,
+    input  wire                clk_core,
+    input  wire                rst_sync_n,
+    input  wire                test_mode,
     input  wire [LANES-1:0]    cell_valid,
     input  wire [48*LANES-1:0] cell_data,
     output reg  [LANES-1:0]    cell_ready,
@@ -17,6 +19,16 @@ module fbc_classify #(
     output reg                 record_dropped,
     output wire                classify_idle
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk_core),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     localparam SOURCES = LANES + 1;
 

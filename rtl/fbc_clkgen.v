@@ -1,7 +1,7 @@
 // Core clock divider
 module fbc_clkgen (
     input  wire clk_fast,
-    input  wire rst_n,
+    input  wire rst_sync_n,
     input  wire rst_gate_n,
     input  wire test_mode,
     input  wire hclk,
@@ -14,8 +14,18 @@ module fbc_clkgen (
 );
 
     reg phase;
+    wire rst_n;
     wire bank_enable;
     wire list_enable;
+
+    // Retime the core reset release beside the divider
+    // The counter then leaves reset at the same fast edge as every unit.
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk_core),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     // Count fast cycles
     // Use bank_tick as the low phase bit and mark the last of four cycles with list_tick. The counter runs
@@ -36,8 +46,10 @@ module fbc_clkgen (
     // Run the divided clocks at the fast rate during a core reset
     // Their flops then see clock edges while the reset is low, so every one is reset even where a
     // simulation starts with the reset already low and no edge on it. The enables take the synchronizer's
-    // own output rather than the core reset, whose buffer tree would come on top of a path that has a
-    // fast period less the insertion. The two differ only in test mode, where the gates pass every edge.
+    // own output rather than the retimed reset, whose path would be a fast period less the insertion
+    // with a flop and a buffer tree on top. The gates therefore close one fast edge before the counter
+    // leaves reset, and the first divided edges come two and four fast edges after the release. In test
+    // mode the gates pass every edge.
     assign bank_enable = bank_tick | ~rst_gate_n;
     assign list_enable = list_tick | ~rst_gate_n;
 

@@ -3,7 +3,9 @@ module fbc_control #(
     parameter LANES = 4
 ) (
     input  wire               clk,
-    input  wire               rst_n,
+    input  wire               clk_core,
+    input  wire               rst_sync_n,
+    input  wire               test_mode,
     input  wire               list_tick,
     input  wire               cfg_req,
     input  wire [3:0]         cfg_addr,
@@ -48,6 +50,16 @@ module fbc_control #(
     input  wire               record_dropped,
     input  wire               spill_written
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk_core),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     localparam [3:0] ADDR_RELOAD_START = 4'd8;
     localparam [3:0] ADDR_RELOAD_END   = 4'd9;

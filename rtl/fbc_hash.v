@@ -3,7 +3,9 @@ module fbc_hash #(
     parameter LANES = 4
 ) (
     input  wire                 clk,
-    input  wire                 rst_n,
+    input  wire                 clk_core,
+    input  wire                 rst_sync_n,
+    input  wire                 test_mode,
     input  wire [LANES-1:0]     row_upd_valid,
     input  wire [8*LANES-1:0]   row_upd_die,
     input  wire [16*LANES-1:0]  row_upd_row,
@@ -21,6 +23,16 @@ module fbc_hash #(
     input  wire [7:0]           upd_ready,
     output wire                 hash_idle
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk_core),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     // Capture buffer heads, row buffers first
     wire [2*LANES-1:0]  head_valid;

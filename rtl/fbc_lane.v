@@ -1,7 +1,8 @@
 // Fail lane
 module fbc_lane (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        rst_sync_n,
+    input  wire        test_mode,
 
     input  wire        lane_valid,
     input  wire [63:0] lane_data,
@@ -38,6 +39,16 @@ module fbc_lane (
 
     output reg  [1:0]  accepted_count
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     localparam UPDATE_DEPTH = 8;
     localparam CELL_DEPTH = 4;

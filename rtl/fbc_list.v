@@ -1,7 +1,9 @@
 // Fault list builder
 module fbc_list (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        clk_core,
+    input  wire        rst_sync_n,
+    input  wire        test_mode,
     input  wire        rec_valid,
     input  wire [63:0] rec_data,
     output reg         rec_ready,
@@ -23,6 +25,16 @@ module fbc_list (
     output wire [63:0] listbank1_write_data,
     input  wire [63:0] listbank1_read_data
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk_core),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     localparam DEPTH = 10'd512;
 

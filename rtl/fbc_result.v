@@ -1,7 +1,8 @@
 // Result port stage
 module fbc_result (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        rst_sync_n,
+    input  wire        test_mode,
     input  wire        bank_tick,
     input  wire        list_tick,
     input  wire        list_drain_valid,
@@ -15,6 +16,16 @@ module fbc_result (
     input  wire        res_ready,
     output wire        result_idle
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     reg        list_held;
     reg [63:0] list_record;

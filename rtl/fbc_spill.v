@@ -1,7 +1,9 @@
 // Spill collector and buffer
 module fbc_spill (
     input  wire         clk,
-    input  wire         rst_n,
+    input  wire         clk_core,
+    input  wire         rst_sync_n,
+    input  wire         test_mode,
     input  wire         list_tick,
     input  wire [7:0]   evt_valid,
     input  wire [511:0] evt_data,
@@ -20,6 +22,16 @@ module fbc_spill (
     output wire [63:0]  spillbuf_write_data,
     input  wire [63:0]  spillbuf_read_data
 );
+
+    wire rst_n;
+
+    // Retime the core reset release beside the unit
+    fbc_rst_retime u_rst_retime (
+        .clk        (clk_core),
+        .rst_sync_n (rst_sync_n),
+        .test_mode  (test_mode),
+        .rst_n      (rst_n)
+    );
 
     reg        spill_hold_valid;
     reg [63:0] spill_hold_data;

@@ -36,10 +36,8 @@ module marmot_fbc #(
     wire hclk_int;
     wire bank_tick;
     wire list_tick;
-    wire rst_fast_n;
+    wire rst_sync_n;
     wire rst_gate_n;
-    wire rst_bank_n;
-    wire rst_list_n;
 
     // Lanes to hash and classifier
     wire [LANES-1:0]    row_upd_valid;
@@ -158,7 +156,7 @@ module marmot_fbc #(
 
     fbc_clkgen u_clkgen (
         .clk_fast   (clk_fast),
-        .rst_n      (rst_fast_n),
+        .rst_sync_n (rst_sync_n),
         .rst_gate_n (rst_gate_n),
         .test_mode  (test_mode),
         .hclk       (hclk),
@@ -172,14 +170,10 @@ module marmot_fbc #(
 
     fbc_rstgen u_rstgen (
         .clk_core   (clk_core),
-        .clk_bank   (clk_bank),
-        .clk_list   (clk_list),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
-        .rst_fast_n (rst_fast_n),
-        .rst_gate_n (rst_gate_n),
-        .rst_bank_n (rst_bank_n),
-        .rst_list_n (rst_list_n)
+        .rst_sync_n (rst_sync_n),
+        .rst_gate_n (rst_gate_n)
     );
 
     // Lanes
@@ -188,7 +182,8 @@ module marmot_fbc #(
         for (k = 0; k < LANES; k = k + 1) begin : g_lane
             fbc_lane u_lane (
                 .clk               (clk_core),
-                .rst_n             (rst_fast_n),
+                .rst_sync_n        (rst_sync_n),
+                .test_mode         (test_mode),
                 .bank_tick         (bank_tick),
                 .list_tick         (list_tick),
                 .lane_valid        (lane_valid[k]),
@@ -224,7 +219,9 @@ module marmot_fbc #(
         .LANES (LANES)
     ) u_hash (
         .clk           (clk_bank),
-        .rst_n         (rst_bank_n),
+        .clk_core      (clk_core),
+        .rst_sync_n    (rst_sync_n),
+        .test_mode     (test_mode),
         .row_upd_valid (row_upd_valid),
         .row_upd_die   (row_upd_die),
         .row_upd_row   (row_upd_row),
@@ -251,7 +248,9 @@ module marmot_fbc #(
                 .BANK (b)
             ) u_bank (
                 .clk                (clk_bank),
-                .rst_n              (rst_bank_n),
+                .clk_core           (clk_core),
+                .rst_sync_n         (rst_sync_n),
+                .test_mode          (test_mode),
                 .upd_valid          (upd_valid[b]),
                 .upd_index          (upd_index[10*b +: 10]),
                 .upd_tag            (upd_tag[12*b +: 12]),
@@ -369,7 +368,9 @@ module marmot_fbc #(
 
     fbc_spill u_spill (
         .clk                   (clk_bank),
-        .rst_n                 (rst_bank_n),
+        .clk_core              (clk_core),
+        .rst_sync_n            (rst_sync_n),
+        .test_mode             (test_mode),
         .list_tick             (list_tick),
         .evt_valid             (evt_valid),
         .evt_data              (evt_data),
@@ -402,7 +403,9 @@ module marmot_fbc #(
         .LANES (LANES)
     ) u_classify (
         .clk               (clk_list),
-        .rst_n             (rst_list_n),
+        .clk_core          (clk_core),
+        .rst_sync_n        (rst_sync_n),
+        .test_mode         (test_mode),
         .cell_valid        (cell_valid),
         .cell_data         (cell_data),
         .cell_ready        (cell_ready),
@@ -419,7 +422,9 @@ module marmot_fbc #(
 
     fbc_list u_list (
         .clk                    (clk_list),
-        .rst_n                  (rst_list_n),
+        .clk_core               (clk_core),
+        .rst_sync_n             (rst_sync_n),
+        .test_mode              (test_mode),
         .rec_valid              (rec_valid),
         .rec_data               (rec_data),
         .rec_ready              (rec_ready),
@@ -462,7 +467,8 @@ module marmot_fbc #(
 
     fbc_result u_result (
         .clk               (clk_core),
-        .rst_n             (rst_fast_n),
+        .rst_sync_n        (rst_sync_n),
+        .test_mode         (test_mode),
         .bank_tick         (bank_tick),
         .list_tick         (list_tick),
         .list_drain_valid  (list_drain_valid),
@@ -509,7 +515,9 @@ module marmot_fbc #(
         .LANES (LANES)
     ) u_control (
         .clk               (clk_bank),
-        .rst_n             (rst_bank_n),
+        .clk_core          (clk_core),
+        .rst_sync_n        (rst_sync_n),
+        .test_mode         (test_mode),
         .list_tick         (list_tick),
         .cfg_req           (cfg_req),
         .cfg_addr          (cfg_addr),

@@ -100,7 +100,9 @@ module fbc_ahb_tb;
         .LANES (LANES)
     ) u_control (
         .clk               (clk_bank),
-        .rst_n             (rst_bank_n),
+        .clk_core          (clk_bank),
+        .rst_sync_n        (rst_bank_n),
+        .test_mode         (1'b0),
         .list_tick         (list_tick),
         .cfg_req           (cfg_req),
         .cfg_addr          (cfg_addr),

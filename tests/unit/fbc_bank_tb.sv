@@ -49,7 +49,9 @@ module fbc_bank_tb;
             .BANK (BANK_OF[d])
         ) u_bank (
             .clk                (clk),
-            .rst_n              (rst_n),
+            .clk_core           (clk),
+            .rst_sync_n         (rst_n),
+            .test_mode          (1'b0),
             .cfg_thresh         (cfg_thresh[d]),
             .upd_valid          (upd_valid[d]),
             .upd_index          (upd_index[d]),

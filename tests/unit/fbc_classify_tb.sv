@@ -12,9 +12,9 @@ module fbc_classify_tb;
     wire        bank_tick;
     wire        list_tick;
     wire        hclk_int;
-    wire        rst_fast_n;
-    wire        rst_bank_n;
-    wire        rst_list_n;
+    wire        rst_sync_n;
+    wire        rst_gate_n;
+    wire        rst_core_n;
 
     reg  [LANES-1:0]    cell_valid = 0;
     reg  [48*LANES-1:0] cell_data = 0;
@@ -43,34 +43,37 @@ module fbc_classify_tb;
     always #2.3145 clk_fast = ~clk_fast;
 
     fbc_clkgen u_clkgen (
-        .clk_fast  (clk_fast),
-        .rst_n     (rst_fast_n),
-        .test_mode (1'b0),
-        .hclk      (1'b0),
-        .clk_core  (clk_core),
-        .clk_bank  (clk_bank),
-        .clk_list  (clk_list),
-        .bank_tick (bank_tick),
-        .list_tick (list_tick),
-        .hclk_int  (hclk_int)
+        .clk_fast   (clk_fast),
+        .rst_sync_n (rst_sync_n),
+        .rst_gate_n (rst_gate_n),
+        .test_mode  (1'b0),
+        .hclk       (1'b0),
+        .clk_core   (clk_core),
+        .clk_bank   (clk_bank),
+        .clk_list   (clk_list),
+        .bank_tick  (bank_tick),
+        .list_tick  (list_tick),
+        .hclk_int   (hclk_int)
     );
 
     fbc_rstgen u_rstgen (
-        .clk_fast   (clk_fast),
-        .clk_bank   (clk_bank),
-        .clk_list   (clk_list),
+        .clk_core   (clk_core),
         .rst_n      (rst_n),
         .test_mode  (1'b0),
-        .rst_fast_n (rst_fast_n),
-        .rst_bank_n (rst_bank_n),
-        .rst_list_n (rst_list_n)
+        .rst_sync_n (rst_sync_n),
+        .rst_gate_n (rst_gate_n)
     );
+
+    // Run the bench's own processes on the unit's retimed reset
+    assign rst_core_n = u_classify.rst_n;
 
     fbc_classify #(
         .LANES (LANES)
     ) u_classify (
         .clk               (clk_list),
-        .rst_n             (rst_list_n),
+        .clk_core          (clk_core),
+        .rst_sync_n        (rst_sync_n),
+        .test_mode         (1'b0),
         .cell_valid        (cell_valid),
         .cell_data         (cell_data),
         .cell_ready        (cell_ready),
@@ -113,7 +116,7 @@ module fbc_classify_tb;
 
     // Lanes offer cell events on the fast clock
     always @(posedge clk_core) begin
-        if (rst_fast_n) begin
+        if (rst_core_n) begin
             for (k = 0; k < LANES; k = k + 1) begin
                 if (tick_seen && cell_valid[k] && cell_ready_seen[k]) sent[k] = sent[k] + 1;
                 if (tick_seen || !cell_valid[k]) begin
@@ -130,7 +133,7 @@ module fbc_classify_tb;
 
     // The spill collector offers line records on the bank clock
     always @(posedge clk_bank) begin
-        if (rst_bank_n) begin
+        if (rst_core_n) begin
             if (tick_seen && line_valid && line_ready_seen) sent[LANES] = sent[LANES] + 1;
             if (tick_seen || !line_valid) begin
                 if (sent[LANES] < per_source) begin
@@ -148,7 +151,7 @@ module fbc_classify_tb;
     integer n;
     reg [63:0] expected;
     always @(posedge clk_list) begin
-        if (rst_list_n) begin
+        if (rst_core_n) begin
             list_cycles = list_cycles + 1;
             if (rec_valid && rec_ready) begin
                 records = records + 1;

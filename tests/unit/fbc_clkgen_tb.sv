@@ -12,10 +12,9 @@ module fbc_clkgen_tb;
     wire bank_tick;
     wire list_tick;
     wire hclk_int;
-    wire rst_fast_n;
+    wire rst_sync_n;
     wire rst_gate_n;
-    wire rst_bank_n;
-    wire rst_list_n;
+    wire divider_rst_n;
 
     integer errors = 0;
     integer fast_edges = 0;
@@ -27,8 +26,7 @@ module fbc_clkgen_tb;
     integer release_edge = -1;
     integer first_bank_edge = -1;
     integer first_list_edge = -1;
-    integer bank_release_edge = -1;
-    integer list_release_edge = -1;
+    integer gate_release_edge = -1;
     reg     bank_tick_at_edge;
     reg     list_tick_at_edge;
 
@@ -36,30 +34,29 @@ module fbc_clkgen_tb;
     always #10 hclk = ~hclk;
 
     fbc_clkgen u_clkgen (
-        .clk_fast  (clk_fast),
-        .rst_n      (rst_fast_n),
+        .clk_fast   (clk_fast),
+        .rst_sync_n (rst_sync_n),
         .rst_gate_n (rst_gate_n),
         .test_mode  (test_mode),
-        .hclk      (hclk),
-        .clk_core  (clk_core),
-        .clk_bank  (clk_bank),
-        .clk_list  (clk_list),
-        .bank_tick (bank_tick),
-        .list_tick (list_tick),
-        .hclk_int  (hclk_int)
+        .hclk       (hclk),
+        .clk_core   (clk_core),
+        .clk_bank   (clk_bank),
+        .clk_list   (clk_list),
+        .bank_tick  (bank_tick),
+        .list_tick  (list_tick),
+        .hclk_int   (hclk_int)
     );
 
     fbc_rstgen u_rstgen (
         .clk_core   (clk_core),
-        .clk_bank   (clk_bank),
-        .clk_list   (clk_list),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
-        .rst_fast_n (rst_fast_n),
-        .rst_gate_n (rst_gate_n),
-        .rst_bank_n (rst_bank_n),
-        .rst_list_n (rst_list_n)
+        .rst_sync_n (rst_sync_n),
+        .rst_gate_n (rst_gate_n)
     );
+
+    // Watch the divider's own retimed reset
+    assign divider_rst_n = u_clkgen.rst_n;
 
     task expect_true(input bit condition, input string what);
         if (!condition) begin
@@ -75,13 +72,14 @@ module fbc_clkgen_tb;
     always @(negedge clk_fast) begin
         bank_tick_at_edge = bank_tick;
         list_tick_at_edge = list_tick;
-        dividing = rst_fast_n;
+        dividing = divider_rst_n;
     end
 
     always @(posedge clk_fast) begin
         fast_edges = fast_edges + 1;
         #0.01;
-        if (rst_fast_n && release_edge < 0) release_edge = fast_edges;
+        if (divider_rst_n && release_edge < 0) release_edge = fast_edges;
+        if (rst_gate_n && gate_release_edge < 0) gate_release_edge = fast_edges;
     end
 
     always @(posedge clk_core) begin
@@ -97,7 +95,6 @@ module fbc_clkgen_tb;
             if (bank_edges > 1 && fast_edges > release_edge + 2) expect_true(fast_edges - last_fast_bank == 2, "bank edges two fast edges apart");
         end
         last_fast_bank = fast_edges;
-        if (rst_bank_n && bank_release_edge < 0) bank_release_edge = fast_edges;
     end
 
     always @(posedge clk_list) begin
@@ -110,7 +107,6 @@ module fbc_clkgen_tb;
             if (list_edges > 1 && fast_edges > release_edge + 4) expect_true(fast_edges - last_fast_list == 4, "list edges four fast edges apart");
         end
         last_fast_list = fast_edges;
-        if (rst_list_n && list_release_edge < 0) list_release_edge = fast_edges;
     end
 
     // Every tick must end at a divided edge
@@ -144,7 +140,7 @@ module fbc_clkgen_tb;
     always @(posedge clk_bank) bank_time = $realtime;
     always @(posedge clk_list) list_time = $realtime;
     always @(negedge clk_fast) begin
-        if (!test_mode && rst_fast_n && bank_edges > 1 && fast_edges > release_edge + 4) begin
+        if (!test_mode && divider_rst_n && bank_edges > 1 && fast_edges > release_edge + 4) begin
             expect_true(core_sample === fast_sample, "clk_core flop sees a different bank_tick than a clk_fast flop");
             if ($realtime - bank_time < 3.0) begin
                 expect_true(bank_list_sample === (list_time == bank_time), "list_tick at a bank edge does not mark a list edge");
@@ -164,7 +160,7 @@ module fbc_clkgen_tb;
         edges_before = fast_edges;
         #79;
         expect_true(bank_edges == fast_edges - edges_before && list_edges == bank_edges, "divided clocks follow the fast clock in reset");
-        expect_true(rst_fast_n === 1'b0 && rst_bank_n === 1'b0 && rst_list_n === 1'b0, "resets asserted");
+        expect_true(rst_sync_n === 1'b0 && rst_gate_n === 1'b0 && divider_rst_n === 1'b0, "resets asserted");
         #1.1;
         rst_n = 1'b1;
 
@@ -172,15 +168,14 @@ module fbc_clkgen_tb;
         #500;
         expect_true(first_bank_edge == release_edge + 2, $sformatf("first bank edge %0d fast edges after release", first_bank_edge - release_edge));
         expect_true(first_list_edge == release_edge + 4, $sformatf("first list edge %0d fast edges after release", first_list_edge - release_edge));
-        expect_true(bank_release_edge == first_bank_edge, "rst_bank_n released at the first bank edge");
-        expect_true(list_release_edge == first_list_edge, "rst_list_n released at the first list edge");
+        expect_true(release_edge == gate_release_edge + 1, "divider released one fast edge after the gates close");
         expect_true(bank_edges > 50 && list_edges > 25, "divided clocks run");
 
         $display("fbc_clkgen_tb: reset assert");
         #0.7;
         rst_n = 1'b0;
         #0.1;
-        expect_true(rst_fast_n === 1'b0 && rst_bank_n === 1'b0 && rst_list_n === 1'b0, "resets assert at once");
+        expect_true(rst_sync_n === 1'b0 && rst_gate_n === 1'b0 && divider_rst_n === 1'b0, "resets assert at once");
         #100;
         edges_before = fast_edges;
         bank_edges = 0;
@@ -190,10 +185,10 @@ module fbc_clkgen_tb;
         $display("fbc_clkgen_tb: test mode");
         test_mode = 1'b1;
         #0.1;
-        expect_true(rst_fast_n === 1'b0 && rst_bank_n === 1'b0, "test mode passes the reset pin");
+        expect_true(rst_sync_n === 1'b0 && divider_rst_n === 1'b0, "test mode passes the reset pin");
         rst_n = 1'b1;
         #0.1;
-        expect_true(rst_fast_n === 1'b1 && rst_bank_n === 1'b1 && rst_list_n === 1'b1, "test mode bypasses the synchronizer");
+        expect_true(rst_sync_n === 1'b1 && divider_rst_n === 1'b1, "test mode bypasses the synchronizer and the retiming flop");
         edges_before = fast_edges;
         bank_edges = 0;
         list_edges = 0;

@@ -38,7 +38,9 @@ module fbc_hash_tb;
         .LANES (LANES)
     ) u_hash (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .clk_core      (clk),
+        .rst_sync_n    (rst_n),
+        .test_mode     (1'b0),
         .row_upd_valid (row_upd_valid),
         .row_upd_die   (row_upd_die),
         .row_upd_row   (row_upd_row),
@@ -215,7 +217,9 @@ module fbc_hash_tb;
             errors++;
         end
         rst_n = 1'b1;
-        @(negedge clk);
+
+        // Wait out the edge at which the hash retimes the release
+        repeat (2) @(negedge clk);
 
         $display("fbc_hash_tb: one update per lane and bank cycle without conflicts");
         for (int item = 0; item < 100; item++) begin

@@ -10,9 +10,9 @@ module fbc_list_tb;
     wire        bank_tick;
     wire        list_tick;
     wire        hclk_int;
-    wire        rst_fast_n;
-    wire        rst_bank_n;
-    wire        rst_list_n;
+    wire        rst_sync_n;
+    wire        rst_gate_n;
+    wire        rst_core_n;
 
     reg         rec_valid = 1'b0;
     reg  [63:0] rec_data = 64'd0;
@@ -50,32 +50,35 @@ module fbc_list_tb;
     always #2.3145 clk_fast = ~clk_fast;
 
     fbc_clkgen u_clkgen (
-        .clk_fast  (clk_fast),
-        .rst_n     (rst_fast_n),
-        .test_mode (1'b0),
-        .hclk      (1'b0),
-        .clk_core  (clk_core),
-        .clk_bank  (clk_bank),
-        .clk_list  (clk_list),
-        .bank_tick (bank_tick),
-        .list_tick (list_tick),
-        .hclk_int  (hclk_int)
+        .clk_fast   (clk_fast),
+        .rst_sync_n (rst_sync_n),
+        .rst_gate_n (rst_gate_n),
+        .test_mode  (1'b0),
+        .hclk       (1'b0),
+        .clk_core   (clk_core),
+        .clk_bank   (clk_bank),
+        .clk_list   (clk_list),
+        .bank_tick  (bank_tick),
+        .list_tick  (list_tick),
+        .hclk_int   (hclk_int)
     );
 
     fbc_rstgen u_rstgen (
-        .clk_fast   (clk_fast),
-        .clk_bank   (clk_bank),
-        .clk_list   (clk_list),
+        .clk_core   (clk_core),
         .rst_n      (rst_n),
         .test_mode  (1'b0),
-        .rst_fast_n (rst_fast_n),
-        .rst_bank_n (rst_bank_n),
-        .rst_list_n (rst_list_n)
+        .rst_sync_n (rst_sync_n),
+        .rst_gate_n (rst_gate_n)
     );
+
+    // Run the bench's own processes on the unit's retimed reset
+    assign rst_core_n = u_list.rst_n;
 
     fbc_list u_list (
         .clk                    (clk_list),
-        .rst_n                  (rst_list_n),
+        .clk_core               (clk_core),
+        .rst_sync_n             (rst_sync_n),
+        .test_mode              (1'b0),
         .rec_valid              (rec_valid),
         .rec_data               (rec_data),
         .rec_ready              (rec_ready),
@@ -119,7 +122,7 @@ module fbc_list_tb;
     // Offer records in the list domain
     always @(posedge clk_list) begin
         list_cycle <= list_cycle + 1;
-        if (rst_list_n) begin
+        if (rst_core_n) begin
             if (rec_valid && rec_ready) begin
                 if (sent < 1024 && u_list.fill_bank != ((sent / 512) % 2)) begin
                     errors = errors + 1;
@@ -137,7 +140,7 @@ module fbc_list_tb;
 
     // Drain in the fast domain at list edges
     always @(posedge clk_core) begin
-        if (rst_fast_n) begin
+        if (rst_core_n) begin
             if (list_tick && list_drain_valid && list_drain_ready) begin
                 if (list_drain_data !== {4'h1, 28'd0, 32'(received)}) begin
                     errors = errors + 1;

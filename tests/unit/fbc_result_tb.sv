@@ -32,7 +32,8 @@ module fbc_result_tb;
 
     fbc_result u_result (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_sync_n        (rst_n),
+        .test_mode         (1'b0),
         .bank_tick         (bank_tick),
         .list_tick         (list_tick),
         .list_drain_valid  (list_drain_valid),

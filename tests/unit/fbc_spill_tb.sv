@@ -29,7 +29,9 @@ module fbc_spill_tb;
 
     fbc_spill u_spill (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .clk_core              (clk),
+        .rst_sync_n            (rst_n),
+        .test_mode             (1'b0),
         .list_tick             (list_tick),
         .evt_valid             (evt_valid),
         .evt_data              (evt_data),

@@ -88,7 +88,8 @@ Ports
      - 1
      - in
      - static
-     - Test mode. Every clock runs from ``clk_fast`` and the reset synchronizer is bypassed.
+     - Test mode. Every clock runs from ``clk_fast`` and ``rst_n`` bypasses the reset synchronizer and
+       retiming stage.
    * - ``scan_en``
      - 1
      - in
@@ -419,19 +420,24 @@ Resets
      - 4 ``hclk`` cycles
      - the AHB slave and the register file
 
-``rst_n`` is asserted asynchronously and released by a synchronizer on ``clk_fast``. The 200 ns cover the
-synchronizer, the slowest core clock and the fabric's two-flop view of the core reset, so that the fabric ends
-a pending core read before the core leaves reset.
+``rst_n`` is asserted asynchronously and released by a synchronizer on ``clk_fast`` and one retiming stage.
+The whole core leaves reset at the third ``clk_fast`` rising edge after ``rst_n`` rises. The 200 ns let the
+fabric see the core reset through its two-flop synchronizer and end a pending core read before the core leaves
+reset.
 
 While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended,
-``lane_ready`` and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. The first record offered after
-``lane_ready`` rises is taken. ``ahb_hresetn`` drives the slave's flops directly, so a transfer in the first
-``hclk`` cycle after its release is taken.
+``lane_ready`` and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. ``lane_ready`` rises at the 2060th
+``clk_fast`` rising edge after ``rst_n`` rises, when the reload has ended by then. The reload ends about
+1.3 us after ``rst_n`` rises while ``hclk`` runs at its 20 ns period and ``ahb_hresetn`` is high. A later reload holds
+``lane_ready`` low until it ends. Where ``rst_n`` rises within the synchronizer's recovery window of a
+``clk_fast`` edge, both figures can be one cycle later. The first record offered after ``lane_ready`` rises is
+taken. ``ahb_hresetn`` drives the slave's flops directly, so a transfer in the first ``hclk`` cycle after its
+release is taken.
 
 A core reset alone leaves the fabric registers as they are. Records and counts inside the core are lost, and
 the counter banks are cleared. A fabric reset alone lets the core go on with its traffic, and then reloads the
-core's configuration as described above. In ``test_mode`` the reset synchronizer is bypassed, and ``rst_n``
-acts directly.
+core's configuration as described above. In ``test_mode`` the reset synchronizer and the retiming stage are
+bypassed, and ``rst_n`` acts directly.
 
 Requests that meet
 ------------------

@@ -314,12 +314,15 @@ rising edges come from the same fast edge through the same cell type, so the clo
 generated clocks are defined on the gate outputs with ``-edges {1 2 5}`` and ``-edges {1 2 9}``, which gives
 a high phase of half a fast period. The divider's test enable is ``test_mode``, so every domain runs on
 ``scan_clk`` in the shift mode. The fabric clock passes ``fbc_clk_mux``, which selects ``clk_fast`` while
-``test_mode`` is high. The phase counter is cleared by the core reset, and every gate is enabled while it is
-low, so the divided clocks run at the fast rate during the reset and start dividing at its release.
+``test_mode`` is high. Every gate is enabled while the synchronizer's output is low, so the divided clocks
+run at the fast rate during a core reset. The gates close when the synchronizer releases, one fast edge before
+the phase counter leaves reset with every unit (see Resets). No divided edge falls on the release itself, and
+the first ``clk_bank`` and ``clk_list`` edges after it come two and four fast edges later.
 
-The phase counter and the reset synchronizer run on ``clk_core``, behind the always-enabled fast gate. Their
-flops therefore hang on the fast trunk with the registers that read ``bank_tick``, ``list_tick`` and
-``rst_fast_n``, and only the three gates and the fabric clock mux load the ``clk_fast`` pin. The enables of
+The phase counter, the reset synchronizer and the retiming flops run on ``clk_core``, behind the
+always-enabled fast gate. Their flops therefore hang on the fast trunk with the registers that read
+``bank_tick``, ``list_tick`` and the reset, and only the three gates and the fabric clock mux load the
+``clk_fast`` pin. The enables of
 the bank and list gates then come from registers at the leaf latency and are captured at the gates near the
 pin, which leaves them a fast period less the insertion. The flow no longer needs a padding net of its
 own for these flops.
@@ -350,11 +353,82 @@ Resets
      - The core must see every request that the reset dropped. Its two-flop synchronizers on the bank clock
        need up to three bank cycles (27.8 ns), well inside 80 ns.
 
-``rst_n`` is asserted asynchronously and clears every core flop without a clock edge. ``fbc_rst_sync``
-releases it on the fast clock (``clk_core``), and the bank and list releases follow at their next edge, so the core leaves
-reset at most 2 x 4.629 + 18.516 = 27.8 ns after ``rst_n`` rises. In ``test_mode`` the synchronizer is
-bypassed. ``ahb_hresetn`` is released by the fabric on an ``hclk`` edge, and its recovery and removal are
-timed against ``hclk`` with the AHB input budget.
+``rst_n`` is asserted asynchronously and clears every core flop without a clock edge. Its release passes
+three flops on ``clk_core``: the two stages of ``fbc_rst_sync`` in ``u_rstgen`` at the west end, and then one
+retiming flop (``fbc_rst_retime``) inside each unit that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Unit
+     - Retiming flop
+     - Unit clock
+   * - ``g_lane[k].u_lane``
+     - ``g_lane[k].u_lane.u_rst_retime.released``
+     - fast
+   * - ``g_bank[b].u_bank``
+     - ``g_bank[b].u_bank.u_rst_retime.released``
+     - bank
+   * - ``u_hash``, ``u_spill``, ``u_control``
+     - ``u_hash.u_rst_retime.released`` and likewise
+     - bank
+   * - ``u_classify``, ``u_list``
+     - ``u_classify.u_rst_retime.released`` and likewise
+     - list
+   * - ``u_result``
+     - ``u_result.u_rst_retime.released``
+     - fast
+   * - ``u_clkgen`` (phase counter)
+     - ``u_clkgen.u_rst_retime.released``
+     - fast
+
+At three lanes there are 18 retiming flops. Each has its input tied high and is cleared by the synchronizer's
+output ``rst_sync_n``, so the net that crosses the 5.4 mm block carries a synchronized level to 18 flops and
+the two divider gate enables, within one fast period. The unit's own reset tree starts at its retiming flop.
+Because the flop lies inside the unit's instance, the placement guide of the unit places it there. A unit on
+``clk_bank`` or ``clk_list`` sees a release launched on ``clk_core``, which is timed as a ratio path of one
+fast period at worst, like every other crossing among the core clocks. Synthesis keeps every register, so
+the retiming flops stay separate cells although their inputs are equal.
+
+Every unit and the divider leave reset at the same fast edge, the third ``clk_fast`` edge after ``rst_n``
+rises, which is at most 3 x 4.629 = 13.9 ns later. When the rise falls within the synchronizer's recovery
+window of an edge, that edge may be lost and every figure below moves by one fast cycle. The counter banks
+then clear their words on the bank edges, and ``lane_ready`` rises at the 2060th fast edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Fast edge after ``rst_n`` rises
+   * - Synchronizer stages set
+     - 1 and 2
+   * - Retiming flops set, every unit leaves reset
+     - 3
+   * - First ``clk_bank`` edge, clear of word 0 issued
+     - 5
+   * - Clear of word 1023 issued, at the 1024th bank edge
+     - 5 + 2 x 1023 = 2051
+   * - Word 1023 written two bank edges later, ``clear_done`` set in every bank
+     - 2055
+   * - ``core_ready`` set in ``u_control``
+     - 2057
+   * - ``lane_stop`` falls
+     - 2059
+   * - ``lane_ready`` rises in every lane
+     - 2060
+
+The figure holds when the reload has ended first. With ``ahb_hresetn`` high and ``hclk`` at 50 MHz, the reload
+ends about 1.3 us after ``rst_n`` rises, well inside the 9.5 us of the sweep. The top-level unit bench of the
+release (``marmot_fbc_reset_tb``) checks the edge of every unit's release and the 2060 edges.
+
+The minimum low time of ``rst_n`` does not change with the retiming stage. Assertion still reaches every flop
+without a clock edge, and the release now comes later than before, which only adds to the margin in the
+table above. In ``test_mode`` both the synchronizer and every retiming flop are bypassed, so ``rst_n`` acts
+directly and scan data shifted through a retiming flop cannot reset its unit. ``ahb_hresetn`` is released by
+the fabric on an ``hclk`` edge, and its recovery and removal are timed against ``hclk`` with the AHB input
+budget.
 
 A core reset alone leaves the fabric registers as they are. Records and counts in the core are lost, every
 counter bank runs its clear sweep and the core requests a reload. ``lane_ready`` and ``res_valid`` stay low

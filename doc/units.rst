@@ -33,7 +33,7 @@ Clocks and resets
      - Meaning
    * - ``clk_core``
      - ``u_clkgen``
-     - fast units
+     - fast units, and the retiming flop of every other core unit
      - ``clk_fast`` through the always-enabled gate
    * - ``clk_bank``, ``clk_list``
      - ``u_clkgen``
@@ -43,18 +43,45 @@ Clocks and resets
      - ``u_clkgen``
      - ``u_ahb``
      - ``hclk``, or ``clk_fast`` in ``test_mode``
-   * - ``rst_fast_n``, ``rst_bank_n``, ``rst_list_n``
+   * - ``rst_sync_n``
      - ``u_rstgen``
-     - every core unit of that clock
-     - core reset, asserted asynchronously, released on that clock
+     - every core unit and ``u_clkgen``
+     - core reset from the synchronizer, asserted asynchronously, released on ``clk_core``
+   * - ``rst_gate_n``
+     - ``u_rstgen``
+     - ``u_clkgen``
+     - the synchronizer's second stage, not bypassed in ``test_mode``, for the divider gate enables
+   * - ``test_mode``
+     - port
+     - every core unit and ``u_clkgen``
+     - bypasses the unit's retiming flop
    * - ``bank_tick``, ``list_tick``
      - ``u_clkgen``
      - fast units, bank units
      - see above
 
-The divider's phase counter is cleared by ``rst_fast_n``. During a core reset every gate is enabled, so the
-divided clocks run at the fast rate and their flops are reset at a clock edge as well. Division starts at the
-release, and the first ``clk_bank`` and ``clk_list`` edges after it come two and four fast cycles later.
+Each core unit and ``u_clkgen`` hold an ``fbc_rst_retime`` (instance ``u_rst_retime``) on ``clk_core``. It is
+cleared by ``rst_sync_n`` and sets one fast edge after it, and its output is the unit's own reset ``rst_n``.
+In ``test_mode`` that output follows ``rst_sync_n``. The ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reset ports
+   * - ``fbc_lane``, ``fbc_result``
+     - ``rst_sync_n``, ``test_mode`` (retimed on ``clk``, which is ``clk_core``)
+   * - ``fbc_hash``, ``fbc_bank``, ``fbc_spill``, ``fbc_control``, ``fbc_classify``, ``fbc_list``
+     - ``clk_core``, ``rst_sync_n``, ``test_mode``
+   * - ``fbc_clkgen``
+     - ``rst_sync_n``, ``rst_gate_n``, ``test_mode``
+   * - ``fbc_rstgen``
+     - inputs ``clk_core``, ``rst_n`` and ``test_mode``, outputs ``rst_sync_n`` and ``rst_gate_n``
+
+Every unit and the divider's phase counter leave reset at the same fast edge. During a core reset every gate
+is enabled, so the divided clocks run at the fast rate and their flops are reset at a clock edge as well. The
+gates close at the synchronizer's release, one fast edge earlier, and the first ``clk_bank`` and ``clk_list``
+edges after the units' release come two and four fast cycles later.
 
 Lane to hash (fast to bank), for each lane k
 --------------------------------------------

@@ -13,6 +13,7 @@ module reset_check_tb #(
   localparam real CORE_RESET_NS = 200.0;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam real WINDOW_US = 25.0;
+  localparam int READY_EDGES = 2060;
 
   // Clocks from time 0
   logic clk_fast = 0;
@@ -69,6 +70,9 @@ module reset_check_tb #(
   int    unknown_count [6];
   int    samples = 0;
   real   ready_at = -1.0;
+  int    fast_edges = 0;
+  int    rise_edges = 0;
+  int    ready_edge = -1;
 
   // Sample the control outputs at both clocks' falling edges
   task automatic sample(input string clock_name);
@@ -88,8 +92,13 @@ module reset_check_tb #(
                  $time, clock_name, lane_ready, res_valid, ahb_hreadyout, ahb_hresp, ahb_irq, scan_view);
       end
     end
-    if (ready_at < 0 && lane_ready === {LANES{1'b1}}) ready_at = $realtime;
+    if (ready_at < 0 && lane_ready === {LANES{1'b1}}) begin
+      ready_at = $realtime;
+      ready_edge = fast_edges - rise_edges;
+    end
   endtask
+
+  always @(posedge clk_fast) fast_edges++;
 
   always @(negedge clk_fast) if (checking) sample("clk_fast");
   always @(negedge hclk) if (checking) sample("hclk");
@@ -121,6 +130,7 @@ module reset_check_tb #(
       begin
         #(CORE_RESET_NS);
         rst_n = 1;
+        rise_edges = fast_edges;
       end
     join
     released_at = $realtime;
@@ -134,13 +144,18 @@ module reset_check_tb #(
     if (ready_at < 0) begin
       $display("ERROR lane_ready did not rise within %0.1f us of the release", WINDOW_US);
     end else begin
-      $display("[%0t] reset check: lane_ready rose %0.2f us after the release", $time,
-               (ready_at - released_at) / 1000.0);
+      $display("[%0t] reset check: lane_ready rose %0.2f us after the release, after fast edge %0d of rst_n",
+               $time, (ready_at - released_at) / 1000.0, ready_edge);
+    end
+
+    // Hold lane_ready to the edge count of the Marmot-FBC interface, Resets
+    if (ready_at >= 0 && ready_edge != READY_EDGES) begin
+      $display("ERROR lane_ready rose after fast edge %0d of rst_n, not %0d", ready_edge, READY_EDGES);
     end
     $display("reset check: %0d samples, %0d with an unknown control output", samples, unknowns);
     $display("reset check: unknown in lane_ready %0d, res_valid %0d, ahb_hreadyout %0d, ahb_hresp %0d, ahb_irq %0d, scan_out %0d",
              unknown_count[0], unknown_count[1], unknown_count[2], unknown_count[3], unknown_count[4], unknown_count[5]);
-    if (unknowns > 0 || ready_at < 0 || samples == 0) begin
+    if (unknowns > 0 || ready_at < 0 || ready_edge != READY_EDGES || samples == 0) begin
       $display("RESET CHECK FAIL");
       $fatal(1, "reset check failed");
     end

@@ -421,7 +421,8 @@ then clear their words on the bank edges, and ``lane_ready`` rises at the 2060th
 
 The figure holds when the reload has ended first. With ``ahb_hresetn`` high and ``hclk`` at 50 MHz, the reload
 ends about 1.3 us after ``rst_n`` rises, well inside the 9.5 us of the sweep. The top-level unit bench of the
-release (``marmot_fbc_reset_tb``) checks the edge of every unit's release and the 2060 edges.
+release (``marmot_fbc_reset_tb``) checks the edge of every unit's release and the 2060 edges, and the
+four-state reset check holds the netlists to the 2060 edges.
 
 The minimum low time of ``rst_n`` does not change with the retiming stage. Assertion still reaches every flop
 without a clock edge, and the release now comes later than before, which only adds to the margin in the

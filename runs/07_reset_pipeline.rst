@@ -58,8 +58,8 @@ stood in for a final netlist, because no routed layout exists yet.
 
    * - Check
      - Result
-   * - Testbench on the RTL, twelve runs (``tb/run.sh``)
-     - 12 of 12 pass
+   * - Testbench on the RTL, twelve runs, in Verilator (``tb/run.sh``) and in the four-state simulator
+     - 12 of 12 pass in each
    * - Unit benches under ``tests/unit``, four-state simulator
      - 10 of 10 pass. ``fbc_classify_tb`` and ``fbc_list_tb`` had not built since ``880bd92`` and now pass.
        ``fbc_hash_tb`` now waits out the retiming edge before its first traffic.

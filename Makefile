@@ -23,7 +23,7 @@ SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
-STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl views.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
 FINAL := $(BUILD)/7_eco
 FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
 STAMP := flow/stamp.sh
@@ -94,7 +94,7 @@ $(STAMPS)/finish: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/5_route.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/eco: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/6_final.odb flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/6_final.odb flow/eco.tcl flow/final_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) Makefile -- $(THREADS)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb
@@ -124,13 +124,13 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish | $(LOGS)
 	$(STAGE_ENV) timeout $(FINISH_HOURS)h $(ROUTE_SCRIPT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # Repair the last violations on the routed layout, which is then the final one
-# Setup and limits are repaired at both corners in the functional mode, then hold at the fast corner
-# alone in that mode, then hold in the shift mode.
+# Setup and limits are repaired at both corners in the functional mode, then hold in that mode, then hold
+# in the shift mode. The hold rounds load both corners too, so that no hold pad breaks setup at the slow one.
 $(FINAL).odb: $(STAMPS)/eco | $(LOGS)
 	@echo "eco: $(BUILD)"
 	$(STAGE_ENV) ECO_INPUT=6_final ECO_OUTPUT=7_1_setup ECO_REPAIR=setup \
 		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_setup.log
-	$(STAGE_ENV) ECO_INPUT=7_1_setup ECO_OUTPUT=7_2_hold ECO_REPAIR=hold CORNERS=fast \
+	$(STAGE_ENV) ECO_INPUT=7_1_setup ECO_OUTPUT=7_2_hold ECO_REPAIR=hold \
 		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_hold.log
 	$(STAGE_ENV) ECO_INPUT=7_2_hold ECO_OUTPUT=$(notdir $(FINAL)) ECO_REPAIR=hold ECO_GDS=1 \
 		SDC=$(abspath constraints/shift.sdc) \

@@ -130,9 +130,10 @@ foreach clock [dict keys $clock_taps] {
     dict set tap_sinks [$net getName] [sinks_of $net]
   }
 }
+# The skew bound is kept at 0.2 ns, because routed wires added up to 0.14 ns to the estimated skew.
 set step [clock milliseconds]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.2 -apply_ndr none
 report_step_time "leaf trees" $step
 
 # Pad early taps to the latest tap of their clock

@@ -41,15 +41,16 @@ remove_fillers
 # Repair limits and setup, or hold alone
 # Setup repair on global routes can leave a net over the fanout limit of 8, which only repair_design mends.
 # The parasitics are sign-off's, scaled by corner, so the margins only cover the change that routing the
-# repaired nets again brings. The last setup misses are worth more than the little area that closing them
-# takes, so the repair is told to spend area more freely than its default.
+# repaired nets again brings, which took 0.056 ns of setup from a repair that aimed at 0.05 ns. The last
+# setup misses are worth more than the little area that closing them takes, so the repair is told to spend
+# area more freely than its default.
 set step [clock milliseconds]
 global_route -start_incremental
 switch $repair {
   setup {
     repair_design -slew_margin 10 -cap_margin 10
     set_opt_config -area_per_period 50
-    repair_timing -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin 0.15
     repair_timing -hold -hold_margin 0.05
   }
   hold {

@@ -124,16 +124,16 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish | $(LOGS)
 	$(STAGE_ENV) timeout $(FINISH_HOURS)h $(ROUTE_SCRIPT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # Repair the last violations on the routed layout, which is then the final one
-# Setup and limits are repaired at both corners in the functional mode, then hold in that mode, then hold
-# in the shift mode. The hold rounds load both corners too, so that no hold pad breaks setup at the slow one.
+# Hold in the shift mode is repaired first, then setup and limits in the functional mode, then hold in that
+# mode, each round at both corners. A shift-mode session cannot see functional setup, so its hold pads on
+# the lane inputs, when they came last, broke setup that no later round mended.
 $(FINAL).odb: $(STAMPS)/eco | $(LOGS)
 	@echo "eco: $(BUILD)"
-	$(STAGE_ENV) ECO_INPUT=6_final ECO_OUTPUT=7_1_setup ECO_REPAIR=setup \
-		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_setup.log
-	$(STAGE_ENV) ECO_INPUT=7_1_setup ECO_OUTPUT=7_2_hold ECO_REPAIR=hold \
-		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_hold.log
-	$(STAGE_ENV) ECO_INPUT=7_2_hold ECO_OUTPUT=$(notdir $(FINAL)) ECO_REPAIR=hold ECO_GDS=1 \
-		SDC=$(abspath constraints/shift.sdc) \
+	$(STAGE_ENV) ECO_INPUT=6_final ECO_OUTPUT=7_1_shift ECO_REPAIR=hold SDC=$(abspath constraints/shift.sdc) \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_shift.log
+	$(STAGE_ENV) ECO_INPUT=7_1_shift ECO_OUTPUT=7_2_setup ECO_REPAIR=setup \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_setup.log
+	$(STAGE_ENV) ECO_INPUT=7_2_setup ECO_OUTPUT=$(notdir $(FINAL)) ECO_REPAIR=hold ECO_GDS=1 \
 		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 	for corner in slow fast; do for mode in func shift; do \
 		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) \

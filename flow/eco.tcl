@@ -43,7 +43,8 @@ remove_fillers
 # The parasitics are sign-off's, scaled by corner, so the margins only cover the change that routing the
 # repaired nets again brings, which took 0.056 ns of setup from a repair that aimed at 0.05 ns. The last
 # setup misses are worth more than the little area that closing them takes, so the repair is told to spend
-# area more freely than its default.
+# area more freely than its default. Hold padding keeps 0.1 ns of setup in hand, because in the hold rounds
+# it met an input path that routing then took below zero.
 set step [clock milliseconds]
 global_route -start_incremental
 switch $repair {
@@ -51,10 +52,10 @@ switch $repair {
     repair_design -slew_margin 10 -cap_margin 10
     set_opt_config -area_per_period 50
     repair_timing -setup -setup_margin 0.15
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
   }
   hold {
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
   }
   default {
     error "eco: unknown repair '$repair'"

@@ -1,0 +1,19 @@
+# ECO rounds on the routed layout
+
+# Repair the last violations on the routed layout, which is then the final one
+# Hold in the shift mode is repaired first, then setup and limits in the functional mode, then hold in that
+# mode, each round at both corners. A shift-mode session cannot see functional setup, so its hold pads on
+# the lane inputs, when they came last, broke setup that no later round mended.
+$(FINAL).odb: $(STAMPS)/eco | $(LOGS)
+	@echo "eco: $(BUILD)"
+	$(STAGE_ENV) ECO_INPUT=6_final ECO_OUTPUT=7_1_shift ECO_REPAIR=hold SDC=$(abspath constraints/shift.sdc) \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_shift.log
+	$(STAGE_ENV) ECO_INPUT=7_1_shift ECO_OUTPUT=7_2_setup ECO_REPAIR=setup \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_2_setup.log
+	$(STAGE_ENV) ECO_INPUT=7_2_setup ECO_OUTPUT=$(notdir $(FINAL)) ECO_REPAIR=hold ECO_GDS=1 \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	for corner in slow fast; do for mode in func shift; do \
+		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) \
+			timeout 1h $(ROUTE_SCRIPT) flow/final_timing.tcl > $(LOGS)/7_eco_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+		cat $(BUILD)/reports/$(notdir $(FINAL))_timing_$${mode}_$$corner.txt; \
+	done; done

@@ -170,19 +170,38 @@ floorplan-check: $(BUILD)/3_place.odb
 		--chains $(BUILD)/scan_chains.txt
 
 # Hand-off views
+# Extraction, the constraints and the timing models run in OpenROAD, which sign-off times with.
+# Sign-off's RC corners scale every extracted capacitance: 1.12 at the slow corner, 0.88 at the fast one.
+TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
+VIEW_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL))
+VIEW_SCRIPTS := flow/views.tcl scripts/flatten_sdc.tcl scripts/scale_spef.py scripts/lef_origin.py
+MAX_RC_SCALE := 1.12
+MIN_RC_SCALE := 0.88
+
 views: $(VIEWS)/$(DESIGN).v
 
 $(STAMPS)/views: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(FINAL).odb flow/views.tcl $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(VIEW_SCRIPTS) $(CONSTRAINTS) \
+		-- $(THREADS) $(MAX_RC_SCALE) $(MIN_RC_SCALE)
 
 $(STAMPS)/views: $(FINAL).odb
 
 $(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(VIEWS) $(LOGS)
 	@echo "views: $(VIEWS)"
-	$(STAGE_ENV) CORNER=slow $(ROUTE_SCRIPT) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
-	$(STAGE_ENV) CORNER=fast $(ROUTE_SCRIPT) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	rm -f $(VIEWS)/*
+	$(VIEW_ENV) VIEW_STEP=extract $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_extract.log
+	python3 scripts/scale_spef.py $(BUILD)/views_work/$(DESIGN)_nominal.spef $(VIEWS)/$(DESIGN)_max.spef \
+		--factor $(MAX_RC_SCALE) --label "slow corner, max RC"
+	python3 scripts/scale_spef.py $(BUILD)/views_work/$(DESIGN)_nominal.spef $(VIEWS)/$(DESIGN)_min.spef \
+		--factor $(MIN_RC_SCALE) --label "fast corner, min RC"
+	$(VIEW_ENV) VIEW_STEP=sdc MODE=func $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_func.log
+	$(VIEW_ENV) VIEW_STEP=sdc MODE=shift $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_shift.log
+	$(VIEW_ENV) VIEW_STEP=model CORNER=slow $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_slow.log
+	$(VIEW_ENV) VIEW_STEP=model CORNER=fast $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_fast.log
+	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $(abspath $(FINAL).odb) \
+		$(abspath $(BUILD))/views_work/$(DESIGN)_abstract.lef | $(ROUTE_STDIN) 2>&1 | tee $(LOGS)/views_lef.log
+	python3 scripts/lef_origin.py $(BUILD)/views_work/$(DESIGN)_abstract.lef $(VIEWS)/$(DESIGN).lef --def $(FINAL).def
 	cp $(FINAL).gds $(VIEWS)/$(DESIGN).gds
-	cp $(CONSTRAINTS) $(VIEWS)/
 	cp $(FINAL).v $@
 	ls -l $(VIEWS)
 

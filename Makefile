@@ -205,6 +205,25 @@ $(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(VIEWS) $(LOGS)
 	cp $(FINAL).v $@
 	ls -l $(VIEWS)
 
+# Own check of the views against the final layout and the block's own timing
+# The demonstration moves one pin of the LEF and removes one arc of the slow model, and passes only
+# when the check fails on both.
+VIEW_CHECK = python3 scripts/check_views.py --layout-def $(FINAL).def --router "$(ROUTE_SCRIPT)" --timer "$(TIMER)"
+
+views-check: views
+	$(VIEW_CHECK) --views $(VIEWS) --out $(BUILD)/views_check 2>&1 | tee $(LOGS)/views_check.log
+
+views-check-demo: views
+	rm -rf $(BUILD)/views_broken
+	python3 scripts/break_views.py $(VIEWS) $(BUILD)/views_broken
+	! $(VIEW_CHECK) --views $(BUILD)/views_broken --out $(BUILD)/views_check_broken --only lef,liberty \
+		--corners slow 2>&1 | tee $(LOGS)/views_check_demo.log
+	grep -q "^FAIL lef: " $(LOGS)/views_check_demo.log
+	grep -q "^FAIL liberty: " $(LOGS)/views_check_demo.log
+	@echo "views-check-demo: the check failed on the broken views, as it must"
+
+.PHONY: views-check views-check-demo
+
 # Scan chains of the final netlist
 DFT := build/dft
 SIMULATE := tools/simulate.sh
@@ -251,7 +270,8 @@ route-check-demo: $(BUILD)/5_route.odb
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := equiv-final floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report
+OWN_CHECKS := equiv-final floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
+	views-check views-check-demo
 
 signoff: views
 	status=0; \

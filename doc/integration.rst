@@ -4,58 +4,136 @@ Marmot-FBC integration notes
 Marmot-FBC is delivered as one hard block in IHP SG13G2, ``marmot_fbc``, with a 4:1 outline whose long north
 edge faces the pattern-compare block and whose long south edge faces the host fabric. Inside it the fast clock
 is divided into a bank clock and a list clock, but every port is timed on ``clk_fast``, ``hclk`` or, in the
-shift mode, ``scan_clk``. You integrate it from the views listed under Hand-off views. The behaviour at the
-ports and registers is specified in the Marmot-FBC interface, and the internal design in the Marmot-FBC plan.
+shift mode, ``scan_clk``. You integrate it from the views that ``make views`` writes, which are listed under
+Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
+interface, and the internal design in the Marmot-FBC plan.
 
-Ports by edge
--------------
+Figures marked "views run" were measured by ``make views`` and ``make views-check`` on the final layout built
+by the flow of commit ``5f0c5be``. Figures marked "release run" come from the whole sign-off run on a clean
+clone of commit ``fda5453``. The layout will be rebuilt before hand-over, so every "views run" figure must
+then be replaced by the same line of the release run's views check.
+
+Outline and placement
+---------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 46 8 14 16
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - 5,391.2 x 1,361.9 um (``SIZE`` of the LEF), the die of the final layout
+   * - Origin
+     - the LEF's origin is the outline's lower-left corner
+   * - GDS cell
+     - ``marmot_fbc`` keeps the layout's own coordinates, in which the outline's lower-left corner lies at
+       (0.080, 1.340) um. The LEF gives that point as ``FOREIGN marmot_fbc 0.080 1.340``.
+   * - Layers used by the block
+     - Metal1 to Metal5 for cells, signals and supply rails and straps, TopMetal1 for the supply pins
+   * - Layers left to you
+     - TopMetal2 over the whole outline
+
+The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so your router will not cross the block
+on those layers and reaches the supply pins from TopMetal2 through TopVia2. No shape of the block lies outside
+the outline (sign-off's routing check, release run). Keep your cells and other macros at least 10 um from
+the north, south and west edges, so that your router can reach the pins without detours. The east edge has no
+pins. The 10 um halo is a recommendation that no check of this project has verified.
+
+The FOREIGN point is written the way KLayout's LEF/DEF reader uses it: the reader moves the GDS cell by the
+negated point, so that the layout lands on the outline. This was checked with KLayout on a small test layout.
+If your stream-out tool reads the point with the other sign, the layout is shifted by (0.160, 2.680) um
+against the outline, and you must correct the point for that tool.
+
+Pins by edge
+------------
+
+Every signal pin is a 0.2 x 0.72 um rectangle on Metal4 on the north and south edges, or a 0.72 x 0.2 um
+rectangle on Metal3 on the west edge, with one side on the outline. The LEF gives each pin's exact position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 8 10 12 14
 
    * - Edge
      - Ports
      - Pins
+     - Layer
      - Clock
      - Placement
    * - North
      - ``lane_valid[k]``, ``lane_data[64k+63:64k]``, ``lane_ready[k]`` for k = 0 to 2
      - 198
+     - Metal4
      - ``clk_fast``
      - lane 0 in gap 0, lane 2 in gap 3, lane 1 split over gaps 1 and 2 beside ``u_spillbuf`` (valid,
        ready and data 31:0 in gap 1, data 63:32 in gap 2)
    * - South
      - ``res_valid``, ``res_data[63:0]``, ``res_ready``
      - 66
+     - Metal4
      - ``clk_fast``
      - center gap
    * - South
      - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
        ``ahb_hwdata[31:0]``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``,
-       ``ahb_irq``
-     - 91
+       ``ahb_irq``, ``ahb_hresetn``
+     - 92
+     - Metal4
      - ``hclk``
      - center gap
    * - South
-     - ``hclk``, ``ahb_hresetn``
-     - 2
+     - ``hclk``
+     - 1
+     - Metal4
      -
      - center gap
    * - South
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
+     - Metal4
      - ``scan_clk``
-     - center gap
+     - center gap, ``scan_in`` at its west end and ``scan_out`` at its east end
    * - West
      - ``clk_fast``, ``rst_n``, ``test_mode``, ``scan_en``
      - 4
+     - Metal3
      -
-     - west end
+     - west end, 666 to 696 um from the south edge (views run)
 
-That is 393 signal pins at ``LANES`` = 3, all on Metal1 to Metal5. The pin positions are fixed in the LEF view. Every data
-input and output is registered at its pin inside the block, except that ``res_ready`` and the AHB
-address-phase inputs act on their pin registers' enables directly.
+That is 393 signal pins at ``LANES`` = 3. The closest pins stand 4.32 um apart on the south edge, 6.24 um on
+the north edge and 9.66 um on the west edge (views run). Every data input and output is registered at its pin
+inside the block, except that ``res_ready`` and the AHB address-phase inputs act on their pin registers'
+enables directly.
+
+Supply pins and IR drop
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Pin
+     - Use
+     - Shapes
+   * - ``VDD``
+     - POWER
+     - 71 straps on TopMetal1, 2.2 um wide and 75.6 um apart, running north to south from 9.8 um to
+       1,352.1 um above the south edge (views run)
+   * - ``VSS``
+     - GROUND
+     - 71 straps on TopMetal1, the same, placed between the ``VDD`` straps
+
+The block has one supply (``VDD``, with the SRAM array supply joined inside) and one ground (``VSS``). Connect
+every TopMetal1 strap from your TopMetal2 grid, for example by a macro grid with ``add_pdn_connect`` between
+TopMetal2 and TopMetal1.
+
+The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
+block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
+grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
+its TopMetal1 pins, and the release run read 0.18% (2.2 mV). The drop in your grid up to the straps, and the
+drop along each strap between the points where your grid feeds it, are not part of that figure and must fit
+in the rest of the chip's budget.
 
 Clocks
 ------
@@ -91,51 +169,165 @@ Every crossing among the three is timed at one period of the faster clock, and t
 No port is on a divided clock, so the chip never sees them. You need them only when you time the block flat
 from its netlist and SPEF, in which case you read the block's SDC as it is.
 
-Port budgets
-------------
+Insertion
+~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's registers (SRAMs and clock gates left
+out), from the clock pin and with the block's own derates. Balance your clock tree so that the registers that
+talk to the block are clocked that much after the block's clock pin. The views check prints this mean at both
+corners in its log, on the lines "mean arrival at the registers".
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 18 18
+   :widths: 16 28 28 28
+
+   * - Clock pin
+     - Mean arrival, slow_1p08V_125C
+     - Mean arrival, fast_1p32V_m40C
+     - Source
+   * - ``clk_fast``
+     - 2.325 ns
+     - 1.220 ns
+     - views run
+   * - ``hclk``
+     - 0.882 ns
+     - 0.363 ns
+     - views run
+
+``make clock-report`` gives the latest arrival (the insertion that the specification limits to 3.0 ns) and
+the skew of every clock at the slow corner, and the skew of the ratio paths between ``clk_fast``,
+``clk_bank`` and ``clk_list`` at both corners. Its figures are kept in "Excerpt of make clock-report on the
+release run", and the cells below are filled from the release run of the layout that is handed over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - slow_1p08V_125C
+     - fast_1p32V_m40C
+   * - ``clk_fast`` insertion, latest arrival
+     - to be filled from the release run
+     - not reported
+   * - Skew within ``clk_fast``, ``clk_bank``, ``clk_list``
+     - to be filled from the release run
+     - not reported
+   * - Worst ratio-path skew
+     - to be filled from the release run
+     - to be filled from the release run
+
+Port budgets
+------------
+
+A budget is the share of the clock period that the chip takes outside the block. It counts from the mean clock
+arrival at the block's registers, so the clock insertion inside the block is part of the interface. The
+hand-off SDC gives each budget with ``-reference_pin`` on a register near that mean at both corners. Setup
+uncertainty is 3% of each period and hold uncertainty is 50 ps. Sign-off drives every input with
+``sg13g2_buf_4`` and loads every output with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 16 16 16
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, max / min
+     - Output delay, max / min
      - Mode
-   * - ``lane_*``
+   * - ``lane_valid``, ``lane_data``, ``lane_ready``
      - ``clk_fast``
-     - 2.1 ns
-     - 2.1 ns
+     - 2.1 / 0.0 ns
+     - 2.1 / 0.0 ns
      - func
-   * - ``res_*``
+   * - ``res_ready``, ``res_valid``, ``res_data``
      - ``clk_fast``
-     - 2.3 ns
-     - 2.3 ns
+     - 2.3 / 0.0 ns
+     - 2.3 / 0.0 ns
      - func
-   * - ``ahb_*``
+   * - AHB inputs with ``ahb_hresetn``, AHB outputs with ``ahb_irq``
      - ``hclk``
-     - 8.0 ns
-     - 9.0 ns
+     - 8.0 / 0.0 ns
+     - 9.0 / 0.0 ns
      - func
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``scan_clk``
-     - 10.0 ns
-     - 10.0 ns
+     - 10.0 / 0.0 ns
+     - 10.0 / 0.0 ns
      - shift
-   * - ``test_mode``
+   * - ``rst_n``
      - none
-     - static
+     - asynchronous
+     -
+     - func
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static in each mode
      -
      - both
 
-A budget counts from the mean clock arrival at the block's port registers, so the clock insertion inside the
-block is part of the interface. The Liberty views carry it in their port arcs. Setup uncertainty is 3% of
-each period and hold uncertainty is 50 ps. ``ahb_hresetn`` is timed as an AHB input (8.0 ns) for recovery
-and removal. ``rst_n`` is asynchronous and has no budget.
+``ahb_hresetn`` is timed as an AHB input for recovery and removal. ``scan_en`` has no budget: each mode holds it
+by case analysis, and no capture mode is constrained, so its change between shift and capture is not timed by
+the block. The functional ports carry budgets in the shift mode and the scan ports in the functional mode, but
+both are false paths there, as the exceptions below say.
+
+When you use the Liberty models, count each budget from the block's clock pin plus the insertion at that
+corner: an input delay of budget plus insertion, and an output delay of budget minus insertion, both against
+the ideal clock at the pin.
+
+Timing exceptions
+-----------------
+
+Each exception of the block's constraints is listed with the reason that its SDC gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``set_case_analysis 0`` on ``test_mode``
+     - the divider gates follow their enables and the fabric clock mux selects ``hclk``
+   * - func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - scan shift is off. The kit's scan flops check SCD against CLK whatever SCE holds, so every chain link is
+       still timed, and no chain joins ``hclk`` and core flops.
+   * - func
+     - ``set_max_delay 4.629 -ignore_clock_latency -from rst_n`` and ``set_false_path -hold -from rst_n``
+     - ``rst_n`` is asserted asynchronously and only reaches the clear pins of the reset synchronizer, so its
+       path is bounded by one fast period and has no removal check
+   * - func
+     - ``set_false_path -from scan_in[*]`` and ``set_false_path -to scan_out[*]``
+     - the chains carry no data in the functional mode, and the shift mode times them on ``scan_clk``
+   * - func
+     - ``set_max_delay 9.258 -ignore_clock_latency`` and ``set_false_path -hold`` from ``hclk`` to
+       ``clk_bank``
+     - the handshakes hold their data while the request passes a two-flop synchronizer, so each path is bounded
+       by the faster clock's period and has no hold check
+   * - func
+     - ``set_max_delay 9.258 -ignore_clock_latency`` and ``set_false_path -hold`` from ``clk_bank`` to
+       ``hclk``
+     - readback data and status are held while the acknowledge passes a two-flop synchronizer, so each path is
+       bounded by the faster clock's period and has no hold check
+   * - shift
+     - ``set_case_analysis 1`` on ``test_mode``
+     - every clock gate passes ``scan_clk`` and the fabric clock mux selects ``clk_fast``
+   * - shift
+     - ``set_case_analysis 1`` on ``scan_en``
+     - scan shift is on
+   * - shift
+     - ``set_false_path -from`` every functional input
+     - the tester holds every functional input still during scan shift, and the functional mode times them
+   * - shift
+     - ``set_false_path -to`` every functional output
+     - nothing strobes the functional outputs during scan shift, and the functional mode times them
 
 Reset sequencing
 ----------------
+
+This section will be updated: the reset path is being changed into a reset-release pipeline. It states only
+what the Marmot-FBC interface gives in its section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +344,17 @@ Reset sequencing
      - 4 ``hclk`` cycles
      - Release on an ``hclk`` edge within the AHB input budget. ``hclk`` must run during the reset.
 
-The two resets are independent and may be asserted and released in either order. After ``rst_n`` is released,
-the block clears its counter banks (1024 bank cycles, about 9.5 us) and reloads its configuration from the
-register file. Until then ``lane_ready`` and ``res_valid`` stay low and ``STATUS.CORE_READY`` is low, so the
-lanes and the result DMA need no separate start signal. Software can wait for ``STATUS.CORE_READY`` or enable
-the CORE_READY_RISE interrupt. A transfer on AHB-Lite in the first ``hclk`` cycle after ``ahb_hresetn`` is
-released is taken. The effect of a reset of one domain alone is given in the Marmot-FBC interface, Resets.
+``rst_n`` clears the lanes, hash, banks, spill buffer, classifier, list, result port, the core's
+configuration copies and statistics. ``ahb_hresetn`` clears the AHB slave and the register file. The 200 ns
+cover the synchronizer, the slowest core clock and the fabric's two-flop view of the core reset, so that the
+fabric ends a pending core read before the core leaves reset.
 
-In ``test_mode`` the reset synchronizer is bypassed and ``rst_n`` acts directly on every core flop.
+While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended, ``lane_ready``
+and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. The first record offered after ``lane_ready``
+rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
+first ``hclk`` cycle after ``ahb_hresetn`` is released is taken. A core reset alone leaves the fabric
+registers as they are, and a fabric reset alone lets the core go on and then reloads its configuration. In
+``test_mode`` the reset synchronizer is bypassed and ``rst_n`` acts directly.
 
 Test mode and scan
 ------------------
@@ -168,73 +363,136 @@ Test mode and scan
 never change it while a clock runs. With ``test_mode`` high every clock gate of the divider is enabled, the
 fabric runs on ``clk_fast`` and the reset synchronizer is bypassed.
 
-The block has 16 balanced mux-D scan chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``.
-One scan clock serves every domain, so the chains hold no lockup latches. Shift at 25 MHz on ``clk_fast``
-with ``scan_en`` high. A chain holds about 875 flops (an estimate from about 14,000 flops before synthesis),
-and the exact lengths are known after scan insertion. The SRAMs are not in
-the chains, their BIST pins are tied off inside the block, and SRAM test is outside this block.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
 
-Power pins and layers
----------------------
+   * - Item
+     - Value
+   * - Chains
+     - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
+   * - Chain length
+     - 1,072 to 1,073 flops (release run, ``make scan-shift``)
+   * - Scan clock
+     - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
+       chains hold no lockup latches.
+   * - Shift
+     - ``test_mode`` high and ``scan_en`` high
+   * - Not in the chains
+     - the SRAMs, whose test is outside this block
+
+SRAM BIST pins
+--------------
+
+The block holds eleven SRAMs: eight two-port ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (``u_rowbank0`` to
+``u_rowbank3``, ``u_colbank0`` to ``u_colbank3``) and three single-port ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+(``u_listbank0``, ``u_listbank1``, ``u_spillbuf``). Their BIST and delay pins are tied inside the block and
+none reaches a port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 40 14 46
 
-   * - Layer
-     - Use in the block
-   * - Metal1 to Metal5
-     - signal routing, Metal1 supply rails, Metal5 supply straps running east to west
-   * - TopMetal1
-     - ``VDD`` and ``VSS`` straps running north to south, which are the block's supply pins
-   * - TopMetal2
-     - left to the chip, with no shape of the block
-
-Connect every TopMetal1 strap of ``VDD`` and ``VSS`` from your TopMetal2 grid. The block has one supply
-(``VDD``, with the SRAM array supply joined inside) and one ground (``VSS``).
-
-Static IR drop is held within 3% of the supply on ``VDD`` and on ``VSS``, measured from the block's TopMetal1
-pins to its cells. That 3% is the block's own share of the chip's IR-drop budget. The drops in the chip's
-grid up to those pins add to it and must fit in the rest of the chip's budget, including the drop along the
-TopMetal1 straps between the points where your grid feeds them.
+   * - SRAM pins, each port (A, and B on the two-port SRAMs)
+     - Tied to
+     - Reason
+   * - ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``
+     - 0
+     - the BIST path is never selected
+   * - ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - every bit 0
+     - unused while ``*_BIST_EN`` is 0
+   * - ``*_DLY``
+     - 1
+     - as the SRAM datasheet requires
+   * - ``*_BM``
+     - every bit 1
+     - every bit of a word is written
+   * - ``A_WEN``, ``A_DIN`` and ``B_REN`` of the two-port SRAMs
+     - 0
+     - port A only reads and port B only writes
+   * - ``B_DOUT`` of the two-port SRAMs
+     - open
+     - port B only writes
 
 Hand-off views
 --------------
 
-``make views`` builds every view below from the routed block into ``build/marmot_fbc/views/``, after the flow has run.
+``make views`` builds every view below from the final layout into ``build/marmot_fbc/views/``, after the flow
+has run, and ``make views-check`` checks them. ``make signoff`` runs both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 56
+   :widths: 22 18 30 30
 
-   * - View
-     - Corners or modes
+   * - File
+     - View
      - Contents
-   * - GDS
-     -
-     - merged layout of the block, SRAMs included
-   * - LEF
-     -
-     - abstract with outline, pins and obstructions, for placement and routing at the chip
-   * - Liberty
-     - slow_1p08V_125C, fast_1p32V_m40C
-     - port timing of the routed block, one file for each corner
-   * - Netlist
-     -
-     - routed Verilog netlist with scan chains
-   * - SPEF
-     -
-     - parasitics of the routed block
-   * - SDC
-     - func, shift
-     - the block's constraints, one file for each mode
+     - Checked against
+   * - ``marmot_fbc.gds``
+     - GDS
+     - the merged layout that sign-off reads, SRAMs included
+     - sign-off's DRC and LVS
+   * - ``marmot_fbc.lef``
+     - LEF abstract
+     - outline, signal pins with antenna data, ``VDD`` and ``VSS`` on TopMetal1, obstructions on Metal1 to
+       TopMetal1
+     - the final DEF, read with the kit's technology LEF alone: size, every netlist port's side, layer and
+       shape, supply straps, obstructions
+   * - ``marmot_fbc_slow_1p08V_125C.lib``, ``marmot_fbc_fast_1p32V_m40C.lib``
+     - Liberty, functional mode
+     - port capacitances, setup and hold checks of the inputs, clock-to-output arcs of the outputs
+     - the block's flat timing as sign-off does it, one instance around the model with the port budgets
+   * - ``marmot_fbc.v``
+     - netlist
+     - final Verilog netlist with the scan chains
+     - the block's own equivalence check
+   * - ``marmot_fbc_max.spef``, ``marmot_fbc_min.spef``
+     - SPEF
+     - parasitics of the final layout at the slow (max RC) and fast (min RC) corners
+     - sign-off's SPEF of the same layout, once: equal apart from the header (views run)
+   * - ``marmot_fbc_func.sdc``, ``marmot_fbc_shift.sdc``
+     - SDC
+     - the block's constraints for each mode, with every clock, budget and exception written out, and the
+       reason of each exception in a comment
+     - read on the final netlist, every object that they name found
+
+The parasitics are extracted with the kit's OpenRCX rules, with each cut layer's resistance set to the value
+of the kit's technology LEF (20 ohm for Via1 to Via4, 4 ohm for TopVia1, 2.2 ohm for TopVia2). The max SPEF
+scales every capacitance by 1.12 and the min SPEF by 0.88, as sign-off's RC corners do. The scale stands in
+the SPEF's ``*C_UNIT`` line (1.12 PF and 0.88 PF), so your reader must honour a unit that is not 1.
+
+The SDC files read nothing outside themselves and set no input driver, because your drivers take its place.
+Read them with the netlist and SPEF when you time the block flat.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model was written in a session with only its corner's Liberty loaded, from the functional hand-off SDC
+and that corner's SPEF. The models have these limits, and the views check measures them:
+
+* The model writer sets the block's 5% derates aside, so the models hold nominal delays at their corner.
+* A clock-to-output arc holds the late clock path only, so output hold checks against the model do not see
+  the block's early clock arrival.
+* They are functional-mode models. Scan shift is timed flat from the netlist, SPEF and
+  ``marmot_fbc_shift.sdc``.
+* ``rst_n`` carries a setup arc to ``clk_fast`` that the model writer made from the block's ``set_max_delay``
+  on ``rst_n``. Treat ``rst_n`` as asynchronous at the chip.
+* The SRAMs ship no -40 C view, so the fast model rests on their 1.32 V, -55 C Liberty. The model file says
+  so in its header.
+
+The views check times one instance of each model with the port budgets (from the hand-off SDC), the block's
+derates on the instance and the sign-off drivers and loads, and compares every port's setup and hold slack with
+the flat block timed as sign-off does it (the netlist, the scaled SPEF and the block's own constraints). A model
+may read at most 0.06 ns less slack than the flat block, and at most 0.06 ns more than the early-to-late
+spread of the ``clk_fast`` arrival at the reference register of the budgets. That spread bounds both things
+that the models leave out, the derates on the clock insertion and input paths and the early launch clock at
+output hold. It was 0.497 ns at the slow corner and 0.313 ns at the fast corner, and the largest difference
+was 0.246 ns and 0.202 ns, both on hold at ``clk_fast`` ports (views run). Keep that much margin at the block's
+ports when you close the chip on the models, or time the block flat for sign-off.
 
 Figures and their basis
 -----------------------
-
-Sign-off measures area, power and clock insertion on the routed block. Until that run exists these figures
-have no value, and no number is given for them here. The figures below rest on estimates or on models that
-are not characterized for the case.
 
 .. list-table::
    :header-rows: 1
@@ -243,31 +501,26 @@ are not characterized for the case.
    * - Figure
      - Value
      - Basis
-   * - Die outline
-     - 5,446 x 1,376 um, estimate
-     - cell area estimated at 2.0 mm2 before synthesis, redone from the first synthesis
-   * - Cell area, utilization
-     - measured at sign-off
-     - the floorplan keeps 62% at the first synthesized area
+   * - Outline
+     - 5,391.2 x 1,361.9 um
+     - the final layout's die, frozen at the release figures
+   * - Static IR drop
+     - 0.18% (2.2 mV), release run
+     - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
+       which is an estimate.
    * - Power
-     - measured at sign-off
+     - 241.5 mW on ``test=workload``, release run
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
-   * - Static IR drop
-     - within 3%, measured at sign-off
-     - the drop near the SRAMs rests on their estimated power and is an estimate
    * - Clock insertion
-     - measured at sign-off
+     - see Insertion
      - design target 2.6 ns against a limit of 3.0 ns at the slow corner
-   * - OCV cost on ratio paths
-     - 0.23 ns, estimate
-     - 5% of about 2.3 ns of unshared trunk on each side, before the tree is built
    * - SRAM timing at the fast corner
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
-   * - Timing at both corners
-     - estimate for wire delay
-     - the extraction rules in use have one set of wire values and no RC corners
-   * - Scan chain length
-     - about 875 flops, estimate
-     - flop count estimated before synthesis
+   * - Port slack on the Liberty models
+     - estimate, within the window above
+     - nominal delays and one clock-to-output delay per arc, checked against flat timing by the views check
+   * - Pin halo
+     - 10 um, recommendation
+     - not verified by any check of this project

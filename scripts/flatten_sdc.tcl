@@ -1,10 +1,5 @@
 # Self-contained constraints for the hand-off
 
-# The project's constraints source common.tcl and the sign-off helper, keep port lists in variables and
-# take their reference pins from the helper's procedures. Each command is run here as it is read, so
-# that later arrivals see the earlier constraints, and written out with every variable, procedure and
-# condition resolved. Comments go out with the command that follows them.
-
 namespace eval flatten {
     variable out
     variable values {}
@@ -64,6 +59,9 @@ proc flatten::substitute {text} {
     return $text
 }
 
+# Run one command and write it out resolved
+# Each command runs as it is read, so that the reference pins are chosen with the clocks, case analysis
+# and loads already set, as they are when the project's SDC is read.
 proc flatten::run {text directory} {
     variable values
     variable comments

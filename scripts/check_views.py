@@ -190,10 +190,11 @@ def check_lef(check, args, work):
     if not foreign:
         check.fail(part, "no FOREIGN statement with an offset")
     elif abs(float(foreign.group(1)) - origin[0]) > GRID or abs(float(foreign.group(2)) - origin[1]) > GRID:
-        check.fail(part, f"FOREIGN offset {foreign.group(1)} {foreign.group(2)}, the die starts at "
-                         f"{origin[0]:.3f} {origin[1]:.3f} um in the GDS")
+        check.fail(part, f"FOREIGN point {foreign.group(1)} {foreign.group(2)}, the die starts at "
+                         f"{origin[0]:.3f} {origin[1]:.3f} um in the layout's coordinates")
     else:
-        check.passed(part, f"FOREIGN offset {foreign.group(1)} {foreign.group(2)} um puts the GDS on the outline")
+        check.passed(part, f"FOREIGN point {foreign.group(1)} {foreign.group(2)} um is the die's corner in the "
+                           f"layout's coordinates")
 
     # Signal pins against the floorplan
     moved = 0

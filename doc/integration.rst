@@ -244,7 +244,7 @@ uncertainty is 3% of each period and hold uncertainty is 50 ps. Sign-off drives 
      - 2.3 / 0.0 ns
      - 2.3 / 0.0 ns
      - func
-   * - AHB inputs with ``ahb_hresetn``, AHB outputs with ``ahb_irq``
+   * - ``ahb_*`` inputs (``ahb_hresetn`` included) and outputs (``ahb_irq`` included)
      - ``hclk``
      - 8.0 / 0.0 ns
      - 9.0 / 0.0 ns
@@ -272,7 +272,8 @@ both are false paths there, as the exceptions below say.
 
 When you use the Liberty models, count each budget from the block's clock pin plus the insertion at that
 corner: an input delay of budget plus insertion, and an output delay of budget minus insertion, both against
-the ideal clock at the pin.
+the ideal clock at the pin. The views check does the same with the reference register's late arrival for
+``-max`` and its early arrival for ``-min``, as the timer does with ``-reference_pin``.
 
 Timing exceptions
 -----------------
@@ -432,7 +433,7 @@ has run, and ``make views-check`` checks them. ``make signoff`` runs both.
    * - ``marmot_fbc.gds``
      - GDS
      - the merged layout that sign-off reads, SRAMs included
-     - sign-off's DRC and LVS
+     - sign-off's DRC and LVS. The views check only finds it present.
    * - ``marmot_fbc.lef``
      - LEF abstract
      - outline, signal pins with antenna data, ``VDD`` and ``VSS`` on TopMetal1, obstructions on Metal1 to
@@ -462,7 +463,7 @@ of the kit's technology LEF (20 ohm for Via1 to Via4, 4 ohm for TopVia1, 2.2 ohm
 scales every capacitance by 1.12 and the min SPEF by 0.88, as sign-off's RC corners do. The scale stands in
 the SPEF's ``*C_UNIT`` line (1.12 PF and 0.88 PF), so your reader must honour a unit that is not 1.
 
-The SDC files read nothing outside themselves and set no input driver, because your drivers take its place.
+The SDC files read nothing outside themselves and set no input driver, because your own drivers take the place of one.
 Read them with the netlist and SPEF when you time the block flat.
 
 Using the timing models
@@ -481,15 +482,39 @@ and that corner's SPEF. The models have these limits, and the views check measur
 * The SRAMs ship no -40 C view, so the fast model rests on their 1.32 V, -55 C Liberty. The model file says
   so in its header.
 
+Apply your OCV derates to the model instance as to any cell.
+
 The views check times one instance of each model with the port budgets (from the hand-off SDC), the block's
-derates on the instance and the sign-off drivers and loads, and compares every port's setup and hold slack with
-the flat block timed as sign-off does it (the netlist, the scaled SPEF and the block's own constraints). A model
-may read at most 0.06 ns less slack than the flat block, and at most 0.06 ns more than the early-to-late
-spread of the ``clk_fast`` arrival at the reference register of the budgets. That spread bounds both things
-that the models leave out, the derates on the clock insertion and input paths and the early launch clock at
-output hold. It was 0.497 ns at the slow corner and 0.313 ns at the fast corner, and the largest difference
-was 0.246 ns and 0.202 ns, both on hold at ``clk_fast`` ports (views run). Keep that much margin at the block's
+derates on the instance and the sign-off drivers and loads. It compares every port's setup and hold slack with
+the flat block timed as sign-off does it, in OpenROAD, from the netlist, the scaled SPEF and the block's own
+constraints. A model may read at most 0.06 ns less slack than the flat block, and at most 0.06 ns more than the
+early-to-late spread of the ``clk_fast`` arrival at the reference register of the budgets. That spread bounds
+both things that the models leave out: the derates on the clock insertion and the input paths, and the early
+launch clock at output hold. The figures are in "Excerpt of make views-check on the views run".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Early-to-late spread
+     - Window of the check
+     - Largest difference (views run)
+   * - slow_1p08V_125C
+     - 0.497 ns
+     - -0.060 to +0.557 ns
+     - +0.246 ns, hold of ``lane_data[122]``
+   * - fast_1p32V_m40C
+     - 0.313 ns
+     - -0.060 to +0.373 ns
+     - +0.202 ns, hold of ``lane_ready[0]``
+
+The model never read less slack than the flat block. Keep the largest difference as margin at the block's
 ports when you close the chip on the models, or time the block flat for sign-off.
+
+The check's flat timing was compared once with ``signoff run --only slack`` on the same layout. Its reports
+list the worst path of each endpoint, so only the outputs can be compared: the 206 output port slacks agreed
+within 14 ps at the slow corner and 16 ps at the fast corner (views run).
 
 Figures and their basis
 -----------------------

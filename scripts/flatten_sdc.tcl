@@ -74,7 +74,7 @@ proc flatten::run {text directory} {
                 read_file [file join $directory $name] $directory
                 return
             }
-            # Load the sign-off helper without writing it out
+            # Load sign-off's port-budget procedures without writing them out
             set path [lindex $text 1]
             uplevel #0 [list source $path]
             set comments {"# Port budgets count from the clock arrival at a port register near the mean arrival of its clock,"

@@ -89,7 +89,8 @@ Ports
      - in
      - static
      - Test mode. Every clock runs from ``clk_fast`` and ``rst_n`` bypasses the reset synchronizer and
-       retiming stage.
+       retiming stage. It may change only while ``rst_n`` and ``ahb_hresetn`` are both low, and both must
+       then stay low for their minimum times.
    * - ``scan_en``
      - 1
      - in

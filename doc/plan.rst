@@ -715,6 +715,14 @@ mean clock arrival at the port registers.
    * - SRAM input hold on the address
      - 0.92 ns at slow and 0.38 ns at fast, plus 0.05 ns
      - delay cells
+   * - Divider tick and ``rst_gate_n`` to the bank and list gate enables
+     - 4.629 - 0.139 - 0.37 gate setup - 2.6 leaf insertion + 0.1 gate clock latency
+     - 1.62 ns
+
+The gate enables are launched at the leaf of the fast tree and captured at the gates beside the
+``clk_fast`` pin, so their budget shrinks by every picosecond of insertion. The fast trunk is therefore held
+to the 2.6 ns insertion target of the clock report rather than the 3.0 ns limit, at which the enables would
+miss by about 0.3 ns. The path is timed as a clock-gating check at every layout.
 
 The SRAM access figures are read from the macros' Liberty tables at a clock slew of about 0.19 ns and a load
 of about 5 fF. The smallest table entries are 7.41 ns and 6.42 ns, and the 1.05 factor is the late OCV derate.

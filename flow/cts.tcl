@@ -136,6 +136,30 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.2 -apply_ndr none
 report_step_time "leaf trees" $step
 
+# Buffer far registers behind a clock gate that the tree builder left without a tree
+# A gate with a few registers gets no tree, and where the registers lie apart, as the skid entries of a lane
+# whose pins are split over two gaps, the weak gate alone drove 0.43 ns edges 400 um away.
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set far {}
+  foreach iterm [sinks_of [[$inst findITerm GCLK] getNet]] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [dbu 100.0]} {
+      lappend far [get_pins [string map {[ \\[ ] \\]} "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  if {[llength $far] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list [microns $gate_x] [microns $gate_y]] \
+      -buffer_name clock_far_$::pad_count -net_name clock_far_$::pad_count
+    incr ::pad_count
+    puts "clock gate [plain_name $inst]: [llength $far] far registers behind a buffer"
+  }
+}
+
 # Pad early taps to the latest tap of their clock
 set step [clock milliseconds]
 set clock_sinks [dict create]
@@ -168,7 +192,7 @@ report_step_time "padding" $step
 detailed_placement
 set held 0
 foreach inst [$block getInsts] {
-  if {[string match clock_pad_* [$inst getName]] || [lsearch -exact $trunk_buffers $inst] >= 0} {
+  if {[string match clock_pad_* [$inst getName]] || [string match clock_far_* [$inst getName]] || [lsearch -exact $trunk_buffers $inst] >= 0} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
     incr held

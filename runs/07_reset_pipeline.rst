@@ -96,11 +96,27 @@ separate cells under their units' instance names.
 Layout
 ======
 
-To be measured on the layout: reset recovery at the slow corner in the functional mode, the worst path from
-``u_rstgen.u_rst_sync.stage2`` to a retiming flop, the worst path from a retiming flop to its unit, and the
-buffers on each.
+Measured by sign-off's slack check on the layout of run ``run_f`` (flow of ``80cecd8``, RTL with this
+pipeline and the read fixes of ``d9698ad``), extracted, in the functional mode:
 
-Not run here: routing, extraction and timing on a layout, so no recovery figure exists yet, and sign-off's
-gatesim, equiv, rtl and crossings on a final netlist. Sign-off's checks on a placed netlist are no
-substitute for the whole run. The unit benches, ``marmot_fbc_reset_tb`` among them, are not part of
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release run (RTL of ``49c6434``)
+     - ``run_f``
+   * - Recovery at slow, worst
+     - -0.066 ns, ``stage2`` to lane 2 through 30 buffers
+     - +0.278 ns, ``u_hash.u_rst_retime`` to ``u_hash.g_capture[3].ready``
+   * - Recovery at slow, synchronizer to a retiming flop
+     - 
+     - +0.469 ns, to ``g_bank[7].u_bank.u_rst_retime``
+   * - Removal at fast, worst
+     - 
+     - +0.235 ns, ``g_bank[3].u_bank.u_rst_retime`` to ``rb_done``
+
+In the shift mode the resets are held by the bypass, and no recovery or removal check exists.
+
+The whole sign-off of ``run_f`` also passed gatesim, equiv, rtl, crossings and structure on that final
+netlist. The unit benches, ``marmot_fbc_reset_tb`` among them, are not part of
 ``make ci`` or ``make signoff``, so only the reset check's edge count runs there.

@@ -271,7 +271,7 @@ OWN_CHECKS := equiv-final floorplan-check scan-shift scan-shift-demo reset-check
 signoff: views
 	status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; \
 	echo "own checks and sign-off: exit $$status"; \
 	exit $$status
 

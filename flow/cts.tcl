@@ -136,28 +136,55 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.2 -apply_ndr none
 report_step_time "leaf trees" $step
 
-# Buffer far registers behind a clock gate that the tree builder left without a tree
-# A gate with a few registers gets no tree, and where the registers lie apart, as the skid entries of a lane
-# whose pins are split over two gaps, the weak gate alone drove 0.43 ns edges 400 um away.
-estimate_parasitics -placement
+# Buffer the registers of a clock gate that the tree builder left without a tree, and pad them to the tap
+# A gate with a few registers gets no tree. Where they lie apart, as the skid entries of a lane whose pins
+# are split over two gaps, the weak gate alone drove 0.43 ns edges 400 um away, and with the far ones
+# buffered the near ones came 0.56 ns before their tap's mean. All of them therefore go behind one buffer
+# at the gate, which is then padded to the mean arrival of the tap's registers.
+set treeless {}
 foreach inst [$block getInsts] {
   if {![string match *slgcp* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] gate_x gate_y
-  set far {}
+  set pins {}
+  set spread 0
+  set tree 0
   foreach iterm [sinks_of [[$inst findITerm GCLK] getNet]] {
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      set tree 1
+    }
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $gate_x) + abs($y - $gate_y) > [dbu 100.0]} {
-      lappend far [get_pins [string map {[ \\[ ] \\]} "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]]
+      set spread 1
     }
+    lappend pins [get_pins [string map {[ \\[ ] \\]} "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]]
   }
-  if {[llength $far] > 0} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list [microns $gate_x] [microns $gate_y]] \
-      -buffer_name clock_far_$::pad_count -net_name clock_far_$::pad_count
-    incr ::pad_count
-    puts "clock gate [plain_name $inst]: [llength $far] far registers behind a buffer"
+  if {$tree || !$spread} {
+    continue
   }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [microns $gate_x] [microns $gate_y]] \
+    -buffer_name clock_far_$::pad_count -net_name clock_far_$::pad_count]
+  incr ::pad_count
+  lappend treeless [list $inst [[[$inst findITerm GCLK] getNet] getName]]
+  puts "clock gate [plain_name $inst]: [llength $pins] registers behind a buffer"
+}
+
+# Pad the buffered gates' registers to their tap
+estimate_parasitics -placement
+foreach entry $treeless {
+  lassign $entry gate
+  set tap_net [[$gate findITerm CLK] getNet]
+  while {![dict exists $tap_sinks [$tap_net getName]]} {
+    set driver [[$tap_net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      error "clock gate [plain_name $gate]: no tap above it"
+    }
+    set tap_net [[$driver findITerm A] getNet]
+  }
+  set registers [leaf_sinks [[$gate findITerm GCLK] getNet]]
+  set branch [[lindex $registers 0] getNet]
+  pad_to [plain_name $gate] $branch $registers [mean_arrival [dict get $tap_sinks [$tap_net getName]]] sg13g2_buf_2
 }
 
 # Pad early taps to the latest tap of their clock

@@ -107,3 +107,43 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - see the release run
      - see the release run
+   * - ``build/run_base`` (sign-off's slack check on the release layout)
+     - layout of ``fda5453``
+     - sign-off slack only
+     - sign-off setup -0.104, recovery -0.066; the flow with sign-off's library and extraction -0.105
+     - 
+     - +0.019 (sign-off)
+     - 
+     - 
+     - 
+     - 
+   * - ``build/run_e``
+     - RTL of ``49c6434``, flow of ``d3278d7`` (sign-off's corners and extraction, gated branches balanced)
+     - routed GDS, ECO, sign-off slack, electrical, clocks
+     - flow +0.044 (slow, func); sign-off +0.043, recovery +0.293
+     - 0
+     - +0.131 flow, +0.136 sign-off (fast, func)
+     - none over capacity
+     - 0
+     - 
+     - 
+   * - ``build/run_f``
+     - RTL with the reset pipeline and read fixes (``a5c5915`` less the clock fix), flow of ``80cecd8``
+     - routed GDS, ECO, whole sign-off
+     - flow +0.042; sign-off +0.042, recovery +0.278; clock slew 431.6 ps on 5 pins (failed)
+     - 0
+     - +0.129 sign-off (fast, func)
+     - none over capacity
+     - 0 (sign-off drc and routing pass)
+     - 105,240 synthesized
+     - 62.15% floorplan
+   * - ``build/run_g``
+     - flow of ``a5c5915`` (far registers of a tree-less gate buffered)
+     - routed GDS, ECO, sign-off slack, electrical, clocks
+     - flow +0.058; sign-off +0.094; port skew 0.561 ns at 3 registers (failed)
+     - 0
+     - +0.127 sign-off
+     - none over capacity
+     - 0
+     - 
+     - 

@@ -327,9 +327,6 @@ Each exception of the block's constraints is listed with the reason that its SDC
 Reset sequencing
 ----------------
 
-This section will be updated: the reset path is being changed into a reset-release pipeline. It states only
-what the Marmot-FBC interface gives in its section Resets.
-
 .. list-table::
    :header-rows: 1
    :widths: 16 16 68
@@ -346,23 +343,29 @@ what the Marmot-FBC interface gives in its section Resets.
      - Release on an ``hclk`` edge within the AHB input budget. ``hclk`` must run during the reset.
 
 ``rst_n`` clears the lanes, hash, banks, spill buffer, classifier, list, result port, the core's
-configuration copies and statistics. ``ahb_hresetn`` clears the AHB slave and the register file. The 200 ns
-cover the synchronizer, the slowest core clock and the fabric's two-flop view of the core reset, so that the
-fabric ends a pending core read before the core leaves reset.
+configuration copies and statistics, asynchronously. Its release passes the two-flop synchronizer beside the
+``clk_fast`` pin and then one retiming flop inside every unit, so the whole core leaves reset at the third
+``clk_fast`` rising edge after ``rst_n`` rises (one edge later where ``rst_n`` rises within the
+synchronizer's recovery window). ``ahb_hresetn`` clears the AHB slave and the register file. The 200 ns let
+the fabric see the core reset through its two-flop synchronizer and end a pending core read before the core
+leaves reset.
 
 While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended, ``lane_ready``
-and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. The first record offered after ``lane_ready``
-rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
+and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. ``lane_ready`` rises at the 2060th ``clk_fast``
+rising edge after ``rst_n`` rises (about 9.54 us), where the reload has ended by then, which takes about
+1.3 us with ``hclk`` at 50 MHz. The first record offered after ``lane_ready`` rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
 first ``hclk`` cycle after ``ahb_hresetn`` is released is taken. A core reset alone leaves the fabric
 registers as they are, and a fabric reset alone lets the core go on and then reloads its configuration. In
-``test_mode`` the reset synchronizer is bypassed and ``rst_n`` acts directly.
+``test_mode`` the reset synchronizer and the retiming flops are bypassed and ``rst_n`` acts directly.
 
 Test mode and scan
 ------------------
 
-``test_mode`` is static. Tie it low for functional operation and hold it high for the whole of a test, and
-never change it while a clock runs. With ``test_mode`` high every clock gate of the divider is enabled, the
-fabric runs on ``clk_fast`` and the reset synchronizer is bypassed.
+``test_mode`` is static. Tie it low for functional operation and hold it high for the whole of a test. Change
+it only while ``rst_n`` and ``ahb_hresetn`` are both low, and keep both low for their minimum times after the
+change, because the fabric clock mux is a plain mux and the units' resets switch between the pin and their
+retiming flops. With ``test_mode`` high every clock gate of the divider is enabled, the
+fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are bypassed.
 
 .. list-table::
    :header-rows: 1

@@ -140,7 +140,8 @@ report_step_time "leaf trees" $step
 # A gate with a few registers gets no tree. Where they lie apart, as the skid entries of a lane whose pins
 # are split over two gaps, the weak gate alone drove 0.43 ns edges 400 um away, and with the far ones
 # buffered the near ones came 0.56 ns before their tap's mean. All of them therefore go behind one buffer
-# at the gate, which is then padded to the mean arrival of the tap's registers.
+# at the gate, which is then padded to the mean arrival of the tap's registers. The last pad drives the long
+# wire, so the pads are strong buffers (a weak one left 208 ps edges).
 set treeless {}
 foreach inst [$block getInsts] {
   if {![string match *slgcp* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
@@ -184,7 +185,7 @@ foreach entry $treeless {
   }
   set registers [leaf_sinks [[$gate findITerm GCLK] getNet]]
   set branch [[lindex $registers 0] getNet]
-  pad_to [plain_name $gate] $branch $registers [mean_arrival [dict get $tap_sinks [$tap_net getName]]] sg13g2_buf_2
+  pad_to [plain_name $gate] $branch $registers [mean_arrival [dict get $tap_sinks [$tap_net getName]]] sg13g2_buf_8
 }
 
 # Pad early taps to the latest tap of their clock

@@ -8,10 +8,10 @@ shift mode, ``scan_clk``. You integrate it from the views that ``make views`` wr
 Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
 interface, and the internal design in the Marmot-FBC plan.
 
-Figures marked "views run" were measured by ``make views`` and ``make views-check`` on the final layout built
-by the flow of commit ``5f0c5be``. Figures marked "release run" come from the whole sign-off run on a clean
-clone of commit ``fda5453``. The layout will be rebuilt before hand-over, so every "views run" figure must
-then be replaced by the same line of the release run's views check.
+Figures marked "release 1.0" come from ``make signoff`` on a clean clone of the release commit, whose
+layout is the one handed over. Figures marked "views run" were measured by ``make views`` and
+``make views-check`` on an earlier layout (flow of commit ``5f0c5be``) and are given only where they depend
+on the outline, the pins and the power grid, which the frozen floorplan keeps as they were.
 
 Outline and placement
 ---------------------
@@ -186,18 +186,18 @@ corners in its log, on the lines "mean arrival at the registers".
      - Mean arrival, fast_1p32V_m40C
      - Source
    * - ``clk_fast``
-     - 2.325 ns
-     - 1.220 ns
-     - views run
+     - 2.715 ns
+     - 1.419 ns
+     - release 1.0
    * - ``hclk``
-     - 0.882 ns
-     - 0.363 ns
-     - views run
+     - 0.843 ns
+     - 0.386 ns
+     - release 1.0
 
 ``make clock-report`` gives the latest arrival (the insertion that the specification limits to 3.0 ns) and
 the skew of every clock at the slow corner, and the skew of the ratio paths between ``clk_fast``,
-``clk_bank`` and ``clk_list`` at both corners. Its figures are kept in "Excerpt of make clock-report on the
-release run", and the cells below are filled from the release run of the layout that is handed over.
+``clk_bank`` and ``clk_list`` at both corners. Its figures are kept in "Excerpt of make clock-report on
+release 1.0".
 
 .. list-table::
    :header-rows: 1
@@ -207,14 +207,14 @@ release run", and the cells below are filled from the release run of the layout 
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - ``clk_fast`` insertion, latest arrival
-     - to be filled from the release run
+     - 2.945 ns (``clk_bank`` 2.848, ``clk_list`` 2.771)
      - not reported
    * - Skew within ``clk_fast``, ``clk_bank``, ``clk_list``
-     - to be filled from the release run
+     - 0.198, 0.353, 0.036 ns
      - not reported
    * - Worst ratio-path skew
-     - to be filled from the release run
-     - to be filled from the release run
+     - 0.217 ns, ``clk_bank`` to ``clk_fast``
+     - 0.153 ns, ``clk_fast`` to ``clk_bank``
 
 Port budgets
 ------------
@@ -493,7 +493,7 @@ the flat block timed as sign-off does it, in OpenROAD, from the netlist, the sca
 constraints. A model may read at most 0.06 ns less slack than the flat block, and at most 0.06 ns more than the
 early-to-late spread of the ``clk_fast`` arrival at the reference register of the budgets. That spread bounds
 both things that the models leave out: the derates on the clock insertion and the input paths, and the early
-launch clock at output hold. The figures are in "Excerpt of make views-check on the views run".
+launch clock at output hold. The figures are in "Excerpt of make views-check on release 1.0".
 
 .. list-table::
    :header-rows: 1
@@ -502,15 +502,15 @@ launch clock at output hold. The figures are in "Excerpt of make views-check on 
    * - Corner
      - Early-to-late spread
      - Window of the check
-     - Largest difference (views run)
+     - Largest difference (release 1.0)
    * - slow_1p08V_125C
-     - 0.497 ns
-     - -0.060 to +0.557 ns
-     - +0.246 ns, hold of ``lane_data[122]``
+     - 0.623 ns
+     - -0.060 to +0.683 ns
+     - +0.273 ns, hold of ``lane_ready[2]``
    * - fast_1p32V_m40C
-     - 0.313 ns
-     - -0.060 to +0.373 ns
-     - +0.202 ns, hold of ``lane_ready[0]``
+     - 0.363 ns
+     - -0.060 to +0.423 ns
+     - +0.231 ns, hold of ``lane_ready[2]``
 
 The model never read less slack than the flat block. Keep the largest difference as margin at the block's
 ports when you close the chip on the models, or time the block flat for sign-off.

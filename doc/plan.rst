@@ -720,9 +720,9 @@ mean clock arrival at the port registers.
      - 1.62 ns
 
 The gate enables are launched at the leaf of the fast tree and captured at the gates beside the
-``clk_fast`` pin, so their budget shrinks by every picosecond of insertion. The fast trunk is therefore held
-to the 2.6 ns insertion target of the clock report rather than the 3.0 ns limit, at which the enables would
-miss by about 0.3 ns. The path is timed as a clock-gating check at every layout.
+``clk_fast`` pin, so their budget shrinks by every picosecond of insertion. The row is computed at the clock
+report's 2.6 ns insertion target, and the path is timed as a clock-gating check at every layout, so a tree
+that comes out later than the target is judged by that check.
 
 The SRAM access figures are read from the macros' Liberty tables at a clock slew of about 0.19 ns and a load
 of about 5 fF. The smallest table entries are 7.41 ns and 6.42 ns, and the 1.05 factor is the late OCV derate.

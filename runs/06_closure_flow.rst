@@ -131,3 +131,8 @@ tree builder had given the lane window's long paths (``u_window.tail`` to ``deci
 ``make clock-report``, extracted) clk_fast skew was 0.312 ns with lane leaf skews of 0.234 / 0.228 /
 0.194 ns, because routed wires added up to 0.14 ns to the estimate, and insertion was 2.590 / 2.592 /
 2.570 ns for fast, bank and list. The skew bound was therefore lowered to 0.2 ns.
+
+On release 1.0 (flow of ``265bc66``, extracted) clk_fast skew is 0.198 ns with lane leaf skews of 0.142 /
+0.198 / 0.102 ns, the ratio paths 0.217 ns at slow and 0.153 ns at fast, and hold at the fast corner
++0.129 ns (sign-off), against +0.019 ns on the first whole sign-off. The flow's final setup figure
+(+0.112 ns, func, slow) equals sign-off's.

@@ -147,3 +147,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 
      - 
+   * - Release 1.0 (clean clone of ``265bc66``)
+     - flow of ``265bc66``
+     - routed GDS, ECO, views, whole sign-off (``--record``), own checks
+     - flow +0.112; sign-off +0.112, recovery +0.410
+     - 0
+     - +0.129 sign-off (fast, func)
+     - none over capacity
+     - 0 (sign-off drc, lvs and routing pass)
+     - 105,239 synthesized, 131,449 after the ECO
+     - 62.15% floorplan

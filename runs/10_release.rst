@@ -85,6 +85,16 @@ equals byte for byte the one that the flow built in the project's own checkout (
      - 104,844, 241.5 mW
      - 105,239, 246.3 mW
 
+The release commit ``e96b009`` adds these records, the figures and the renewed ``runs/signoff.csv`` to
+``265bc66``, and changes no file that the build reads. ``signoff run signoff/marmot_fbc.toml --release`` on a
+clean clone of ``e96b009``, on the build of the release run, applied the release bars and compared the
+figures with the record:
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS marmot_fbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not met or not checked
 ----------------------
 

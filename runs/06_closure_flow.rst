@@ -46,7 +46,7 @@ figure. The earlier ECO margins (0.15 ns) had stood in for that scale.
 The fix (``19e605b``, with synthesis and equivalence in ``03f01c1``) reads the platform's cell Liberty
 everywhere, gives each corner its scaled estimate RC, and extracts every routed stage from its DEF in
 OpenROAD as sign-off does, writing one SPEF for each corner with its ``C_UNIT`` scaled. The ECO then
-works on sign-off's own figures, so its setup margin falls to 0.05 ns. The eco target ends with one
+works on sign-off's own figures, so its setup margin fell to 0.05 ns. It went back to 0.15 ns in ``026edae``, because routing the repaired nets again took 0.056 ns from a repair that aimed at 0.05 ns. The eco target ends with one
 timing session for each mode and corner, whose figures the route check reads.
 
 Flow's last figures against sign-off on the same layout (run ``run_e``: flow of ``d3278d7`` on the RTL

@@ -15,10 +15,12 @@ VIEWS := $(BUILD)/views
 THREADS := 8
 export THREADS
 
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# Liberty of the slow corner, as flow/libraries.tcl chooses it for every step
+LIBRARIES := flow/libraries.tcl
+SLOW_LIBS := $(shell tclsh $(LIBRARIES) slow)
+ifeq ($(strip $(SLOW_LIBS)),)
+$(error $(LIBRARIES) gave no Liberty for the slow corner)
+endif
 
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
@@ -59,7 +61,7 @@ bench:
 synth: $(BUILD)/1_synth.v
 
 $(STAMPS)/synth: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(RTL) $(SYNTHESIS_SCRIPT) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
+	@$(STAMP) $@ $(RTL) $(SYNTHESIS_SCRIPT) $(LIBRARIES) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth | $(LOGS)
 	@echo "synth: $(words $(RTL)) RTL files"
@@ -164,7 +166,7 @@ floorplan-check: $(BUILD)/3_place.odb
 # Sign-off's RC corners scale every extracted capacitance: 1.12 at the slow corner, 0.88 at the fast one.
 TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEW_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL))
-VIEW_SCRIPTS := flow/views.tcl scripts/flatten_sdc.tcl scripts/scale_spef.py scripts/lef_origin.py
+VIEW_SCRIPTS := flow/views.tcl $(LIBRARIES) scripts/flatten_sdc.tcl scripts/scale_spef.py scripts/lef_origin.py
 MAX_RC_SCALE := 1.12
 MIN_RC_SCALE := 0.88
 

@@ -25,19 +25,14 @@ set scan_twins {
 }
 
 # Read Liberty per corner
-# The cells' views are the platform's, which sign-off reads. The kit's later revision of the same files
-# times some clock and trunk cells slower, by up to 0.36 ns on one path of this block.
-# The SRAMs ship no -40 C view, so the fast corner uses their 1.32 V, -55 C models. A session that
-# repairs hold alone loads the fast corner alone, because with both loaded a divided clock takes the
-# slow corner's latency up to its gate at the fast corner too.
+# A session that repairs hold alone loads the fast corner alone, because with both loaded a divided clock
+# takes the slow corner's latency up to its gate at the fast corner too.
+source $flow_dir/libraries.tcl
 set corners [env_or CORNERS {slow fast}]
-set cell_corner {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
-set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $platform/lib/[dict get $cell_corner $corner].lib
-  foreach master $sram_masters {
-    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib
+  foreach file [liberty_files $corner] {
+    read_liberty -corner $corner $file
   }
 }
 

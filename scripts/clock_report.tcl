@@ -44,24 +44,13 @@ proc fail {message} {
 
 # Read one corner
 # Several corners in one session mix the latencies of generated clocks, so each session loads one.
-# The SRAMs ship no -40 C view, so the fast corner uses their 1.32 V, -55 C models.
-switch $corner {
-  slow {
-    set cell_lib sg13g2_stdcell_slow_1p08V_125C
-    set sram_lib slow_1p08V_125C
-  }
-  fast {
-    set cell_lib sg13g2_stdcell_fast_1p32V_m40C
-    set sram_lib fast_1p32V_m55C
-  }
-  default {
-    fail "unknown corner '$corner'"
-  }
+source $root/flow/libraries.tcl
+if {![dict exists $liberty_corners $corner]} {
+  fail "unknown corner '$corner'"
 }
 puts "clock report: $corner corner, $layout"
-read_liberty $platform/lib/$cell_lib.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_lib.lib
+foreach file [liberty_files $corner] {
+  read_liberty $file
 }
 
 # Read the layout

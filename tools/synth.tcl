@@ -4,9 +4,10 @@ set build $::env(BUILD)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read the slow corner, macros last
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow libraries.tcl]
+foreach file [liberty_files slow] {
+    read_liberty $file
+}
 
 # Estimate wires from the kit's layers
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef

@@ -8,6 +8,10 @@ if {[llength $corners] != 1} {
   error "final timing: one corner a session, not '$corners'"
 }
 set mode [file rootname [file tail $sdc]]
+set report_name ${input}_timing_${mode}_$corner
+if {$cell_revision ne $liberty_signoff_revision} {
+  set report_name ${input}_timing_${mode}_${corner}_$cell_revision
+}
 
 # Read the corner's parasitics from the last ECO round
 read_corners $input
@@ -15,7 +19,7 @@ read_corners $input
 # Report the worst slack of each check
 # Recovery and removal are timed to the flops' reset pins, and setup and hold are the worst other checks.
 set reset_pins [get_pins -hierarchical */RESET_B]
-set report [open $build/reports/${input}_timing_${mode}_$corner.txt w]
+set report [open $build/reports/$report_name.txt w]
 proc worst_of {ends roles} {
   set worst ""
   foreach end $ends {

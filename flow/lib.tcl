@@ -161,6 +161,9 @@ proc report_guides {} {
 
 # Stage database and DEF
 proc save_stage {name} {
+  if {$::cell_revision ne $::liberty_signoff_revision} {
+    error "save_stage: $name would be written on cell revision $::cell_revision, not sign-off's"
+  }
   write_db $::build/$name.odb
   write_def $::build/$name.def
   puts "saved $::build/$name.odb and $name.def"

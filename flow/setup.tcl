@@ -26,12 +26,14 @@ set scan_twins {
 
 # Read Liberty per corner
 # A session that repairs hold alone loads the fast corner alone, because with both loaded a divided clock
-# takes the slow corner's latency up to its gate at the fast corner too.
+# takes the slow corner's latency up to its gate at the fast corner too. LIBERTY_REVISION names another
+# cell revision for an analysis of the final layout, never for a stage that writes it.
 source $flow_dir/libraries.tcl
 set corners [env_or CORNERS {slow fast}]
+set cell_revision [env_or LIBERTY_REVISION $liberty_signoff_revision]
 define_corners {*}$corners
 foreach corner $corners {
-  foreach file [liberty_files $corner] {
+  foreach file [liberty_files $corner $cell_revision] {
     read_liberty -corner $corner $file
   }
 }

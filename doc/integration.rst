@@ -8,10 +8,11 @@ shift mode, ``scan_clk``. You integrate it from the views that ``make views`` wr
 Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
 interface, and the internal design in the Marmot-FBC plan.
 
-Figures marked "release 1.0" come from ``make signoff`` on a clean clone of the release commit, whose
-layout is the one handed over. Figures marked "views run" were measured by ``make views`` and
-``make views-check`` on an earlier layout (flow of commit ``5f0c5be``) and are given only where they depend
-on the outline, the pins and the power grid, which the frozen floorplan keeps as they were.
+Figures marked "release 1.0" come from ``make signoff`` on a clean clone of commit ``265bc66``, whose
+layout release 1.0 (commit ``e96b009``) hands over, and from ``signoff run signoff/marmot_fbc.toml --record``
+on that build. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
+earlier layout (flow of commit ``5f0c5be``) and are given only where they depend on the outline, the pins and
+the power grid, which the frozen floorplan keeps as they were.
 
 Outline and placement
 ---------------------
@@ -23,7 +24,7 @@ Outline and placement
    * - Item
      - Value
    * - Outline
-     - 5,391.2 x 1,361.9 um (``SIZE`` of the LEF), the die of the final layout
+     - 5,391.2 x 1,361.9 um (``SIZE`` of the LEF), the die of the final layout (release 1.0)
    * - Origin
      - the LEF's origin is the outline's lower-left corner
    * - GDS cell
@@ -36,7 +37,7 @@ Outline and placement
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so your router will not cross the block
 on those layers and reaches the supply pins from TopMetal2 through TopVia2. No shape of the block lies outside
-the outline (sign-off's routing check, release run). Keep your cells and other macros at least 10 um from
+the outline (sign-off's routing check, release 1.0). Keep your cells and other macros at least 10 um from
 the north, south and west edges, so that your router can reach the pins without detours. The east edge has no
 pins. The 10 um halo is a recommendation that no check of this project has verified.
 
@@ -101,10 +102,10 @@ rectangle on Metal3 on the west edge, with one side on the outline. The LEF give
      -
      - west end, 666 to 696 um from the south edge (views run)
 
-That is 393 signal pins at ``LANES`` = 3. The closest pins stand 4.32 um apart on the south edge, 6.24 um on
-the north edge and 9.66 um on the west edge (views run). Every data input and output is registered at its pin
-inside the block, except that ``res_ready`` and the AHB address-phase inputs act on their pin registers'
-enables directly.
+That is 393 signal pins at ``LANES`` = 3 (release 1.0, views check). The closest pins stand 4.32 um apart on
+the south edge, 6.24 um on the north edge and 9.66 um on the west edge (views run). Every data input and
+output is registered at its pin inside the block, except that ``res_ready`` and the AHB address-phase inputs
+act on their pin registers' enables directly.
 
 Supply pins and IR drop
 -----------------------
@@ -131,7 +132,7 @@ TopMetal2 and TopMetal1.
 The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
 block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
 grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
-its TopMetal1 pins, and the release run read 0.18% (2.2 mV). The drop in your grid up to the straps, and the
+its TopMetal1 pins, and release 1.0 read 0.146% (1.75 mV). The drop in your grid up to the straps, and the
 drop along each strap between the points where your grid feeds it, are not part of that figure and must fit
 in the rest of the chip's budget.
 
@@ -352,8 +353,8 @@ leaves reset.
 
 While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended, ``lane_ready``
 and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. ``lane_ready`` rises at the 2060th ``clk_fast``
-rising edge after ``rst_n`` rises (about 9.54 us), where the reload has ended by then, which takes about
-1.3 us with ``hclk`` at 50 MHz. The first record offered after ``lane_ready`` rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
+rising edge after ``rst_n`` rises (about 9.54 us, release 1.0, ``make reset-check``), where the reload has
+ended by then, which takes about 1.3 us with ``hclk`` at 50 MHz. The first record offered after ``lane_ready`` rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
 first ``hclk`` cycle after ``ahb_hresetn`` is released is taken. A core reset alone leaves the fabric
 registers as they are, and a fabric reset alone lets the core go on and then reloads its configuration. In
 ``test_mode`` the reset synchronizer and the retiming flops are bypassed and ``rst_n`` acts directly.
@@ -376,7 +377,7 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,072 to 1,073 flops (release run, ``make scan-shift``)
+     - 1,074 flops in every chain (release 1.0, ``make scan-shift``)
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
        chains hold no lockup latches.
@@ -530,14 +531,14 @@ Figures and their basis
      - Value
      - Basis
    * - Outline
-     - 5,391.2 x 1,361.9 um
+     - 5,391.2 x 1,361.9 um, release 1.0
      - the final layout's die, frozen at the release figures
    * - Static IR drop
-     - 0.18% (2.2 mV), release run
+     - 0.146% (1.75 mV), release 1.0
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 241.5 mW on ``test=workload``, release run
+     - 246.3 mW on ``test=workload``, release 1.0
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
    * - Clock insertion

@@ -269,7 +269,7 @@ Memories
      - bank
      - spill-record FIFO, alternating write and read cycles
 
-The eleven macros cover 8 x 0.2642 + 3 x 0.1501 = 2.563 mm2. The BIST pins are tied off. ``A_DLY`` and
+The eleven macros cover 8 x 0.2642 + 3 x 0.1501 = 2.564 mm2. The BIST pins are tied off. ``A_DLY`` and
 ``B_DLY`` are tied to 1, as the macros' datasheet requires. The SRAMs are not in the scan chains, and SRAM
 test is outside this block.
 
@@ -446,7 +446,7 @@ Floorplan
 
 The outline is 4:1, with the long north and south edges against the pattern-compare and host-fabric blocks.
 The core is sized at 62% utilization from the cell area after synthesis with scan flops (``A_cells``) and the
-2.563 mm2 of SRAM, and the die is 10 um larger on every side.
+2.564 mm2 of SRAM, and the die is 10 um larger on every side.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +459,7 @@ The core is sized at 62% utilization from the cell area after synthesis with sca
      - first synthesis with scan flops
      - 2.0 mm2 (estimate)
    * - Core area
-     - (``A_cells`` + 2.563 mm2) / 0.62
+     - (``A_cells`` + 2.564 mm2) / 0.62
      - 7.36 mm2
    * - Core width x height
      - sqrt(4 x core area) x sqrt(core area / 4)
@@ -488,8 +488,8 @@ is therefore 10 + 385.37 + 10 = 405 um deep, and the middle band is 1,356 - 2 x 
        enter through gap 1 and data bits 63:32 through gap 2.
    * - South strip, macros MX, pins facing north
      - ``u_colbank0``, ``u_colbank1``, ``u_listbank0``, center gap, ``u_listbank1``, ``u_colbank2``,
-       ``u_colbank3``. The macros take 4,311 um and the five 40 um spacings 200 um, which leaves a center
-       gap of about 895 um. The result, AHB, fabric clock and reset, and scan chain pins enter through it.
+       ``u_colbank3``. The macros take 4,311 um and the four 40 um spacings 160 um, which leaves a center
+       gap of about 935 um. The result, AHB, fabric clock and reset, and scan chain pins enter through it.
    * - Middle band, 545 um
      - Bank pipelines along every SRAM's pin edge. Lane k over the full band height in its third of the
        length, and in the gaps of that third. Hash capture registers beside each

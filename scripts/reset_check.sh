@@ -70,19 +70,30 @@ fi
 
 failures=0
 runs=0
+cases=(start_high start_low test_toggle test_leave)
 
-# Run the bench once for one design and one start
+# Run the bench once for one design and one case
+# The test_mode cases change test_mode while both resets are asserted, as the interface allows.
 check() {
-    local name=$1 start_low=$2 lanes=$3 scan=$4
+    local name=$1 case=$2 lanes=$3 scan=$4
     shift 4
-    local label=$name.start_$([[ $start_low -eq 1 ]] && echo low || echo high)
+    local start_low=0 test_start=0 test_changes=0
+    case $case in
+        start_high) ;;
+        start_low) start_low=1 ;;
+        test_toggle) test_changes=2 ;;
+        test_leave) start_low=1; test_start=1; test_changes=1 ;;
+        *) echo "reset check: unknown case $case"; exit 2 ;;
+    esac
+    local label=$name.$case
     local list=$out/$label.f
     local log=$out/$label.log
     printf '%s\n' "${models[@]}" "$@" "$bench" > "$list"
     echo "reset check: $label"
     local begin=$SECONDS
     "$simulate" --log "$log" --top reset_check_tb --param "LANES=$lanes" --param "CHECK_SCAN_OUT=$scan" \
-        --param "START_LOW=$start_low" --timeout 1800 "$list"
+        --param "START_LOW=$start_low" --param "TEST_MODE_START=$test_start" \
+        --param "TEST_MODE_CHANGES=$test_changes" --timeout 1800 "$list"
     local status=$?
     {
         grep -E '^\[[0-9]+\] reset check' "$log"
@@ -105,8 +116,9 @@ for name in "${rtl_names[@]}"; do
 done
 rtl_label=rtl
 [[ $break_rtl -eq 1 ]] && rtl_label=broken_rtl
-check "$rtl_label" 0 3 0 "${rtl_files[@]}"
-check "$rtl_label" 1 3 0 "${rtl_files[@]}"
+for case in "${cases[@]}"; do
+    check "$rtl_label" "$case" 3 0 "${rtl_files[@]}"
+done
 
 # Check each netlist, with scan_out as well
 for netlist in "${netlists[@]}"; do
@@ -122,14 +134,16 @@ for netlist in "${netlists[@]}"; do
         continue
     fi
     label=$(basename "$(dirname "$netlist")").$(basename "$netlist" .v)
-    check "$label" 0 $((lanes + 1)) 1 "$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")"
-    check "$label" 1 $((lanes + 1)) 1 "$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")"
+    path=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+    for case in "${cases[@]}"; do
+        check "$label" "$case" $((lanes + 1)) 1 "$path"
+    done
 done
 
 # Report
 if [[ $break_rtl -eq 1 ]]; then
     if [[ $failures -eq $runs ]]; then
-        echo "reset check break demo: PASS, both runs on the broken RTL failed"
+        echo "reset check break demo: PASS, all $runs runs on the broken RTL failed"
         exit 0
     fi
     echo "reset check break demo: FAIL, $((runs - failures)) of $runs runs on the broken RTL passed"

@@ -5,7 +5,9 @@
 module reset_check_tb #(
   parameter int LANES = 3,
   parameter bit CHECK_SCAN_OUT = 0,
-  parameter bit START_LOW = 0
+  parameter bit START_LOW = 0,
+  parameter bit TEST_MODE_START = 0,
+  parameter int TEST_MODE_CHANGES = 0
 );
 
   localparam real FAST_PERIOD = 4.629;
@@ -14,6 +16,7 @@ module reset_check_tb #(
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam real WINDOW_US = 25.0;
   localparam int READY_EDGES = 2060;
+  localparam real TEST_MODE_STEP_NS = 40.0;
 
   // Clocks from time 0
   logic clk_fast = 0;
@@ -28,6 +31,7 @@ module reset_check_tb #(
   // The declarations give the value before any process runs, so the bench itself makes no falling edge.
   logic                rst_n = !START_LOW;
   logic                ahb_hresetn = !START_LOW;
+  logic                test_mode = TEST_MODE_START;
   wire  [LANES-1:0]    lane_ready;
   wire                 res_valid;
   wire  [63:0]         res_data;
@@ -59,7 +63,7 @@ module reset_check_tb #(
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_irq       (ahb_irq),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (16'b0),
     .scan_out      (scan_out)
@@ -108,6 +112,9 @@ module reset_check_tb #(
 
     $display("[%0t] reset check: resets %s at time 0, %0d lanes, scan_out %s", $time, START_LOW ? "low" : "high",
              LANES, CHECK_SCAN_OUT ? "checked" : "not checked");
+    if ((TEST_MODE_START ^ TEST_MODE_CHANGES[0]) != 0) begin
+      $fatal(1, "reset check: test_mode must end low before the release");
+    end
 
     // Assert both resets after a first spell high
     if (!START_LOW) begin
@@ -115,6 +122,14 @@ module reset_check_tb #(
       #1;
       rst_n = 0;
       ahb_hresetn = 0;
+    end
+
+    // Change test_mode while both resets are asserted
+    // Both resets then stay asserted for their minimum times, counted from the last change.
+    repeat (TEST_MODE_CHANGES) begin
+      #(TEST_MODE_STEP_NS);
+      test_mode = !test_mode;
+      $display("[%0t] reset check: test_mode %b with both resets asserted", $time, test_mode);
     end
 
     // Release the fabric reset after its minimum length, just after an hclk edge

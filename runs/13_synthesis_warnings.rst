@@ -37,7 +37,7 @@ Every unit and the divider clear their registers through their own retiming bypa
 ``test_mode ? rst_sync_n : released``, and ``rst_sync_n`` is itself the synchronizer's bypass,
 ``test_mode ? rst_n : stage2``. A change of ``test_mode`` therefore reaches each clear pin in two ways: at
 the select of the unit's bypass, and through the synchronizer's bypass at its other arm and at the clear of
-the retiming flop. Synthesis names every register behind such a pin, one warning for each (130 source
+the retiming flop. Synthesis names the registers behind these pins, one warning for each (130 source
 lines, because the hash unit's generated registers are named one by one). Both netlists keep this structure,
 with these loads on the 18 bypasses:
 

@@ -263,6 +263,25 @@ route-check-demo: $(FINAL).odb
 
 .PHONY: route-check route-check-demo
 
+# Final timing of the final layout on another revision of the cell Liberty
+# The layout is read as it stands and never rebuilt, so that a released layout can be timed. Old reports
+# are removed first, so that a session that writes none fails the target.
+ANALYSIS_REVISION := 0.1.4
+REVISION_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(BUILD)/reports/$(notdir $(FINAL))_timing_$(mode)_$(corner)_$(ANALYSIS_REVISION).txt))
+
+revision-timing: | $(LOGS)
+	rm -f $(REVISION_TIMING)
+	for corner in slow fast; do for mode in func shift; do \
+		echo "revision-timing: $$mode $$corner on $(ANALYSIS_REVISION)"; \
+		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) LIBERTY_REVISION=$(ANALYSIS_REVISION) \
+			timeout 1h $(ROUTE_SCRIPT) flow/final_timing.tcl \
+			> $(LOGS)/$(notdir $(FINAL))_timing_$${mode}_$${corner}_$(ANALYSIS_REVISION).log 2>&1 || exit 1; \
+	done; done
+	cat $(REVISION_TIMING)
+
+.PHONY: revision-timing
+
 # Sign-off of the whole flow
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.

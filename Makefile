@@ -282,6 +282,61 @@ revision-timing: | $(LOGS)
 
 .PHONY: revision-timing
 
+# Worst paths on the analysis revision beside the same paths on sign-off's, and the Liberty tables
+# Each group's worst path is found at the slow corner for setup and recovery and at the fast one for hold
+# and removal, then timed again through the same pins and edges on sign-off's revision.
+REVISION_DIR = $(BUILD)/revision
+
+revision-paths: | $(LOGS)
+	rm -rf $(REVISION_DIR)/paths
+	mkdir -p $(REVISION_DIR)/paths
+	for corner in slow fast; do for mode in func shift; do \
+		name=$(abspath $(REVISION_DIR))/paths/$${mode}_$$corner; \
+		echo "revision-paths: $$mode $$corner, worst paths on $(ANALYSIS_REVISION)"; \
+		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) LIBERTY_REVISION=$(ANALYSIS_REVISION) \
+			PATHS=$${name}_$(ANALYSIS_REVISION) timeout 1h $(ROUTE_SCRIPT) scripts/revision_paths.tcl \
+			> $(LOGS)/revision_paths_$${mode}_$${corner}_$(ANALYSIS_REVISION).log 2>&1 || exit 1; \
+		echo "revision-paths: $$mode $$corner, the same paths on sign-off's revision"; \
+		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) PATHS=$${name}_signoff \
+			PATHS_FROM=$${name}_$(ANALYSIS_REVISION).paths timeout 1h $(ROUTE_SCRIPT) scripts/revision_paths.tcl \
+			> $(LOGS)/revision_paths_$${mode}_$${corner}_signoff.log 2>&1 || exit 1; \
+		python3 scripts/compare_paths.py $${name}_signoff.rpt $${name}_$(ANALYSIS_REVISION).rpt \
+			--out $${name}_compared.txt; \
+	done; done
+
+revision-liberty:
+	mkdir -p $(REVISION_DIR)
+	for corner in slow fast; do \
+		python3 scripts/compare_liberty.py --def $(FINAL).def --corner $$corner --after $(ANALYSIS_REVISION) \
+			--out $(REVISION_DIR)/liberty_$$corner.txt; \
+	done
+
+# Show the three analysis scripts failing on a pin that the layout lacks, a report line that cannot be read
+# and a DEF whose components fall short of their count
+revision-demo: | $(LOGS)
+	rm -rf $(REVISION_DIR)/broken
+	mkdir -p $(REVISION_DIR)/broken
+	sed 's/u_skid\.entry\[0\]\[14\]/u_skid.entry[0][99]/' $(REVISION_DIR)/paths/func_slow_$(ANALYSIS_REVISION).paths \
+		> $(REVISION_DIR)/broken/func_slow.paths
+	! $(STAGE_ENV) CORNERS=slow PATHS=$(abspath $(REVISION_DIR))/broken/func_slow \
+		PATHS_FROM=$(abspath $(REVISION_DIR))/broken/func_slow.paths \
+		timeout 1h $(ROUTE_SCRIPT) scripts/revision_paths.tcl > $(LOGS)/revision_demo_paths.log 2>&1
+	grep -q "revision paths: no pin .*entry\[0\]\[99\]" $(LOGS)/revision_demo_paths.log
+	sed '0,/ clk_fast (in)$$/s/ clk_fast (in)$$/ clk_fast [in]/' $(REVISION_DIR)/paths/func_slow_signoff.rpt \
+		> $(REVISION_DIR)/broken/func_slow_signoff.rpt
+	! python3 scripts/compare_paths.py $(REVISION_DIR)/broken/func_slow_signoff.rpt \
+		$(REVISION_DIR)/paths/func_slow_$(ANALYSIS_REVISION).rpt --out $(REVISION_DIR)/broken/func_slow.txt \
+		> $(LOGS)/revision_demo_compare.log 2>&1
+	grep -q "compare paths: FAIL .*cannot read .*clk_fast \[in\]" $(LOGS)/revision_demo_compare.log
+	awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && /^ *- / && ++count == 1000 {next} {print}' \
+		$(FINAL).def > $(REVISION_DIR)/broken/layout.def
+	! python3 scripts/compare_liberty.py --def $(REVISION_DIR)/broken/layout.def --corner slow \
+		--after $(ANALYSIS_REVISION) --out $(REVISION_DIR)/broken/liberty.txt > $(LOGS)/revision_demo_liberty.log 2>&1
+	grep -q "compare liberty: FAIL .*components read, .* declared" $(LOGS)/revision_demo_liberty.log
+	@echo "revision-demo: the three scripts failed on their broken inputs, as they must"
+
+.PHONY: revision-paths revision-liberty revision-demo
+
 # Sign-off of the whole flow
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.

@@ -92,17 +92,18 @@ if {[llength $specs] == 0} {
   error "revision paths: no paths in $mode at $corner"
 }
 
-# Count the failing endpoints of each group
+# Count the failing endpoints of each group, and those whose worst path starts at a port
 set failing [dict create]
 foreach end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set from_port [[[lindex [$end points] 0] pin] is_top_level_port]
   dict update failing [$end path_group_name] found {
-    lassign [expr {[info exists found] ? $found : {0 0.0}}] count total
-    set found [list [incr count] [expr {$total + [$end slack] * 1e9}]]
+    lassign [expr {[info exists found] ? $found : {0 0 0.0}}] count ports total
+    set found [list [incr count] [incr ports $from_port] [expr {$total + [$end slack] * 1e9}]]
   }
 }
 set summary {}
 dict for {group found} $failing {
-  lappend summary [format "%s %d endpoints, %.3f ns" $group {*}$found]
+  lappend summary [format "%s %d endpoints (%d from ports), %.3f ns" $group {*}$found]
 }
 set summary [format "failing %s %s on %s: %s" $mode $corner $cell_revision \
   [expr {[llength $summary] ? [join $summary "; "] : "none"}]]

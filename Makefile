@@ -162,11 +162,12 @@ floorplan-check: $(BUILD)/3_place.odb
 		--chains $(BUILD)/scan_chains.txt
 
 # Hand-off views
-# Extraction, the constraints and the timing models run in OpenROAD, which sign-off times with.
+# Extraction, the constraints and the timing models run in OpenROAD, which sign-off times with. The LEF
+# comes before the models, whose pins session reads it.
 # Sign-off's RC corners scale every extracted capacitance: 1.12 at the slow corner, 0.88 at the fast one.
 TIMER = openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEW_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL))
-VIEW_SCRIPTS := flow/views.tcl $(LIBRARIES) scripts/flatten_sdc.tcl scripts/scale_spef.py scripts/lef_origin.py
+VIEW_SCRIPTS := flow/views.tcl $(LIBRARIES) scripts/timing_models.py scripts/flatten_sdc.tcl scripts/scale_spef.py scripts/lef_origin.py
 MAX_RC_SCALE := 1.12
 MIN_RC_SCALE := 0.88
 
@@ -188,18 +189,21 @@ $(VIEWS)/$(DESIGN).v: $(STAMPS)/views | $(VIEWS) $(LOGS)
 		--factor $(MIN_RC_SCALE) --label "fast corner, min RC"
 	$(VIEW_ENV) VIEW_STEP=sdc MODE=func $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_func.log
 	$(VIEW_ENV) VIEW_STEP=sdc MODE=shift $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_sdc_shift.log
-	$(VIEW_ENV) VIEW_STEP=model CORNER=slow $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_slow.log
-	$(VIEW_ENV) VIEW_STEP=model CORNER=fast $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_fast.log
 	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' $(abspath $(FINAL).odb) \
 		$(abspath $(BUILD))/views_work/$(DESIGN)_abstract.lef | $(ROUTE_STDIN) 2>&1 | tee $(LOGS)/views_lef.log
 	python3 scripts/lef_origin.py $(BUILD)/views_work/$(DESIGN)_abstract.lef $(VIEWS)/$(DESIGN).lef --def $(FINAL).def
+	for corner in slow fast; do for step in environment model pins models; do \
+		$(VIEW_ENV) VIEW_STEP=$$step CORNER=$$corner $(TIMER) flow/views.tcl 2>&1 | tee $(LOGS)/views_$${step}_$$corner.log; \
+	done; done
 	cp $(FINAL).gds $(VIEWS)/$(DESIGN).gds
 	cp $(FINAL).v $@
 	ls -l $(VIEWS)
 
 # Own check of the views against the final layout and the block's own timing
-# The demonstration moves one pin of the LEF and removes one arc of the slow model, and passes only
-# when the check fails on both.
+# The demonstration moves one pin of the LEF and removes one arc of the slow late model, and passes only
+# when the check fails on both. The second one hands the check the model writer's nominal models, used
+# with the chip's derates on the instance as release 1.0's models were, and passes only when the check
+# finds them reading more slack than the flat block.
 VIEW_CHECK = python3 scripts/check_views.py --layout-def $(FINAL).def --router "$(ROUTE_SCRIPT)" --timer "$(TIMER)"
 
 views-check: views
@@ -214,7 +218,21 @@ views-check-demo: views
 	grep -q "^FAIL liberty: " $(LOGS)/views_check_demo.log
 	@echo "views-check-demo: the check failed on the broken views, as it must"
 
-.PHONY: views-check views-check-demo
+views-check-models-demo: views
+	rm -rf $(BUILD)/views_nominal
+	mkdir -p $(BUILD)/views_nominal
+	for view in $(VIEWS)/*; do ln -s $(abspath $$view) $(BUILD)/views_nominal/; done
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do for side in late early; do \
+		ln -sf $(abspath $(BUILD)/views_work/$(DESIGN)_$${corner}_nominal.lib) \
+			$(BUILD)/views_nominal/$(DESIGN)_$${corner}_$$side.lib; \
+	done; done
+	! $(VIEW_CHECK) --views $(BUILD)/views_nominal --out $(BUILD)/views_check_nominal --only liberty \
+		--derate-instance 2>&1 | tee $(LOGS)/views_check_models_demo.log
+	grep -q "^FAIL liberty: slow .* outside " $(LOGS)/views_check_models_demo.log
+	grep -q "^FAIL liberty: fast .* outside " $(LOGS)/views_check_models_demo.log
+	@echo "views-check-models-demo: the check failed on the nominal models, as it must"
+
+.PHONY: views-check views-check-demo views-check-models-demo
 
 # Scan chains of the final netlist
 DFT := build/dft
@@ -342,7 +360,7 @@ revision-demo: | $(LOGS)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
 OWN_CHECKS := equiv-final floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
-	views-check views-check-demo
+	views-check views-check-demo views-check-models-demo
 
 signoff: views
 	status=0; \

@@ -9,7 +9,7 @@ from pathlib import Path
 DESIGN = "marmot_fbc"
 MOVED_PIN = "lane_valid[1]"
 CUT_PIN = "res_ready"
-SLOW_MODEL = f"{DESIGN}_slow_1p08V_125C.lib"
+SLOW_MODEL = f"{DESIGN}_slow_1p08V_125C_late.lib"
 
 
 def main():

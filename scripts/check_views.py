@@ -365,8 +365,12 @@ def sdc_commands(text):
     return commands
 
 
-def write_wrapper_sdc(handoff, driver, references, derated, path):
-    """The hand-off budgets around one instance, counted from the block's clock pin."""
+def write_wrapper_sdc(handoff, driver, references, derate_instance, path):
+    """The hand-off budgets around one instance, counted from the block's clock pin.
+
+    The chip's derates apply to all but the instance, whose models carry the block's own, unless
+    derate_instance asks for them on the instance too.
+    """
     port_clocks = set()
     lines = [driver]
     for command in sdc_commands(handoff.read_text()):
@@ -397,8 +401,12 @@ def write_wrapper_sdc(handoff, driver, references, derated, path):
             if "[get_ports" in command and not re.search(r"\[get_(clocks|pins|cells|nets)", command):
                 lines.append(command)
         elif word == "set_timing_derate":
-            if derated:
-                lines.append(command)
+            lines.append(command)
+            match = re.match(r"set_timing_derate\s+-(early|late)\s+-(cell_delay|net_delay)\s+\S+$", command)
+            if not match:
+                raise RuntimeError(f"unread derate: {command}")
+            if match.group(2) == "cell_delay" and not derate_instance:
+                lines.append(f"set_timing_derate -{match.group(1)} -cell_delay 1.0 [get_cells u_block]")
         elif word in ("create_generated_clock", "set_max_fanout"):
             continue
         else:
@@ -417,7 +425,8 @@ def check_timing(check, args, work):
         raise RuntimeError("constraints/common.tcl holds no single set_driving_cell line")
     for corner in args.corners:
         name, rc = CORNERS[corner]
-        model = args.views / f"{DESIGN}_{name}.lib"
+        late_model = args.views / f"{DESIGN}_{name}_late.lib"
+        early_model = args.views / f"{DESIGN}_{name}_early.lib"
         flat = work / f"flat_{corner}.tsv"
         run_session(args.timer, "flat", work / f"flat_{corner}.log", CORNER=corner, OUT=flat,
                     SDC=ROOT / "constraints" / "func.sdc", SPEF=args.views / f"{DESIGN}_{rc}.spef",
@@ -427,22 +436,23 @@ def check_timing(check, args, work):
             print(f"check views: {corner} {clock} mean arrival at the registers {references['mean'][clock]:.3f} ns, "
                   f"reference {pin}, arrival {early:.3f} / {late:.3f} ns", flush=True)
 
-        # Bound the model's optimism by the early-to-late spread of the clk_fast arrival
-        # The models hold nominal delays and one clock-to-output delay, from the late clock path, so they
-        # miss the derates on the clock insertion and input paths and the early launch at output hold.
-        _, early, late = references["derated"]["clk_fast"]
-        window = (-args.margin, late - early + args.margin)
+        # A model may read at most the optimism bound more slack than the flat block, and the pessimism bound less
+        window = (-args.pessimism, args.optimism)
         budgets = work / f"chip_{corner}.sdc"
-        write_wrapper_sdc(args.views / f"{DESIGN}_func.sdc", driver[0], references["derated"], True, budgets)
+        write_wrapper_sdc(args.views / f"{DESIGN}_func.sdc", driver[0], references["derated"], args.derate_instance,
+                          budgets)
         result = work / f"model_{corner}.tsv"
-        run_session(args.timer, "model", work / f"model_{corner}.log", CORNER=corner, MODEL=model,
-                    LEF=args.views / f"{DESIGN}.lef", WRAPPER=wrapper, SDC=budgets, OUT=result, KIND="derated")
+        run_session(args.timer, "model", work / f"model_{corner}.log", CORNER=corner, MODEL_LATE=late_model,
+                    MODEL_EARLY=early_model, LEF=args.views / f"{DESIGN}.lef", WRAPPER=wrapper, SDC=budgets, OUT=result,
+                    KIND="derated")
         model_slacks, _ = read_slacks(result)
-        compare(check, part, corner, model.name, flat_slacks["derated"], model_slacks["derated"], window)
+        compare(check, part, corner, f"{late_model.name} and {early_model.name}", flat_slacks["derated"], model_slacks["derated"],
+                window)
 
 
 def compare(check, part, label, model_name, flat_slacks, model_slacks, window):
     worst = {}
+    extremes = []
     compared = 0
     before = len(check.failures)
     for port in sorted(flat_slacks):
@@ -456,6 +466,7 @@ def compare(check, part, label, model_name, flat_slacks, model_slacks, window):
                 continue
             compared += 1
             difference = model_value - flat_value
+            extremes.append((difference, side, port))
             group = re.sub(r"\[\d+\]$", "", port)
             if group not in worst or abs(difference) > abs(worst[group][0]):
                 worst[group] = (difference, side, port, flat_value, model_value)
@@ -468,8 +479,12 @@ def compare(check, part, label, model_name, flat_slacks, model_slacks, window):
     for group, (difference, side, port, flat_value, model_value) in sorted(worst.items()):
         print(f"check views: {label} {group:14s} worst {side} difference {difference:+.4f} ns at {port} "
               f"(model {model_value:+.3f}, flat {flat_value:+.3f})", flush=True)
-    largest = max(abs(value[0]) for value in worst.values())
-    summary = f"{label} {model_name}: {compared} port slacks compared, largest difference {largest:.4f} ns"
+    optimism = max(extremes)
+    pessimism = min(extremes)
+    summary = (f"{label} {model_name}: {compared} port slacks compared, model minus flat from "
+               f"{pessimism[0]:+.4f} ns ({pessimism[1]} of {pessimism[2]}) to {optimism[0]:+.4f} ns "
+               f"({optimism[1]} of {optimism[2]})")
+    print(f"check views: {summary}", flush=True)
     if len(check.failures) == before:
         check.passed(part, f"{summary}, within {window[0]:+.3f} to {window[1]:+.3f} ns")
 
@@ -483,9 +498,12 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--only", default="files,lef,sdc,liberty")
     parser.add_argument("--corners", default="slow,fast")
-    parser.add_argument("--margin", type=float, default=0.06,
-                        help="ns that a model port slack may read below the flat one, and above it beyond the "
-                             "clock arrival's early-to-late spread")
+    parser.add_argument("--optimism", type=float, default=0.010,
+                        help="ns that a model port slack may read above the flat block's")
+    parser.add_argument("--pessimism", type=float, default=0.010,
+                        help="ns that a model port slack may read below the flat block's")
+    parser.add_argument("--derate-instance", action="store_true",
+                        help="derate the model instance like any cell, as the models of release 1.0 were used")
     args = parser.parse_args()
     args.corners = [corner for corner in args.corners.split(",") if corner]
     parts = set(args.only.split(","))
@@ -495,7 +513,7 @@ def main():
 
     expected = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_max.spef", f"{DESIGN}_min.spef"]
     expected += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
-    expected += [f"{DESIGN}_{CORNERS[corner][0]}.lib" for corner in CORNERS]
+    expected += [f"{DESIGN}_{CORNERS[corner][0]}_{side}.lib" for corner in CORNERS for side in ("late", "early")]
     if "files" in parts:
         missing = [name for name in expected if not (args.views / name).is_file() or
                    (args.views / name).stat().st_size == 0]

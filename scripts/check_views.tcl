@@ -4,31 +4,21 @@ set step $::env(CHECK_STEP)
 set out $::env(OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow libraries.tcl]
+set sram_masters $liberty_sram_masters
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
 puts "check views: $step"
 
+# Read one corner's cells, and the SRAMs unless a model stands for the block
 proc read_corner_libs {corner} {
-    switch $corner {
-        slow {
-            set cell_lib sg13g2_stdcell_slow_1p08V_125C
-            set sram_lib slow_1p08V_125C
-        }
-        fast {
-            set cell_lib sg13g2_stdcell_fast_1p32V_m40C
-            set sram_lib fast_1p32V_m55C
-        }
-        default {
-            error "check views: unknown corner '$corner'"
-        }
+    set files [liberty_files $corner]
+    if {[info exists ::env(MODEL_LATE)]} {
+        set files [lrange $files 0 0]
     }
-    read_liberty $::kit/sg13g2_stdcell/lib/$cell_lib.lib
-    if {![info exists ::env(MODEL)]} {
-        foreach master $::sram_masters {
-            read_liberty $::kit/sg13g2_sram/lib/${master}_$sram_lib.lib
-        }
+    foreach file $files {
+        read_liberty $file
     }
 }
 
@@ -129,7 +119,8 @@ switch $step {
     model {
         # Time one instance of the model with the port budgets moved to its clock pin
         read_corner_libs $::env(CORNER)
-        read_liberty $::env(MODEL)
+        read_liberty -max $::env(MODEL_LATE)
+        read_liberty -min $::env(MODEL_EARLY)
         read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
         read_lef $::env(LEF)
         read_verilog $::env(WRAPPER)

@@ -10,7 +10,8 @@ interface, and the internal design in the Marmot-FBC plan.
 
 Figures marked "release 1.0" come from ``make signoff`` on a clean clone of commit ``265bc66``, whose
 layout release 1.0 (commit ``e96b009``) hands over, and from ``signoff run signoff/marmot_fbc.toml --record``
-on that build. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
+on that build. Release 1.0.1 hands over the same layout with corrected views, and figures marked "release
+1.0.1" come from ``make signoff`` on a clean clone of its commit. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
 earlier layout (flow of commit ``5f0c5be``) and are given only where they depend on the outline, the pins and
 the power grid, which the frozen floorplan keeps as they were.
 
@@ -444,10 +445,12 @@ has run, and ``make views-check`` checks them. ``make signoff`` runs both.
        TopMetal1
      - the final DEF, read with the kit's technology LEF alone: size, every netlist port's side, layer and
        shape, supply straps, obstructions
-   * - ``marmot_fbc_slow_1p08V_125C.lib``, ``marmot_fbc_fast_1p32V_m40C.lib``
-     - Liberty, functional mode
-     - port capacitances, setup and hold checks of the inputs, clock-to-output arcs of the outputs
-     - the block's flat timing as sign-off does it, one instance around the model with the port budgets
+   * - ``marmot_fbc_slow_1p08V_125C_late.lib``, ``marmot_fbc_slow_1p08V_125C_early.lib``,
+       ``marmot_fbc_fast_1p32V_m40C_late.lib``, ``marmot_fbc_fast_1p32V_m40C_early.lib``
+     - Liberty, functional mode, a late and an early model at each corner
+     - port capacitances, setup and hold checks of the inputs, clock-to-output arcs of the outputs, with the
+       block's derates
+     - the block's flat timing as sign-off does it, one instance around the models with the port budgets
    * - ``marmot_fbc.v``
      - netlist
      - final Verilog netlist with the scan chains
@@ -473,52 +476,98 @@ Read them with the netlist and SPEF when you time the block flat.
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each model was written in a session with only its corner's Liberty loaded, from the functional hand-off SDC
-and that corner's SPEF. The models have these limits, and the views check measures them:
+Each corner has two models of the cell ``marmot_fbc``. The late model serves setup and every other max-delay
+check, and the early model serves hold and every other min-delay check. Read them as the corner's max and min
+library, for example in OpenROAD:
 
-* The model writer sets the block's 5% derates aside, so the models hold nominal delays at their corner.
-* A clock-to-output arc holds the late clock path only, so output hold checks against the model do not see
-  the block's early clock arrival.
+::
+
+    read_liberty -max marmot_fbc_slow_1p08V_125C_late.lib
+    read_liberty -min marmot_fbc_slow_1p08V_125C_early.lib
+
+The arcs carry the block's own derates (5% early and late on cells and nets), so do not derate the instance
+again. If your constraints derate every cell, exempt the block's instance, for example with
+``set_timing_derate -early -cell_delay 1.0 [get_cells u_fbc]`` and the same with ``-late``. Derating it
+anyway costs you margin, never correctness.
+
+The models are written in one session a corner, from the final layout, the functional hand-off SDC and that
+corner's SPEF, on the Liberty that the block is signed off with: the cells of the flow platform at revision
+0.1.3, and the kit's SRAM views (revision 1.0.0 for the two-port SRAM and 1.0.4 for the 512x64 one). Each
+model's header names these files. The model writer times the block at nominal delays, so each arc is then
+fitted to the block's own port timing:
+
+* Every port is timed as sign-off does it, with the derates, ``sg13g2_buf_4`` driving each input over its
+  port net and 20 fF on each output, and the port budgets counted from the reference register.
+* The same driver is timed on the model's pins, which carry a lumped capacitance, as your timer will do.
+* Each setup and hold arc, and each output's late and early clock-to-output arc, moves by the difference, so
+  that one instance of the models in that port environment reads the block's own port slacks.
+* A clock-to-output table is fitted at 20 fF, and its change with the load takes the derate as well. The
+  output pins carry no capacitance, because the tables already hold the port nets inside the block.
+* Nine ``scan_out`` bits carry clock-to-output arcs, although the functional mode false-paths them. Their arcs
+  are the writer's, scaled by the derates.
+
+The fit holds for the specification's port environment. The setup and hold arcs are single values, so they do
+not follow the transition at your pins. A transition slower than the driver's (0.02 to 0.30 ns at the inputs
+at the slow corner, 0.12 to 0.14 ns at ``clk_fast``) makes the block's first stage slower than the model says, and a
+load other than 20 fF moves the clock-to-output delay along the writer's table. Time the block flat from the
+netlist, the SPEF and ``marmot_fbc_func.sdc`` where your drivers differ much from ``sg13g2_buf_4``.
+
+The models have these further limits:
+
 * They are functional-mode models. Scan shift is timed flat from the netlist, SPEF and
   ``marmot_fbc_shift.sdc``.
 * ``rst_n`` carries a setup arc to ``clk_fast`` that the model writer made from the block's ``set_max_delay``
   on ``rst_n``. Treat ``rst_n`` as asynchronous at the chip.
-* The SRAMs ship no -40 C view, so the fast model rests on their 1.32 V, -55 C Liberty. The model file says
-  so in its header.
+* The SRAMs ship no -40 C view, so the fast models rest on their 1.32 V, -55 C Liberty.
 
-Apply your OCV derates to the model instance as to any cell.
-
-The views check times one instance of each model with the port budgets (from the hand-off SDC), the block's
-derates on the instance and the sign-off drivers and loads. It compares every port's setup and hold slack with
-the flat block timed as sign-off does it, in OpenROAD, from the netlist, the scaled SPEF and the block's own
-constraints. A model may read at most 0.06 ns less slack than the flat block, and at most 0.06 ns more than the
-early-to-late spread of the ``clk_fast`` arrival at the reference register of the budgets. That spread bounds
-both things that the models leave out: the derates on the clock insertion and the input paths, and the early
-launch clock at output hold. The figures are in "Excerpt of make views-check on release 1.0".
+The views check times one instance of both models of a corner, with the port budgets of the hand-off SDC
+counted from the block's clock pin, the chip's derates on every cell but the instance, and the sign-off
+driver and load. It compares every port's setup and hold slack with the flat block timed as sign-off does it,
+in OpenROAD, from the netlist, the scaled SPEF and the block's own constraints. A model may read at most
+0.010 ns more slack than the flat block, and at most 0.010 ns less. The figures are in "Excerpt of make
+views-check on release 1.0.1".
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
 
    * - Corner
-     - Early-to-late spread
      - Window of the check
-     - Largest difference (release 1.0)
+     - Model minus flat, release 1.0.1
+     - Models of release 1.0, derated on the instance
    * - slow_1p08V_125C
-     - 0.623 ns
-     - -0.060 to +0.683 ns
-     - +0.273 ns, hold of ``lane_ready[2]``
+     - -0.010 to +0.010 ns
+     - -0.0001 to +0.0001 ns
+     - -0.097 to +0.096 ns
    * - fast_1p32V_m40C
-     - 0.363 ns
-     - -0.060 to +0.423 ns
-     - +0.231 ns, hold of ``lane_ready[2]``
+     - -0.010 to +0.010 ns
+     - -0.0001 to +0.0001 ns
+     - -0.122 to +0.110 ns
 
-The model never read less slack than the flat block. Keep the largest difference as margin at the block's
-ports when you close the chip on the models, or time the block flat for sign-off.
+The models of release 1.0 held nominal delays and one clock-to-output arc, from the late clock path, and were
+meant to be derated at the chip. Timed that way against the flat block on revision 0.1.3, they read up to
+0.096 ns (slow) and 0.110 ns (fast) more slack, so replace them with those of release 1.0.1. ``make
+views-check-models-demo`` repeats that comparison on the writer's nominal models and passes only when the check
+fails on them.
 
-The check's flat timing was compared once with ``signoff run --only slack`` on the same layout. Its reports
+The check's flat timing was compared once with ``signoff run --only slack`` on an earlier layout. Its reports
 list the worst path of each endpoint, so only the outputs can be compared: the 206 output port slacks agreed
 within 14 ps at the slow corner and 16 ps at the fast corner (views run).
+
+Cell library revision
+~~~~~~~~~~~~~~~~~~~~~
+
+The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
+0.1.4 of the same cells, and the block's final layout does not meet timing on it. Timed flat with the flow's
+extraction and derates (run record Cell Liberty revision 0.1.4 on the release layout), setup in the
+functional mode at the slow corner reads -0.222 ns (0.1.3: +0.112 ns), hold in the functional mode at the fast
+corner -0.094 ns (+0.123 ns) and hold in the shift mode at the fast corner -0.031 ns (+0.137 ns). Most failing
+endpoints lie on paths from the lane inputs. The cause is not the cells' delay tables, which are the same for
+every clock and trunk cell, but the input capacitance, which revision 0.1.4 gives as a range. The timer takes
+the top of the range for late arrivals and the bottom for early ones, so the clock trunks arrive later for one
+side of a check and earlier for the other, and paths from ports and between ``clk_fast`` and ``clk_bank`` take
+the whole spread. Time the block and its models on revision 0.1.3. If your chip must use 0.1.4, treat these
+figures as a risk for the block's ports and ask for a layout closed on that revision.
 
 Figures and their basis
 -----------------------
@@ -548,8 +597,8 @@ Figures and their basis
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
    * - Port slack on the Liberty models
-     - estimate, within the window above
-     - nominal delays and one clock-to-output delay per arc, checked against flat timing by the views check
+     - within 0.010 ns of flat timing, release 1.0.1
+     - fitted in the specification's port environment, checked against flat timing by the views check
    * - Pin halo
      - 10 um, recommendation
      - not verified by any check of this project

@@ -38,7 +38,9 @@ core reset from ``u_rstgen.u_rst_sync.stage2`` to lane 2).
 Three things differed. Sign-off reads the flow platform's copy of the standard-cell Liberty, and the
 kit's later revision of the same file, which the flow read, times the clock-trunk inverters, the
 flops and the clock gate several percent slower at the slow corner, so the flow saw 0.36 ns more on this
-path. The router's own extraction gives 35 ps worse setup than OpenRCX on the same DEF. The flow also
+path. (A later comparison of the two files, run record Cell Liberty revision 0.1.4 on the release layout,
+found the delay tables of those cells equal. The difference comes from the input capacitance, which the
+later revision gives as a range.) The router's own extraction gives 35 ps worse setup than OpenRCX on the same DEF. The flow also
 took nominal capacitance and the platform's via resistance, a tenth of the LEF's, where sign-off scales
 the capacitance by 1.12 at the slow corner and 0.88 at the fast one and sets the vias to the LEF's
 figure. The earlier ECO margins (0.15 ns) had stood in for that scale.

@@ -100,6 +100,7 @@ Not met or not checked
 
 clk_fast insertion (2.945 ns) misses the plan's 2.6 ns target, under the 3.0 ns limit, and the ratio-path
 skew at slow (0.217 ns) is under the 0.25 ns target but larger than before. The shift mode's setup figures of
-the flow differ from sign-off's by 0.13 to 0.27 ns on the ``scan_out`` ports (run record Flow timing against
-sign-off). Two mutants survive that the ports cannot show. DRC ran without the kit's extra rules and without
+the flow differ from sign-off's on the ``scan_out`` ports, by 0.13 to 0.27 ns in the run record Flow timing
+against sign-off and by 0.44 ns at the slow corner on this release's layout (flow +24.410 ns, sign-off
++24.853 ns). Two mutants survive that the ports cannot show. DRC ran without the kit's extra rules and without
 density, as sign-off does at this size.

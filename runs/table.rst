@@ -157,3 +157,23 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0 (sign-off drc, lvs and routing pass)
      - 105,239 synthesized, 131,449 after the ECO
      - 62.15% floorplan
+   * - Cell revision 0.1.4 (copy of release 1.0's ``7_eco``)
+     - scripts of ``a7e2d25``, final timing with ``LIBERTY_REVISION=0.1.4``
+     - timing analysis only (run record Cell Liberty revision 0.1.4 on the release layout)
+     - -0.222 (slow, func); +0.112 on 0.1.3
+     - 
+     - -0.094 (fast, func), -0.031 (fast, shift)
+     - 
+     - 
+     - 
+     - 
+   * - Views of 1.0.1 (release 1.0's ``7_eco``, flow stages not rerun)
+     - scripts of ``efd15ca``
+     - views, views check and both demonstrations (run record Timing models that bound the block)
+     - models within 0.0001 ns of flat port slack at both corners
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

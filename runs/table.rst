@@ -177,3 +177,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - 
      - 
+   * - Release 1.0.1 (clean clone of ``60c5a80``)
+     - flow of ``60c5a80``, the same layout as release 1.0
+     - routed GDS, ECO, views, whole sign-off (``--release``), own checks
+     - flow +0.112; sign-off +0.112, recovery +0.410
+     - 0
+     - +0.129 sign-off (fast, func)
+     - none over capacity
+     - 0 (sign-off drc, lvs and routing pass)
+     - 105,239 synthesized
+     - 62.15% floorplan

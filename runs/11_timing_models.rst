@@ -94,7 +94,7 @@ Results
      - -0.0001 to +0.0001 ns
      - passes, 676 port slacks a corner
 
-The release run of 1.0.1 repeated the first, third and last rows' figures of this release exactly ("Excerpt
+The release run of 1.0.1 repeated the figures of the last two rows exactly ("Excerpt
 of make views-check on release 1.0.1"). The second row ran once, by hand, on release 1.0's own views, with ``--derate-instance`` and each 1.0 model
 given as both the late and the early one:
 

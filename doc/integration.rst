@@ -545,9 +545,10 @@ views-check on release 1.0.1".
      - -0.122 to +0.110 ns
 
 The models of release 1.0 held nominal delays and one clock-to-output arc, from the late clock path, and were
-meant to be derated at the chip. Timed that way against the flat block on revision 0.1.3, they read up to
-0.096 ns (slow) and 0.110 ns (fast) more slack, so replace them with those of release 1.0.1. ``make
-views-check-models-demo`` repeats that comparison on the writer's nominal models and passes only when the check
+meant to be derated at the chip. Timed that way against the flat block on revision 0.1.3 (this release's
+views check, run once by hand on release 1.0's views, run record Timing models that bound the block), they
+read up to 0.096 ns (slow) and 0.110 ns (fast) more slack, so replace them with those of release 1.0.1.
+``make views-check-models-demo`` repeats that comparison on the writer's nominal models and passes only when the check
 fails on them.
 
 The check's flat timing was compared once with ``signoff run --only slack`` on an earlier layout. Its reports

@@ -68,7 +68,7 @@ Results
 -------
 
 ``make views views-check views-check-demo views-check-models-demo`` on a build of the release-1.0 layout
-(the flow's stages not rerun), scripts of this release:
+(the flow's stages not rerun), scripts of ``efd15ca``:
 
 .. list-table::
    :header-rows: 1

@@ -446,8 +446,8 @@ def check_timing(check, args, work):
                     MODEL_EARLY=early_model, LEF=args.views / f"{DESIGN}.lef", WRAPPER=wrapper, SDC=budgets, OUT=result,
                     KIND="derated")
         model_slacks, _ = read_slacks(result)
-        compare(check, part, corner, f"{late_model.name} and {early_model.name}", flat_slacks["derated"], model_slacks["derated"],
-                window)
+        compare(check, part, corner, f"{late_model.name} and {early_model.name}", flat_slacks["derated"],
+                model_slacks["derated"], window)
 
 
 def compare(check, part, label, model_name, flat_slacks, model_slacks, window):

@@ -37,8 +37,8 @@ def read_slacks(path, kinds):
 def fit_shifts(nominal_path, environment_path, pins_path):
     """Derate factors and {port: {arc: {edge: ns}}} that make the models read the block's port slacks.
 
-    The nominal session times the block as the model writer does, with ideal transitions at the ports and
-    no derates. The environment session times it as sign-off does, with the derates and the specification's
+    The nominal session times the block as the model writer does, with the driver's transitions but no
+    driver at the ports, and no derates. The environment session times it as sign-off does, with the derates and the specification's
     driver on the port nets. The chip then adds its driver's delay on the model's pins, which the pins
     session gives, and counts each budget from the environment session's reference arrival.
     """
@@ -147,7 +147,7 @@ def table_at(body, kind, load):
     return values[lower] + slope * (load - loads[lower])
 
 
-def derate(text, factors, shifts, arc_of_output, load, arrivals):
+def fitted_model(text, factors, shifts, arc_of_output, load, arrivals):
     """One model: every check arc shifted, every output's clock-to-output arc shifted as arc_of_output says."""
     used = set()
     scaled = []
@@ -206,7 +206,7 @@ def derate(text, factors, shifts, arc_of_output, load, arrivals):
             pieces.append(change_values(body, lambda edge, value: value * factor))
             counts["clock tree"] += 1
         else:
-            raise ValueError(f"{pin} has a timing_type {kind} that the derated model does not handle")
+            raise ValueError(f"{pin} has a timing_type {kind} that the fitted model does not handle")
     pieces.append(text[position:])
     if counts["setup"] == 0 or counts["hold"] == 0 or counts["output"] == 0:
         raise ValueError("the model has no setup, hold or output arc")
@@ -245,7 +245,7 @@ def main():
     written = []
     for side, path, use in (("late", args.late, "setup and every other max-delay check"),
                             ("early", args.early, "hold and every other min-delay check")):
-        model, side_used, scaled, counts = derate(text, factors, shifts, side, load, arrivals)
+        model, side_used, scaled, counts = fitted_model(text, factors, shifts, side, load, arrivals)
         used |= side_used
         model = model.replace(library.group(0), f"library ({library.group(1)}_{side})", 1)
         note = [

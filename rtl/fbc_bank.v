@@ -6,6 +6,7 @@ module fbc_bank #(
     input  wire        clk_core,
     input  wire        rst_sync_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire [11:0] cfg_thresh,
     input  wire        upd_valid,
     input  wire [9:0]  upd_index,

@@ -3,6 +3,7 @@ module fbc_lane (
     input  wire        clk,
     input  wire        rst_sync_n,
     input  wire        test_mode,
+    input  wire        scan_en,
 
     input  wire        lane_valid,
     input  wire [63:0] lane_data,

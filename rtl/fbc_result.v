@@ -3,6 +3,7 @@ module fbc_result (
     input  wire        clk,
     input  wire        rst_sync_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        bank_tick,
     input  wire        list_tick,
     input  wire        list_drain_valid,

@@ -265,6 +265,19 @@ coverage:
 
 .PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report coverage
 
+# Power of a sign-off run by group and unit, and the load duty of the register groups on the workload
+POWER_RUN := build/signoff/$(DESIGN)
+
+power-groups:
+	mkdir -p $(DFT)
+	python3 scripts/power_groups.py $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.v \
+		| tee $(DFT)/power_groups.txt
+
+enable-duty:
+	DUTY_OUT=$(DFT)/duty scripts/enable_duty.sh
+
+.PHONY: power-groups enable-duty
+
 # Router violations, unrouted nets and extracted slack of the final layout against the pending list
 FINAL_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/$(notdir $(FINAL))_timing_$(mode)_$(corner).txt))
 

@@ -30,8 +30,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Infer clock gates
-set_clock_gating -cells sg13g2_slgcp_1
+# Infer clock gates on registers that the RTL does not gate
+set_clock_gating -cells sg13g2_slgcp_1 -not_behind_gates
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SDC)

@@ -242,6 +242,7 @@ puts "clock trunks: $ruled tap nets on the trunk rule"
 # Read the constraints again with the tree built
 set ::clock_tree_built 1
 read_sdc $sdc
+set_max_transition $design_transition [current_design]
 
 # Repair setup and hold on the tree
 set step [clock milliseconds]

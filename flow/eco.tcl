@@ -49,7 +49,7 @@ set step [clock milliseconds]
 global_route -start_incremental
 switch $repair {
   setup {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 10 -cap_margin 80
     set_opt_config -area_per_period 50
     repair_timing -setup -setup_margin 0.15
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.1

@@ -58,3 +58,7 @@ foreach {delay kind roles} {
   puts $report $line
 }
 close $report
+
+# Report the worst setup path with its edges, and every pin over the design transition target
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build/reports/${report_name}_worst.rpt
+report_check_types -max_slew -violators > $build/reports/${report_name}_slew.rpt

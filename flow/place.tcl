@@ -55,9 +55,11 @@ report_step_time "incremental placement" $step
 
 # Repair slew, load and fanout
 set step [clock milliseconds]
+# Keep 80% of each capacitance limit in hand, which allows a drive-1 cell 60 fF.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 80
 read_sdc $sdc
+set_max_transition $design_transition [current_design]
 report_step_time "repair" $step
 
 # Legalize and refine

@@ -57,6 +57,12 @@ if {![info exists ::clock_tree_built]} {
 }
 read_sdc $sdc
 
+# Repair data edges to the design transition target
+# The kit's limits (2.5 ns, 0.3 pF at drive 1) allow edges far too slow for the 4.629 ns period, so repair
+# works to 0.45 ns, about a tenth of it. The target stays out of the hand-off constraints.
+set design_transition 0.45
+set_max_transition $design_transition [current_design]
+
 # Set wire RC for each corner
 source $platform/setRC.tcl
 set_corner_rc

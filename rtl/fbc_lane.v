@@ -76,6 +76,7 @@ module fbc_lane (
     ) u_skid (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .push(take),
         .push_data(lane_data),
         .pop(skid_pop),
@@ -226,6 +227,7 @@ module fbc_lane (
     ) u_row_merge (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .now(now),
         .cfg_age(cfg_age),
         .cfg_line_min(cfg_line_min),
@@ -250,6 +252,7 @@ module fbc_lane (
     ) u_col_merge (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .now(now),
         .cfg_age(cfg_age),
         .cfg_line_min(cfg_line_min),
@@ -380,6 +383,7 @@ module fbc_lane (
     ) u_cell (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .push(cell_push),
         .push_data({final_cell[40:4], final_clustered, final_cell[3:0], 6'd0}),
         .pop(cell_pop),

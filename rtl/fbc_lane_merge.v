@@ -4,6 +4,7 @@ module fbc_lane_merge #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
     input  wire [15:0]          now,
     input  wire [15:0]          cfg_age,
     input  wire [7:0]           cfg_line_min,
@@ -31,11 +32,14 @@ module fbc_lane_merge #(
     localparam ENTRIES = 16;
     localparam QUEUE_DEPTH = 8;
 
+    // Waive the lint note on the gated arrays, because each element has one driver on its own gated clock
     reg  [ENTRIES-1:0]   entry_valid;
+    /* verilator lint_off MULTIDRIVEN */
     reg  [KEY_WIDTH-1:0] entry_key [0:ENTRIES-1];
     reg  [7:0]           entry_count [0:ENTRIES-1];
     reg  [ENTRIES-1:0]   entry_restarted;
     reg  [15:0]          entry_time [0:ENTRIES-1];
+    /* verilator lint_on MULTIDRIVEN */
 
     reg  [3:0] head;
     reg  [3:0] tail;
@@ -98,24 +102,33 @@ module fbc_lane_merge #(
     wire               next_hit = allocation_match | (|hit_kept);
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) stage_valid <= 1'b0;
+        else stage_valid <= in_valid;
+    end
+
+    // Gate the compare stage on a new record
+    wire stage_clk;
+
+    fbc_clk_gate u_gate_stage (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 1'b0;
             stage_hit <= 1'b0;
             stage_hit_vector <= {ENTRIES{1'b0}};
         end else begin
-            stage_valid <= in_valid;
-            if (in_valid) begin
-                stage_hit <= next_hit;
-                stage_hit_vector <= next_hit_vector;
-            end
+            stage_hit <= next_hit;
+            stage_hit_vector <= next_hit_vector;
         end
     end
 
-    always @(posedge clk) begin
-        if (in_valid) begin
-            stage_key <= in_key;
-            stage_count <= in_count;
-        end
+    always @(posedge stage_clk) begin
+        stage_key <= in_key;
+        stage_count <= in_count;
     end
 
     // Select the counts of the hit and the tail
@@ -160,21 +173,41 @@ module fbc_lane_merge #(
                 end
             end
 
-            always @(posedge clk) begin
-                if (allocate_here) begin
-                    entry_key[i] <= stage_key;
-                    entry_time[i] <= now;
-                end
+            // Gate the key and time on an allocation
+            wire key_clk;
+
+            fbc_clk_gate u_gate_key (
+                .clk         (clk),
+                .enable      (allocate_here),
+                .test_enable (scan_en),
+                .gated_clk   (key_clk)
+            );
+
+            always @(posedge key_clk) begin
+                entry_key[i] <= stage_key;
+                entry_time[i] <= now;
             end
 
-            always @(posedge clk) begin
-                if (allocate_here | add_here) entry_count[i] <= allocate_here ? {2'b00, stage_count} : added_count;
+            // Gate the count and the restarted flag
+            // The flag loads on fewer edges than the count, so it keeps its
+            // own condition under the shared clock.
+            wire count_clk;
+
+            fbc_clk_gate u_gate_count (
+                .clk         (clk),
+                .enable      (allocate_here | add_here),
+                .test_enable (scan_en),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk) begin
+                entry_count[i] <= allocate_here ? {2'b00, stage_count} : added_count;
             end
 
             // Keep a restarted line covering its cells
             // The count restarts small after an overflow, but the line has already
             // sent at least 255 fails, so cells on it must still be dropped.
-            always @(posedge clk) begin
+            always @(posedge count_clk) begin
                 if (allocate_here | (add_here & overflow[i])) entry_restarted[i] <= ~allocate_here;
             end
         end
@@ -220,11 +253,19 @@ module fbc_lane_merge #(
         end
     end
 
-    always @(posedge clk) begin
-        if (send_victim | stage_overflow) begin
-            out_key <= stage_overflow ? stage_key : tail_key;
-            out_count <= stage_overflow ? hit_count : tail_count;
-        end
+    // Gate the outgoing update on a victim or an overflow
+    wire out_clk;
+
+    fbc_clk_gate u_gate_out (
+        .clk         (clk),
+        .enable      (send_victim | stage_overflow),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_key <= stage_overflow ? stage_key : tail_key;
+        out_count <= stage_overflow ? hit_count : tail_count;
     end
 
     // Queue updates toward the hash
@@ -238,6 +279,7 @@ module fbc_lane_merge #(
     ) u_queue (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .push(out_valid),
         .push_data({out_key, out_count}),
         .pop(queue_pop),

@@ -6,6 +6,7 @@ module fbc_lane_queue #(
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
+    input  wire                   scan_en,
     input  wire                   push,
     input  wire [WIDTH-1:0]       push_data,
     input  wire                   pop,
@@ -15,7 +16,10 @@ module fbc_lane_queue #(
 );
 
     reg  [DEPTH-1:0] valid;
+    // Waive the lint note on entry, because each element has one driver on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     reg  [WIDTH-1:0] entry [0:DEPTH-1];
+    /* verilator lint_on MULTIDRIVEN */
     wire [DEPTH-1:0] valid_shifted;
     wire [DEPTH-1:0] kept;
     wire [DEPTH-1:0] write_here;
@@ -47,17 +51,32 @@ module fbc_lane_queue #(
         end
     end
 
+    // Load each entry on its own gated clock
     generate
-        for (i = 0; i < DEPTH - 1; i = i + 1) begin : g_entry
-            wire load = write_here[i] | (pop & valid[i+1]);
-            always @(posedge clk) begin
-                if (load) entry[i] <= write_here[i] ? push_data : entry[i+1];
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+            wire             load;
+            wire [WIDTH-1:0] next;
+            wire             entry_clk;
+
+            if (i < DEPTH - 1) begin : g_shift
+                assign load = write_here[i] | (pop & valid[i+1]);
+                assign next = write_here[i] ? push_data : entry[i+1];
+            end else begin : g_last
+                assign load = write_here[i];
+                assign next = push_data;
+            end
+
+            fbc_clk_gate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry[i] <= next;
             end
         end
     endgenerate
-
-    always @(posedge clk) begin
-        if (write_here[DEPTH-1]) entry[DEPTH-1] <= push_data;
-    end
 
 endmodule

@@ -292,6 +292,7 @@ module fbc_lane (
     fbc_lane_window u_window (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .now(now),
         .cfg_age(cfg_age),
         .in_valid(first_single),

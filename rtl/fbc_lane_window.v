@@ -2,6 +2,7 @@
 module fbc_lane_window (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [15:0] now,
     input  wire [15:0] cfg_age,
 
@@ -27,13 +28,16 @@ module fbc_lane_window (
 
     localparam ENTRIES = 16;
 
+    // Waive the lint note on the gated arrays, because each element has one driver on its own gated clock
     reg  [ENTRIES-1:0] cell_valid;
+    /* verilator lint_off MULTIDRIVEN */
     reg  [7:0]         cell_die [0:ENTRIES-1];
     reg  [15:0]        cell_row [0:ENTRIES-1];
     reg  [7:0]         cell_col [0:ENTRIES-1];
     reg  [4:0]         cell_bit [0:ENTRIES-1];
-    reg  [3:0]         cell_neighbours [0:ENTRIES-1];
     reg  [15:0]        cell_time [0:ENTRIES-1];
+    /* verilator lint_on MULTIDRIVEN */
+    reg  [3:0]         cell_neighbours [0:ENTRIES-1];
 
     reg  [3:0] head;
     reg  [3:0] tail;
@@ -93,26 +97,35 @@ module fbc_lane_window (
     wire [ENTRIES-1:0] next_match = (raw_near & ~victim_mask) | (stage_near ? head_onehot : {ENTRIES{1'b0}});
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) stage_valid <= 1'b0;
+        else stage_valid <= in_valid;
+    end
+
+    // Gate the compare stage on a new cell
+    wire stage_clk;
+
+    fbc_clk_gate u_gate_stage (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 1'b0;
             stage_duplicate <= 1'b0;
             stage_match <= {ENTRIES{1'b0}};
         end else begin
-            stage_valid <= in_valid;
-            if (in_valid) begin
-                stage_duplicate <= next_duplicate;
-                stage_match <= next_match;
-            end
+            stage_duplicate <= next_duplicate;
+            stage_match <= next_match;
         end
     end
 
-    always @(posedge clk) begin
-        if (in_valid) begin
-            stage_die <= in_die;
-            stage_row <= in_row;
-            stage_col <= in_col;
-            stage_bit <= in_bit;
-        end
+    always @(posedge stage_clk) begin
+        stage_die <= in_die;
+        stage_row <= in_row;
+        stage_col <= in_col;
+        stage_bit <= in_bit;
     end
 
     // Drop the cell that leaves as this one enters
@@ -138,11 +151,19 @@ module fbc_lane_window (
         end
     end
 
-    always @(posedge clk) begin
-        if (stage_enter) begin
-            pending_slot <= head;
-            pending_count <= match_total[4] ? 4'd15 : match_total[3:0];
-        end
+    // Gate the pending count on an entering cell
+    wire pending_clk;
+
+    fbc_clk_gate u_gate_pending (
+        .clk         (clk),
+        .enable      (stage_enter),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
+        pending_slot <= head;
+        pending_count <= match_total[4] ? 4'd15 : match_total[3:0];
     end
 
     wire [3:0] pending_plus_one = (pending_count == 4'd15) ? 4'd15 : pending_count + 4'd1;
@@ -166,14 +187,22 @@ module fbc_lane_window (
                 end
             end
 
-            always @(posedge clk) begin
-                if (enter_here) begin
-                    cell_die[i] <= stage_die;
-                    cell_row[i] <= stage_row;
-                    cell_col[i] <= stage_col;
-                    cell_bit[i] <= stage_bit;
-                    cell_time[i] <= now;
-                end
+            // Gate the cell data on its entry
+            wire data_clk;
+
+            fbc_clk_gate u_gate_data (
+                .clk         (clk),
+                .enable      (enter_here),
+                .test_enable (scan_en),
+                .gated_clk   (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                cell_die[i] <= stage_die;
+                cell_row[i] <= stage_row;
+                cell_col[i] <= stage_col;
+                cell_bit[i] <= stage_bit;
+                cell_time[i] <= now;
             end
 
             always @(posedge clk) begin

@@ -186,21 +186,29 @@ module fbc_lane (
         end
     end
 
-    always @(posedge clk) begin
-        if (skid_pop) begin
-            first_die <= skid_die;
-            first_row <= skid_row;
-            first_col <= skid_col;
-            first_byte_count[0] <= byte_count(skid_mask[7:0]);
-            first_byte_count[1] <= byte_count(skid_mask[15:8]);
-            first_byte_count[2] <= byte_count(skid_mask[23:16]);
-            first_byte_count[3] <= byte_count(skid_mask[31:24]);
-            first_bit <= bit_index(skid_mask);
-            first_row_low <= row_minus[16] ? 16'd0 : row_minus[15:0];
-            first_row_high <= row_plus[16] ? 16'hffff : row_plus[15:0];
-            first_col_low <= col_minus[8] ? 8'd0 : col_minus[7:0];
-            first_col_high <= col_plus[8] ? 8'hff : col_plus[7:0];
-        end
+    // Gate the first stage on a record leaving the skid buffer
+    wire first_clk;
+
+    fbc_clk_gate u_gate_first (
+        .clk         (clk),
+        .enable      (skid_pop),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
+    always @(posedge first_clk) begin
+        first_die <= skid_die;
+        first_row <= skid_row;
+        first_col <= skid_col;
+        first_byte_count[0] <= byte_count(skid_mask[7:0]);
+        first_byte_count[1] <= byte_count(skid_mask[15:8]);
+        first_byte_count[2] <= byte_count(skid_mask[23:16]);
+        first_byte_count[3] <= byte_count(skid_mask[31:24]);
+        first_bit <= bit_index(skid_mask);
+        first_row_low <= row_minus[16] ? 16'd0 : row_minus[15:0];
+        first_row_high <= row_plus[16] ? 16'hffff : row_plus[15:0];
+        first_col_low <= col_minus[8] ? 8'd0 : col_minus[7:0];
+        first_col_high <= col_plus[8] ? 8'hff : col_plus[7:0];
     end
 
     // Sum the fail count
@@ -349,28 +357,46 @@ module fbc_lane (
         else decide_valid <= leave_valid;
     end
 
-    always @(posedge clk) begin
-        if (leave_valid) decide_cell <= leave_cell;
+    // Gate the decide stage on a leaving cell
+    wire decide_clk;
+
+    fbc_clk_gate u_gate_decide (
+        .clk         (clk),
+        .enable      (leave_valid),
+        .test_enable (scan_en),
+        .gated_clk   (decide_clk)
+    );
+
+    always @(posedge decide_clk) begin
+        decide_cell <= leave_cell;
     end
 
     reg        final_clustered;
     reg [40:0] final_cell;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            final_valid <= 1'b0;
-            final_drop <= 1'b0;
-        end else begin
-            final_valid <= decide_valid;
-            if (decide_valid) final_drop <= row_probe_hit | col_probe_hit;
-        end
+        if (!rst_n) final_valid <= 1'b0;
+        else final_valid <= decide_valid;
     end
 
-    always @(posedge clk) begin
-        if (decide_valid) begin
-            final_cell <= decide_cell;
-            final_clustered <= (decide_cell[3:0] >= cfg_cluster_count);
-        end
+    // Gate the final stage on a decided cell
+    wire final_clk;
+
+    fbc_clk_gate u_gate_final (
+        .clk         (clk),
+        .enable      (decide_valid),
+        .test_enable (scan_en),
+        .gated_clk   (final_clk)
+    );
+
+    always @(posedge final_clk or negedge rst_n) begin
+        if (!rst_n) final_drop <= 1'b0;
+        else final_drop <= row_probe_hit | col_probe_hit;
+    end
+
+    always @(posedge final_clk) begin
+        final_cell <= decide_cell;
+        final_clustered <= (decide_cell[3:0] >= cfg_cluster_count);
     end
 
     // Queue cell events toward the classifier

@@ -253,19 +253,23 @@ module fbc_lane_merge #(
         end
     end
 
-    // Gate the outgoing update on a victim or an overflow
+    // Gate the outgoing update on a record in the compare stage or a tail that may leave
+    // The exact condition passes the overflow carry, too deep for a gate enable, so the gate opens on a
+    // superset taken from registers and the load condition stays on the data.
     wire out_clk;
 
     fbc_clk_gate u_gate_out (
         .clk         (clk),
-        .enable      (send_victim | stage_overflow),
+        .enable      (stage_valid | ((tail_old | drain) & ~empty)),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always @(posedge out_clk) begin
-        out_key <= stage_overflow ? stage_key : tail_key;
-        out_count <= stage_overflow ? hit_count : tail_count;
+        if (send_victim | stage_overflow) begin
+            out_key <= stage_overflow ? stage_key : tail_key;
+            out_count <= stage_overflow ? hit_count : tail_count;
+        end
     end
 
     // Queue updates toward the hash

@@ -125,16 +125,11 @@ module fbc_bank #(
     assign sram_read_address = issue_index;
 
     // Track the clear and flush sweeps
-    // Both sweeps share one index, which wraps to 0 when the clear sweep ends.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_active <= 1'b1;
             sweep_active <= 1'b0;
-            sweep_index <= 10'd0;
         end else begin
-            if (issue_clear | issue_sweep) begin
-                sweep_index <= sweep_index + 10'd1;
-            end
             if (issue_clear && sweep_index == 10'd1023) begin
                 clear_active <= 1'b0;
             end
@@ -145,6 +140,25 @@ module fbc_bank #(
             end else if (sweep_start) begin
                 sweep_active <= 1'b1;
             end
+        end
+    end
+
+    // Step the sweep index
+    // Both sweeps share one index, which wraps to 0 when the clear sweep ends.
+    wire clk_sweep;
+
+    fbc_clk_gate u_gate_sweep (
+        .clk         (clk),
+        .enable      (issue_clear | issue_sweep),
+        .test_enable (scan_en),
+        .gated_clk   (clk_sweep)
+    );
+
+    always @(posedge clk_sweep or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_index <= 10'd0;
+        end else begin
+            sweep_index <= sweep_index + 10'd1;
         end
     end
 
@@ -175,26 +189,51 @@ module fbc_bank #(
     end
 
     // Load the issue register
-    always @(posedge clk) begin
-        if (issue_any) begin
-            s1_index <= issue_index;
-            s1_tag <= upd_tag;
-            s1_count <= upd_count;
-        end
+    wire clk_s1;
+
+    fbc_clk_gate u_gate_s1 (
+        .clk         (clk),
+        .enable      (issue_any),
+        .test_enable (scan_en),
+        .gated_clk   (clk_s1)
+    );
+
+    always @(posedge clk_s1) begin
+        s1_index <= issue_index;
+        s1_tag <= upd_tag;
+        s1_count <= upd_count;
     end
 
     // Move the issue into the update stage
-    always @(posedge clk) begin
-        if (s1_valid) begin
-            s2_index <= s1_index;
-            s2_tag <= s1_tag;
-            s2_count <= s1_count;
-        end
+    wire clk_s2;
+
+    fbc_clk_gate u_gate_s2 (
+        .clk         (clk),
+        .enable      (s1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_s2)
+    );
+
+    always @(posedge clk_s2) begin
+        s2_index <= s1_index;
+        s2_tag <= s1_tag;
+        s2_count <= s1_count;
     end
 
     // Capture the SRAM word
     // The read register takes A_DOUT with no logic in front, because the access leaves under 1 ns of the period.
-    always @(posedge clk) begin
+    // Its clock runs only after an issue, since A_DOUT changes only at a read and every read enters s1. It also
+    // runs until the clear sweep ends, to keep the load of a read whose s1 entry a reset has cleared.
+    wire clk_read;
+
+    fbc_clk_gate u_gate_read (
+        .clk         (clk),
+        .enable      (s1_valid | ~clear_done),
+        .test_enable (scan_en),
+        .gated_clk   (clk_read)
+    );
+
+    always @(posedge clk_read) begin
         read_word <= sram_read_data;
     end
 
@@ -266,18 +305,31 @@ module fbc_bank #(
         end
     end
 
-    always @(posedge clk) begin
-        if (sram_write_enable) begin
-            f1_index <= sram_write_address;
-            f1_word <= sram_write_data[31:6];
-        end
+    wire clk_f1;
+    wire clk_f2;
+
+    fbc_clk_gate u_gate_f1 (
+        .clk         (clk),
+        .enable      (sram_write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (clk_f1)
+    );
+
+    always @(posedge clk_f1) begin
+        f1_index <= sram_write_address;
+        f1_word <= sram_write_data[31:6];
     end
 
-    always @(posedge clk) begin
-        if (f1_valid) begin
-            f2_index <= f1_index;
-            f2_word <= f1_word;
-        end
+    fbc_clk_gate u_gate_f2 (
+        .clk         (clk),
+        .enable      (f1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_f2)
+    );
+
+    always @(posedge clk_f2) begin
+        f2_index <= f1_index;
+        f2_word <= f1_word;
     end
 
     // Return the readback word
@@ -289,10 +341,17 @@ module fbc_bank #(
         end
     end
 
-    always @(posedge clk) begin
-        if (stage_readback) begin
-            rb_data <= stored_word;
-        end
+    wire clk_readback;
+
+    fbc_clk_gate u_gate_readback (
+        .clk         (clk),
+        .enable      (stage_readback),
+        .test_enable (scan_en),
+        .gated_clk   (clk_readback)
+    );
+
+    always @(posedge clk_readback) begin
+        rb_data <= stored_word;
     end
 
     // Mark the end of the clear sweep when its last word is written
@@ -315,11 +374,19 @@ module fbc_bank #(
             reg  [ENTRY_WIDTH-1:0] entry;
             wire        load_first = (fill_count != 2'd0) && (queue_write_pointer == slot);
             wire        load_second = fill_count[1] && (second_pointer == slot);
+            wire        clk_entry;
 
-            always @(posedge clk) begin
-                if (load_first | load_second) begin
-                    entry <= load_first ? first_entry : line_entry;
-                end
+            // Clock the entry only when it is written
+            // The enable comes off the end of the update path, so it is the bank's latest gate enable.
+            fbc_clk_gate u_gate (
+                .clk         (clk),
+                .enable      (load_first | load_second),
+                .test_enable (scan_en),
+                .gated_clk   (clk_entry)
+            );
+
+            always @(posedge clk_entry) begin
+                entry <= load_first ? first_entry : line_entry;
             end
 
             assign queue_entries[ENTRY_WIDTH*slot +: ENTRY_WIDTH] = entry;

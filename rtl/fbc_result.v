@@ -82,13 +82,30 @@ module fbc_result (
         end
     end
 
-    always @(posedge clk) begin
-        if (list_take) begin
-            list_record <= list_drain_data;
-        end
-        if (spill_take) begin
-            spill_record <= spill_drain_data;
-        end
+    // Load the held records
+    wire clk_list_record;
+    wire clk_spill_record;
+
+    fbc_clk_gate u_gate_list_record (
+        .clk         (clk),
+        .enable      (list_take),
+        .test_enable (scan_en),
+        .gated_clk   (clk_list_record)
+    );
+
+    always @(posedge clk_list_record) begin
+        list_record <= list_drain_data;
+    end
+
+    fbc_clk_gate u_gate_spill_record (
+        .clk         (clk),
+        .enable      (spill_take),
+        .test_enable (scan_en),
+        .gated_clk   (clk_spill_record)
+    );
+
+    always @(posedge clk_spill_record) begin
+        spill_record <= spill_drain_data;
     end
 
     // Run the two-entry output buffer
@@ -104,13 +121,33 @@ module fbc_result (
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            res_data <= skid_valid ? skid_data : picked_record;
-        end
-        if (buffer_take & (skid_valid | ~advance)) begin
-            skid_data <= picked_record;
-        end
+    wire skid_load = buffer_take & (skid_valid | ~advance);
+    wire clk_res_data;
+    wire clk_skid_data;
+
+    // Gate the output word on res_ready
+    // The enable takes the port through one gate, so the port's input delay must leave room for the gate's
+    // early clock.
+    fbc_clk_gate u_gate_res_data (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (clk_res_data)
+    );
+
+    always @(posedge clk_res_data) begin
+        res_data <= skid_valid ? skid_data : picked_record;
+    end
+
+    fbc_clk_gate u_gate_skid_data (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_skid_data)
+    );
+
+    always @(posedge clk_skid_data) begin
+        skid_data <= picked_record;
     end
 
     assign result_idle = ~res_valid & ~skid_valid & ~list_held & ~spill_held;

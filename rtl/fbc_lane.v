@@ -69,10 +69,14 @@ module fbc_lane (
     wire [1:0]  skid_count;
     wire        skid_pop;
 
+    // Keep the skid entries on the free clock
+    // Their writes follow lane_valid straight from the pin, which leaves no room in the port budget for a
+    // gate's early clock, and at the full lane rate the head entry loads on nearly every edge.
     fbc_lane_queue #(
         .WIDTH(64),
         .DEPTH(2),
-        .COUNT_WIDTH(2)
+        .COUNT_WIDTH(2),
+        .GATED(0)
     ) u_skid (
         .clk(clk),
         .rst_n(rst_n),

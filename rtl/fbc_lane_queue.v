@@ -2,7 +2,8 @@
 module fbc_lane_queue #(
     parameter WIDTH = 32,
     parameter DEPTH = 4,
-    parameter COUNT_WIDTH = 3
+    parameter COUNT_WIDTH = 3,
+    parameter GATED = 1
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -56,7 +57,6 @@ module fbc_lane_queue #(
         for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
             wire             load;
             wire [WIDTH-1:0] next;
-            wire             entry_clk;
 
             if (i < DEPTH - 1) begin : g_shift
                 assign load = write_here[i] | (pop & valid[i+1]);
@@ -66,15 +66,23 @@ module fbc_lane_queue #(
                 assign next = push_data;
             end
 
-            fbc_clk_gate u_gate (
-                .clk         (clk),
-                .enable      (load),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk)
-            );
+            if (GATED) begin : g_gated
+                wire entry_clk;
 
-            always @(posedge entry_clk) begin
-                entry[i] <= next;
+                fbc_clk_gate u_gate (
+                    .clk         (clk),
+                    .enable      (load),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    entry[i] <= next;
+                end
+            end else begin : g_free
+                always @(posedge clk) begin
+                    if (load) entry[i] <= next;
+                end
             end
         end
     endgenerate

@@ -122,21 +122,13 @@ module fbc_result (
     end
 
     wire skid_load = buffer_take & (skid_valid | ~advance);
-    wire clk_res_data;
     wire clk_skid_data;
 
-    // Gate the output word on res_ready
-    // The enable takes the port through one gate, so the port's input delay must leave room for the gate's
-    // early clock.
-    fbc_clk_gate u_gate_res_data (
-        .clk         (clk),
-        .enable      (advance),
-        .test_enable (scan_en),
-        .gated_clk   (clk_res_data)
-    );
-
-    always @(posedge clk_res_data) begin
-        res_data <= skid_valid ? skid_data : picked_record;
+    // Load the output word on the free clock
+    // Its load condition takes res_ready straight from the pin, and a gate's early clock would leave that
+    // input path too little of the port budget.
+    always @(posedge clk) begin
+        if (advance) res_data <= skid_valid ? skid_data : picked_record;
     end
 
     fbc_clk_gate u_gate_skid_data (

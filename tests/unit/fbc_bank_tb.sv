@@ -52,6 +52,7 @@ module fbc_bank_tb;
             .clk_core           (clk),
             .rst_sync_n         (rst_n),
             .test_mode          (1'b0),
+            .scan_en            (1'b0),
             .cfg_thresh         (cfg_thresh[d]),
             .upd_valid          (upd_valid[d]),
             .upd_index          (upd_index[d]),

@@ -7,6 +7,7 @@ module fbc_lane_tb;
     logic        rst_n = 1'b0;
     wire         rst_sync_n = rst_n;
     logic        test_mode = 1'b0;
+    logic        scan_en = 1'b0;
     logic        lane_valid = 1'b0;
     logic [63:0] lane_data = 64'd0;
     logic        lane_ready;

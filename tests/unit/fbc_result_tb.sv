@@ -34,6 +34,7 @@ module fbc_result_tb;
         .clk               (clk),
         .rst_sync_n        (rst_n),
         .test_mode         (1'b0),
+        .scan_en           (1'b0),
         .bank_tick         (bank_tick),
         .list_tick         (list_tick),
         .list_drain_valid  (list_drain_valid),

@@ -539,8 +539,157 @@ The trunks share only the root. With 5% OCV on the early and the late side of ab
 clock, every ratio path loses 2 x 0.05 x 2.3 = 0.23 ns, and the timing budgets below carry that term. If it
 binds, the fallback is one fast trunk with the bank and list gates repeated at each tap.
 
-Clock gates for power are inferred by synthesis on register groups (merge entries, window entries, pipeline
-stages), with their test enable on ``scan_en``.
+Clock gating
+============
+
+Most flops of the block hold their value on most edges. On the workload a window entry loads on 0.08% of
+fast edges and a merge entry's key on 2.3%, yet in release 1.0.1 every flop took every edge, and registers and
+clock network drew 185 of the 246 mW (run record Power of release 1.0.1 by group and unit). Each register
+group that loads under one condition therefore sits behind its own clock gate. The gate is the wrapper
+``fbc_clk_gate`` (``sg13g2_slgcp_1``, a latch-based integrated gate), and its enable is the group's load
+condition. Where the enable equals that condition exactly, the group's registers lose their hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Unit
+     - Group, one gate each
+     - Bits
+     - Enable
+   * - ``fbc_lane_window``
+     - cell data of an entry (16)
+     - 53
+     - the entry is written at the head
+   * -
+     - compare stage, and the pending neighbour count
+     - 54, 8
+     - a record enters the window, a cell enters
+   * - ``fbc_lane_merge``, row and column
+     - key and time of an entry (16)
+     - 40 or 32
+     - the entry is allocated
+   * -
+     - count and restart flag of an entry (16)
+     - 9
+     - allocation, or a hit on the entry
+   * -
+     - compare stage
+     - 47 or 39
+     - a record enters the buffer
+   * -
+     - outgoing update
+     - 32 or 24
+     - a record in the compare stage, or a tail that may leave (age or drain), a superset of the update's
+       load condition, which stays on the data
+   * - ``fbc_lane_queue`` (cell and update queues)
+     - an entry
+     - 24 to 48
+     - a write into it, or a shift from the entry above
+   * - ``fbc_lane``
+     - first record, decided cell, final cell
+     - 101, 41, 43
+     - the skid buffer pops, a cell leaves the window, a decision is made
+   * - ``fbc_bank``
+     - stages 1 and 2, the read word, the forwarding words, readback data, sweep index, an event queue
+       entry (8)
+     - 10 to 39
+     - the stage or entry loads, the clear and flush sweeps included
+   * - ``fbc_result``
+     - held list and spill records, the output skid word
+     - 64
+     - the record or word loads
+
+The skid entries of a lane and the result output word stay on the free clock. Their load conditions take
+``lane_valid`` and ``res_ready`` straight from the pins, and a gate's early clock would not fit in the port
+budgets. At the full lane rate the skid head loads on nearly every edge, so a gate would save nothing there.
+The read word of a bank opens on a read in stage 1 and through reset and the clear sweep. The SRAM's read
+port changes its output only on a read, so the word holds the same value as when it loaded on every edge.
+
+The units' own RTL gives the full list of gates. Control state, valid bits, pointers, counters and the
+synchronizers stay on the free clock. The fabric keeps the small gates that synthesis infers on its
+configuration registers, and synthesis infers no gate behind a gate of the RTL. Every gate, inferred ones
+included, has its test enable on ``scan_en``.
+
+Smallest group
+--------------
+
+On the fast clock a free-running flop draws about 8.6 uW and a gate about 10.5 uW at the workload's activity.
+A group of n bits with load duty d saves about n x 8.6 x (1 - d) - 10.5 uW, which pays from two bits at a low
+duty. A gate also takes a place in the tree, and one that drives fewer sinks than a leaf cluster of the tree
+(8, the Liberty fanout limit) adds a level without saving a leaf buffer. The smallest group that gets a gate is
+therefore 8 bits.
+
+Enable budget
+-------------
+
+The latch of a gate is open while its clock is low, and the enable must settle before the gate's own rising
+edge. The gate hangs in the tree above its registers, so its edge comes earlier than the leaf edge that
+launches the enable by the insertion of its subtree, S. At the slow corner, with 5% OCV on the unshared
+clock paths (up to 0.05 x (2.9 + 2.3) = 0.26 ns where the launching register and the gate share only the
+trunk), the setup uncertainty, 0.5 ns of clock-to-output and 0.37 ns of gate setup (the Liberty's figure
+for ``sg13g2_slgcp_1`` at slow input transitions, as in the divider row of Timing budgets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Clock
+     - Computation
+     - Budget for the enable logic
+   * - ``clk_fast``
+     - 4.629 - S 0.6 - 0.26 OCV - 0.139 - 0.5 - 0.37
+     - 2.76 ns
+   * - ``clk_bank``
+     - 9.258 - 0.6 - 0.26 - 0.278 - 0.5 - 0.37
+     - 7.25 ns
+   * - ``clk_list``
+     - 18.516 - 0.6 - 0.26 - 0.556 - 0.5 - 0.37
+     - 16.23 ns
+
+Enables built from the unit's own registers through a few gates need well under 1 ns, so they are taken
+straight from that logic. An enable that reads another unit's signal, such as a queue's pop on
+``bank_tick`` and the hash's ready, is taken from registers where its path would pass the budget. Every enable
+is timed as a clock-gating check at every layout stage, and the gates' worst enable slack is reported with the
+clock report.
+
+Scan and resets
+---------------
+
+Every group gate has ``scan_en`` on its test enable, so it is open through scan shift and every chain shifts
+on every edge. The shift constraints hold ``scan_en`` high, and the functional ones hold it low. In capture the
+functional enables drive the gates, so the enable logic is tested.
+
+A core reset clears the registers that have a reset asynchronously, without a clock edge, so a closed gate
+changes nothing while ``rst_n`` is low. Every enable is built from reset registers, or masked by one, so it is
+low during the reset and the gated clocks stay low rather than unknown. The registers without a reset keep
+their contents, as they did behind their multiplexers, and nothing reads them before a valid bit that the reset
+cleared is set again. After the release each gate opens at its group's first load. The divided clocks run at
+the fast rate during a core reset (see Clocks), and the bank and list groups' gates stay closed through those
+edges. A fabric reset alone touches no core gate. The gates in the fabric close with their enables, which the
+fabric reset clears.
+
+Clock tree for the gates
+------------------------
+
+Placement puts each gate beside its group, since the gate's output net reaches only that group. The tree
+builder builds each tap's tree through its gates: it balances the registers behind a gate with the free
+registers of the tap and builds the gate's subtree from the gate's location, so the gate's own clock pin
+comes earlier than the leaves by its subtree's insertion S. That is the S of the enable budget. A gate whose
+registers lie apart with no tree below it gets one buffer at the gate, padded to its tap (see the clock tree
+script). Insertion, skew and ratio-path skew are measured at the register clock pins, gated ones included,
+never at the gates, so the limits of the table above hold for the gated registers.
+
+Electrical targets
+------------------
+
+The Liberty limits (2.5 ns of transition, 0.3 pF on a drive-1 cell) lie far above what a 4.629 ns path can
+afford. In release 1.0 the worst setup path had an ``sg13g2_nand4_1`` driving 64 fF with a 1.17 ns transition,
+1.05 ns of the path's delay. The flow therefore repairs to a design transition of 0.45 ns at the slow corner,
+about a tenth of the fast period. It also keeps 80% of each capacitance limit in hand, which allows 60 fF on a
+drive-1 cell, where the kit's ``sg13g2_inv_1`` and ``sg13g2_buf_1`` reach about 0.45 ns with a 0.17 ns input
+transition. Clock nets have their own tree targets. The worst-path excerpt of each release shows the
+transitions along the path.
 
 Power grid
 ==========
@@ -610,8 +759,9 @@ first stage of a synchronizer, and ``scan_en`` gets a buffer tree.
      - test mode, west end
 
 ``test_mode`` is held high for the whole shift mode and low in the functional mode, so the constraints set it
-by case analysis and no path from it is timed. ``scan_en`` is timed like a scan input in the shift mode and is
-held low by case analysis in the functional mode. In the RTL ``scan_out`` is low. Scan insertion connects
+by case analysis and no path from it is timed. ``scan_en`` is held high by case analysis in the shift mode
+and low in the functional mode. Its changes between shift and capture belong to a capture mode, which the
+specification does not name, so no path from it is timed. Its buffer tree is built for transition and load. In the RTL ``scan_out`` is low. Scan insertion connects
 it.
 
 Sizing

@@ -112,10 +112,24 @@ foreach inst $trunk_buffers {
 puts "clock trunks: [llength $trunk_buffers] trunk cells"
 report_step_time "trunks" $step
 
+# Build the subtree of each register-group gate from the gate
+# A net behind a gate gets a tree only when it is listed, and a tree built with its tap's would not be
+# balanced against it. The subtrees are therefore built first, each from its gate's place beside its group,
+# and the tap trees below then balance them, the time behind each gate included, against the free registers.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
+    continue
+  }
+  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+puts "clock gates: [llength $gated_nets] gated nets for their own subtrees"
+set step [clock milliseconds]
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.1 -apply_ndr none
+report_step_time "gate subtrees" $step
+
 # Build the leaf trees below the taps, bounded in skew
-# The nets behind the lane and unit clock gates are left off the list, so that the tree builder builds them
-# as branches of their tap's tree and balances them against its plain registers. Listed as nets of their
-# own, each got a tree of its own behind a gate that hung among the registers of a leaf, 0.4 ns late.
 set leaf_nets {}
 foreach clock [dict keys $clock_taps] {
   foreach net [dict get $clock_taps $clock] {

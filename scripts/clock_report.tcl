@@ -153,43 +153,41 @@ if {[llength $unclocked] > 0} {
 }
 
 # Report insertion and skew within each clock, SRAM clock pins included
-if {$corner eq "slow"} {
-  foreach clock [concat $synchronous_clocks hclk] {
-    if {![dict exists $sinks $clock]} {
-      fail "clock $clock reaches no register"
-    }
-    set ordered [lsort -real -index 0 [dict get $sinks $clock]]
-    lassign [lindex $ordered 0] earliest first_pin
-    lassign [lindex $ordered end] latest last_pin
-    set srams [llength [lsearch -all [dict get $sinks $clock] {* u_*bank*.u_mem/*}]]
-    incr srams [llength [lsearch -all [dict get $sinks $clock] {* u_spillbuf.u_mem/*}]]
-    puts [format "%s: %d sinks (%d SRAM clock pins), arrival %.3f to %.3f ns" $clock [llength $ordered] \
-      $srams $earliest $latest]
-    puts "  earliest $first_pin"
-    puts "  latest   $last_pin"
-    if {$clock eq "hclk"} {
-      puts [format "%-34s %7.3f ns   no limit, asynchronous" "hclk skew" [expr {$latest - $earliest}]]
-      continue
-    }
-    report_figure "$clock insertion" $latest $insertion_limit $insertion_target
-    report_figure "$clock skew" [expr {$latest - $earliest}] $skew_limit $skew_target
+foreach clock [concat $synchronous_clocks hclk] {
+  if {![dict exists $sinks $clock]} {
+    fail "clock $clock reaches no register"
   }
+  set ordered [lsort -real -index 0 [dict get $sinks $clock]]
+  lassign [lindex $ordered 0] earliest first_pin
+  lassign [lindex $ordered end] latest last_pin
+  set srams [llength [lsearch -all [dict get $sinks $clock] {* u_*bank*.u_mem/*}]]
+  incr srams [llength [lsearch -all [dict get $sinks $clock] {* u_spillbuf.u_mem/*}]]
+  puts [format "%s: %d sinks (%d SRAM clock pins), arrival %.3f to %.3f ns" $clock [llength $ordered] \
+    $srams $earliest $latest]
+  puts "  earliest $first_pin"
+  puts "  latest   $last_pin"
+  if {$clock eq "hclk"} {
+    puts [format "%-34s %7.3f ns   no limit, asynchronous" "hclk skew" [expr {$latest - $earliest}]]
+    continue
+  }
+  report_figure "$clock insertion ($corner)" $latest $insertion_limit $insertion_target
+  report_figure "$clock skew ($corner)" [expr {$latest - $earliest}] $skew_limit $skew_target
+}
 
-  # Report the leaf skew inside each lane
-  set lanes [dict create]
-  foreach sink [dict get $sinks clk_fast] {
-    if {[regexp {^g_lane\[(\d+)\]\.} [string map {\\ {}} [lindex $sink 1]] -> lane]} {
-      dict lappend lanes $lane [lindex $sink 0]
-    }
+# Report the leaf skew inside each lane
+set lanes [dict create]
+foreach sink [dict get $sinks clk_fast] {
+  if {[regexp {^g_lane\[(\d+)\]\.} [string map {\\ {}} [lindex $sink 1]] -> lane]} {
+    dict lappend lanes $lane [lindex $sink 0]
   }
-  if {[dict size $lanes] == 0} {
-    fail "no clk_fast sink lies in a lane"
-  }
-  foreach lane [lsort -integer [dict keys $lanes]] {
-    set ordered [lsort -real [dict get $lanes $lane]]
-    puts [format "clk_fast in lane %d: %d sinks, arrival %.3f to %.3f ns, skew %.3f ns" $lane [llength $ordered] \
-      [lindex $ordered 0] [lindex $ordered end] [expr {[lindex $ordered end] - [lindex $ordered 0]}]]
-  }
+}
+if {[dict size $lanes] == 0} {
+  fail "no clk_fast sink lies in a lane"
+}
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set ordered [lsort -real [dict get $lanes $lane]]
+  puts [format "clk_fast in lane %d: %d sinks, arrival %.3f to %.3f ns, skew %.3f ns" $lane [llength $ordered] \
+    [lindex $ordered 0] [lindex $ordered end] [expr {[lindex $ordered end] - [lindex $ordered 0]}]]
 }
 
 # Find the capture clock pin of a path's endpoint
@@ -252,6 +250,38 @@ foreach kind $ratio_kinds {
   puts "  from $from"
   puts "  to   $to"
   report_figure "$launch to $capture skew ($corner)" [expr {abs($skew)}] $ratio_limit $ratio_target
+}
+
+# Report the enable slack of the clock gates, setup and hold
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates] == 0} {
+  fail "no clock gate in the layout"
+}
+set enable_pins [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+foreach {delay check} {max setup min hold} {
+  set ends [find_timing_paths -to $enable_pins -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    puts "clock gate enables: no timed $check check on [llength $enable_pins] enables"
+    incr failures
+    continue
+  }
+  lassign $worst slack pin
+  set verdict [expr {$slack >= 0 ? "pass" : "MISS"}]
+  if {$verdict eq "MISS"} {
+    incr failures
+  }
+  puts [format "%-34s %+7.3f ns   %d gates, %d timed, at %s   %s" "clock gate enable $check ($corner)" $slack \
+    [llength $gates] [llength $ends] $pin $verdict]
 }
 
 # Give the verdict

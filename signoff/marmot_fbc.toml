@@ -37,6 +37,11 @@ reason = "mux-D scan flops are swapped in after the floorplan and stitched into 
 [power]
 workload = "test=workload"
 
+# Power on the workload, the target of the register-group clock gates of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 200
+
 [decks]
 extra_rules = false
 

@@ -7,7 +7,6 @@ import re
 import sys
 
 UTILIZATION = 0.62
-UTILIZATION_TOLERANCE = 0.01
 # The outline frozen at RTL freeze, and the most that a later fix may fill it before it needs a new one
 FROZEN_CORE_UM = (5371.20, 1341.90)
 DIE_AREA_GOAL_UM2 = 7350000
@@ -159,8 +158,11 @@ def check_outline(report, floorplan, masters, row_height):
             raise CheckError(f"{name}: master {component['master']} is in no LEF")
         cells += master["width"] * master["height"]
     utilization = cells / area
-    report.item("utilization at the floorplan", UTILIZATION - UTILIZATION_TOLERANCE <= utilization <= UTILIZATION_CEILING,
-                f"{100 * utilization:.2f}% of the frozen outline (started at {100 * UTILIZATION:.0f}%, at most {100 * UTILIZATION_CEILING:.0f}%)")
+    # Hold a netlist that grew to the ceiling of the frozen outline
+    # The outline was sized at 62% at RTL freeze and stays as it is, so a netlist that later shrinks, as the
+    # clock gates' removed multiplexers did, leaves it emptier, and only the ceiling binds.
+    report.item("utilization at the floorplan", utilization <= UTILIZATION_CEILING,
+                f"{100 * utilization:.2f}% of the frozen outline (sized at {100 * UTILIZATION:.0f}%, at most {100 * UTILIZATION_CEILING:.0f}%)")
     report.item("frozen core", all(abs(a - b) < 0.01 for a, b in zip((width, height), FROZEN_CORE_UM)),
                 f"{width:.2f} x {height:.2f} um (frozen {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f})")
     aspect = width / height

@@ -12,7 +12,8 @@ BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 VIEWS := $(BUILD)/views
-THREADS := 8
+# The layout repeats exactly only at one thread count, so the count is pinned here
+THREADS := 6
 export THREADS
 
 # Liberty of the slow corner, as flow/libraries.tcl chooses it for every step

@@ -95,7 +95,8 @@ proc build_trunk {clock root y} {
   # the inverter would then speed the clock up rather than delay it.
   set net [add_trunk_cell ${clock}_trunk_gate_buffer $::gate_buffer_master [expr {$gate_x + 10.0}] $y $root]
   set net [add_trunk_cell ${clock}_trunk_root $::trunk_master $start $y $net]
-  set steps [expr {max(1, int(round(($centre - $start) / $::trunk_step)))}]
+  # Keep an even number of steps, so the taps keep the gate's phase whatever the gate's place
+  set steps [expr {2 * max(1, int(round(($centre - $start) / (2.0 * $::trunk_step))))}]
   for {set k 1} {$k < $steps} {incr k} {
     set x [expr {$start + ($centre - $start) * $k / double($steps)}]
     set net [add_trunk_cell ${clock}_trunk_centre_$k $::trunk_master $x $y $net]

@@ -30,7 +30,8 @@ set band_middle [expr {($band_y0 + $band_y1) / 2.0}]
 puts [format "clock trunks: middle band %.1f to %.1f um" $band_y0 $band_y1]
 
 source $flow_dir/clock_trunks.tcl
-set trunk_step [expr {$core_width / 4.0}]
+# Repeat the trunk every eighth of the core length on its run to the centre
+set trunk_step [expr {$core_width / 8.0}]
 
 # Build the three matched trunks side by side
 set gates {
@@ -81,7 +82,9 @@ foreach iterm [$fast_port_net getITerms] {
   error "clock trunks: [plain_name $inst] hangs on the clk_fast pin ahead of the gates"
 }
 
-# Route the trunks double width and double spaced on Metal4 and Metal5
+# Route the trunks four times as wide and double spaced on Metal4 and Metal5
+# A trunk stage drives over a millimetre of wire, whose resistance rules its delay: at single width the taps
+# came 0.29 ns later than at double width, and at four times 0.15 ns earlier.
 # The rule goes on before the leaf trees, so that padding is timed on the wires that will be routed.
 # Tap nets get it after the leaf trees, because the nets that the tree builder adds behind a net take
 # over its layers.
@@ -91,7 +94,7 @@ foreach clock [dict keys $clock_taps] {
     lappend tap_net_names [$net getName]
   }
 }
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+create_ndr -name clock_trunk -width {Metal4:Metal5 *4} -spacing {Metal4:Metal5 *2}
 set ruled 0
 foreach net $trunk_nets {
   if {[lsearch -exact $tap_net_names [$net getName]] >= 0} {
@@ -111,6 +114,81 @@ foreach inst $trunk_buffers {
 }
 puts "clock trunks: [llength $trunk_buffers] trunk cells"
 report_step_time "trunks" $step
+
+# Copy each register-group gate for every cluster of up to 24 of its registers
+# A gate has drive 1. With one subtree behind each gate, a window entry's 53 registers came 0.95 ns after
+# their gate, and the tap trees pad every free register to the latest gated branch. A copy beside each
+# cluster of up to 24 registers shortens that branch, and every copy has the gate's enable and test enable.
+proc split_cluster {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_cluster [lrange $sorted $half end] $size]]
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set group_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master && ![string match u_clkgen.* [$inst getName]]} {
+    lappend group_gates $inst
+  }
+}
+set copies 0
+foreach inst $group_gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set clusters [split_cluster [sinks_of $gated_net] 24]
+  set number 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr number
+    set copy [odb::dbInst_create $block $gate_master [$inst getName]_copy$number]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated_net getName]_copy$number]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[centre_of $cluster]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  $inst setLocation {*}[centre_of [lindex $clusters 0]]
+}
+puts "clock gates: [llength $group_gates] register-group gates, $copies copies added"
+detailed_placement
 
 # Build the subtree of each register-group gate from the gate
 # A net behind a gate gets a tree only when it is listed, and a tree built with its tap's would not be

@@ -231,27 +231,34 @@ proc port_buffer {port_name} {
     set net [odb::dbNet_create $block $port_name]
     $bterm connect $net
   }
+  set buffer ""
   foreach iterm [$net getITerms] {
     if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
+      set buffer [$iterm getInst]
+      break
     }
   }
-  # Name the buffer without brackets, which parasitics files would read as a bus index
-  set plain [string map {[ _ ] {}} $port_name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${plain}_buffer"]
-  set other [odb::dbNet_create $block "${plain}_buffered"]
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $other
-  } else {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $other
+  if {$buffer eq ""} {
+    # Name the buffer without brackets, which parasitics files would read as a bus index
+    set plain [string map {[ _ ] {}} $port_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${plain}_buffer"]
+    set other [odb::dbNet_create $block "${plain}_buffered"]
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $other
+    } else {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $other
+      }
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $other
     }
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $other
   }
+
   # Place the buffer 10 um inside the pin, so that a wire joins the two
+  # A buffer that synthesis put on the port is moved there too. Held where the placer left it, one drove
+  # 426 fF of wire to scan_out[1], and the hold on it kept repair away.
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set die [[ord::get_db_block] getDieArea]
   set x [$pin_box xMin]

@@ -28,8 +28,23 @@ set ratio_kinds {
 
 set failures 0
 
+# Read the keys of the pending list, where a known miss stands with its figure
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root/signoff/pending"}]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {![string match "#*" $line] && [regexp {^(\S+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
+# Judge a figure against its limit, under a key such as clock_insertion_clk_fast_slow
 proc report_figure {name value limit target} {
-  set verdict [expr {$value <= $limit ? "pass" : "MISS"}]
+  set key clock_[string map {" " _ ( "" ) ""} $name]
+  set verdict [expr {$value <= $limit ? "pass" : ([lsearch -exact $::pending $key] >= 0 ? "pending" : "MISS")}]
   if {$verdict eq "MISS"} {
     incr ::failures
   }

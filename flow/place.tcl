@@ -48,7 +48,7 @@ source $flow_dir/scan_stitch.tcl
 # Place again from there, with the chains
 set step [clock milliseconds]
 global_placement -timing_driven -incremental -density 0.60
-foreach inst $west_cells {
+foreach inst [concat $west_cells $scan_port_buffers] {
   $inst setPlacementStatus PLACED
 }
 report_step_time "incremental placement" $step

@@ -258,7 +258,8 @@ proc port_buffer {port_name} {
 
   # Place the buffer 10 um inside the pin, so that a wire joins the two
   # A buffer that synthesis put on the port is moved there too. Held where the placer left it, one drove
-  # 426 fF of wire to scan_out[1], and the hold on it kept repair away.
+  # 426 fF of wire to scan_out[1], and the hold on it kept repair away. The buffer stays FIRM through the
+  # incremental placement, which otherwise pulls it back towards its chain, and placement frees it after.
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set die [[ord::get_db_block] getDieArea]
   set x [$pin_box xMin]
@@ -274,11 +275,13 @@ proc port_buffer {port_name} {
     incr x -$inset
   }
   $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $buffer setPlacementStatus FIRM
+  lappend ::scan_port_buffers $buffer
   return $buffer
 }
 
 # Wire each chain from scan_in through SCD and Q to scan_out
+set scan_port_buffers {}
 set order_file $build/scan_chains.txt
 set order [open $order_file w]
 puts $order "# Scan chain order, written by the flow's scan stitch"

@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+"""Merge the clock tree's gate copies back into their gates, for the equivalence job.
+
+usage: tools/merge_gate_copies.py LIBERTY NETLIST OUT [--report FILE] [--break-one]
+
+The clock tree stage (flow/cts.tcl) puts a copy of a register-group clock gate beside each cluster of
+up to 24 of its registers. A copy is an instance of the same cell, named after its gate with a suffix
+_copyN, and its inputs (clock, enable, test enable) are the gate's. Two cells of one type whose inputs
+carry the same functions give the same output, so the copy's output net may take the gate's output net
+without changing any function. This script proves that precondition structurally, pin by pin: each input
+of the copy and of its gate is traced back through buffers and inverters (cells of the library whose
+only input is A and whose function is A or !(A)) to the net where the trace stops, and the two must stop
+on the same net with the same count of inversions modulo two. Only then is the copy taken out and its
+loads moved to the gate's output. A copy that fails the check stops the job with exit 1, and nothing is
+written.
+
+--break-one rewires the first copy's enable to another gate's enable before the check, to show that the
+check refuses such a netlist (the demonstration of a bad input).
+"""
+
+import argparse
+import re
+import sys
+
+IDENT = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(?:\s*\[\d+\])?"
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(" + IDENT + r")?\s*\)")
+COPY = re.compile(r"^(.*)_copy(\d+)$")
+GATE_INPUTS = ("CLK", "GATE", "SCE")
+GATE_OUTPUT = "GCLK"
+
+
+def plain(name):
+    """An instance or net name without the escape of Verilog."""
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_library(path):
+    """Cells whose only input is A with function A (buffers) or !(A) (inverters), and output pins."""
+    text = open(path).read()
+    passing = {}
+    outputs = {}
+    for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+        name = chunk.split(")")[0].strip().strip('"')
+        pins = re.findall(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", chunk, re.S)
+        directions = {}
+        for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*direction\s*:\s*\"?(\w+)\"?", chunk):
+            directions[pin.group(1)] = pin.group(2)
+        outs = [p for p, d in directions.items() if d == "output"]
+        ins = [p for p, d in directions.items() if d == "input"]
+        outputs[name] = set(outs)
+        functions = re.findall(r"function\s*:\s*\"([^\"]*)\"", chunk)
+        if ins == ["A"] and len(outs) == 1 and len(functions) == 1:
+            function = functions[0].replace(" ", "")
+            if function == "A":
+                passing[name] = (outs[0], 0)
+            elif function in ("!(A)", "!A", "(!A)"):
+                passing[name] = (outs[0], 1)
+        del pins
+    if not passing:
+        sys.exit(f"merge gate copies: no buffer or inverter found in {path}")
+    return passing, outputs
+
+
+def read_netlist(path):
+    """The statements of the top module, and its instances with their pin connections."""
+    text = open(path).read()
+    statements = text.split(";")
+    instances = {}
+    for index, statement in enumerate(statements):
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "assign", "reg"):
+            continue
+        pins = {pin.group(1): (pin.group(2) or "").strip() for pin in PIN.finditer(match.group(3))}
+        instances[plain(match.group(2))] = {"cell": match.group(1), "pins": pins, "index": index}
+    if not instances:
+        sys.exit(f"merge gate copies: no instance read from {path}")
+    return statements, instances
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("liberty")
+    parser.add_argument("netlist")
+    parser.add_argument("out")
+    parser.add_argument("--report")
+    parser.add_argument("--gate-cell", default="sg13g2_slgcp_1")
+    parser.add_argument("--break-one", action="store_true")
+    args = parser.parse_args()
+
+    passing, outputs = read_library(args.liberty)
+    statements, instances = read_netlist(args.netlist)
+
+    copies = []
+    for name, inst in instances.items():
+        match = COPY.match(name)
+        if match and inst["cell"] == args.gate_cell:
+            copies.append((name, match.group(1)))
+    copies.sort()
+
+    if args.break_one:
+        if len(copies) < 1:
+            print("merge gate copies: no copy to break")
+            sys.exit(3)
+        first_copy, first_gate = copies[0]
+        others = [n for n, i in instances.items() if i["cell"] == args.gate_cell and n != first_gate
+                  and not COPY.match(n) and i["pins"].get("GATE") != instances[first_gate]["pins"].get("GATE")]
+        if not others:
+            print("merge gate copies: no other gate to take an enable from")
+            sys.exit(3)
+        instances[first_copy]["pins"]["GATE"] = instances[others[0]]["pins"]["GATE"]
+        print(f"merge gate copies: demonstration, {first_copy} takes the enable of {others[0]}")
+
+    # Driver of every net: the instance and its output pin
+    driver = {}
+    for name, inst in instances.items():
+        outs = outputs.get(inst["cell"])
+        if outs is None:
+            continue
+        for pin, net in inst["pins"].items():
+            if net and pin in outs:
+                driver[net] = name
+
+    def trace(net):
+        """The net where a trace back through buffers and inverters stops, with the inversions mod 2."""
+        parity = 0
+        seen = set()
+        while net in driver:
+            inst = instances[driver[net]]
+            through = passing.get(inst["cell"])
+            if through is None or net in seen:
+                break
+            seen.add(net)
+            parity ^= through[1]
+            net = inst["pins"].get("A", "")
+            if not net:
+                break
+        return net, parity
+
+    failures = []
+    renames = {}
+    removed = set()
+    lines = []
+    for copy, gate in copies:
+        if gate not in instances:
+            failures.append(f"{copy}: no gate {gate}")
+            continue
+        if instances[gate]["cell"] != instances[copy]["cell"]:
+            failures.append(f"{copy}: cell {instances[copy]['cell']}, its gate {instances[gate]['cell']}")
+            continue
+        for pin in GATE_INPUTS:
+            mine = instances[copy]["pins"].get(pin, "")
+            theirs = instances[gate]["pins"].get(pin, "")
+            if not mine or not theirs:
+                failures.append(f"{copy}: pin {pin} unconnected on the copy or its gate")
+                continue
+            if trace(mine) != trace(theirs):
+                failures.append(f"{copy}: {pin} traces to {trace(mine)}, the gate's to {trace(theirs)}")
+        out_copy = instances[copy]["pins"].get(GATE_OUTPUT, "")
+        out_gate = instances[gate]["pins"].get(GATE_OUTPUT, "")
+        if not out_copy or not out_gate:
+            failures.append(f"{copy}: {GATE_OUTPUT} unconnected on the copy or its gate")
+            continue
+        renames[out_copy] = out_gate
+        removed.add(instances[copy]["index"])
+        lines.append(f"{copy} -> {gate}: {out_copy} joins {out_gate}")
+
+    if failures:
+        for failure in failures[:20]:
+            print(f"merge gate copies: FAIL {failure}")
+        sys.exit(f"merge gate copies: {len(failures)} of {len(copies)} copies fail the input check")
+
+    # Move the loads of each copy to its gate's output net
+    pattern = re.compile(r"(\.[A-Za-z_][A-Za-z0-9_]*\s*\(\s*)(" + IDENT + r")(\s*\))")
+
+    def rename(match):
+        net = match.group(2).strip()
+        return match.group(1) + (renames[net] + " " if net in renames else match.group(2)) + match.group(3)
+
+    out = []
+    for index, statement in enumerate(statements):
+        if index in removed:
+            continue
+        if INSTANCE.match(statement):
+            statement = pattern.sub(rename, statement)
+        out.append(statement)
+    with open(args.out, "w") as handle:
+        handle.write(";".join(out))
+    summary = f"merge gate copies: {len(copies)} copies merged into {len({g for _, g in copies})} gates"
+    print(summary)
+    if args.report:
+        with open(args.report, "w") as handle:
+            handle.write("# Gate copies merged for the equivalence job, written by tools/merge_gate_copies.py\n")
+            handle.write(summary + "\n")
+            handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

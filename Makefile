@@ -45,7 +45,7 @@ export EQUIV_WALL_S
 
 STAGE_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL)) SDC=$(abspath $(FLOW_SDC)) NETLIST=$(abspath $(BUILD)/1_synth.v)
 
-.PHONY: all bench synth floorplan place cts route finish eco views equiv equiv-route equiv-final \
+.PHONY: all bench synth floorplan place cts route finish eco views equiv equiv-route equiv-final equiv-merge-demo \
 	early signoff ci ci-signoff floorplan-check clean FORCE
 
 all: views
@@ -152,6 +152,13 @@ equiv-route: $(BUILD)/5_route.v $(BUILD)/reference_noscan.v
 equiv-final: $(FINAL).odb $(BUILD)/reference_noscan.v
 	REMOVE_PORT=scan_out $(EQUIVALENCE) $(BUILD)/equiv/final $(BUILD)/reference_noscan.v $(FINAL).v \
 		$(BUILD)/reference_noscan.findings $(BUILD)/synth_hints
+
+# Show the merge of gate copies refusing a copy whose enable is not its gate's
+MERGE_GATE_COPIES := python3 tools/merge_gate_copies.py $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+equiv-merge-demo: $(FINAL).odb
+	status=0; $(MERGE_GATE_COPIES) $(FINAL).v $(BUILD)/merge_bad.v --break-one > $(LOGS)/merge_bad.log 2>&1 || status=$$?; \
+	cat $(LOGS)/merge_bad.log; \
+	test $$status -eq 1 && grep -q 'copies fail the input check' $(LOGS)/merge_bad.log
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
@@ -373,7 +380,7 @@ revision-demo: | $(LOGS)
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := equiv-final floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
+OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
 	views-check views-check-demo views-check-models-demo
 
 signoff: views
@@ -387,7 +394,7 @@ signoff: views
 ci-signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff early floorplan-check route-check route-check-demo equiv-final
+ci: ci-signoff early floorplan-check route-check route-check-demo equiv-final equiv-merge-demo
 
 clean:
 	rm -rf $(BUILD)

@@ -507,8 +507,8 @@ Clock structure
 
 The clock enters at the west end and must reach the east end, 5.4 mm away, within the insertion limit. The
 fast, bank and list roots leave the divider side by side and run as three matched trunks, with the same buffer
-cells at the same places and double-width, double-spaced wires on Metal4 and Metal5. Each trunk runs along the
-middle band to the center and then splits as a balanced tree along the length into eight taps, one for each
+cells at the same places and wires four times as wide and double spaced on Metal4 and Metal5. Each trunk
+runs along the middle band to the center and then splits as a balanced tree along the length into eight taps, one for each
 eighth of the length. Leaf trees below the taps are built by the tree builder, bounded in skew and held to the
 Liberty fanout limit of 8. A clock without sinks near a tap is padded at its root so that its insertion
 matches the others.
@@ -673,12 +673,19 @@ Clock tree for the gates
 ------------------------
 
 Placement puts each gate beside its group, since the gate's output net reaches only that group. The tree
-builder builds each tap's tree through its gates: it balances the registers behind a gate with the free
-registers of the tap and builds the gate's subtree from the gate's location, so the gate's own clock pin
-comes earlier than the leaves by its subtree's insertion S. That is the S of the enable budget. A gate whose
-registers lie apart with no tree below it gets one buffer at the gate, padded to its tap (see the clock tree
-script). Insertion, skew and ratio-path skew are measured at the register clock pins, gated ones included,
-never at the gates, so the limits of the table above hold for the gated registers.
+stage then copies each gate for every cluster of up to 24 of its registers, clustered by place, and puts each
+copy at its cluster's centre with the gate's enable and test enable. It builds every copy's subtree from
+there first, and the tap trees after them, so that the tap trees balance the registers behind each gate, the
+time behind the gate included, with the free registers of the tap. A gate's own clock pin therefore comes
+earlier than its registers by its subtree's insertion S. That is the S of the enable budget (0.5 to 1.0 ns
+measured on the first gated layout). A gate whose registers lie apart with no tree below it gets one buffer at
+the gate, padded to its tap (see the clock tree script). Insertion, skew and ratio-path skew are measured at
+the register clock pins, gated ones included, never at the gates.
+
+The gates have drive 1, so every gated register pays the gate and at least one buffer level in its clock
+path, where a free register paid one leaf buffer. The trunks are therefore four times as wide as a plain wire
+and repeated every eighth of the core, which took 0.16 ns off the trunk, but the insertion of release 1.1
+still exceeds the 3.0 ns limit (run record Clock tree for the register-group gates).
 
 Electrical targets
 ------------------

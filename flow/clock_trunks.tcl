@@ -95,13 +95,14 @@ proc build_trunk {clock root y} {
   # the inverter would then speed the clock up rather than delay it.
   set net [add_trunk_cell ${clock}_trunk_gate_buffer $::gate_buffer_master [expr {$gate_x + 10.0}] $y $root]
   set net [add_trunk_cell ${clock}_trunk_root $::trunk_master $start $y $net]
-  # Keep an even number of steps, so the taps keep the gate's phase whatever the gate's place
-  set steps [expr {2 * max(1, int(round(($centre - $start) / (2.0 * $::trunk_step))))}]
+  # Keep an odd number of steps to the centre, so that with the five stages after it the taps keep the
+  # gate's phase whatever the gate's place
+  set steps [expr {2 * max(0, int(round(($centre - $start) / $::trunk_step - 1.0) / 2)) + 1}]
   for {set k 1} {$k < $steps} {incr k} {
     set x [expr {$start + ($centre - $start) * $k / double($steps)}]
     set net [add_trunk_cell ${clock}_trunk_centre_$k $::trunk_master $x $y $net]
   }
-  check_trunk_phase $clock [expr {$steps + 4}]
+  check_trunk_phase $clock [expr {$steps + 5}]
 
   # Split into halves, quarters and eighths
   set taps {}
@@ -113,6 +114,11 @@ proc build_trunk {clock root y} {
     set half_x [expr {$::core_x0 + (2 + 4 * $half) * $eighth}]
     set half_net [add_trunk_cell ${clock}_trunk_centre_half$half $::trunk_master \
       [expr {$centre + (2 * $half - 1) * 6.0}] $y $net]
+    # Repeat the run from the centre to the half's centre at its middle
+    # Undivided, its quarter of the core length (1,344 um) was the slowest stage of the trunk: 0.40 ns on
+    # run1, where a stage of 620 um took 0.13 to 0.15 ns.
+    set half_net [add_trunk_cell ${clock}_trunk_half_middle$half $::trunk_master \
+      [expr {($centre + $half_x) / 2.0}] $y $half_net]
     foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set quarter_taps [lsearch -all -inline -regexp [dict keys $by_tap] "^\[[expr {2 * $quarter}][expr {2 * $quarter + 1}]\]$"]
       if {[llength $quarter_taps] == 0} {

@@ -38,6 +38,50 @@ pull_into_guides
 # The divider gates start every core clock next to clk_fast, so the placer may not pull them
 # towards the middle of their loads.
 set west_cells [guide_members [lsearch -inline -index 0 $guides west]]
+
+# Hold the logic of the divider gates' enables beside the gates
+# Synthesis flattens that logic into cells without the divider's prefix, so the guide misses them. On run
+# t2 the placer pulled the list gate's enable gate 0.7 mm east towards the reset bypass, and the enable,
+# launched at the full insertion and captured at the gate beside the pin, missed by 0.074 ns. Every
+# combinational cell between the registers and a divider gate's enable therefore starts at the gate.
+proc enable_cone {net depth} {
+  set cells {}
+  if {$depth == 0 || $net eq "NULL"} {
+    return $cells
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $cells
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+    return $cells
+  }
+  lappend cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set cells [concat $cells [enable_cone [$iterm getNet] [expr {$depth - 1}]]]
+    }
+  }
+  return $cells
+}
+set enable_cells {}
+foreach gate [cells_under u_clkgen.] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  foreach inst [enable_cone [[$gate findITerm GATE] getNet] 8] {
+    if {[lsearch -exact $west_cells $inst] >= 0 || [lsearch -exact $enable_cells $inst] >= 0} {
+      continue
+    }
+    $inst setLocation $gate_x $gate_y
+    lappend enable_cells $inst
+  }
+}
+puts "placement: [llength $enable_cells] enable cells of the divider gates held beside them"
+set west_cells [concat $west_cells $enable_cells]
 foreach inst $west_cells {
   $inst setPlacementStatus FIRM
 }

@@ -14,8 +14,15 @@ on the same net with the same count of inversions modulo two. Only then is the c
 loads moved to the gate's output. A copy that fails the check stops the job with exit 1, and nothing is
 written.
 
---break-one rewires the first copy's enable to another gate's enable before the check, to show that the
-check refuses such a netlist (the demonstration of a bad input).
+Where the two enables trace to different nets, as where timing repair has cloned the logic in front of one
+of them, the enable is compared by function instead: the combinational cones of both nets are followed back
+to registers, ports and constants (at most 16 leaves and 64 cells), every cell is evaluated from its Liberty
+function over all values of the leaves, and the two truth tables must be equal. A cone too large to evaluate
+fails the check, as a different function does.
+
+--break-one rewires the first copy's enable to another gate's enable before the check, and
+--break-function rewires a copy's enable to one input of its gate's enable cell, to show that the check
+refuses such a netlist (the demonstrations of a bad input).
 """
 
 import argparse
@@ -26,6 +33,11 @@ IDENT = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(?:\s*\[\d+\])?"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(" + IDENT + r")?\s*\)")
 COPY = re.compile(r"^(.*)_copy(\d+)$")
+# Combinational cells of the library: output pin, input pins and Liberty function
+LOGIC = {}
+# Largest cone that the functional comparison evaluates
+MAX_LEAVES = 16
+MAX_CELLS = 64
 GATE_INPUTS = ("CLK", "GATE", "SCE")
 GATE_OUTPUT = "GCLK"
 
@@ -51,6 +63,9 @@ def read_library(path):
         ins = [p for p, d in directions.items() if d == "input"]
         outputs[name] = set(outs)
         functions = re.findall(r"function\s*:\s*\"([^\"]*)\"", chunk)
+        sequential = re.search(r"\n\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(", chunk) is not None
+        if len(outs) == 1 and len(functions) == 1 and not sequential and not re.search(r"\b(IQ|IQN)\b", functions[0]):
+            LOGIC[name] = (outs[0], ins, functions[0])
         if ins == ["A"] and len(outs) == 1 and len(functions) == 1:
             function = functions[0].replace(" ", "")
             if function == "A":
@@ -87,6 +102,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--gate-cell", default="sg13g2_slgcp_1")
     parser.add_argument("--break-one", action="store_true")
+    parser.add_argument("--break-function", action="store_true")
     args = parser.parse_args()
 
     passing, outputs = read_library(args.liberty)
@@ -138,7 +154,77 @@ def main():
                 break
         return net, parity
 
+    def cone(net, cells, leaves):
+        """Collect the combinational cone of a net back to registers, ports and constants."""
+        if net in cells or net in leaves:
+            return True
+        inst_name = driver.get(net)
+        inst = instances.get(inst_name) if inst_name else None
+        if inst is None or inst["cell"] not in LOGIC:
+            leaves.add(net)
+            return len(leaves) <= MAX_LEAVES
+        cells[net] = inst
+        if len(cells) > MAX_CELLS:
+            return False
+        for pin in LOGIC[inst["cell"]][1]:
+            source = inst["pins"].get(pin, "")
+            if not source or not cone(source, cells, leaves):
+                return False
+        return True
+
+    def evaluate(net, cells, values, width):
+        """The truth table of a net over the leaves, as an integer of 2**leaves bits."""
+        if net in values:
+            return values[net]
+        inst = cells[net]
+        _, inputs, function = LOGIC[inst["cell"]]
+        local = {pin: evaluate(inst["pins"][pin], cells, values, width) for pin in inputs}
+        expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        mask = (1 << width) - 1
+        result = eval(expression, {"__builtins__": {}}, local) & mask  # Liberty function of the cell
+        values[net] = result
+        return result
+
+    def same_function(first, second):
+        """Whether two nets compute the same function of the same registers and ports."""
+        cells, leaves = {}, set()
+        if not cone(first, cells, leaves) or not cone(second, cells, leaves):
+            return None
+        ordered = sorted(leaves)
+        width = 1 << len(ordered)
+        values = {}
+        for index, leaf in enumerate(ordered):
+            pattern = 0
+            for row in range(width):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            values[leaf] = pattern
+        for constant, value in (("1'b1", (1 << width) - 1), ("1'b0", 0)):
+            if constant in values:
+                values[constant] = value
+        return evaluate(first, cells, values, width) == evaluate(second, cells, values, width)
+
+    if args.break_function:
+        # Give a copy one input of its gate's enable cell: the same registers, another function
+        chosen = None
+        for copy, gate in copies:
+            enable = instances[gate]["pins"].get("GATE", "")
+            name = driver.get(enable)
+            inst = instances.get(name) if name else None
+            if inst is None or inst["cell"] not in LOGIC or len(LOGIC[inst["cell"]][1]) < 2:
+                continue
+            source = inst["pins"].get(LOGIC[inst["cell"]][1][0], "")
+            if source and same_function(source, enable) is not None:
+                chosen = (copy, source)
+                break
+        if not chosen:
+            print("merge gate copies: no gate with a small enable cone to break")
+            sys.exit(3)
+        instances[chosen[0]]["pins"]["GATE"] = chosen[1]
+        print(f"merge gate copies: demonstration, {chosen[0]} takes {chosen[1]}, one input of its gate's enable cell")
+
     failures = []
+    functional = 0
     renames = {}
     removed = set()
     lines = []
@@ -156,7 +242,14 @@ def main():
                 failures.append(f"{copy}: pin {pin} unconnected on the copy or its gate")
                 continue
             if trace(mine) != trace(theirs):
-                failures.append(f"{copy}: {pin} traces to {trace(mine)}, the gate's to {trace(theirs)}")
+                # Timing repair may clone the logic in front of an enable; compare the two cones' functions
+                verdict = same_function(mine, theirs) if pin == "GATE" else False
+                if verdict:
+                    functional += 1
+                    lines.append(f"{copy}: {pin} equals its gate's by the truth table of their cones")
+                    continue
+                reason = "cones too large to compare" if verdict is None else "a different function"
+                failures.append(f"{copy}: {pin} traces to {trace(mine)}, the gate's to {trace(theirs)}: {reason}")
         out_copy = instances[copy]["pins"].get(GATE_OUTPUT, "")
         out_gate = instances[gate]["pins"].get(GATE_OUTPUT, "")
         if not out_copy or not out_gate:
@@ -187,7 +280,8 @@ def main():
         out.append(statement)
     with open(args.out, "w") as handle:
         handle.write(";".join(out))
-    summary = f"merge gate copies: {len(copies)} copies merged into {len({g for _, g in copies})} gates"
+    summary = (f"merge gate copies: {len(copies)} copies merged into {len({g for _, g in copies})} gates"
+               f" ({functional} enables compared by function)")
     print(summary)
     if args.report:
         with open(args.report, "w") as handle:

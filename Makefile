@@ -155,10 +155,14 @@ equiv-final: $(FINAL).odb $(BUILD)/reference_noscan.v
 
 # Show the merge of gate copies refusing a copy whose enable is not its gate's
 MERGE_GATE_COPIES := python3 tools/merge_gate_copies.py $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# and a copy whose enable is another function of its gate's registers
 equiv-merge-demo: $(FINAL).odb
 	status=0; $(MERGE_GATE_COPIES) $(FINAL).v $(BUILD)/merge_bad.v --break-one > $(LOGS)/merge_bad.log 2>&1 || status=$$?; \
 	cat $(LOGS)/merge_bad.log; \
 	test $$status -eq 1 && grep -q 'copies fail the input check' $(LOGS)/merge_bad.log
+	status=0; $(MERGE_GATE_COPIES) $(FINAL).v $(BUILD)/merge_bad.v --break-function > $(LOGS)/merge_bad_function.log 2>&1 || status=$$?; \
+	cat $(LOGS)/merge_bad_function.log; \
+	test $$status -eq 1 && grep -q 'a different function' $(LOGS)/merge_bad_function.log
 
 # Constraints and taps on the placed design
 early: $(BUILD)/3_place.odb

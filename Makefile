@@ -288,7 +288,17 @@ power-groups:
 enable-duty:
 	DUTY_OUT=$(DFT)/duty scripts/enable_duty.sh
 
-.PHONY: power-groups enable-duty
+# Duty of each clock gate: its output clock's toggle rate over its input clock's, from a sign-off run
+gate-duty:
+	mkdir -p $(DFT)
+	python3 scripts/gate_duty.py $(POWER_RUN)/activity/activity.tcl | tee $(DFT)/gate_duty.txt
+
+# Picture of the final layout, cells coloured by unit, for the README
+layout-picture: $(FINAL).odb
+	DEF=$(abspath $(FINAL).def) PNG=$(abspath doc/images/layout.png) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
+
+.PHONY: power-groups enable-duty gate-duty layout-picture
 
 # Router violations, unrouted nets and extracted slack of the final layout against the pending list
 FINAL_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/$(notdir $(FINAL))_timing_$(mode)_$(corner).txt))

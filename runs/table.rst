@@ -187,3 +187,74 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0 (sign-off drc, lvs and routing pass)
      - 105,239 synthesized
      - 62.15% floorplan
+   * - ``exp_g1`` (gated RTL, first tree for the gates)
+     - flow of ``570a08d``
+     - routed GDS, ECO; sign-off power only
+     - list divider gate enable -0.197 (clock report)
+     - 
+     - 
+     - 
+     - 
+     - 77,810 synthesized, 453 clock gates
+     - 58.95% floorplan (frozen outline)
+   * - ``exp_c1``, ``exp_c2`` (wider trunk; ``exp_c2`` with gate copies)
+     - flows before ``943c6a0``, and ``943c6a0``
+     - routed GDS, ECO; ``exp_c2`` sign-off equiv, rtl, electrical, slack, gatesim
+     - enable -0.004 (``exp_c1``), +0.062 (``exp_c2``); ``exp_c2`` electrical failed on ``scan_out[1]``
+     - 
+     - 
+     - 
+     - 
+     - 77,810 synthesized
+     - 58.95% floorplan (frozen outline)
+   * - ``run1``
+     - flow of ``89a9505``
+     - routed GDS, ECO, clock report, equivalence; then whole sign-off (``--record``) and own checks on a
+       clean clone of ``811c945`` (run ``rel11``, the same layout): SIGNOFF PASS, 29 checks
+     - +0.071 / +0.420 / +0.461 / +7.836; sign-off +0.071
+     - 0
+     - +0.133 (fast, func); sign-off +0.119
+     - 416 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (sign-off drc, lvs and routing pass on ``rel11``)
+     - 77,799 synthesized (sign-off's count), 129,796 placed
+     - 58.95% floorplan (frozen outline)
+   * - ``t2``
+     - ``run1``'s placement, trunk of ``6dc1f49``
+     - routed GDS, ECO, clock report
+     - -0.074 (list divider gate enable) / +0.307 / +0.520 / +7.787
+     - 
+     - +0.121 (fast, func)
+     - 
+     - 0
+     - 
+     - 
+   * - ``t3``
+     - flow of ``c20b1f9``
+     - routed GDS, ECO, clock report, sign-off electrical and slack, equivalence, revision 0.1.4 timing
+     - +0.135 / +0.175 / +1.102 / +8.155 (final timing's worst +0.175)
+     - 0
+     - +0.113 (fast, func)
+     - 416 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 77,810 synthesized
+     - 58.95% floorplan (frozen outline)
+   * - Cell revision 0.1.4 (``t3``'s ``7_eco``)
+     - ``make revision-timing`` of ``c20b1f9``
+     - timing analysis only
+     - -0.287 (slow, func); recovery +0.156
+     - 
+     - -0.140 (fast, func), -0.099 (fast, shift); removal +0.020
+     - 
+     - 
+     - 
+     - 
+   * - Release 1.1 (clean clone of ``be04e9e``, run ``rel11b``)
+     - flow of ``be04e9e``; final DEF equal to ``t3``'s
+     - routed GDS, ECO, views, whole sign-off (``--record``), own checks
+     - flow as ``t3``; sign-off +0.170 (slow, func)
+     - 0
+     - sign-off +0.131 (fast, func)
+     - as ``t3``
+     - 0 (sign-off drc, lvs and routing pass)
+     - 77,799 synthesized (sign-off's count), 127,207 placed
+     - 58.95% floorplan (frozen outline)

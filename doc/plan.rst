@@ -509,7 +509,11 @@ The clock enters at the west end and must reach the east end, 5.4 mm away, withi
 fast, bank and list roots leave the divider side by side and run as three matched trunks, with the same buffer
 cells at the same places and wires four times as wide and double spaced on Metal4 and Metal5. Each trunk
 runs along the middle band to the center and then splits as a balanced tree along the length into eight taps, one for each
-eighth of the length. Leaf trees below the taps are built by the tree builder, bounded in skew and held to the
+eighth of the length. The run from the centre to each half's centre, a quarter of the core, is repeated at its
+middle, and the run to the centre has one stage fewer, so every tap keeps an even count of inverters. The
+combinational cells between the registers and a divider gate's enable are placed beside that gate, since
+synthesis flattens them out of the divider's guide and the enable's budget is a fast period less the
+insertion. Leaf trees below the taps are built by the tree builder, bounded in skew and held to the
 Liberty fanout limit of 8. A clock without sinks near a tap is padded at its root so that its insertion
 matches the others.
 

@@ -177,7 +177,9 @@ result skid gates stay closed through the workload, which has no readback and no
 
 The clock tree copied gates (run record Clock tree for the register-group gates): run ``exp_g1``, one subtree
 for each gate and no copies, drew 133.6 mW with 36.1 mW in the clock network, against ``rel11b``'s 139.7 and
-41.7 mW. The copies and their subtrees cost about 6 mW for 0.07 to 0.1 ns of insertion.
+41.7 mW. The difference lies in the clock network, where release 1.1 has the 442 gate copies with their
+subtrees and a trunk four times as wide; the two were not measured apart. Against ``exp_c1``, the same trunk
+without copies, the copies took 0.07 ns off the insertion.
 
 Electrical targets
 ------------------

@@ -107,6 +107,12 @@ tap trees after them, which balance the gated branches, the time behind each gat
      - 3.327 / 3.258 / 3.227 ns
      - 0.286 / 0.396 / 0.068 ns
      - +0.284 ns (bank divider gate)
+   * - ``t4``
+     - as ``t3`` on its placement, a gate copy for every 8 registers that drives them without a subtree
+     - 2.870 ns
+     - not routed
+     -
+     -
 
 The runs from ``exp_c1`` on used ``exp_g1``'s RTL and a new synthesis and placement, so part of the spread
 between them is placement. ``t3`` is the flow of release 1.1. Its ratio-path skew is at most 0.278 ns at
@@ -161,13 +167,18 @@ is launched by ``u_rstgen.u_rst_sync.stage2`` at the leaf latency and captured a
 With the enable logic beside the gate it has 0.28 ns in hand on ``t3``, so 0.28 ns more insertion would
 break it.
 
+``t4`` was meant to take the subtree's 0.46 ns off the gated branch: 1,865 copies, each driving its up to
+eight registers itself. At the tree stage its latest tap came 0.06 ns later than ``t3``'s, not earlier. A
+cluster of eight registers of one group still spans more than 100 um in 528 of the gates and copies, whose
+registers then went behind one strong buffer each, padded to their tap's mean as the clock tree script does
+for gates without a tree, and the tap trees had twice as many gate sinks to balance. The run was stopped
+after the tree stage.
+
 Not tried
 ---------
 
-Moving the gates up to the taps, with their subtrees spanning to their groups; a gate copy for every eight
-registers that drives them without a subtree, which would take the subtree's 0.3 to 0.46 ns off the gated
-branch but leave the tap trees to balance gates whose own delays differ; and a clock gate cell of higher
-drive, which the kit does not have. None was built, so their effect is not known.
+Moving the gates up to the taps, with their subtrees spanning to their groups, and a clock gate cell of
+higher drive, which the kit does not have. Neither was built, so their effect is not known.
 
 Equivalence with gate copies
 ----------------------------

@@ -16,6 +16,13 @@ own check and demonstration (``runs/excerpts/signoff_release_1.1.txt`` and ``own
 whole sign-off of the layout of ``run1`` (the same flow before the trunk and enable-placement changes, run
 ``rel11`` on a clean clone of ``811c945``) had ended SIGNOFF PASS as well, at 142.7 mW.
 
+The records commit ``b251c48`` adds that run's ``runs/signoff.csv`` and the release documents to ``be04e9e``,
+and beside them only two Makefile targets that no stage uses (``gate-duty``, ``layout-picture``) with their
+script. ``signoff run signoff/marmot_fbc.toml --release`` on a clean clone
+of ``b251c48``, with the lock beside it and an empty ``HOME``, on the build of ``rel11b``, ended ``SIGNOFF PASS
+marmot_fbc: 30 passed``, the record check included (``runs/excerpts/signoff_release_1.1_release.txt``).
+Release 1.1 is commit ``b251c48``.
+
 Before and after
 ----------------
 

@@ -10,18 +10,18 @@ The plan gives the groups, the enable budget, the scan and reset behaviour and t
 plan, Clock gating and Electrical targets); the review table holds the findings R20 to R26 on that plan.
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``be04e9e`` (empty
-``build/``, empty ``HOME``), called ``rel11b`` below. Its final DEF equals that of run ``t3`` byte for byte, so
-the clock report and the revision 0.1.4 timing of ``t3`` are those of the release layout. That run ended ``SIGNOFF PASS marmot_fbc: 29 passed`` and passed every
-own check and demonstration (``runs/excerpts/signoff_release_1.1.txt`` and ``own_checks_release_1.1.txt``). A
-whole sign-off of the layout of ``run1`` (the same flow before the trunk and enable-placement changes, run
-``rel11`` on a clean clone of ``811c945``) had ended SIGNOFF PASS as well, at 142.7 mW.
+``build/``, empty ``HOME``), called ``rel11b`` below. Its final DEF equals that of run ``t3`` byte for byte,
+so the clock report and the revision 0.1.4 timing of ``t3`` are those of the release layout. That run ended
+``SIGNOFF PASS marmot_fbc: 29 passed`` and passed every own check and demonstration
+(``runs/excerpts/signoff_release_1.1.txt`` and ``own_checks_release_1.1.txt``). A whole sign-off of the layout
+of ``run1`` (the same flow before the trunk and enable-placement changes, run ``rel11`` on a clean clone of
+``811c945``) had ended SIGNOFF PASS as well, at 142.7 mW.
 
 The records commit ``b251c48`` adds that run's ``runs/signoff.csv`` and the release documents to ``be04e9e``,
 and beside them only two Makefile targets that no stage uses (``gate-duty``, ``layout-picture``) with their
-script. ``signoff run signoff/marmot_fbc.toml --release`` on a clean clone
-of ``b251c48``, with the lock beside it and an empty ``HOME``, on the build of ``rel11b``, ended ``SIGNOFF PASS
-marmot_fbc: 30 passed``, the record check included (``runs/excerpts/signoff_release_1.1_release.txt``).
-Release 1.1 is commit ``b251c48``.
+script. ``signoff run signoff/marmot_fbc.toml --release`` on a clean clone of ``b251c48``, with the lock
+beside it and an empty ``HOME``, on the build of ``rel11b``, ended ``SIGNOFF PASS marmot_fbc: 30 passed``, the
+record check included (``runs/excerpts/signoff_release_1.1_release.txt``). Release 1.1 is commit ``b251c48``.
 
 Before and after
 ----------------
@@ -179,8 +179,8 @@ average:
 The divider gates read 100%, 50.1% and 25.2%, as the divider makes them, which checks the method. The window
 entries load on 0.07% of edges and the merge entries on 2.3% (key) and 4.6% (count), as the duty counters of
 release 1.0.1 gave; the bank pipeline stages run at about 67% of the bank clock and the merge compare stage
-and outgoing word at about 74% of the fast clock, so those gates save a third or a quarter. The readback and
-result skid gates stay closed through the workload, which has no readback and no result backpressure.
+and outgoing word at about 74% of the fast clock, so those gates save a third or a quarter. The gates of the bank
+readback registers and of the result skid word pass no edge through the workload.
 
 The clock tree copied gates (run record Clock tree for the register-group gates): run ``exp_g1``, one subtree
 for each gate and no copies, drew 133.6 mW with 36.1 mW in the clock network, against ``rel11b``'s 139.7 and
@@ -192,10 +192,12 @@ Electrical targets
 ------------------
 
 The flow repairs to a design transition of 0.45 ns and keeps 80% of each capacitance limit in hand (plan,
-Electrical targets). On the release layout no pin of any data path exceeds 0.45 ns at the slow corner in
-either mode: the flow's final timing lists the pins over the target (``report_check_types -max_slew
--violators``, ``7_eco_timing_<mode>_<corner>_slew.rpt``) and those reports are empty. The worst clk_fast setup
-path is in ``runs/excerpts/worst_paths_release_1.1.txt`` with its transitions; its largest transition is 0.233 ns (an ``sg13g2_buf_2`` driving 71 fF), where release 1.0's worst path had 1.17 ns on an ``sg13g2_nand4_1``.
+Electrical targets). The flow's final timing lists every pin over that transition (``report_check_types
+-max_slew -violators`` into ``7_eco_timing_<mode>_<corner>_slew.rpt``), and on the release layout all four
+reports, both modes at both corners, are empty: no data path exceeds the target. The worst setup path of the
+design (group ``clk_bank``, +0.175 ns) and that of group ``clk_fast`` are in
+``runs/excerpts/worst_paths_release_1.1.txt`` with their transitions; the largest on them is 0.233 ns (an
+``sg13g2_buf_2`` driving 71 fF), where release 1.0's worst path had 1.17 ns on an ``sg13g2_nand4_1``.
 
 Closure
 -------

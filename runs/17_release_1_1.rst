@@ -216,13 +216,14 @@ meet revision 0.1.4 either, and the risk stands in the README and the integratio
 Mutants that keep a gate open
 -----------------------------
 
-The mutants check of ``rel11b`` left five survivors of 30 mutants (27 of 30 caught, 18 of 20 in the control logic, against bars of 85% and 70%). One of them only changes when a gate is open: ``~clear_done``
-inverted in the enable of each bank's read-register gate. It keeps the gate open whenever the clear sweep is
-done, and during the sweep opens it exactly at the edges that end a read in stage 1. The read register feeds
-only stage 2 entries, which load it at those same edges, and the SRAM read data change only at a read, so no
-port can tell the mutant apart and the locked bench cannot catch it. It stands in ``signoff/pending`` with
-that argument. The other survivors are not gate enables; they are listed in the README as bench weaknesses,
-and the bench is locked.
+The mutants check of ``rel11b`` left five survivors of 30 mutants (27 of 30 caught, 18 of 20 in the control
+logic, against bars of 85% and 70%). One of them only changes when a gate is open: ``~clear_done`` inverted in
+the enable of each bank's read-register gate. It keeps the gate open whenever the clear sweep is done, and
+during the sweep opens it exactly at the edges that end a read in stage 1. The read register feeds only stage
+2 entries, which load it at those same edges, and the SRAM read data change only at a read, so no port can
+tell the mutant apart and the locked bench cannot catch it. It stands in ``signoff/pending`` with that
+argument. The other survivors are not gate enables; they are listed in the README as bench weaknesses, and the
+bench is locked.
 
 What is open
 ------------

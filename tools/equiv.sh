@@ -19,9 +19,11 @@ rm -rf "$job_dir/in" "$job_dir/report.json" "$job_dir/eqcheck.log"
 mkdir -p "$job_dir/in"
 cp "$reference" "$job_dir/in/reference.v"
 cp "$reference.boxes" "$job_dir/in/reference.v.boxes"
-# Merge the clock tree's gate copies into their gates, after a structural check of their inputs
+# Merge the clock tree's gate copies into their gates, after a check of their inputs
 # The clock tree copies a register-group gate beside each cluster of its registers; the reference has
-# one gate for each group, and the checker pairs neither the copies nor their latches.
+# one gate for each group, and the checker pairs neither the copies nor their latches. Each input of a
+# copy must trace to its gate's net through buffers and inverters, or an enable must have its gate's truth
+# table; a copy that fails stops the job.
 python3 "$(dirname "$0")/merge_gate_copies.py" "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
     "$netlist" "$job_dir/in/netlist.v" --report "$job_dir/merged_copies.txt"
 

@@ -16,9 +16,10 @@ written.
 
 Where the two enables trace to different nets, as where timing repair has cloned the logic in front of one
 of them, the enable is compared by function instead: the combinational cones of both nets are followed back
-to registers, ports and constants (at most 16 leaves and 64 cells), every cell is evaluated from its Liberty
-function over all values of the leaves, and the two truth tables must be equal. A cone too large to evaluate
-fails the check, as a different function does.
+to registers and ports (at most 16 leaves and 64 cells), every cell is evaluated from its Liberty
+function over all values of the leaves, and the two truth tables must be equal. A cone too large to evaluate, or
+with a cell input that the script does not read as a net (a constant, say), fails the check, as a
+different function does.
 
 --break-one rewires the first copy's enable to another gate's enable before the check, and
 --break-function rewires a copy's enable to one input of its gate's enable cell, to show that the check
@@ -55,7 +56,6 @@ def read_library(path):
     outputs = {}
     for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
         name = chunk.split(")")[0].strip().strip('"')
-        pins = re.findall(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n\s*\}", chunk, re.S)
         directions = {}
         for pin in re.finditer(r"pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*direction\s*:\s*\"?(\w+)\"?", chunk):
             directions[pin.group(1)] = pin.group(2)
@@ -72,7 +72,6 @@ def read_library(path):
                 passing[name] = (outs[0], 0)
             elif function in ("!(A)", "!A", "(!A)"):
                 passing[name] = (outs[0], 1)
-        del pins
     if not passing:
         sys.exit(f"merge gate copies: no buffer or inverter found in {path}")
     return passing, outputs
@@ -155,7 +154,7 @@ def main():
         return net, parity
 
     def cone(net, cells, leaves):
-        """Collect the combinational cone of a net back to registers, ports and constants."""
+        """Collect the combinational cone of a net back to registers and ports; False where it cannot."""
         if net in cells or net in leaves:
             return True
         inst_name = driver.get(net)
@@ -199,9 +198,6 @@ def main():
                 if row >> index & 1:
                     pattern |= 1 << row
             values[leaf] = pattern
-        for constant, value in (("1'b1", (1 << width) - 1), ("1'b0", 0)):
-            if constant in values:
-                values[constant] = value
         return evaluate(first, cells, values, width) == evaluate(second, cells, values, width)
 
     if args.break_function:
@@ -248,7 +244,7 @@ def main():
                     functional += 1
                     lines.append(f"{copy}: {pin} equals its gate's by the truth table of their cones")
                     continue
-                reason = "cones too large to compare" if verdict is None else "a different function"
+                reason = "cones too large or unreadable to compare" if verdict is None else "a different function"
                 failures.append(f"{copy}: {pin} traces to {trace(mine)}, the gate's to {trace(theirs)}: {reason}")
         out_copy = instances[copy]["pins"].get(GATE_OUTPUT, "")
         out_gate = instances[gate]["pins"].get(GATE_OUTPUT, "")

@@ -153,9 +153,9 @@ equiv-final: $(FINAL).odb $(BUILD)/reference_noscan.v
 	REMOVE_PORT=scan_out $(EQUIVALENCE) $(BUILD)/equiv/final $(BUILD)/reference_noscan.v $(FINAL).v \
 		$(BUILD)/reference_noscan.findings $(BUILD)/synth_hints
 
-# Show the merge of gate copies refusing a copy whose enable is not its gate's
-MERGE_GATE_COPIES := python3 tools/merge_gate_copies.py $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-# and a copy whose enable is another function of its gate's registers
+# Show the merge of gate copies refusing a copy whose enable is not its gate's, and a copy whose enable is
+# another function of its gate's registers. The cell Liberty is the first of the slow corner's.
+MERGE_GATE_COPIES := python3 tools/merge_gate_copies.py $(firstword $(SLOW_LIBS))
 equiv-merge-demo: $(FINAL).odb
 	status=0; $(MERGE_GATE_COPIES) $(FINAL).v $(BUILD)/merge_bad.v --break-one > $(LOGS)/merge_bad.log 2>&1 || status=$$?; \
 	cat $(LOGS)/merge_bad.log; \

@@ -17,9 +17,14 @@ written.
 Where the two enables trace to different nets, as where timing repair has cloned the logic in front of one
 of them, the enable is compared by function instead: the combinational cones of both nets are followed back
 to registers and ports (at most 16 leaves and 64 cells), every cell is evaluated from its Liberty
-function over all values of the leaves, and the two truth tables must be equal. A cone too large to evaluate, or
-with a cell input that the script does not read as a net (a constant, say), fails the check, as a
-different function does.
+function over all values of the leaves, and the two truth tables must be equal. Where the cones back to
+registers and ports are too large, as for an enable that is the OR of many conditions, they are cut at the
+nets that both of them reach: each cone stops at the first such net on every path, the cut nets join the
+leaves as free inputs, and the truth tables over the leaves must again be equal. Two functions that are
+equal over free cut nets are equal for every value that the logic behind the cut can give them, so the cut
+can refuse equal enables but never accept different ones. A cone still too large to evaluate, or with a
+cell input that the script does not read as a net (a constant, say), fails the check, as a different
+function does.
 
 --break-one rewires the first copy's enable to another gate's enable before the check, and
 --break-function rewires a copy's enable to one input of its gate's enable cell, to show that the check
@@ -153,13 +158,13 @@ def main():
                 break
         return net, parity
 
-    def cone(net, cells, leaves):
-        """Collect the combinational cone of a net back to registers and ports; False where it cannot."""
+    def cone(net, cells, leaves, cut=frozenset(), root=True):
+        """Collect the combinational cone of a net back to registers, ports and the cut; False where it cannot."""
         if net in cells or net in leaves:
             return True
         inst_name = driver.get(net)
         inst = instances.get(inst_name) if inst_name else None
-        if inst is None or inst["cell"] not in LOGIC:
+        if inst is None or inst["cell"] not in LOGIC or (net in cut and not root):
             leaves.add(net)
             return len(leaves) <= MAX_LEAVES
         cells[net] = inst
@@ -167,9 +172,30 @@ def main():
             return False
         for pin in LOGIC[inst["cell"]][1]:
             source = inst["pins"].get(pin, "")
-            if not source or not cone(source, cells, leaves):
+            if not source or not cone(source, cells, leaves, cut, False):
                 return False
         return True
+
+    def reach(net, limit=20000):
+        """Every net of the combinational cone of a net, back to registers and ports; None if it is larger."""
+        seen, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if len(seen) > limit:
+                return None
+            inst_name = driver.get(current)
+            inst = instances.get(inst_name) if inst_name else None
+            if inst is None or inst["cell"] not in LOGIC:
+                continue
+            for pin in LOGIC[inst["cell"]][1]:
+                source = inst["pins"].get(pin, "")
+                if not source:
+                    return None
+                stack.append(source)
+        return seen
 
     def evaluate(net, cells, values, width):
         """The truth table of a net over the leaves, as an integer of 2**leaves bits."""
@@ -185,19 +211,26 @@ def main():
         return result
 
     def same_function(first, second):
-        """Whether two nets compute the same function of the same registers and ports."""
+        """Whether two nets compute the same function of the same registers, ports or shared nets."""
         cells, leaves = {}, set()
         if not cone(first, cells, leaves) or not cone(second, cells, leaves):
-            return None
+            # Cut both cones at the nets that both of them reach
+            first_nets, second_nets = reach(first), reach(second)
+            if first_nets is None or second_nets is None:
+                return None
+            cut = frozenset(first_nets & second_nets)
+            cells, leaves = {}, set()
+            if not cone(first, cells, leaves, cut) or not cone(second, cells, leaves, cut):
+                return None
         ordered = sorted(leaves)
         width = 1 << len(ordered)
+        full = (1 << width) - 1
         values = {}
         for index, leaf in enumerate(ordered):
-            pattern = 0
-            for row in range(width):
-                if row >> index & 1:
-                    pattern |= 1 << row
-            values[leaf] = pattern
+            # Row r of the table has this leaf at bit 'index' of r: blocks of 2**index zeros, then ones
+            half = 1 << index
+            period = half << 1
+            values[leaf] = (((1 << half) - 1) << half) * (full // ((1 << period) - 1))
         return evaluate(first, cells, values, width) == evaluate(second, cells, values, width)
 
     if args.break_function:

@@ -677,19 +677,25 @@ Clock tree for the gates
 ------------------------
 
 Placement puts each gate beside its group, since the gate's output net reaches only that group. The tree
-stage then copies each gate for every cluster of up to 24 of its registers, clustered by place, and puts each
-copy at its cluster's centre with the gate's enable and test enable. It builds every copy's subtree from
-there first, and the tap trees after them, so that the tap trees balance the registers behind each gate, the
-time behind the gate included, with the free registers of the tap. A gate's own clock pin therefore comes
-earlier than its registers by its subtree's insertion S. That is the S of the enable budget (0.5 to 1.0 ns
-measured on the first gated layout). A gate whose registers lie apart with no tree below it gets one buffer at
-the gate, padded to its tap (see the clock tree script). Insertion, skew and ratio-path skew are measured at
-the register clock pins, gated ones included, never at the gates.
+stage then copies each gate for every cluster of up to 24 of its registers whose bounding box is at most 100 um
+wide plus high, clustered by place, and puts each copy at its cluster's centre with the gate's enable and test
+enable. Below each gate and copy it puts one ``sg13g2_buf_8`` beside each cluster of up to 8 of its registers,
+driven by the gate itself, so that a gate drives at most three buffers and every gated register sits two cells
+below its gate. The tap trees are built after them and balance the registers behind each gate, the time behind
+the gate included, with the free registers of the tap. A gate's own clock pin therefore comes earlier than its
+registers by the gate and its leaf buffer, S, about 0.3 ns at slow on the release layout; the enable budget
+above keeps the 0.6 ns of the first gated layout. Insertion, skew and ratio-path skew are measured at the
+register clock pins, gated ones included, never at the gates.
 
-The gates have drive 1, so every gated register pays the gate and at least one buffer level in its clock
-path, where a free register paid one leaf buffer. The trunks are therefore four times as wide as a plain wire
-and repeated every eighth of the core, which took 0.16 ns off the trunk, but the insertion of release 1.1
-still exceeds the 3.0 ns limit (run record Clock tree for the register-group gates).
+The gates have drive 1, so every gated register pays the gate and a leaf buffer in its clock path, where a free
+register of release 1.0 paid one leaf buffer. With copies cut by count alone (release 1.1), groups spread over
+several hundred microns kept branches of up to 0.84 ns behind their gates, the tap trees padded every other
+register to them, and insertion reached 3.33 ns. Cutting the clusters to 100 um and building the two-cell
+branches by hand brought it under the 3.0 ns limit at the price of about 3,800 copies and 26 mW of clock
+power; the 2.6 ns target is not reached. The trunks are four times as wide as a plain wire and repeated every
+eighth of the core; their wires weave between the rail via stacks under the TopMetal1 straps, and each jog's
+two 20 ohm cuts make the trunk the largest part of the insertion (run records Clock tree for the
+register-group gates and Insertion within the limit).
 
 Electrical targets
 ------------------

@@ -213,23 +213,6 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise]
 }
 
-# Register clock pins at the ends of a clock net, through its buffers
-proc leaf_sinks {net} {
-  set found {}
-  foreach iterm [sinks_of $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-      set output [[$iterm getInst] findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]]
-      lappend found {*}[leaf_sinks [$output getNet]]
-    } elseif {![$master isBlock] && [string match *slgcp* [$master getName]]} {
-      lappend found {*}[leaf_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
-    } else {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
 # Sinks of a net
 proc sinks_of {net} {
   set found {}

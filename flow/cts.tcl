@@ -115,12 +115,16 @@ foreach inst $trunk_buffers {
 puts "clock trunks: [llength $trunk_buffers] trunk cells"
 report_step_time "trunks" $step
 
-# Copy each register-group gate for every cluster of up to 24 of its registers
+# Copy each register-group gate for every cluster of up to 24 of its registers within 100 um
 # A gate has drive 1. With one subtree behind each gate, a window entry's 53 registers came 0.95 ns after
 # their gate, and the tap trees pad every free register to the latest gated branch. A copy beside each
-# cluster of up to 24 registers shortens that branch, and every copy has the gate's enable and test enable.
-proc split_cluster {iterms size} {
-  if {[llength $iterms] <= $size} {
+# cluster shortens that branch, and every copy has the gate's enable and test enable. Clusters cut by count
+# alone spread over several hundred microns in some groups (lane decide and final registers, window data),
+# whose branches ran 0.84 ns behind the gate on t3 and set the latest tap of each clock; a cluster is
+# therefore also cut until its bounding box is at most 100 um wide plus high.
+set copy_span 100.0
+proc split_cluster {iterms size span} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set xs {}
@@ -129,6 +133,11 @@ proc split_cluster {iterms size} {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
+  }
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && $extent <= [dbu $span]} {
+    return [list $iterms]
   }
   set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -141,8 +150,8 @@ proc split_cluster {iterms size} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_cluster [lrange $sorted $half end] $size]]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_cluster [lrange $sorted $half end] $size $span]]
 }
 
 proc centre_of {iterms} {
@@ -166,7 +175,7 @@ foreach inst [$block getInsts] {
 set copies 0
 foreach inst $group_gates {
   set gated_net [[$inst findITerm GCLK] getNet]
-  set clusters [split_cluster [sinks_of $gated_net] 24]
+  set clusters [split_cluster [sinks_of $gated_net] 24 $copy_span]
   set number 0
   foreach cluster [lrange $clusters 1 end] {
     incr number
@@ -190,22 +199,69 @@ foreach inst $group_gates {
 puts "clock gates: [llength $group_gates] register-group gates, $copies copies added"
 detailed_placement
 
-# Build the subtree of each register-group gate from the gate
-# A net behind a gate gets a tree only when it is listed, and a tree built with its tap's would not be
-# balanced against it. The subtrees are therefore built first, each from its gate's place beside its group,
-# and the tap trees below then balance them, the time behind each gate included, against the free registers.
-set gated_nets {}
+# Build the subtree of each register-group gate by hand: a leaf buffer beside each cluster of up to 8 of
+# its registers, driven by the gate itself
+# The tree builder gave each gate a root buffer and up to three levels below it (0.46 ns behind the gate
+# on the latest register of t3), where one level of buffers serves a cluster of 24 registers; on some
+# 4,200 gates it also ran out of memory. With one leaf buffer a cluster the gate drives at most three
+# buffers, and the tap trees below then balance the gated branches, the time behind each gate and its
+# buffers included, against the free registers. The leaves are held, since the later steps would size or
+# remove cells that were put in by hand.
+proc split_even {iterms size} {
+  set count [llength $iterms]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts <= 1} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set first [expr {int(round($count * ($parts / 2) / double($parts)))}]
+  return [concat [split_even [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_even [lrange $sorted $first end] $size]]
+}
+
+set leaf_cell sg13g2_buf_8
+set leaf_count 0
+set gate_count 0
 foreach inst [$block getInsts] {
   if {![string match *slgcp* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
     continue
   }
-  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  incr gate_count
+  foreach cluster [split_even [sinks_of [[$inst findITerm GCLK] getNet]] 8] {
+    set pins {}
+    foreach iterm $cluster {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]]
+    }
+    lassign [centre_of $cluster] x y
+    set name clock_leaf_$leaf_count
+    insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name $name -net_name $name
+    incr leaf_count
+  }
 }
-puts "clock gates: [llength $gated_nets] gated nets for their own subtrees"
-set step [clock milliseconds]
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.1 -apply_ndr none
-report_step_time "gate subtrees" $step
+puts "clock gates: $leaf_count leaf buffers ($leaf_cell) behind $gate_count register-group gates"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_leaf_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # Build the leaf trees below the taps, bounded in skew
 set leaf_nets {}
@@ -228,60 +284,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size 8 -max_skew 0.2 -apply_ndr none
 report_step_time "leaf trees" $step
 
-# Buffer the registers of a clock gate that the tree builder left without a tree, and pad them to the tap
-# A gate with a few registers gets no tree. Where they lie apart, as the skid entries of a lane whose pins
-# are split over two gaps, the weak gate alone drove 0.43 ns edges 400 um away, and with the far ones
-# buffered the near ones came 0.56 ns before their tap's mean. All of them therefore go behind one buffer
-# at the gate, which is then padded to the mean arrival of the tap's registers. The last pad drives the long
-# wire, so the pads are strong buffers (a weak one left 208 ps edges).
-set treeless {}
-foreach inst [$block getInsts] {
-  if {![string match *slgcp* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] gate_x gate_y
-  set pins {}
-  set spread 0
-  set tree 0
-  foreach iterm [sinks_of [[$inst findITerm GCLK] getNet]] {
-    if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-      set tree 1
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $gate_x) + abs($y - $gate_y) > [dbu 100.0]} {
-      set spread 1
-    }
-    lappend pins [get_pins [string map {[ \\[ ] \\]} "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]]
-  }
-  if {$tree || !$spread} {
-    continue
-  }
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [microns $gate_x] [microns $gate_y]] \
-    -buffer_name clock_far_$::pad_count -net_name clock_far_$::pad_count]
-  incr ::pad_count
-  lappend treeless [list $inst [[[$inst findITerm GCLK] getNet] getName]]
-  puts "clock gate [plain_name $inst]: [llength $pins] registers behind a buffer"
-}
-
-# Pad the buffered gates' registers to their tap
-estimate_parasitics -placement
-foreach entry $treeless {
-  lassign $entry gate
-  set tap_net [[$gate findITerm CLK] getNet]
-  while {![dict exists $tap_sinks [$tap_net getName]]} {
-    set driver [[$tap_net getFirstOutput] getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      error "clock gate [plain_name $gate]: no tap above it"
-    }
-    set tap_net [[$driver findITerm A] getNet]
-  }
-  set registers [leaf_sinks [[$gate findITerm GCLK] getNet]]
-  set branch [[lindex $registers 0] getNet]
-  pad_to [plain_name $gate] $branch $registers [mean_arrival [dict get $tap_sinks [$tap_net getName]]] sg13g2_buf_8
-}
-
 # Pad early taps to the latest tap of their clock
 set step [clock milliseconds]
+estimate_parasitics -placement
 set clock_sinks [dict create]
 foreach clock [dict keys $clock_taps] {
   dict set clock_sinks $clock {}
@@ -312,7 +317,7 @@ report_step_time "padding" $step
 detailed_placement
 set held 0
 foreach inst [$block getInsts] {
-  if {[string match clock_pad_* [$inst getName]] || [string match clock_far_* [$inst getName]] || [lsearch -exact $trunk_buffers $inst] >= 0} {
+  if {[string match clock_pad_* [$inst getName]] || [lsearch -exact $trunk_buffers $inst] >= 0} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
     incr held

@@ -5,8 +5,48 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock milliseconds]
 
+# Hold each clock trunk stage to Metal5 and to about its straight length
+# Left to Metal4 and Metal5, the router wove the trunks between the rail via stacks under the TopMetal1
+# straps, with a Metal4 jog about every 37 um, and the two 20 ohm cuts of each jog gave a stage of 825 um
+# about 1,300 ohm. The router keeps this only in part (DRT-9860 names the nets that still leave Metal5), but
+# on the release placement it took the trunks' wire resistance down by 11 to 18% and the latest bank
+# register 0.19 ns earlier. The tap nets, which run north and south into their leaf trees, keep Metal4.
+proc hold_trunk_routes {} {
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![regexp {^clk_(fast|bank|list)_trunk_} $name]} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+      error "hold_trunk_routes: trunk net $name has lost the trunk rule"
+    }
+    if {[regexp {_tap[0-7]_net$} $name]} {
+      set_net_routing -layers Metal4-Metal5 [get_nets $name]
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set_net_routing -layers Metal5 -max_length [expr {1.1 * [microns $span] + 20.0}] [get_nets $name]
+    incr held
+  }
+  if {$held == 0} {
+    error "hold_trunk_routes: no clock trunk nets"
+  }
+  puts "clock trunks: $held trunk nets held to Metal5"
+}
+
 # Route globally
 set_route_capacity
+hold_trunk_routes
 global_route -congestion_report_file $build/reports/5_route_congestion.rpt
 report_step_time "global route" $start
 

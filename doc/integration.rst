@@ -14,7 +14,10 @@ on that build. Release 1.0.1 hands over the same layout with corrected views, an
 1.0.1" come from ``make signoff`` on a clean clone of its commit. Release 1.1 hands over a new layout of
 the same outline, pins and grid, with the register groups behind clock gates, and figures marked "release
 1.1" come from ``make signoff`` on a clean clone of commit ``be04e9e`` and from ``make clock-report`` and
-``make revision-timing`` on the same final layout. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
+``make revision-timing`` on the same final layout. Release 1.1.1 hands over release 1.1's design with the
+clock tree rebuilt (gate copies for clusters of at most 100 um, hand-built two-cell gated branches, trunks
+held to Metal5), and figures marked "release 1.1.1" come from ``make signoff`` on a clean clone of commit
+``d3ebb96``, its own checks, and ``make revision-timing`` on its build. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
 earlier layout (flow of commit ``5f0c5be``) and are given only where they depend on the outline, the pins and
 the power grid, which the frozen floorplan keeps as they were.
 
@@ -136,7 +139,7 @@ TopMetal2 and TopMetal1.
 The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
 block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
 grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
-its TopMetal1 pins, and release 1.1 read 0.110% (1.33 mV) (release 1.0: 0.146%). The drop in your grid up to the straps, and the
+its TopMetal1 pins, and release 1.1.1 read 0.107% (1.28 mV) (release 1.1: 0.110%, release 1.0: 0.146%). The drop in your grid up to the straps, and the
 drop along each strap between the points where your grid feeds it, are not part of that figure and must fit
 in the rest of the chip's budget.
 
@@ -191,22 +194,21 @@ corners in its log, on the lines "mean arrival at the registers".
      - Mean arrival, fast_1p32V_m40C
      - Source
    * - ``clk_fast``
-     - 3.064 ns
-     - 1.586 ns
-     - release 1.1
+     - 2.588 ns
+     - 1.304 ns
+     - release 1.1.1
    * - ``hclk``
-     - 0.602 ns
-     - 0.270 ns
-     - release 1.1
+     - 0.613 ns
+     - 0.274 ns
+     - release 1.1.1
 
 ``make clock-report`` gives the latest arrival (the insertion that the specification limits to 3.0 ns) and
 the skew of every clock, and the skew of the ratio paths between ``clk_fast``, ``clk_bank`` and
-``clk_list``, at both corners. Its figures are kept in "Excerpt of make clock-report on release 1.1".
-Release 1.1 exceeds the specification's 3.0 ns insertion limit at the slow corner on all three synchronous
-clocks. The clocks stay inside the block and every port budget counts from the mean arrival above, so the
-miss reaches the chip only through that mean, which is 0.35 ns later at slow and 0.17 ns later at fast than
-release 1.0.1's (2.715 and 1.419 ns); ``hclk`` arrives earlier than it did (0.843 and 0.386 ns). Balance
-your tree to the new figures.
+``clk_list``, at both corners. Its figures are kept in "Excerpt of make clock-report on release 1.1.1".
+Release 1.1.1 is within the 3.0 ns limit on all three synchronous clocks; release 1.1 exceeded it (3.327 /
+3.258 / 3.227 ns at slow). ``clk_fast``'s mean arrival is 0.48 ns earlier at slow and 0.28 ns earlier at fast
+than release 1.1's (3.064 and 1.586 ns) and earlier than release 1.0.1's (2.715 and 1.419 ns); ``hclk`` is
+within 0.011 ns of release 1.1's. Balance your tree to the new figures.
 
 .. list-table::
    :header-rows: 1
@@ -215,15 +217,15 @@ your tree to the new figures.
    * - Figure
      - slow_1p08V_125C
      - fast_1p32V_m40C
-   * - ``clk_fast`` insertion, latest arrival
-     - 3.327 ns (``clk_bank`` 3.258, ``clk_list`` 3.227), over the 3.0 ns limit
-     - 1.745 ns (``clk_bank`` 1.688, ``clk_list`` 1.679)
+   * - Insertion, latest arrival, ``clk_fast`` / ``clk_bank`` / ``clk_list``
+     - 2.807 / 2.918 / 2.680 ns, limit 3.0 ns
+     - 1.435 / 1.485 / 1.355 ns
    * - Skew within ``clk_fast``, ``clk_bank``, ``clk_list``
-     - 0.286, 0.396, 0.068 ns
-     - 0.174, 0.233, 0.062 ns
+     - 0.184, 0.340, 0.044 ns
+     - 0.114, 0.162, 0.042 ns
    * - Worst ratio-path skew
-     - 0.278 ns, ``clk_bank`` to ``clk_fast``
-     - 0.198 ns, ``clk_bank`` to ``clk_fast``
+     - 0.253 ns, ``clk_fast`` to ``clk_bank``
+     - 0.153 ns, ``clk_bank`` to ``clk_fast``
 
 Port budgets
 ------------
@@ -385,7 +387,7 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,074 flops in every chain (release 1.1, ``make scan-shift``)
+     - 1,074 flops in every chain (release 1.1.1, ``make scan-shift``)
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
        chains hold no lockup latches.
@@ -536,7 +538,7 @@ counted from the block's clock pin, the chip's derates on every cell but the ins
 driver and load. It compares every port's setup and hold slack with the flat block timed as sign-off does it,
 in OpenROAD, from the netlist, the scaled SPEF and the block's own constraints. A model may read at most
 0.010 ns more slack than the flat block, and at most 0.010 ns less. The figures are in "Excerpt of make
-views-check on release 1.1".
+views-check on release 1.1.1".
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +546,7 @@ views-check on release 1.1".
 
    * - Corner
      - Window of the check
-     - Model minus flat, release 1.1 (676 port slacks)
+     - Model minus flat, release 1.1.1 (676 port slacks)
      - Models of release 1.0, derated on the instance
    * - slow_1p08V_125C
      - -0.010 to +0.010 ns
@@ -571,12 +573,12 @@ Cell library revision
 
 The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
 0.1.4 of the same cells, and the block's final layout does not meet timing on it. Timed flat with the flow's
-extraction and derates (``make revision-timing`` on release 1.1's final layout), setup in the functional
-mode at the slow corner reads -0.287 ns (0.1.3: +0.175 ns), hold in the functional mode at the fast corner
--0.140 ns (+0.113 ns) and hold in the shift mode at the fast corner -0.099 ns (+0.136 ns); recovery and
-removal pass (+0.156 and +0.020 ns). Release 1.0 read -0.222, -0.094 and -0.031 ns (run record Cell Liberty
-revision 0.1.4 on the release layout), so the gated tree of release 1.1 takes the risk further. The worst
-endpoints of release 1.1 lie in the lanes' skid entries, behind the lane inputs. The cause is not the cells' delay tables, which are the same for
+extraction and derates (``make revision-timing`` on release 1.1.1's final layout), setup in the functional
+mode at the slow corner reads -0.143 ns (0.1.3: +0.138 ns), hold at the fast corner -0.034 ns in both modes
+(+0.133 and +0.135 ns) and removal at the fast corner -0.003 ns (+0.143 ns); recovery passes (+0.147 ns).
+Release 1.1 read -0.287, -0.140 and -0.099 ns with removal passing, release 1.0 -0.222, -0.094 and -0.031 ns
+(run record Cell Liberty revision 0.1.4 on the release layout); the shorter tree of release 1.1.1 takes back
+about half of release 1.1's miss, but not all. The cause is not the cells' delay tables, which are the same for
 every clock and trunk cell, but the input capacitance, which revision 0.1.4 gives as a range. The timer takes
 the top of the range for late arrivals and the bottom for early ones, so the clock trunks arrive later for one
 side of a check and earlier for the other, and paths from ports and between ``clk_fast`` and ``clk_bank`` take
@@ -597,21 +599,22 @@ Figures and their basis
      - 5,391.2 x 1,361.9 um, release 1.0
      - the final layout's die, frozen at the release figures
    * - Static IR drop
-     - 0.110% (1.33 mV), release 1.1
+     - 0.107% (1.28 mV), release 1.1.1
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 139.7 mW on ``test=workload``, release 1.1 (release 1.0.1: 246.3 mW)
+     - 165.1 mW on ``test=workload``, release 1.1.1 (release 1.1: 139.7 mW, release 1.0.1: 246.3 mW)
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
    * - Clock insertion
      - see Insertion
-     - design target 2.6 ns against a limit of 3.0 ns at the slow corner; release 1.1 exceeds the limit
+     - design target 2.6 ns against a limit of 3.0 ns at the slow corner; release 1.1.1 is within the limit
+       and misses the target, release 1.1 exceeded the limit
    * - SRAM timing at the fast corner
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
    * - Port slack on the Liberty models
-     - within 0.010 ns of flat timing, release 1.1
+     - within 0.010 ns of flat timing, release 1.1.1
      - fitted in the specification's port environment, checked against flat timing by the views check
    * - Pin halo
      - 10 um, recommendation

@@ -258,3 +258,24 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0 (sign-off drc, lvs and routing pass)
      - 77,799 synthesized (sign-off's count), 127,207 placed
      - 58.95% floorplan (frozen outline)
+   * - ``x1c`` (clusters of 100 um, two-cell gated branches, trunks held to Metal5; run record Insertion within
+       the limit)
+     - flow of ``d3ebb96`` on ``t3``'s placement
+     - routed GDS, ECO, clock report
+     - +0.228 / +0.481 / +1.229 / +8.122 (after ECO)
+     - 0
+     - 
+     - 
+     - 0
+     - 77,810 synthesized
+     - 58.95% floorplan (frozen outline)
+   * - Release 1.1.1 (clean clone of ``d3ebb96``, run ``rel111``)
+     - flow of ``d3ebb96``; routed database equal to ``x1d``'s
+     - routed GDS, ECO, views, whole sign-off (``--record``), own checks, revision 0.1.4 timing
+     - flow +0.138 (a gate enable, slow, func); sign-off +0.172 (slow, func)
+     - 0
+     - sign-off +0.132 (fast, func); flow +0.133
+     - 
+     - 0 (sign-off drc, lvs and routing pass)
+     - 77,799 synthesized (sign-off's count), 131,352 placed
+     - 58.95% floorplan (frozen outline)

@@ -169,6 +169,14 @@ same) and ``make clock-report`` gave ``x1c``'s figures to the picosecond. Sign-o
 marmot_fbc: 29 passed`` and every own check and demonstration passed (``runs/excerpts/signoff_release_1.1.1.txt``
 and ``own_checks_release_1.1.1.txt``). RTL, synthesis, floorplan, placement, pins and grid are release 1.1's.
 
+The records commit ``f141a2f`` adds this record, ``runs/signoff.csv``, the excerpts, the layout picture and the
+release documents to ``d3ebb96``, and takes the three insertion rows out of ``signoff/pending``; it changes no
+file that a flow stage reads. ``signoff run signoff/marmot_fbc.toml --release`` on a clean clone of ``f141a2f``,
+with the lock beside it and an empty ``HOME``, on the build of ``rel111``, ended ``SIGNOFF PASS marmot_fbc: 30
+passed``, the record check included (``runs/excerpts/signoff_release_1.1.1_release.txt``). Release 1.1.1 is
+commit ``f141a2f``. ``.ci/run`` on a clean clone of ``f141a2f`` with an empty ``HOME`` ran ``make ci`` to its last
+target in 18 minutes, and its log shows no failed step (its exit status was not kept).
+
 .. list-table::
    :header-rows: 1
 

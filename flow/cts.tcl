@@ -123,10 +123,9 @@ report_step_time "trunks" $step
 # whose branches ran 0.84 ns behind the gate on t3 and set the latest tap of each clock; a cluster is
 # therefore also cut until its bounding box is at most 100 um wide plus high.
 set copy_span 100.0
-proc split_cluster {iterms size span} {
-  if {[llength $iterms] <= 1} {
-    return [list $iterms]
-  }
+
+# Half-perimeter of a set of sinks' places, in database units, and the sinks sorted along the longer side
+proc spread_of {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -134,13 +133,9 @@ proc split_cluster {iterms size span} {
     lappend xs $x
     lappend ys $y
   }
-  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $size && $extent <= [dbu $span]} {
-    return [list $iterms]
-  }
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach iterm $iterms {
     lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
@@ -148,6 +143,18 @@ proc split_cluster {iterms size span} {
   set sorted {}
   foreach pair [lsort -integer -index 0 $keyed] {
     lappend sorted [lindex $pair 1]
+  }
+  return [list [expr {$width + $height}] $sorted]
+}
+
+# Halve a set of sinks along its longer side until each part has at most size sinks within span microns
+proc split_cluster {iterms size span} {
+  if {[llength $iterms] <= 1} {
+    return [list $iterms]
+  }
+  lassign [spread_of $iterms] extent sorted
+  if {[llength $iterms] <= $size && $extent <= [dbu $span]} {
+    return [list $iterms]
   }
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
@@ -207,29 +214,14 @@ detailed_placement
 # buffers, and the tap trees below then balance the gated branches, the time behind each gate and its
 # buffers included, against the free registers. The leaves are held, since the later steps would size or
 # remove cells that were put in by hand.
+# Cut a set of sinks along its longer side into the fewest parts of at most size sinks
 proc split_even {iterms size} {
   set count [llength $iterms]
   set parts [expr {($count + $size - 1) / $size}]
   if {$parts <= 1} {
     return [list $iterms]
   }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set keyed {}
-  foreach iterm $iterms {
-    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
-  }
-  set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
+  set sorted [lindex [spread_of $iterms] 1]
   set first [expr {int(round($count * ($parts / 2) / double($parts)))}]
   return [concat [split_even [lrange $sorted 0 [expr {$first - 1}]] $size] \
     [split_even [lrange $sorted $first end] $size]]

@@ -9,7 +9,7 @@ set start [clock milliseconds]
 # Left to Metal4 and Metal5, the router wove the trunks between the rail via stacks under the TopMetal1
 # straps, with a Metal4 jog about every 37 um, and the two 20 ohm cuts of each jog gave a stage of 825 um
 # about 1,300 ohm. The router keeps this only in part (DRT-9860 names the nets that still leave Metal5), but
-# on the release placement it took the trunks' wire resistance down by 11 to 18% and the latest bank
+# on the release placement it took the trunks' wire resistance down by 11 to 21% and the latest bank
 # register 0.19 ns earlier. The tap nets, which run north and south into their leaf trees, keep Metal4.
 proc hold_trunk_routes {} {
   set held 0

@@ -19,8 +19,8 @@ Diagnosis
 
 **The latest gated branch of each tap sets the tree.** The tap trees balance every register of a tap to its
 latest one, the time behind each gate included, and the taps are then padded to the latest tap of their
-clock. A script over ``t3``'s clock tree database timed, for each of the 892 gates and copies, the latest of
-its registers against the gate's own clock pin:
+clock. A session script over ``t3``'s clock tree database (not in the repository) timed, for each of the 892
+gates and copies, the latest of its registers against the gate's own clock pin:
 
 ::
 
@@ -36,7 +36,8 @@ clocks those gates early (their clock pins at 2.02 ns against 2.33 ns for a gate
 no tap can clock a gate earlier than its trunk and its first levels allow, so the latest branch sets each
 tap's arrival and, through the padding, the clock's.
 
-**The trunks weave.** Extracted, a trunk stage of 825 um carries about 1,300 ohm (``clk_fast_trunk_centre_1_net``
+**The trunks weave.** In the clock report's extracted SPEF, summed by a session script that is not in the
+repository, a trunk stage of 825 um carries about 1,300 ohm (``clk_fast_trunk_centre_1_net``
 on ``t3``: 0.122 pF, 1,309 ohm), where 825 um of Metal5 at four times the width would have about 110 ohm. Its
 Metal5 wire jogs through Metal4 about every 37 um, at the rail via stacks under the TopMetal1 straps, and each
 jog adds two cuts of 20 ohm (the kit's Via4 resistance). The three trunks together carried 37.3 kohm on
@@ -252,5 +253,6 @@ mW: the 3,757 copies see every edge of their tap tree, and their leaf buffers ev
 1.1 did, but misses still, and the fast corner's removal now misses by 3 ps at ``g_bank[6].u_bank.queue_count[1]``
 (``runs/excerpts/revision_timing_release_1.1.1.txt``); the block stays signed off on revision 0.1.3.
 
-The comment above the Metal5 hold in ``flow/route.tcl`` gives its effect on the trunks' resistance as 11 to 18%;
-the list trunk fell by 21%, so the range is 11 to 21%. The comment is left as it is in the release commit.
+The comment above the Metal5 hold in ``flow/route.tcl`` gave its effect on the trunks' resistance as 11 to 18%;
+the list trunk fell by 21%, so the range is 11 to 21%. The release commit keeps the old comment; a later commit
+corrects it.

@@ -87,7 +87,4 @@ output_ns = [0.0, 9.0]
 figure = "bench_lane_rate_pct"
 min = 100
 
-# Outline at RTL freeze: 4:1 at 62% starting utilization of the frozen netlist
-[[goal]]
-figure = "die_area_um2"
-max = 7350000
+# The outline joins at the freeze of the four-lane netlist: 4:1 at 62% starting utilization

@@ -2,7 +2,7 @@
 
 package fbc_model_pkg;
 
-  localparam int LANES = 3;
+  localparam int LANES = 4;
   localparam int MERGE_ENTRIES = 16;
   localparam int WINDOW_CELLS = 16;
   localparam int COUNT_MAX = 4095;

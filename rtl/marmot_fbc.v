@@ -1,6 +1,6 @@
 // Marmot-FBC top
 module marmot_fbc #(
-    parameter LANES = 3
+    parameter LANES = 4
 ) (
     input  wire                clk_fast,
     input  wire                rst_n,

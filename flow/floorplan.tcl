@@ -24,14 +24,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.0f um2 with scan flops, macros %.0f um2 (%d)" $cell_area $macro_area [llength $macros]]
 
-# Take the core frozen at RTL freeze
-# The outline was sized at 62% and 4:1 from the frozen netlist's cells with scan flops (1,908,417 um2) and
-# the SRAMs (2,563,645 um2), and stays fixed since then: a later fix raises utilization, not the outline.
+# Take the frozen four-lane core
+# The outline was sized at 62% and 4:1 from the four-lane netlist's cells with scan flops (2,068,278 um2)
+# and the SRAMs (2,563,645 um2), rounded to whole rows and sites, and stays fixed for the release.
 set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
-set sites 11190
-set rows 355
+set sites 11389
+set rows 362
 # Start the core on the site grid, so that the margins are exact and the die corner sits just off the origin.
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]

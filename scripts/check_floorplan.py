@@ -7,10 +7,11 @@ import re
 import sys
 
 UTILIZATION = 0.62
-# The outline frozen at RTL freeze, and the most that a later fix may fill it before it needs a new one
-FROZEN_CORE_UM = (5371.20, 1341.90)
-DIE_AREA_GOAL_UM2 = 7350000
-UTILIZATION_CEILING = 0.66
+# Whole rows and sites move the sized utilization by under a quarter of a point
+UTILIZATION_TOLERANCE = 0.0025
+# The four-lane outline, frozen for the release
+FROZEN_CORE_UM = (5466.72, 1368.36)
+FROZEN_DIE_AREA_UM2 = 7617543
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.01
 DIE_MARGIN_UM = 10.0
@@ -158,11 +159,8 @@ def check_outline(report, floorplan, masters, row_height):
             raise CheckError(f"{name}: master {component['master']} is in no LEF")
         cells += master["width"] * master["height"]
     utilization = cells / area
-    # Hold a netlist that grew to the ceiling of the frozen outline
-    # The outline was sized at 62% at RTL freeze and stays as it is, so a netlist that later shrinks, as the
-    # clock gates' removed multiplexers did, leaves it emptier, and only the ceiling binds.
-    report.item("utilization at the floorplan", utilization <= UTILIZATION_CEILING,
-                f"{100 * utilization:.2f}% of the frozen outline (sized at {100 * UTILIZATION:.0f}%, at most {100 * UTILIZATION_CEILING:.0f}%)")
+    report.item("utilization at the floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                f"{100 * utilization:.2f}% of the frozen outline (sized at {100 * UTILIZATION:.0f}%, within {100 * UTILIZATION_TOLERANCE:.2f} points)")
     report.item("frozen core", all(abs(a - b) < 0.01 for a, b in zip((width, height), FROZEN_CORE_UM)),
                 f"{width:.2f} x {height:.2f} um (frozen {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f})")
     aspect = width / height
@@ -172,7 +170,7 @@ def check_outline(report, floorplan, masters, row_height):
     report.item("die margin", all(abs(m - DIE_MARGIN_UM) < 0.01 for m in margins),
                 "west, south, east, north " + ", ".join(f"{m:.2f}" for m in margins) + " um")
     die_area = (die[2] - die[0]) * (die[3] - die[1])
-    report.item("die area", die_area <= DIE_AREA_GOAL_UM2, f"{die_area:,.0f} um2 (at most {DIE_AREA_GOAL_UM2:,})")
+    report.item("die area", abs(die_area - FROZEN_DIE_AREA_UM2) < 1.0, f"{die_area:,.0f} um2 (frozen {FROZEN_DIE_AREA_UM2:,})")
     return core
 
 

@@ -46,7 +46,7 @@ export EQUIV_WALL_S
 STAGE_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL)) SDC=$(abspath $(FLOW_SDC)) NETLIST=$(abspath $(BUILD)/1_synth.v)
 
 .PHONY: all bench synth floorplan place cts route finish eco views equiv equiv-route equiv-final equiv-merge-demo \
-	early signoff ci ci-signoff floorplan-check clean FORCE
+	early signoff ci ci-signoff floorplan-check floorplan-check-demo clean FORCE
 
 all: views
 
@@ -172,6 +172,11 @@ early: $(BUILD)/3_place.odb
 floorplan-check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
 		--chains $(BUILD)/scan_chains.txt
+
+# Show the floorplan check failing on a turned macro, misplaced pins, a netlist off the sized utilization
+# and broken chain orders
+floorplan-check-demo: $(BUILD)/3_place.odb
+	sh scripts/check_floorplan_bad_input.sh $(BUILD)
 
 # Hand-off views
 # Extraction, the constraints and the timing models run in OpenROAD, which sign-off times with. The LEF
@@ -394,7 +399,7 @@ revision-demo: | $(LOGS)
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
+OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
 	views-check views-check-demo views-check-models-demo
 
 signoff: views
@@ -408,7 +413,7 @@ signoff: views
 ci-signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff early floorplan-check route-check route-check-demo equiv-final equiv-merge-demo
+ci: ci-signoff early floorplan-check floorplan-check-demo route-check route-check-demo equiv-final equiv-merge-demo
 
 clean:
 	rm -rf $(BUILD)

@@ -50,10 +50,15 @@ awk '/^ *- lane_data\[70\] /{pin=1} pin && /FIXED \(/{sub(/\( [0-9]+ /, "( 90000
     "$build/3_place.def" > "$work/moved.def"
 expect_fail "pin moved" "pin sides" "$build/2_floorplan.def" "$work/moved.def" "$build/scan_chains.txt"
 
-# Move a pin of lane 1's high data half into its low half's gap
-awk '/^ *- lane_data\[100\] /{pin=1} pin && /FIXED \(/{sub(/\( [0-9]+ /, "( 2100000 "); pin=0} {print}' \
-    "$build/3_place.def" > "$work/split.def"
-expect_fail "pin in the wrong half" "pin sides" "$build/2_floorplan.def" "$work/split.def" "$build/scan_chains.txt"
+# Move a lane 1 pin into the gap of lane 2
+awk '/^ *- lane_data\[100\] /{pin=1} pin && /FIXED \(/{sub(/\( [0-9]+ /, "( 3300000 "); pin=0} {print}' \
+    "$build/3_place.def" > "$work/other_lane.def"
+expect_fail "pin in another lane's gap" "pin sides" "$build/2_floorplan.def" "$work/other_lane.def" "$build/scan_chains.txt"
+
+# Drop every tenth cell from the floorplan, as a netlist smaller than the one the outline was sized for
+awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && /^ *- / && /sg13g2_/ && ++count % 10 == 0 {next} {print}' \
+    "$build/2_floorplan.def" > "$work/sparse.def"
+expect_fail "netlist off the sized utilization" "utilization at the floorplan" "$work/sparse.def" "$build/3_place.def" "$build/scan_chains.txt"
 
 # Drop one flop from the chain order
 grep -v '^0 5 ' "$build/scan_chains.txt" > "$work/short_chains.txt"

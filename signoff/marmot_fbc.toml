@@ -37,10 +37,10 @@ reason = "mux-D scan flops are swapped in after the floorplan and stitched into 
 [power]
 workload = "test=workload"
 
-# Power on the workload, the target of the register-group clock gates of release 1.1
+# Power on the workload at four lanes: release 1.1.1's 55 mW a lane, kept per lane
 [[goal]]
 figure = "power_mw"
-max = 200
+max = 220
 
 [decks]
 extra_rules = false

@@ -2,7 +2,7 @@
 Marmot-FBC plan
 ================
 
-Marmot-FBC is the fail-bitmap compressor of the per-site memory-test ASIC. It takes fail records from three
+Marmot-FBC is the fail-bitmap compressor of the per-site memory-test ASIC. It takes fail records from four
 lanes (the sizing parameter allows two to four) of the pattern-compare block on its north edge, merges repeat fails on open row and column lines in
 each lane, counts lines in eight SRAM counter banks and sorts the result into single-cell, cluster and line
 faults. Fault records and spill records leave on one 64-bit valid/ready port on the south edge toward the
@@ -88,9 +88,10 @@ Cell events wait in a four-entry queue toward the classifier. While that queue i
 Hash and arbitration
 --------------------
 
-Each lane's row and column updates are captured in bank-domain registers placed beside the lane. The hash is
-the invertible exclusive-OR fold of the Marmot-FBC interface, Banks, so a spill record names its line exactly.
-Each bank arbitrates among the lanes round robin. A losing lane keeps its update in the capture register, and
+Each lane's row and column updates are captured in bank-domain registers placed beside the lane, in the
+lane's quarter of the band. The hash is the invertible exclusive-OR fold of the Marmot-FBC interface, Banks, so
+a spill record names its line exactly. Each bank arbitrates among the lanes round robin, and the arbiters along
+the centre line take four requests per bank, one from each lane. A losing lane keeps its update in the capture register, and
 the register's ready stays low, so backpressure reaches ``lane_ready`` through the merge pipeline.
 
 Counter bank pipeline
@@ -226,17 +227,19 @@ Rates
 
 A lane accepts one record per fast cycle, which is two records per bank cycle. Each record updates one row
 entry and one column entry, and a lane emits at most one row and one column update per bank cycle. The lane
-rate therefore holds while at least half of the records hit an open row entry and half an open column entry. ``LANES`` row updates then reach
-the four row banks per bank cycle, and the column banks likewise, within the banks' one update per bank cycle
-each when the hash spreads them and no two lanes meet in one bank.
+rate therefore holds while at least half of the records hit an open row entry and half an open column entry.
+At ``LANES`` = 4 the lanes then send four row updates per bank cycle to the four row banks, and four column
+updates to the four column banks. That is the banks' full rate of one update per bank cycle each, which they
+reach when the hash spreads the updates and no two lanes meet in one bank. No bank cycle is left over, so
+where two lanes meet, the losing lane holds its update in its capture register until a later cycle.
 
 The list side sets the other limits. In one list cycle (four fast cycles) the lanes offer 4 x ``LANES``
-records. The classifier takes one event per list cycle, the spill buffer takes one spill per list cycle and
-the result port drains one list record and one spill record per list cycle. One record per fast cycle on
-every lane therefore holds while classifier events (cell events and line events together) are at most one in
-4 x ``LANES`` records, and spills are at most one in 4 x ``LANES`` records. At ``LANES`` = 3 both fractions are
-one in 12, and at 4 they would be one in 16. Above them the cell-event queues and the bank event queues hold ``lane_ready`` low and nothing is
-lost.
+records, which is 16 at ``LANES`` = 4. The classifier takes one event per list cycle, the spill buffer takes
+one spill per list cycle and the result port drains one list record and one spill record per list cycle. One
+record per fast cycle on every lane therefore holds while classifier events (cell events and line events
+together) are at most one in 4 x ``LANES`` records, and spills are at most one in 4 x ``LANES`` records. At
+``LANES`` = 4 both fractions are one in 16. Above them the cell-event queues and the bank event queues hold
+``lane_ready`` low and nothing is lost.
 
 The sustained workload is built to these fractions and prints ``FIGURE lane_rate_pct N``, where N is 100 x
 records accepted / (``LANES`` x fast cycles) over its measured window. Its target is 100.
@@ -383,9 +386,10 @@ retiming flop (``fbc_rst_retime``) inside each unit that it serves.
      - ``u_clkgen.u_rst_retime.released``
      - fast
 
-At three lanes there are 18 retiming flops. Each has its input tied high and is cleared by the synchronizer's
-output ``rst_sync_n``, so the net that crosses the 5.4 mm block carries a synchronized level to 18 flops and
-the two divider gate enables, within one fast period. The unit's own reset tree starts at its retiming flop.
+At four lanes there are 19 retiming flops, one in each of the four lanes, the eight banks and the seven other
+units of the table. Each has its input tied high and is cleared by the synchronizer's output ``rst_sync_n``, so
+the net that crosses the 5.5 mm block carries a synchronized level to 19 flops and the two divider gate
+enables, within one fast period. The unit's own reset tree starts at its retiming flop.
 Because the flop lies inside the unit's instance, the placement guide of the unit places it there. A unit on
 ``clk_bank`` or ``clk_list`` sees a release launched on ``clk_core``, which is timed as a ratio path of one
 fast period at worst, like every other crossing among the core clocks. Synthesis keeps every register, so

@@ -450,33 +450,47 @@ Floorplan
 
 The outline is 4:1, with the long north and south edges against the pattern-compare and host-fabric blocks.
 The core is sized at 62% utilization from the cell area after synthesis with scan flops (``A_cells``) and the
-2.564 mm2 of SRAM, and the die is 10 um larger on every side.
+2.564 mm2 of SRAM, rounded to whole sites (0.48 um) and rows (3.78 um), and the die is 10 um larger on every
+side. The last column gives the four-lane netlist of run ``q1`` (its floorplan log), from which the outline of
+the release is taken.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 40 24
+   :widths: 20 34 18 28
 
    * - Figure
      - Rule
-     - Value with the estimate
+     - Estimate
+     - ``LANES`` = 4, run ``q1``
    * - ``A_cells``
-     - first synthesis with scan flops
-     - 2.0 mm2 (estimate)
+     - synthesis with scan flops
+     - 2.0 mm2
+     - 2,068,278 um2
    * - Core area
-     - (``A_cells`` + 2.564 mm2) / 0.62
+     - (``A_cells`` + 2,563,645 um2) / 0.62
      - 7.36 mm2
+     - 7,470,844 um2
    * - Core width x height
      - sqrt(4 x core area) x sqrt(core area / 4)
      - 5,426 x 1,356 um
+     - 5,466.57 x 1,366.64 um
+   * - Core on the grid
+     - nearest whole count of sites and rows
+     -
+     - 11,389 sites x 362 rows, 5,466.72 x 1,368.36 um, 61.92% and 3.995:1
    * - Die width x height
      - core + 20 um each way
      - 5,446 x 1,376 um
+     - 5,486.72 x 1,388.36 um, 7,617,543 um2
 
-``A_cells`` holds the plan's estimate of 2.0 mm2 until the first synthesis. The outline is then redone from the
-synthesized figure, keeping 62% and 4:1, and every size below is recomputed from it.
+The outline is frozen for the release. The floorplan check holds the utilization at the floorplan at 62%
+within a quarter of a point and the die at the frozen figure, so a netlist whose cell area moves by more than
+that needs a new outline. Release 1.1.1's three-lane outline (die 5,391.20 x 1,361.90 um, 7,342,275 um2) was
+sized before the clock gates of release 1.1 and stood at 58.95% on their netlist.
 
-Macros keep a 10 um halo, also toward the core edge, and at least 40 um between neighbours in a strip. A strip
-is therefore 10 + 385.37 + 10 = 405 um deep, and the middle band is 1,356 - 2 x 405 = 545 um.
+The macros sit against the core edge, which is 10 um inside the die edge. Each keeps a 10 um halo free of
+cells inside the core and at least 40 um to its neighbours in a strip. A strip is therefore 385.37 + 10 =
+395.37 um deep, and the middle band is 1,368.36 - 2 x 395.37 = 577.6 um.
 
 .. list-table::
    :header-rows: 1
@@ -486,35 +500,35 @@ is therefore 10 + 385.37 + 10 = 405 um deep, and the middle band is 1,356 - 2 x 
      - Contents, west to east
    * - North strip, macros R0, pins facing south
      - ``u_rowbank0``, gap 0, ``u_rowbank1``, gap 1, ``u_spillbuf``, gap 2, ``u_rowbank2``, gap 3,
-       ``u_rowbank3``. The macros take 4 x 685.49 + 784.48 = 3,526 um, and the rest of the width is shared
-       equally by the four gaps. With ``LANES`` = 3, lane 0 enters through gap 0 and lane 2 through gap 3.
-       Lane 1 sits in the middle third, on both sides of ``u_spillbuf``: its valid, ready and data bits 31:0
-       enter through gap 1 and data bits 63:32 through gap 2.
+       ``u_rowbank3``. The macros take 4 x 685.49 + 784.48 = 3,526.44 um, and the rest of the width is shared
+       equally by the four gaps, 485.1 um each. Lane k enters through gap k, one lane to a gap.
    * - South strip, macros MX, pins facing north
      - ``u_colbank0``, ``u_colbank1``, ``u_listbank0``, center gap, ``u_listbank1``, ``u_colbank2``,
-       ``u_colbank3``. The macros take 4,311 um and the four 40 um spacings 160 um, which leaves a center
-       gap of about 935 um. The result, AHB, fabric clock and reset, and scan chain pins enter through it.
-   * - Middle band, 545 um
-     - Bank pipelines along every SRAM's pin edge. Lane k over the full band height in its third of the
-       length, and in the gaps of that third. Hash capture registers beside each
-       lane and the arbiters along the center line. The spill collector near ``u_spillbuf``. The classifier,
-       list builder and drain by the list banks. The fabric and the result stage at the south center gap.
+       ``u_colbank3``. The macros take 4,310.92 um. The center gap is aimed at 900 um, and the four spacings
+       share the rest, 64.0 um each, which leaves a center gap of 898.9 um on the site grid. The result, AHB,
+       fabric clock and reset, and scan chain pins enter through it.
+   * - Middle band, 577.6 um
+     - Bank pipelines along every SRAM's pin edge. Lane k over the full band height in its quarter of the
+       length, and in gap k. Hash capture registers beside each lane and the arbiters along the center line.
+       The spill collector near ``u_spillbuf``. The classifier, list builder and drain by the list banks. The
+       fabric and the result stage at the south center gap.
    * - West end
      - ``fbc_clkgen``, ``fbc_rstgen``, and the ``clk_fast``, ``rst_n``, ``test_mode`` and ``scan_en`` pins
 
-The block has 393 signal pins at ``LANES`` = 3: three lanes of 66, the result port with 66, AHB-Lite with 91,
-four clock and reset pins and 34 test pins. Placement guides follow the table and are not fences. Macros, pins and guides are
+The block has 459 signal pins at ``LANES`` = 4: four lanes of 66, the result port with 66, AHB-Lite with 91,
+four clock and reset pins and 34 test pins. By edge that is 264 north, 191 south and 4 west, which the
+floorplan check counts. Placement guides follow the table and are not fences. Macros, pins and guides are
 placed by scripts that find their objects by query, so they follow a change of ``LANES`` or of the outline.
 
 Clock structure
 ===============
 
-The clock enters at the west end and must reach the east end, 5.4 mm away, within the insertion limit. The
+The clock enters at the west end and must reach the east end, 5.5 mm away, within the insertion limit. The
 fast, bank and list roots leave the divider side by side and run as three matched trunks, with the same buffer
 cells at the same places and wires four times as wide and double spaced on Metal4 and Metal5. Each trunk
 runs along the middle band to the center and then splits as a balanced tree along the length into eight taps, one for each
-eighth of the length. The run from the centre to each half's centre, a quarter of the core, is repeated at its
-middle, and the run to the centre has one stage fewer, so every tap keeps an even count of inverters. The
+eighth of the length (683 um of the 5,467 um core). The run from the centre to each half's centre, a quarter of
+the core (1,367 um), is repeated at its middle, and the run to the centre has one stage fewer, so every tap keeps an even count of inverters. The
 combinational cells between the registers and a divider gate's enable are placed beside that gate, since
 synthesis flattens them out of the divider's guide and the enable's budget is a fast period less the
 insertion. Leaf trees below the taps are built by the tree builder, bounded in skew and held to the

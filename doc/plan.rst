@@ -807,38 +807,54 @@ The estimate before synthesis was about 16,000 cells for each lane and 25,000 fo
 with about 14,000 flops. The first synthesis counts the cells, and ``LANES`` is then set within its range to
 come nearest 110,000 cells. Nothing is added to reach a size.
 
-The first full synthesis, at ``LANES`` = 4, gave 140,287 cells and 23,842 flops.
+The first full synthesis, at ``LANES`` = 4, gave 140,287 cells and 23,842 flops. A lane came to about 25,600
+cells, because every merge entry and window cell keeps its allocation time for the age rule, and because each
+cell leaving the window is compared with every row and column entry of its lane. ``LANES`` = 3 then came to
+about 114,700 cells, the nearest to 110,000, so the block was built with three lanes up to release 1.1.1.
+
+The register-group clock gates of release 1.1 took the hold multiplexers, and with them the multiplexer
+loops, out of the gated register groups. The same RTL gives 77,810 cells at ``LANES`` = 3 (synthesis report of
+release 1.1.1, whose sign-off counts 77,799) and 95,233 cells and 21,021 flops at ``LANES`` = 4 (run ``q1``).
+``LANES`` = 4, the top of its range, now comes nearest 110,000, and the block is built with it. The count stays
+13% under 110,000, so the plan's size is the four-lane count, about 95,000 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 17 17 16 16
 
    * - Unit
-     - Cells
-     - Flops
-     - Area (um2)
+     - Cells, first synthesis
+     - Flops, first synthesis
+     - Cells, ``q1``
+     - Flops, ``q1``
    * - ``fbc_lane``, each of four
      - 25,631
      - 3,938
-     - 396,376
+     - 17,571
+     - 3,717
    * - ``fbc_bank``, eight together
      - 26,422
      - 6,024
-     -
+     - 14,085
+     - 4,080
+   * - ``fbc_hash``
+     - 3,298
+     - 488
+     - 3,328
+     - 489
    * - every other unit together
-     - 11,341
-     - 2,066
-     -
+     - 8,043
+     - 1,578
+     - 7,536
+     - 1,584
    * - total
      - 140,287
      - 23,842
-     -
+     - 95,233
+     - 21,021
 
-A lane is larger than estimated because every merge entry and window cell keeps its allocation time for the
-age rule, and because each cell leaving the window is compared with every row and column entry of its lane.
-Each lane costs about 25,600 cells, so ``LANES`` = 3 comes to about 114,700 cells and ``LANES`` = 4 to
-140,300. The block is therefore built with ``LANES`` = 3, which is 4% over the plan's size of 110,000, and the
-lane rate is specified per lane as before. The run record of the first synthesis keeps the figures.
+The run records First full synthesis and the choice of LANES and Four-lane synthesis and outline keep the
+figures.
 
 Timing budgets
 ==============

@@ -1,7 +1,7 @@
 Marmot-FBC interface
 ====================
 
-Marmot-FBC takes fail records from its lanes (three in the delivered block), counts repeat fails on row and column lines in eight SRAM
+Marmot-FBC takes fail records from its lanes (four in the delivered block), counts repeat fails on row and column lines in eight SRAM
 counter banks, and sends a sparse list of fault records to the result DMA. A host programs the thresholds and
 reads the counters over AHB-Lite. This document gives everything that is visible at the ports and registers.
 Internal structure is in the plan (Marmot-FBC plan).
@@ -9,7 +9,7 @@ Internal structure is in the plan (Marmot-FBC plan).
 Ports
 -----
 
-``LANES`` is 3 in the delivered block, so k runs from 0 to 2. Every data input and output is registered at its pin.
+``LANES`` is 4 in the delivered block, so k runs from 0 to 3. Every data input and output is registered at its pin.
 
 .. list-table::
    :header-rows: 1

@@ -18,8 +18,14 @@ the same outline, pins and grid, with the register groups behind clock gates, an
 clock tree rebuilt (gate copies for clusters of at most 100 um, hand-built two-cell gated branches, trunks
 held to Metal5), and figures marked "release 1.1.1" come from ``make signoff`` on a clean clone of commit
 ``d3ebb96``, its own checks, and ``make revision-timing`` on its build. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
-earlier layout (flow of commit ``5f0c5be``) and are given only where they depend on the outline, the pins and
-the power grid, which the frozen floorplan keeps as they were.
+earlier three-lane layout (flow of commit ``5f0c5be``) and describe how the views were checked.
+
+The block now has four lanes (``LANES`` = 4), so its outline is larger, the north edge carries 66 more pins
+and the power grid has more straps. Figures marked "run q1" come from the four-lane netlist and its floorplan
+and placement with the flow of commit ``d80260b``, and the floorplan check on them. The four-lane block has not
+been signed off. The sections on insertion, IR drop, power, the timing models and the cell library revision
+still give release 1.1.1's figures, which were measured at three lanes on the old outline. Read them as
+release 1.1.1's, not as four-lane figures. They are replaced when the four-lane release is signed off.
 
 Outline and placement
 ---------------------
@@ -31,7 +37,11 @@ Outline and placement
    * - Item
      - Value
    * - Outline
-     - 5,391.2 x 1,361.9 um (``SIZE`` of the LEF), the die of the final layout (release 1.0)
+     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (run q1); release 1.1.1's was 5,391.2 x
+       1,361.9 um
+   * - Core
+     - 5,466.72 x 1,368.36 um, 10 um inside the outline on every side, 61.92% utilization at the floorplan
+       (run q1)
    * - Origin
      - the LEF's origin is the outline's lower-left corner
    * - GDS cell
@@ -70,12 +80,11 @@ rectangle on Metal3 on the west edge, with one side on the outline. The LEF give
      - Clock
      - Placement
    * - North
-     - ``lane_valid[k]``, ``lane_data[64k+63:64k]``, ``lane_ready[k]`` for k = 0 to 2
-     - 198
+     - ``lane_valid[k]``, ``lane_data[64k+63:64k]``, ``lane_ready[k]`` for k = 0 to 3
+     - 264
      - Metal4
      - ``clk_fast``
-     - lane 0 in gap 0, lane 2 in gap 3, lane 1 split over gaps 1 and 2 beside ``u_spillbuf`` (valid,
-       ready and data 31:0 in gap 1, data 63:32 in gap 2)
+     - lane k in gap k of the north strip, as in the table below
    * - South
      - ``res_valid``, ``res_data[63:0]``, ``res_ready``
      - 66
@@ -107,12 +116,40 @@ rectangle on Metal3 on the west edge, with one side on the outline. The LEF give
      - 4
      - Metal3
      -
-     - west end, 666 to 696 um from the south edge (views run)
+     - west end, 679 to 709 um from the south edge (run q1)
 
-That is 393 signal pins at ``LANES`` = 3 (release 1.0, views check). The closest pins stand 4.32 um apart on
-the south edge, 6.24 um on the north edge and 9.66 um on the west edge (views run). Every data input and
-output is registered at its pin inside the block, except that ``res_ready`` and the AHB address-phase inputs
-act on their pin registers' enables directly.
+That is 459 signal pins at ``LANES`` = 4, 264 on the north edge, 191 on the south edge and 4 on the west edge
+(run q1, floorplan check). Release 1.1.1 had 393 with three lanes. The pins stand 4.32 um apart on the south
+edge, 6.72 um on the north edge and 10.08 um on the west edge (run q1). Every data input and output is
+registered at its pin inside the block, except that ``res_ready`` and the AHB address-phase inputs act on their
+pin registers' enables directly.
+
+Each lane's 66 pins enter through its own gap between the SRAMs of the north strip, so your pattern-compare
+block should place lane k's drivers opposite gap k. Every gap is 485.1 um wide. The pin positions below are
+measured from the outline's west edge (run q1), and the LEF gives each pin exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Lane
+     - Gap
+     - Pins, from the west edge
+   * - 0
+     - 0, between ``u_rowbank0`` and ``u_rowbank1``
+     - 719 to 1,157 um
+   * - 1
+     - 1, between ``u_rowbank1`` and ``u_spillbuf``
+     - 1,890 to 2,328 um
+   * - 2
+     - 2, between ``u_spillbuf`` and ``u_rowbank2``
+     - 3,159 to 3,598 um
+   * - 3
+     - 3, between ``u_rowbank2`` and ``u_rowbank3``
+     - 4,330 to 4,768 um
+
+Within a gap the order is ``lane_valid[k]``, ``lane_data[64k]`` to ``lane_data[64k+63]`` and
+``lane_ready[k]``, from west to east.
 
 Supply pins and IR drop
 -----------------------
@@ -126,11 +163,11 @@ Supply pins and IR drop
      - Shapes
    * - ``VDD``
      - POWER
-     - 71 straps on TopMetal1, 2.2 um wide and 75.6 um apart, running north to south from 9.8 um to
-       1,352.1 um above the south edge (views run)
+     - 72 straps on TopMetal1, 2.2 um wide and 75.6 um apart, running north to south from 9.8 um to
+       1,378.6 um above the south edge (run q1)
    * - ``VSS``
      - GROUND
-     - 71 straps on TopMetal1, the same, placed between the ``VDD`` straps
+     - 73 straps on TopMetal1, the same, placed between and beside the ``VDD`` straps (run q1)
 
 The block has one supply (``VDD``, with the SRAM array supply joined inside) and one ground (``VSS``). Connect
 every TopMetal1 strap from your TopMetal2 grid, for example by a macro grid with ``add_pdn_connect`` between
@@ -139,7 +176,8 @@ TopMetal2 and TopMetal1.
 The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
 block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
 grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
-its TopMetal1 pins, and release 1.1.1 read 0.107% (1.28 mV) (release 1.1: 0.110%, release 1.0: 0.146%). The drop in your grid up to the straps, and the
+its TopMetal1 pins, and release 1.1.1 read 0.107% (1.28 mV) at three lanes (release 1.1: 0.110%, release 1.0:
+0.146%). The four-lane block has not been measured. The drop in your grid up to the straps, and the
 drop along each strap between the points where your grid feeds it, are not part of that figure and must fit
 in the rest of the chip's budget.
 
@@ -179,6 +217,9 @@ from its netlist and SPEF, in which case you read the block's SDC as it is.
 
 Insertion
 ~~~~~~~~~
+
+Every figure of this section is release 1.1.1's, measured at three lanes on its outline. The four-lane
+outline is 95 um longer, so its clock reaches farther, and the four-lane figures replace these at its release.
 
 The port budgets count from the mean clock arrival at the block's registers (SRAMs and clock gates left
 out), from the clock pin and with the block's own derates. Balance your clock tree so that the registers that
@@ -387,7 +428,8 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,074 flops in every chain (release 1.1.1, ``make scan-shift``)
+     - 1,313 or 1,314 flops, 21,021 in all, at four lanes (scan stitch of run q1, not yet checked by
+       ``make scan-shift``); 1,074 in every chain in release 1.1.1
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
        chains hold no lockup latches.
@@ -546,7 +588,7 @@ views-check on release 1.1.1".
 
    * - Corner
      - Window of the check
-     - Model minus flat, release 1.1.1 (676 port slacks)
+     - Model minus flat, release 1.1.1, three lanes (676 port slacks)
      - Models of release 1.0, derated on the instance
    * - slow_1p08V_125C
      - -0.010 to +0.010 ns
@@ -572,7 +614,8 @@ Cell library revision
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
-0.1.4 of the same cells, and the block's final layout does not meet timing on it. Timed flat with the flow's
+0.1.4 of the same cells, and release 1.1.1's final layout does not meet timing on it. The figures below are
+release 1.1.1's, at three lanes, and the four-lane layout has not been timed on revision 0.1.4. Timed flat with the flow's
 extraction and derates (``make revision-timing`` on release 1.1.1's final layout), setup in the functional
 mode at the slow corner reads -0.143 ns (0.1.3: +0.138 ns), hold at the fast corner -0.034 ns in both modes
 (+0.133 and +0.135 ns) and removal at the fast corner -0.003 ns (+0.143 ns); recovery passes (+0.147 ns).
@@ -596,25 +639,26 @@ Figures and their basis
      - Value
      - Basis
    * - Outline
-     - 5,391.2 x 1,361.9 um, release 1.0
-     - the final layout's die, frozen at the release figures
+     - 5,486.72 x 1,388.36 um, run q1
+     - sized at 62% and 4:1 from the four-lane netlist and frozen for the four-lane release
    * - Static IR drop
-     - 0.107% (1.28 mV), release 1.1.1
+     - 0.107% (1.28 mV), release 1.1.1, three lanes
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 165.1 mW on ``test=workload``, release 1.1.1 (release 1.1: 139.7 mW, release 1.0.1: 246.3 mW)
+     - 165.1 mW on ``test=workload``, release 1.1.1, three lanes (release 1.1: 139.7 mW, release 1.0.1:
+       246.3 mW)
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
    * - Clock insertion
      - see Insertion
-     - design target 2.6 ns against a limit of 3.0 ns at the slow corner; release 1.1.1 is within the limit
-       and misses the target, release 1.1 exceeded the limit
+     - design target 2.6 ns against a limit of 3.0 ns at the slow corner; release 1.1.1 (three lanes) is
+       within the limit and misses the target, release 1.1 exceeded the limit
    * - SRAM timing at the fast corner
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
    * - Port slack on the Liberty models
-     - within 0.010 ns of flat timing, release 1.1.1
+     - within 0.010 ns of flat timing, release 1.1.1, three lanes
      - fitted in the specification's port environment, checked against flat timing by the views check
    * - Pin halo
      - 10 um, recommendation

@@ -125,7 +125,7 @@ registered at its pin inside the block, except that ``res_ready`` and the AHB ad
 pin registers' enables directly.
 
 Each lane's 66 pins enter through its own gap between the SRAMs of the north strip, so your pattern-compare
-block should place lane k's drivers opposite gap k. Every gap is 485.1 um wide. The pin positions below are
+block should place lane k's drivers opposite gap k. Every gap is about 485 um wide. The pin positions below are
 measured from the outline's west edge (run q1), and the LEF gives each pin exactly.
 
 .. list-table::

@@ -501,11 +501,12 @@ cells inside the core and at least 40 um to its neighbours in a strip. A strip i
    * - North strip, macros R0, pins facing south
      - ``u_rowbank0``, gap 0, ``u_rowbank1``, gap 1, ``u_spillbuf``, gap 2, ``u_rowbank2``, gap 3,
        ``u_rowbank3``. The macros take 4 x 685.49 + 784.48 = 3,526.44 um, and the rest of the width is shared
-       equally by the four gaps, 485.1 um each. Lane k enters through gap k, one lane to a gap.
+       equally by the four gaps, 485.1 um each (484.7 to 485.2 um with the macros on the site grid). Lane k
+       enters through gap k, one lane to a gap.
    * - South strip, macros MX, pins facing north
      - ``u_colbank0``, ``u_colbank1``, ``u_listbank0``, center gap, ``u_listbank1``, ``u_colbank2``,
        ``u_colbank3``. The macros take 4,310.92 um. The center gap is aimed at 900 um, and the four spacings
-       share the rest, 64.0 um each, which leaves a center gap of 898.9 um on the site grid. The result, AHB,
+       share the rest, about 64 um each, which leaves a center gap of 898.9 um on the site grid. The result, AHB,
        fabric clock and reset, and scan chain pins enter through it.
    * - Middle band, 577.6 um
      - Bank pipelines along every SRAM's pin edge. Lane k over the full band height in its quarter of the

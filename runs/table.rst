@@ -279,3 +279,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0 (sign-off drc, lvs and routing pass)
      - 77,799 synthesized (sign-off's count), 131,352 placed
      - 58.95% floorplan (frozen outline)
+   * - ``q1`` (4 lanes; run record Four-lane synthesis and outline)
+     - RTL of ``65ff8bf``, flow of ``d80260b``
+     - routed GDS and ECO, floorplan check
+     - flow +0.339 (slow, func, a lane skid register)
+     - 0
+     - +0.134 (fast, func), +0.104 (fast, shift)
+     - none over capacity
+     - 0
+     - 95,233 synthesized, 21,021 flops
+     - 61.92% floorplan (four-lane outline)

@@ -485,8 +485,9 @@ the release is taken.
 
 The outline is frozen for the release. The floorplan check holds the utilization at the floorplan at 62%
 within a quarter of a point and the die at the frozen figure, so a netlist whose cells move the utilization by
-more than a quarter of a point needs a new outline. Release 1.1.1's three-lane outline (die 5,391.20 x 1,361.90 um, 7,342,275 um2) was
-sized before the clock gates of release 1.1 and stood at 58.95% on their netlist.
+more than a quarter of a point needs a new outline. Release 1.1.1's three-lane outline (die 5,391.20 x
+1,361.90 um, 7,342,275 um2) was sized before the clock gates of release 1.1 and stood at 58.95% on their
+netlist.
 
 The macros sit against the core edge, which is 10 um inside the die edge. Each keeps a 10 um halo free of
 cells inside the core and at least 40 um to its neighbours in a strip. A strip is therefore 385.37 + 10 =

@@ -4,8 +4,8 @@ Four-lane synthesis and outline
 The block was synthesized at ``LANES`` = 4 and given an outline of its own, in run ``q1``. The RTL was that of
 ``65ff8bf``, which sets ``LANES`` = 4 in the top and in the reference model and changes nothing else, the
 outline that of ``e570280``, and the flow that of ``d80260b``. Since release 1.1.1 the flow has changed only in
-the outline, a shared helper in the clock tree script and a comment in the route script, so ``q1`` runs the
-three-lane flow on the four-lane outline.
+the outline, a procedure of the clock tree script that two steps now call and a comment in the route script,
+so ``q1`` runs the three-lane flow on the four-lane outline.
 
 Why four lanes
 --------------

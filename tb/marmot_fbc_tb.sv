@@ -11,11 +11,17 @@ module marmot_fbc_tb;
   logic clk_fast = 0;
   logic hclk_free = 0;
   bit   hclk_from_fast = 0;
+  bit   fast_clock_held = 0;
   wire  hclk;
 
+  // Hold clk_fast low while fast_clock_held is set
   initial begin
     void'($value$plusargs("period_ns=%f", fast_period));
-    forever #(fast_period / 2.0) clk_fast = ~clk_fast;
+    forever begin
+      #(fast_period / 2.0);
+      if (clk_fast || !fast_clock_held)
+        clk_fast = ~clk_fast;
+    end
   end
 
   initial begin
@@ -1602,6 +1608,8 @@ module marmot_fbc_tb;
     endtask
 
     task automatic test_resets();
+      longint results_before;
+
       sweep_transfer_resets(1, 1);
 
       $display("[%0t] resets: core reset of 200 ns in mid-traffic", $time);
@@ -1676,6 +1684,52 @@ module marmot_fbc_tb;
       wait_core_ready("after a core reset in test mode");
       expect_reg(ADDR_ROW_THRESH, 77, "ROW_LINE_THRESH after a core reset in test mode");
       clear_irq();
+
+      // Reset the core in test mode with clk_fast stopped and records held at the blocked result port.
+      // With the synchronizer bypassed no clock edge falls inside this reset, so every flop that the
+      // reset clears must clear without one.
+      $display("[%0t] resets: core reset in test mode with clk_fast stopped", $time);
+      configure(ADDR_AGE, 64);
+      configure(ADDR_LIST_TIMEOUT, 4);
+      res_mode = RES_HOLD;
+      for (int i = 0; i < 8; i++)
+        push(i % LANES, 8'(50 + i % LANES), 16'(4000 + 64 * i), 8'(8 * i), 32'h1 << i);
+      wait_lanes_empty(2000, "cells before the stopped-clock reset");
+      fast_cycles(1000);
+      if (res_valid !== 1'b1)
+        fail("no record waiting at the blocked result port before the stopped-clock reset");
+
+      results_before = results_total;
+      @(negedge clk_fast);
+      stopped_clock_reset();
+      res_mode = RES_ALWAYS;
+
+      // Check that nothing from before the reset leaves the core
+      reload_model();
+      wait_core_ready("after the stopped-clock reset");
+      expect_reg(ADDR_AGE, 64, "AGE after the stopped-clock reset");
+      fast_cycles(2000);
+      if (results_total != results_before)
+        fail($sformatf("%0d records left the core after the stopped-clock reset", results_total - results_before));
+      check_stats("after the stopped-clock reset");
+      clear_irq();
+    endtask
+
+    // Stop clk_fast low after a falling edge, then pulse rst_n for its minimum time in test mode.
+    // The port checks are disarmed over the reset, because Verilator judges the held-record assertion
+    // at the next clock edge as if the reset between had never been. The first falling edge arms them.
+    task automatic stopped_clock_reset();
+      fast_clock_held = 1;
+      #(fast_period);
+      armed = 0;
+      set_test_pins(1, 0);
+      sb.core_reset();
+      #200;
+      set_test_pins(1, 1);
+      held_pending = 0;
+      #(fast_period);
+      fast_clock_held = 0;
+      quiet_until = fast_cycle + quiet_cycles;
     endtask
 
     // Words read back by the sweeps

@@ -1713,6 +1713,20 @@ module marmot_fbc_tb;
         fail($sformatf("%0d records left the core after the stopped-clock reset", results_total - results_before));
       check_stats("after the stopped-clock reset");
       clear_irq();
+
+      // Reset the core with clk_fast stopped in each cycle of a configuration transfer.
+      // Counts are not probed here, because the bank clock runs at every fast edge in test mode.
+      $display("[%0t] resets: stopped-clock resets during configuration transfers in test mode", $time);
+      for (int d = 0; d < 14; d++) begin
+        ahb_write(ADDR_ROW_THRESH, 32'(40 + d));
+        host.write(ADDR_ROW_THRESH, 32'(40 + d));
+        fast_cycles(d);
+        stopped_clock_reset();
+        reload_model();
+        wait_core_ready($sformatf("stopped-clock reset %0d cycles into a transfer", d));
+        expect_reg(ADDR_ROW_THRESH, 40 + d, "threshold after a stopped-clock reset");
+      end
+      clear_irq();
     endtask
 
     // Stop clk_fast low after a falling edge, then pulse rst_n for its minimum time in test mode.

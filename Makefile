@@ -91,13 +91,13 @@ $(STAMPS)/cts: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/3_place.odb flow/cts.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/route: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/route.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/finish: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/5_route.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/eco: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/6_final.odb flow/eco.tcl flow/eco.mk flow/final_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/6_final.odb flow/eco.tcl flow/clock_trunks.tcl flow/eco.mk flow/final_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb

@@ -223,3 +223,317 @@ proc sinks_of {net} {
   }
   return $found
 }
+
+# Trunk stage nets, without the tap nets, which run into the leaf trees and are left to the router
+proc trunk_stage_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[regexp {^clk_(fast|bank|list)_trunk_} $name] && ![regexp {_tap[0-7]_net$} $name]} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "clock trunks: no trunk stage nets"
+  }
+  return $nets
+}
+
+# Pin shapes of an instance terminal on one layer, in the block's coordinates
+proc pin_boxes {iterm layer_name} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      switch $orient {
+        R0 {}
+        MX {lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1}
+        MY {lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1}
+        R180 {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        default {
+          error "clock trunks: [$inst getName] has orientation $orient"
+        }
+      }
+      lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  return $boxes
+}
+
+# Place of the via stack on a trunk cell pin: the middle of the Metal1 shape that holds a Via1 closest to
+# the middle of the row
+proc trunk_pin_point {iterm} {
+  set inst [$iterm getInst]
+  set middle [expr {[lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight] / 2}]
+  set best ""
+  foreach box [pin_boxes $iterm Metal1] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 < 290 || $y1 - $y0 < 210} {
+      continue
+    }
+    set y [expr {min(max($middle, $y0 + 105), $y1 - 105) / 5 * 5}]
+    set offset [expr {abs($y - $middle)}]
+    if {$best eq "" || $offset < [lindex $best 0]} {
+      set best [list $offset [expr {($x0 + $x1) / 10 * 5}] $y]
+    }
+  }
+  if {$best eq ""} {
+    error "clock trunks: no place for a via on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lrange $best 1 end]
+}
+
+# Shapes of the grid on Metal4 and Metal5 between two heights, and the Metal5 straps
+proc trunk_grid_shapes {low high} {
+  set shapes [dict create Metal4 {} Metal5 {} strap {}]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [regexp {^clk_} [$net getName]]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box yMax] < $low || [$box yMin] > $high} {
+          continue
+        }
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+            if {[dict exists $shapes $layer]} {
+              dict lappend shapes $layer $rect
+            }
+          }
+        } elseif {[dict exists $shapes [[$box getTechLayer] getName]]} {
+          dict lappend shapes [[$box getTechLayer] getName] $rect
+          if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMax] - [$box xMin] > 100000} {
+            dict lappend shapes strap $rect
+          }
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc boxes_meet_any {rects boxes gap} {
+  foreach rect $rects {
+    if {[boxes_meet $rect $boxes $gap]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc boxes_meet {rect boxes gap} {
+  lassign $rect x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x1 + $gap && $bx1 > $x0 - $gap && $by0 < $y1 + $gap && $by1 > $y0 - $gap} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Metal4 from a pin's stack to its track
+proc trunk_jog {x y track} {
+  return [list [expr {$x - 105}] [expr {min($y - 360, $track - 145)}] [expr {$x + 105}] \
+    [expr {max($y + 360, $track + 145)}]]
+}
+
+# Lay out every trunk stage on a track of its own
+# The stages of one clock fold back over each other along the band (the run to the centre passes over the
+# half and quarter runs), so each stage is given the free track nearest to its driver's row, longest stages
+# first. The tracks lie at the middle of the rows, 1 um clear of the rail via stacks, and never in a row
+# that holds a Metal5 strap. A pin reaches its track by a stack of single cuts to Metal4 and a Metal4 jog,
+# and a track is passed over where the jog would come near the grid's via stacks or another stage's jog.
+# The vias with stretched pads give Metal2 to Metal4 their minimum area.
+set trunk_vias_up {Via1_XY_s Via2_YX_s Via3_XY_s}
+proc trunk_layout {} {
+  set block [ord::get_db_block]
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_(fast|bank|list)_trunk_} [$inst getName]]} {
+      lappend ys [lindex [$inst getLocation] 1]
+      set row_height [[$inst getMaster] getHeight]
+    }
+  }
+  set low [expr {[tcl::mathfunc::min {*}$ys] - 10 * $row_height}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] + 11 * $row_height}]
+  set grid [trunk_grid_shapes $low $high]
+  set core [$block getCoreArea]
+
+  set nets {}
+  foreach net [trunk_stage_nets] {
+    set half [expr {[trunk_width $net] / 2}]
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [concat [trunk_pin_point $iterm] [list $iterm]]
+    }
+    set points [lsort -integer -index 0 $points]
+    set x0 [expr {[lindex $points 0 0] - $half}]
+    set x1 [expr {[lindex $points end 0] + $half}]
+    set driver [[$net getFirstOutput] getInst]
+    set home [expr {[lindex [$driver getLocation] 1] + $row_height / 2}]
+    lappend nets [list [expr {$x1 - $x0}] [$net getName] $net $points $x0 $x1 $half $home]
+  }
+
+  set tracks {}
+  for {set y [expr {[tcl::mathfunc::min {*}$ys] - 9 * $row_height}]} {$y <= [tcl::mathfunc::max {*}$ys] + 9 * $row_height} \
+      {incr y $row_height} {
+    set middle [expr {$y + $row_height / 2}]
+    if {![boxes_meet [list [$core xMin] [expr {$middle - 400}] [$core xMax] [expr {$middle + 400}]] [dict get $grid strap] 420]} {
+      lappend tracks $middle
+    }
+  }
+
+  # Tracks that each stage could take alone, and the stages with the fewest go first
+  set ranked {}
+  foreach record $nets {
+    lassign $record length name net points x0 x1 half home
+    set usable {}
+    foreach track [lsort -integer -index 1 [lmap track $tracks {list $track [expr {abs($track - $home)}]}]] {
+      set track [lindex $track 0]
+      if {[boxes_meet [list $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]] [dict get $grid Metal5] 420]} {
+        continue
+      }
+      set clear 1
+      foreach point $points {
+        if {[boxes_meet [trunk_jog {*}[lrange $point 0 1] $track] [dict get $grid Metal4] 300]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend usable $track
+      }
+    }
+    lappend ranked [list [llength $usable] [expr {-$length}] $name $net $points $x0 $x1 $half $usable]
+  }
+
+  set taken [dict create]
+  set jogs {}
+  set layout {}
+  foreach record [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ranked]]] {
+    lassign $record count length name net points x0 x1 half usable
+    set chosen ""
+    foreach track $usable {
+      set wire [list $x0 [expr {$track - $half}] $x1 [expr {$track + $half}]]
+      if {[dict exists $taken $track] && [boxes_meet $wire [dict get $taken $track] 420]} {
+        continue
+      }
+      set own_jogs [lmap point $points {trunk_jog {*}[lrange $point 0 1] $track}]
+      if {![boxes_meet_any $own_jogs $jogs 300]} {
+        set chosen $track
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "clock trunks: no free track for $name ($count tracks clear of the grid)"
+    }
+    dict lappend taken $chosen $wire
+    set jogs [concat $jogs $own_jogs]
+    lappend layout [list $net $chosen $points $x0 $x1 $half]
+  }
+  return $layout
+}
+
+# Hold the trunk stages as special wires while the router works
+# The router keeps set_net_routing only in part and reroutes the trunks in the ECO rounds, and a wire with
+# status FIXED stalls it, so each stage is drawn as special wiring, which the router routes around and never
+# touches. release_trunk_wires gives it back as ordinary routed wiring, which extraction reads.
+proc hold_trunk_wires {} {
+  set tech [ord::get_db_tech]
+  set metal4 [$tech findLayer Metal4]
+  set metal5 [$tech findLayer Metal5]
+  set via4 [$tech findVia Via4_YX]
+  set tracks [dict create]
+  foreach record [trunk_layout] {
+    lassign $record net track points x0 x1 half
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $metal5 $x0 [expr {$track - $half}] $x1 [expr {$track + $half}] NONE
+    foreach point $points {
+      lassign $point x y
+      odb::dbSBox_create $swire $via4 $x $track NONE
+      odb::dbSBox_create $swire $metal4 [expr {$x - 100}] [expr {min($y, $track) - 100}] [expr {$x + 100}] \
+        [expr {max($y, $track) + 100}] NONE
+      foreach via $::trunk_vias_up {
+        odb::dbSBox_create $swire [$tech findVia $via] $x $y NONE
+      }
+    }
+    dict incr tracks $track
+  }
+  puts "clock trunks: [dict size $tracks] tracks, [tcl::mathop::+ {*}[dict values $tracks]] trunk stages drawn and held"
+}
+
+# Give the held trunk stages back as ordinary routed wires of the same shapes
+proc release_trunk_wires {} {
+  set tech [ord::get_db_tech]
+  set metal5 [$tech findLayer Metal5]
+  set via4 [$tech findVia Via4_YX]
+  set vias_down {}
+  foreach via [lreverse $::trunk_vias_up] {
+    lappend vias_down [$tech findVia $via]
+  }
+  set released 0
+  foreach record [trunk_layout] {
+    lassign $record net track points
+    if {![$net isSpecial]} {
+      error "clock trunks: [$net getName] was not held"
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $metal5 ROUTED [[$net getNonDefaultRule] getLayerRule $metal5]
+    set junctions {}
+    foreach point $points {
+      lappend junctions [$encoder addPoint [lindex $point 0] $track]
+    }
+    foreach point $points junction $junctions {
+      lassign $point x y iterm
+      $encoder newPath $junction ROUTED
+      $encoder addTechVia $via4
+      $encoder addPoint $x $y
+      foreach via $vias_down {
+        $encoder addTechVia $via
+      }
+      $encoder addITerm $iterm
+    }
+    $encoder end
+    incr released
+  }
+  puts "clock trunks: $released trunk stages given back as routed wires"
+}
+
+# Width of a trunk wire on Metal5, from its non-default rule
+proc trunk_width {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    error "clock trunks: [$net getName] has lost the trunk rule"
+  }
+  return [[$rule getLayerRule [[ord::get_db_tech] findLayer Metal5]] getWidth]
+}

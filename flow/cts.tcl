@@ -106,8 +106,87 @@ foreach net $trunk_nets {
 }
 puts "clock trunks: $ruled nets on the trunk rule above the taps"
 
-# Legalize the trunk buffers and hold them in place
+# Fix the trunk cells on their clock's row before the other cells are legalized
+# Each trunk stage is drawn at routing as a straight Metal5 wire, and its pins reach it through Metal4
+# jogs across the rows, so no trunk cell may be moved by legalizing. The trunks of clk_bank and clk_list
+# stand 30 and 60 um east of clk_fast's from the first repeater on, so that no jog runs into another
+# clock's pins (the gate buffer and root stay beside their weak gate), and a cell is moved
+# east, a site at a time, past any other trunk cell and until its pins are 2 um clear of the TopMetal1
+# straps, under which the rail via stacks would block the jogs.
 set step [clock milliseconds]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set strap_xs {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend strap_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+if {[llength $strap_xs] == 0} {
+  error "clock trunks: no TopMetal1 strap in the grid"
+}
+proc trunk_pins_clear {inst strap_xs} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set x [lindex [trunk_pin_point $iterm] 0]
+    foreach strap_x $strap_xs {
+      if {abs($x - $strap_x) < 2000} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set fixed_trunk_cells {}
+foreach inst $trunk_buffers {
+  if {![regexp {^clk_(fast|bank|list)_trunk_} [$inst getName] -> clock_name]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![regexp {_(gate_buffer|root)$} [$inst getName]]} {
+    set x [expr {$x + [lsearch {fast bank list} $clock_name] * [dbu 30.0]}]
+  }
+  set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_width) * $site_width}]
+  set width [[$inst getMaster] getWidth]
+  set row_orient ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+      set row_orient [$row getOrient]
+      break
+    }
+  }
+  if {$row_orient eq ""} {
+    error "clock trunks: no row holds [$inst getName] at ([microns $x], [microns $y]) um"
+  }
+  $inst setOrient $row_orient
+  set placed 0
+  while {!$placed} {
+    set placed 1
+    foreach other $fixed_trunk_cells {
+      lassign [$other getLocation] other_x other_y
+      set other_end [expr {$other_x + [[$other getMaster] getWidth]}]
+      if {$other_y == $y && $x < $other_end && $other_x < $x + $width} {
+        set x $other_end
+        set placed 0
+      }
+    }
+    $inst setLocation $x $y
+    if {$placed && ![trunk_pins_clear $inst $strap_xs]} {
+      incr x $site_width
+      set placed 0
+    }
+  }
+  $inst setPlacementStatus FIRM
+  lappend fixed_trunk_cells $inst
+}
+
+# Legalize the other trunk buffers and hold them in place
 detailed_placement
 foreach inst $trunk_buffers {
   $inst setPlacementStatus FIRM

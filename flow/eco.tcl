@@ -5,6 +5,7 @@ set output $::env(ECO_OUTPUT)
 set repair $::env(ECO_REPAIR)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clock_trunks.tcl
 set start [clock milliseconds]
 set block [ord::get_db_block]
 puts "eco: $input to $output, $repair repair at [join $corners { and }], constraints [file tail $sdc]"
@@ -115,7 +116,12 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# Hold the drawn clock trunks while the router works
+# The ECO rounds route the whole layout again in detail, and the router would otherwise reroute the trunks.
+hold_trunk_wires
 detailed_route -output_drc $build/reports/${output}_drc.rpt -or_seed 1 -verbose 1
+release_trunk_wires
 check_antennas -report_file $build/reports/${output}_antennas.rpt
 report_unrouted
 report_step_time "route" $step

@@ -5,12 +5,11 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set start [clock milliseconds]
 
-# Hold each clock trunk stage to Metal5 and to about its straight length
-# Left to Metal4 and Metal5, the router wove the trunks between the rail via stacks under the TopMetal1
-# straps, with a Metal4 jog about every 37 um, and the two 20 ohm cuts of each jog gave a stage of 825 um
-# about 1,300 ohm. The router keeps this only in part (DRT-9860 names the nets that still leave Metal5), but
-# on the release placement it took the trunks' wire resistance down by 11 to 21% and the latest bank
-# register 0.19 ns earlier. The tap nets, which run north and south into their leaf trees, keep Metal4.
+source $flow_dir/clock_trunks.tcl
+
+# Keep the global routes of the clock trunk stages on Metal5
+# The stages are drawn before detailed routing, so their global routes only hold the room and price the
+# wires for the repairs below. The tap nets, which run north and south into their leaf trees, keep Metal4.
 proc hold_trunk_routes {} {
   set held 0
   foreach net [[ord::get_db_block] getNets] {
@@ -70,9 +69,11 @@ detailed_placement
 check_placement
 report_step_time "antenna repair" $step
 
-# Route in detail
+# Draw the trunk stages, route the other nets in detail, and give the trunks back as routed wires
 set step [clock milliseconds]
+hold_trunk_wires
 detailed_route -output_drc $build/reports/5_route_drc.rpt -or_seed 1 -verbose 1
+release_trunk_wires
 report_step_time "detailed route" $step
 
 # Check antennas on the routed nets

@@ -280,7 +280,15 @@ clock-report: $(FINAL).odb
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(DFT)/signoff_coverage
 
-.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report coverage
+# Show the clock report failing on a layout in which one trunk stage has lost its wire
+TRUNK_DEMO_NET := clk_fast_trunk_centre_1_net
+clock-report-demo: $(FINAL).odb
+	awk '/^    - $(TRUNK_DEMO_NET) /{net=1} net && /^      (\+ ROUTED|NEW) /{if (/;$$/) {print "      ;"; net=0} next} {print} net && /;$$/{net=0}' \
+		$(FINAL).def > $(BUILD)/trunk_bad.def
+	! LAYOUT=$(abspath $(BUILD)/trunk_bad.def) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_report_demo.log 2>&1
+	grep "clock trunk wires: $(TRUNK_DEMO_NET) has no extracted wire" $(LOGS)/clock_report_demo.log
+
+.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo coverage
 
 # Power of a sign-off run by group and unit, and the load duty of the register groups on the workload
 POWER_RUN := build/signoff/$(DESIGN)

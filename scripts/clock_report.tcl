@@ -138,6 +138,144 @@ switch $parasitics {
 }
 puts "clock report: parasitics by $parasitics"
 
+# Report the extracted wire of every clock trunk net
+# R is the sum of the net's extracted resistors, cuts included, and C its total capacitance at the corner.
+# Lengths are centre lines of the routed segments, without the router's patches. The wire delay runs from
+# the driver pin to the latest load pin, late rising edges.
+proc pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc trunk_wire_delay {net} {
+  set driver [pin_arrival [$net getFirstOutput]]
+  set latest $driver
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  return [expr {$latest - $driver}]
+}
+
+proc trunk_wire_figures {wire} {
+  set lengths [dict create]
+  set vias 0
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      incr vias
+      continue
+    }
+    if {[$shapes isPatch]} {
+      continue
+    }
+    set dx [expr {[$shape xMax] - [$shape xMin]}]
+    set dy [expr {[$shape yMax] - [$shape yMin]}]
+    dict incr lengths [[$shape getTechLayer] getName] [expr {max($dx, $dy) - min($dx, $dy)}]
+  }
+  return [list $lengths $vias]
+}
+
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_(fast|bank|list)_trunk_} [$net getName]]} {
+    lappend trunk_nets $net
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  puts "clock trunk wires: no clock trunk net in the layout"
+  incr failures
+} elseif {$parasitics ne "extract"} {
+  puts "clock trunk wires: no extracted wires with parasitics by $parasitics"
+  incr failures
+} else {
+  set map_start [string first "*NAME_MAP" $text]
+  set map_end [string first "*D_NET" $text]
+  set spef_names [dict create]
+  foreach {line index name} [regexp -all -line -inline {^\*(\d+) (clk_(?:fast|bank|list)_trunk_\S+)$} \
+      [string range $text $map_start $map_end]] {
+    dict set spef_names $name $index
+  }
+  set scale [dict get $rc_scale $corner]
+  puts "clock trunk wires ($corner): R sums the extracted resistors, cuts included"
+  puts [format "%-34s %-5s %9s %9s %9s %5s %9s %8s %8s" net kind "length um" "Metal5 um" "other um" vias "R ohm" "C pF" \
+    "wire ns"]
+  set totals [dict create]
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trunk_nets] {
+    set name [$net getName]
+    regexp {^(clk_(?:fast|bank|list))_trunk_} $name -> clock
+    set kind [expr {[regexp {_tap[0-7]_net$} $name] ? "tap" : "stage"}]
+    if {[$net getWire] eq "NULL" || ![dict exists $spef_names $name]} {
+      puts "clock trunk wires: $name has no extracted wire"
+      incr failures
+      continue
+    }
+    set start [string first "*D_NET *[dict get $spef_names $name] " $text]
+    set end [string first "*END" $text $start]
+    set section [string range $text $start $end]
+    if {$start < 0 || $end < 0 || ![regexp {^\*D_NET \S+ (\S+)} $section -> capacitance] ||
+        [set res_start [string first "*RES" $section]] < 0} {
+      puts "clock trunk wires: cannot read the extracted wire of $name"
+      incr failures
+      continue
+    }
+    set resistance 0.0
+    set resistors 0
+    foreach line [split [string range $section [expr {$res_start + 4}] end] "\n"] {
+      if {[regexp {^\d+ \S+ \S+ (\S+)} $line -> ohms]} {
+        set resistance [expr {$resistance + $ohms}]
+        incr resistors
+      }
+    }
+    if {$resistors == 0} {
+      puts "clock trunk wires: $name has no resistor in its extracted wire"
+      incr failures
+      continue
+    }
+    lassign [trunk_wire_figures [$net getWire]] lengths vias
+    set length 0
+    dict for {layer value} $lengths {
+      incr length $value
+    }
+    set metal5 [expr {[dict exists $lengths Metal5] ? [dict get $lengths Metal5] : 0}]
+    set capacitance [expr {$capacitance * $scale}]
+    puts [format "%-34s %-5s %9.1f %9.1f %9.1f %5d %9.1f %8.4f %8.3f" $name $kind [microns $length] [microns $metal5] \
+      [microns [expr {$length - $metal5}]] $vias $resistance $capacitance [trunk_wire_delay $net]]
+    foreach key [list "$clock $kind" "$clock all"] {
+      dict incr totals "$key nets"
+      foreach {field value} [list length [microns $length] resistance $resistance capacitance $capacitance] {
+        dict set totals "$key $field" [expr {([dict exists $totals "$key $field"] ? [dict get $totals "$key $field"] : 0) + $value}]
+      }
+    }
+  }
+  foreach clock $synchronous_clocks {
+    set tap_arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp "^${clock}_trunk_tap\[0-7\]\$" [$inst getName]]} {
+        lappend tap_arrivals [pin_arrival [$inst findITerm Y]]
+      }
+    }
+    if {[llength $tap_arrivals] == 0} {
+      puts "clock trunk wires: $clock has no tap inverter"
+      incr failures
+    } else {
+      puts [format "%s trunk, tap inverter outputs: %d, arrival %.3f to %.3f ns" $clock [llength $tap_arrivals] \
+        [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
+    }
+    foreach kind {stage tap all} {
+      if {![dict exists $totals "$clock $kind nets"]} {
+        continue
+      }
+      puts [format "%s trunk, %-5s %2d nets: length %7.1f um, R %7.1f ohm, C %.4f pF" $clock $kind \
+        [dict get $totals "$clock $kind nets"] [dict get $totals "$clock $kind length"] \
+        [dict get $totals "$clock $kind resistance"] [dict get $totals "$clock $kind capacitance"]]
+    }
+  }
+}
+
 # Sort the register clock pins by clock
 # Clock gates are part of the tree, not its sinks. Arrivals are the timer's late ones, rising edge,
 # with the derates of the constraints. Skew compares late with late, so it holds no OCV term.

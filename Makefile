@@ -407,7 +407,7 @@ revision-demo: | $(LOGS)
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
+OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo \
 	views-check views-check-demo views-check-models-demo
 
 signoff: views

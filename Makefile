@@ -91,13 +91,13 @@ $(STAMPS)/cts: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/3_place.odb flow/cts.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/route: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/4_cts.odb flow/route.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/finish: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/5_route.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/eco: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/6_final.odb flow/eco.tcl flow/eco.mk flow/final_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/6_final.odb flow/eco.tcl flow/clock_trunks.tcl flow/eco.mk flow/final_timing.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb
@@ -280,7 +280,15 @@ clock-report: $(FINAL).odb
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(DFT)/signoff_coverage
 
-.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report coverage
+# Show the clock report failing on a layout in which one trunk stage has lost its wire
+TRUNK_DEMO_NET := clk_fast_trunk_centre_1_net
+clock-report-demo: $(FINAL).odb
+	awk '/^    - $(TRUNK_DEMO_NET) /{net=1} net && /^      (\+ ROUTED|NEW) /{if (/;$$/) {print "      ;"; net=0} next} {print} net && /;$$/{net=0}' \
+		$(FINAL).def > $(BUILD)/trunk_bad.def
+	! LAYOUT=$(abspath $(BUILD)/trunk_bad.def) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_report_demo.log 2>&1
+	grep "clock trunk wires: $(TRUNK_DEMO_NET) has no extracted wire" $(LOGS)/clock_report_demo.log
+
+.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo coverage
 
 # Power of a sign-off run by group and unit, and the load duty of the register groups on the workload
 POWER_RUN := build/signoff/$(DESIGN)
@@ -399,7 +407,7 @@ revision-demo: | $(LOGS)
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
+OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo \
 	views-check views-check-demo views-check-models-demo
 
 signoff: views

@@ -537,6 +537,22 @@ insertion. Leaf trees below the taps are built by the tree builder, bounded in s
 Liberty fanout limit of 8. A clock without sinks near a tap is padded at its root so that its insertion
 matches the others.
 
+The trunk wires are drawn by the flow, not chosen by the router. Each trunk stage is one straight Metal5 wire
+on a track of its own at the middle of a row, in a row without a Metal5 strap and 1 um clear of the rail via
+stacks under the TopMetal1 straps, where a routed trunk used to jog through Metal4. A trunk cell's pins reach
+the track through a stack of single cuts and a short Metal4 jog. The trunks of ``clk_bank`` and ``clk_list``
+stand 30 and 60 um east of ``clk_fast``'s from the first repeater on, so that the pin stacks of different
+clocks never meet, and each trunk cell is moved clear of the TopMetal1 straps. A stage folds back over others
+of its clock along the band, so the 44 stages need about 15 tracks, which the band's 577.6 um height holds
+many times over. The stages are held as special wiring while the router works, in the routing stage and in
+each ECO round, and then return to ordinary routed wires, so that extraction and sign-off time them like any
+other net. The clock report gives every stage's extracted length, cuts, resistance and wire delay.
+
+The kit's extraction rules give Metal5 one width, so a wire four times as wide is priced as one of minimum
+width (0.44 ohm/um, 387 ohm for an 880 um stage, and about 80 ohm for each pin's via stack). The trunk rule's
+width therefore buys no resistance that the flow or sign-off can see, and the insertion is bounded by the
+tap trees and their padding more than by the trunks.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25

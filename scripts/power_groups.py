@@ -132,7 +132,7 @@ def main():
     for group in names:
         print(f"{group:<16} {1000 * groups[group]:9.3f}")
     print(f"{'total':<16} {1000 * sum(groups.values()):9.3f}")
-    for title, table in (("unit", units), ("lane part, three lanes", parts)):
+    for title, table in (("unit", units), ("lane part, all lanes", parts)):
         print()
         print(f"{title:<30}" + "".join(f" {n:>14}" for n in names) + f" {'total':>9}")
         for key in sorted(table, key=lambda k: -sum(table[k].values())):

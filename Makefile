@@ -26,7 +26,7 @@ endif
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
-STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl spare_cells.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
 FINAL := $(BUILD)/7_eco
 FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
 STAMP := flow/stamp.sh
@@ -85,7 +85,7 @@ $(STAMPS)/floorplan: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/place: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/2_floorplan.odb flow/place.tcl flow/spare_cells.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/cts: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/3_place.odb flow/cts.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)

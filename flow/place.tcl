@@ -97,6 +97,9 @@ foreach inst [concat $west_cells $scan_port_buffers] {
 }
 report_step_time "incremental placement" $step
 
+# Add the spare cells for metal-only ECOs, out of the chains
+source $flow_dir/spare_cells.tcl
+
 # Repair slew, load and fanout
 set step [clock milliseconds]
 # Keep 80% of each capacitance limit in hand, which allows a drive-1 cell 60 fF.
@@ -116,6 +119,7 @@ report_step_time "detailed placement" $step
 # Report area and timing
 estimate_parasitics -placement
 report_design_area
+report_spare_totals placed
 report_clock_slack placed
 report_hold_slack placed
 report_tns

@@ -24,6 +24,8 @@ WEST_PORTS = ["clk_fast", "rst_n", "test_mode", "scan_en"]
 SOUTH_PREFIXES = ["res_", "ahb_", "scan_in", "scan_out"]
 SOUTH_PORTS = ["hclk"]
 SCAN_MASTER = re.compile(r"^sg13g2_sdf")
+# The flow's spare flops, which stay out of the chains until an ECO uses one
+SPARE_FLOP = re.compile(r"^spare_\w+_flop$")
 BUFFER_MASTER = re.compile(r"^sg13g2_buf_")
 INVERTER_MASTER = re.compile(r"^sg13g2_inv_")
 SYNCHRONIZER = re.compile(r"(^|\.)u_\w*sync\w*(\[\d+\])?\.")
@@ -317,17 +319,23 @@ def check_chains(report, placed, chains_file):
     report.item("chain count", len(chains) == ports and ports > 0, f"{len(chains)} chains, {ports} scan_in ports")
     lengths = [len(c) for c in chains.values()]
     report.item("chain balance", lengths and max(lengths) - min(lengths) <= 1, f"{min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops")
+    pin_net = {}
+    for net_name, net in placed["nets"].items():
+        for term in net["terms"]:
+            pin_net[term] = net_name
     scan_flops = {n for n, c in placed["components"].items() if SCAN_MASTER.match(c["master"])}
+
+    # Set aside spare flops, named as spares and with both outputs open
+    # A flop that only carries a spare's name still has to be in a chain.
+    spares = {n for n in scan_flops if SPARE_FLOP.match(n) and (n, "Q") not in pin_net and (n, "Q_N") not in pin_net}
+    scan_flops -= spares
     listed = [name for chain in chains.values() for _, name in chain]
     missing = scan_flops - set(listed)
     repeated = len(listed) - len(set(listed))
     strangers = set(listed) - scan_flops
     report.item("every scan flop in one chain", not missing and not repeated and not strangers,
-                f"{len(scan_flops)} scan flops, {len(missing)} missing, {repeated} repeated, {len(strangers)} not scan flops")
-    pin_net = {}
-    for net_name, net in placed["nets"].items():
-        for term in net["terms"]:
-            pin_net[term] = net_name
+                f"{len(scan_flops)} scan flops, {len(missing)} missing, {repeated} repeated, {len(strangers)} not scan flops"
+                f" ({len(spares)} spare flops with open outputs set aside)")
     def downstream(net_name):
         return follow(placed, pin_net, net_name)
 

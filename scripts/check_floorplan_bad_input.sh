@@ -60,9 +60,16 @@ awk '/^COMPONENTS /{inside = 1} /^END COMPONENTS/{inside = 0} inside && /^ *- / 
     "$build/2_floorplan.def" > "$work/sparse.def"
 expect_fail "netlist off the sized utilization" "utilization at the floorplan" "$work/sparse.def" "$build/3_place.def" "$build/scan_chains.txt"
 
-# Drop one flop from the chain order
+# Drop one flop that is no spare from the chain order
 grep -v '^0 5 ' "$build/scan_chains.txt" > "$work/short_chains.txt"
 expect_fail "flop left out" "every scan flop" "$build/2_floorplan.def" "$build/3_place.def" "$work/short_chains.txt"
+
+# Give the dropped flop a spare's name as well
+# Its outputs are still wired, so the check must not take it for a spare.
+flop=$(awk '$1 == 0 && $2 == 5 {print $3}' "$build/scan_chains.txt")
+python3 -c 'import sys; text = open(sys.argv[1]).read(); open(sys.argv[2], "w").write(text.replace(sys.argv[3], "spare_west_9_flop"))' \
+    "$build/3_place.def" "$work/renamed.def" "$flop"
+expect_fail "flop named as a spare" "every scan flop" "$build/2_floorplan.def" "$work/renamed.def" "$work/short_chains.txt"
 
 # Give a missing chain order
 expect_fail "no chain order" "input" "$build/2_floorplan.def" "$build/3_place.def" "$work/none.txt"

@@ -13,6 +13,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 SCAN_CELL = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+# The flow's spare flops, which stay out of the chains until an ECO uses one
+SPARE_FLOP = re.compile(r"^spare_\w+_flop$")
+WIRED_OUTPUT = re.compile(r"\.(Q|Q_N)\(\s*[^\s)]")
 RESULT_LINE = re.compile(r"^chain\s+(\d+): length (\d+), measured (-?\d+), (.*)(PASS|FAIL)$")
 BREAK_LINE = re.compile(r"^scan probe: chain (\d+) breaks at position (\d+) \((.*)\)$")
 
@@ -176,10 +179,20 @@ def run(args):
     if port_width(text, "output", "scan_out") != chain_count:
         raise CheckError("scan_in and scan_out differ in width")
     lanes = port_width(text, "output", "lane_ready")
-    scan_flops = {match.group(2).lstrip("\\") for match in SCAN_CELL.finditer(text)}
+    # Set aside spare flops, named as spares and with both outputs open
+    scan_flops = set()
+    spares = set()
+    for match in SCAN_CELL.finditer(text):
+        name = match.group(2).lstrip("\\")
+        end = text.index(");", match.end())
+        if SPARE_FLOP.match(name) and not WIRED_OUTPUT.search(text, match.end(), end):
+            spares.add(name)
+        else:
+            scan_flops.add(name)
     chains = read_chains(args.chains)
     check_chain_file(chains, scan_flops, chain_count)
-    print(f"scan shift: {len(scan_flops)} scan flops in {chain_count} chains, {lanes} lanes")
+    print(f"scan shift: {len(scan_flops)} scan flops in {chain_count} chains, {lanes} lanes, "
+          f"{len(spares)} spare flops with open outputs left out")
 
     # Break the copy for the demonstration
     netlist = os.path.abspath(args.netlist)

@@ -502,8 +502,95 @@ The block has 393 signal pins at ``LANES`` = 3: three lanes of 66, the result po
 four clock and reset pins and 34 test pins. Placement guides follow the table and are not fences. Macros, pins and guides are
 placed by scripts that find their objects by query, so they follow a change of ``LANES`` or of the outline.
 
-Clock structure
-===============
+Spare cells
+-----------
+
+A released block is mended by metal-only ECOs, which can only rewire cells that are already placed. Placement
+therefore adds groups of spare cells over every unit's region, after the scan stitch and before repair. A
+group holds the cells below. Every input is tied low and every output is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_1``
+     - 1 each
+     - gates for a changed condition
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1 each
+     - an inversion, or a repeater on a rerouted net
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a register
+   * - ``sg13g2_tielo``
+     - 2
+     - the ties, 8 inputs on each
+
+The flop is the block's own scan flop with reset, so a register that an ECO adds can join a chain and the
+reset by metal alone. Its clock and reset are tied low with its other inputs. It then holds 0, is no clock
+sink and gives the timer no clock pin and no reset arc to check. Spare flops stay out of the scan chains,
+because they have no function until an ECO uses one. The floorplan check and the scan-shift check set aside
+exactly the flops whose names end in ``_flop`` under the ``spare_`` prefix and whose outputs are open. Each
+tie cell drives at most 8 pins, the fanout limit, and every spare cell is held dont_touch, so that no repair
+step buffers, sizes or removes one. Every spare is named ``spare_<region>_<group>_<cell>``, so you can find
+all of them with one query.
+
+An ECO may run a wire of up to 150 um, measured along the wires, from the logic that it changes to a spare.
+At the slow corner's 0.19 fF/um that is about 29 fF, well within the 60 fF allowed to a drive-1 cell (see
+Electrical targets), so neither side of the change needs a new buffer. Every placement guide box is cut into
+the fewest tiles of at most 150 x 150 um, and a group is placed at the centre of each tile. No point of a
+unit's region is then more than 75 + 75 = 150 um from a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 14 14
+
+   * - Region (guide)
+     - Box, um
+     - Tiles
+     - Groups
+   * - Lane 0 in the middle band
+     - 1,306.7 x 362.0
+     - 9 x 3
+     - 27
+   * - Lanes 1 to 3 in the middle band
+     - 1,366.7 x 362.0
+     - 10 x 3
+     - 30 each
+   * - North gap of each lane
+     - 465 x 512.4
+     - 4 x 4
+     - 16 each
+   * - Bank pipelines, eight
+     - 685.5 x 98 to 117
+     - 5 x 1
+     - 5 each
+   * - Spill collector
+     - 784.5 x 194.0
+     - 6 x 2
+     - 12
+   * - Classifier and list builder, two boxes
+     - 784.5 x 194.0
+     - 6 x 2
+     - 12 each
+   * - AHB and result stage, south centre gap
+     - 878.9 x 395.4
+     - 6 x 3
+     - 18
+   * - Clock and reset generators, west end
+     - 60.0 x 120.0
+     - 1 x 1
+     - 1
+
+At ``LANES`` = 4 this gives 276 groups over 4.3 mm2 of guides, 2,484 cells and 41,064 um2, against
+137,545 cells and 2,433,780 um2 of the design's own cells after placement (run ``spare1``), so the spares take
+1.7% of the cell area. The placement log prints both totals in one line.
 
 The clock enters at the west end and must reach the east end, 5.4 mm away, within the insertion limit. The
 fast, bank and list roots leave the divider side by side and run as three matched trunks, with the same buffer

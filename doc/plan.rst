@@ -545,7 +545,9 @@ An ECO may run a wire of up to 150 um, measured along the wires, from the logic 
 At the slow corner's 0.19 fF/um that is about 29 fF, well within the 60 fF allowed to a drive-1 cell (see
 Electrical targets), so neither side of the change needs a new buffer. Every placement guide box is cut into
 the fewest tiles of at most 150 x 150 um, and a group is placed at the centre of each tile. No point of a
-unit's region is then more than 75 + 75 = 150 um from a group.
+unit's region is then more than 75 + 75 = 150 um from a group's centre. A group is lined up about 40 um long
+in one row, and legalization moves it a little, so a single cell can lie farther off. In the final layout of
+run ``spare1`` the origin of every spare cell lies within 43 um of its tile's centre (median 15 um).
 
 .. list-table::
    :header-rows: 1

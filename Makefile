@@ -276,11 +276,20 @@ clock-report: $(FINAL).odb
 	LAYOUT=$(abspath $(FINAL).odb) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_slow.log
 	LAYOUT=$(abspath $(FINAL).odb) CORNER=fast $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_fast.log
 
+# Show the clock report failing on a flop whose clock pin is tied off but whose name is no spare's
+clock-report-demo: $(FINAL).odb
+	sed 's/\bspare_west_0_flop\b/u_rstgen_tied_flop/g' $(FINAL).def > $(BUILD)/clock_bad.def
+	! LAYOUT=$(abspath $(BUILD)/clock_bad.def) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl \
+		> $(LOGS)/clock_report_demo.log 2>&1
+	grep "^clock report: [0-9]* \(spare flops\|register clock pins\|misses\)" $(LOGS)/clock_report_demo.log
+	grep -q "^clock report: 1 register clock pins have no clock, first u_rstgen_tied_flop/CLK" $(LOGS)/clock_report_demo.log
+	@echo "clock-report-demo: the report failed on the tied flop that is no spare, as it must"
+
 # Coverage of the bench
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(DFT)/signoff_coverage
 
-.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report coverage
+.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo coverage
 
 # Power of a sign-off run by group and unit, and the load duty of the register groups on the workload
 POWER_RUN := build/signoff/$(DESIGN)
@@ -399,7 +408,7 @@ revision-demo: | $(LOGS)
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report \
+OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo \
 	views-check views-check-demo views-check-models-demo
 
 signoff: views

@@ -138,17 +138,41 @@ switch $parasitics {
 }
 puts "clock report: parasitics by $parasitics"
 
+# Tell a spare flop, named as the flow names spares, whose clock pin hangs on a tie cell
+proc is_spare_flop {pin} {
+  set name [get_full_name [get_property $pin instance]]
+  if {![string match spare_*_flop $name]} {
+    return 0
+  }
+  set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sort the register clock pins by clock
 # Clock gates are part of the tree, not its sinks. Arrivals are the timer's late ones, rising edge,
 # with the derates of the constraints. Skew compares late with late, so it holds no OCV term.
+# Spare flops have their clock tied off until an ECO uses them, so they are no sinks either.
 set sinks [dict create]
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_property $pin instance] ref_name]
   if {[string match *lgcp* $cell]} {
     continue
   }
   set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0 && [is_spare_flop $pin]} {
+    incr spare_flops
+    continue
+  }
   if {[llength $clocks] == 0} {
     lappend unclocked [get_full_name $pin]
     continue
@@ -162,6 +186,7 @@ foreach pin [all_registers -clock_pins] {
   }
   dict lappend sinks [get_name $clocks] [list $arrival [get_full_name $pin]]
 }
+puts "clock report: $spare_flops spare flops with tied clock pins set aside"
 if {[llength $unclocked] > 0} {
   puts "clock report: [llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
   incr failures

@@ -536,7 +536,8 @@ The flop is the block's own scan flop with reset, so a register that an ECO adds
 reset by metal alone. Its clock and reset are tied low with its other inputs. It then holds 0, is no clock
 sink and gives the timer no clock pin and no reset arc to check. Spare flops stay out of the scan chains,
 because they have no function until an ECO uses one. The floorplan check and the scan-shift check set aside
-exactly the flops whose names end in ``_flop`` under the ``spare_`` prefix and whose outputs are open. Each
+exactly the flops whose names end in ``_flop`` under the ``spare_`` prefix and whose outputs are open, and
+the clock report those of them whose clock pin hangs on a tie cell. Each
 tie cell drives at most 8 pins, the fanout limit, and every spare cell is held dont_touch, so that no repair
 step buffers, sizes or removes one. Every spare is named ``spare_<region>_<group>_<cell>``, so you can find
 all of them with one query.

@@ -279,3 +279,27 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0 (sign-off drc, lvs and routing pass)
      - 77,799 synthesized (sign-off's count), 131,352 placed
      - 58.95% floorplan (frozen outline)
+   * - ``spare1`` (4 lanes, spare cells)
+     - flow of ``26140a0`` on the four-lane floorplan of ``d80260b``
+     - routed GDS, ECO, own checks, early check; sign-off structure, crossings, equiv, rtl, constrained,
+       electrical, placement and gatesim pass (``--only``)
+     - +0.160 / +0.236 / +1.002 / +7.830 after ECO (the same floorplan without spares: +0.338 / +0.356 /
+       +0.691 / +7.910)
+     - 0
+     - +0.128 (fast, func)
+     - 80 gcell edges over the adjusted capacity at placement, each with free tracks (88 without spares)
+     - 0
+     - 137,545 design cells and 2,484 spare cells (41,064 um2) placed
+     - 61.92% floorplan (frozen outline)
+   * - ``exp1`` (spare groups kept 8 rows off the trunk line)
+     - ``spare1``'s flow with that rule added, not committed
+     - clock tree
+     - +0.178 / +0.504 / +1.106 / +7.559 at the clock tree; mean register arrival 2.513 / 2.494 /
+       2.550 ns against 2.488 / 2.488 / 2.455 on ``spare1`` and 2.354 / 2.354 / 2.357 without spares, so the
+       rule was dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

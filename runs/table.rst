@@ -282,7 +282,8 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
    * - ``spare1`` (4 lanes, spare cells)
      - flow of ``26140a0`` on the four-lane floorplan of ``d80260b``
      - routed GDS, ECO, own checks, early check; sign-off structure, crossings, equiv, rtl, constrained,
-       electrical, placement and gatesim pass (``--only``)
+       electrical, placement, slack, clocks, routing and gatesim pass (``--only``), sign-off setup +0.151 ns
+       (recovery into lane 1's retiming flop, slow), hold +0.129 ns
      - +0.160 / +0.236 / +1.002 / +7.830 after ECO (the same floorplan without spares: +0.338 / +0.356 /
        +0.691 / +7.910)
      - 0

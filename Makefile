@@ -26,7 +26,7 @@ endif
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
-STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl spare_cells.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
 FINAL := $(BUILD)/7_eco
 FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
 STAMP := flow/stamp.sh
@@ -85,7 +85,7 @@ $(STAMPS)/floorplan: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/place: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BUILD)/2_floorplan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/2_floorplan.odb flow/place.tcl flow/spare_cells.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
 
 $(STAMPS)/cts: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/3_place.odb flow/cts.tcl flow/clock_trunks.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
@@ -276,17 +276,24 @@ clock-report: $(FINAL).odb
 	LAYOUT=$(abspath $(FINAL).odb) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_slow.log
 	LAYOUT=$(abspath $(FINAL).odb) CORNER=fast $(ROUTE_SCRIPT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_fast.log
 
-# Coverage of the bench
-coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(DFT)/signoff_coverage
-
-# Show the clock report failing on a layout in which one trunk stage has lost its wire
+# Show the clock report failing on a layout in which one trunk stage has lost its wire, and on a flop whose
+# clock pin is tied off but whose name is no spare's
 TRUNK_DEMO_NET := clk_fast_trunk_centre_1_net
 clock-report-demo: $(FINAL).odb
 	awk '/^    - $(TRUNK_DEMO_NET) /{net=1} net && /^      (\+ ROUTED|NEW) /{if (/;$$/) {print "      ;"; net=0} next} {print} net && /;$$/{net=0}' \
 		$(FINAL).def > $(BUILD)/trunk_bad.def
 	! LAYOUT=$(abspath $(BUILD)/trunk_bad.def) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_report_demo.log 2>&1
 	grep "clock trunk wires: $(TRUNK_DEMO_NET) has no extracted wire" $(LOGS)/clock_report_demo.log
+	sed 's/\bspare_west_0_flop\b/u_rstgen_tied_flop/g' $(FINAL).def > $(BUILD)/clock_bad.def
+	! LAYOUT=$(abspath $(BUILD)/clock_bad.def) CORNER=slow $(ROUTE_SCRIPT) scripts/clock_report.tcl \
+		> $(LOGS)/clock_report_demo_spare.log 2>&1
+	grep "^clock report: [0-9]* \(spare flops\|register clock pins\|misses\)" $(LOGS)/clock_report_demo_spare.log
+	grep -q "^clock report: 1 register clock pins have no clock, first u_rstgen_tied_flop/CLK" $(LOGS)/clock_report_demo_spare.log
+	@echo "clock-report-demo: the report failed on the lost trunk wire and on the tied flop that is no spare, as it must"
+
+# Coverage of the bench
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(DFT)/signoff_coverage
 
 .PHONY: scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo coverage
 

@@ -1,6 +1,5 @@
 Run table
-=========
-
+==
 Every row names the folder of the run and the commit whose files it used. Slack is the worst of the slow
 corner for setup and of both corners for hold, in ns, from the flow's own timing unless the row says sign-off.
 
@@ -289,3 +288,28 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 95,233 synthesized, 21,021 flops
      - 61.92% floorplan (four-lane outline)
+   * - ``spare1`` (4 lanes, spare cells)
+     - flow of ``26140a0`` on the four-lane floorplan of ``d80260b``
+     - routed GDS, ECO, own checks, early check; sign-off structure, crossings, equiv, rtl, constrained,
+       electrical, placement, slack, clocks, routing and gatesim pass (``--only``), sign-off setup +0.151 ns
+       (recovery into lane 1's retiming flop, slow), hold +0.129 ns
+     - +0.160 / +0.236 / +1.002 / +7.830 after ECO (the same floorplan without spares: +0.338 / +0.356 /
+       +0.691 / +7.910)
+     - 0
+     - +0.128 (fast, func)
+     - 80 gcell edges over the adjusted capacity at placement, each with free tracks (88 without spares)
+     - 0
+     - 137,545 design cells and 2,484 spare cells (41,064 um2) placed
+     - 61.92% floorplan (frozen outline)
+   * - ``exp1`` (spare groups kept 8 rows off the trunk line)
+     - ``spare1``'s flow with that rule added, not committed
+     - clock tree
+     - +0.178 / +0.504 / +1.106 / +7.559 at the clock tree; mean register arrival 2.513 / 2.494 /
+       2.550 ns against 2.488 / 2.488 / 2.455 on ``spare1`` and 2.354 / 2.354 / 2.357 without spares, so the
+       rule was dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -131,7 +131,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-save_stage $output
+save_stage $output 1
 write_verilog $build/$output.v
 
 # Time the repaired layout

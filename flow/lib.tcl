@@ -160,8 +160,9 @@ proc report_guides {} {
 }
 
 # Stage database and DEF
-proc save_stage {name} {
-  if {$::cell_revision ne $::liberty_signoff_revision} {
+# Only an ECO round that repairs on another cell revision may write on it.
+proc save_stage {name {any_revision 0}} {
+  if {!$any_revision && $::cell_revision ne $::liberty_signoff_revision} {
     error "save_stage: $name would be written on cell revision $::cell_revision, not sign-off's"
   }
   write_db $::build/$name.odb

@@ -27,7 +27,8 @@ set scan_twins {
 # Read Liberty per corner
 # A session that repairs hold alone loads the fast corner alone, because with both loaded a divided clock
 # takes the slow corner's latency up to its gate at the fast corner too. LIBERTY_REVISION names another
-# cell revision for an analysis of the final layout, never for a stage that writes it.
+# cell revision, for an analysis of the final layout and for the ECO rounds that repair on it; every stage
+# that judges the layout reads sign-off's.
 source $flow_dir/libraries.tcl
 set corners [env_or CORNERS {slow fast}]
 set cell_revision [env_or LIBERTY_REVISION $liberty_signoff_revision]

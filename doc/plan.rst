@@ -615,6 +615,9 @@ At ``LANES`` = 4 this gives 276 groups over 4.3 mm2 of guides, 2,484 cells and 4
 137,545 cells and 2,433,780 um2 of the design's own cells after placement (run ``spare1``), so the spares take
 1.7% of the cell area. The placement log prints both totals in one line.
 
+Clock structure
+===============
+
 The clock enters at the west end and must reach the east end, 5.5 mm away, within the insertion limit. The
 fast, bank and list roots leave the divider side by side and run as three matched trunks, with the same buffer
 cells at the same places and wires four times as wide and double spaced on Metal4 and Metal5. Each trunk

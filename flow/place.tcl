@@ -22,6 +22,22 @@ foreach iterm [[[ord::get_db_block] findNet rst_n] getITerms] {
   [$iterm getInst] setDoNotTouch 1
 }
 
+# Weight the gated clock nets
+# Placed by their data alone, the fields of a window or merge entry spread over up to 1.5 mm, and the clock
+# tree then copies the group's gate for every 100 um cluster of its registers. A weight of 4 on each gate's
+# net keeps a group within a few hundred microns. On the four-lane placement weights of 3 and 8 let the
+# second pass diverge (setup -2.0 ns or worse), where 2, 4 and 5 did not, so check the setup below after a
+# change of netlist.
+set group_weight 4
+set group_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match u_clkgen.* [$inst getName]]} {
+    lappend group_gates $inst
+    [[$inst findITerm GCLK] getNet] setWeight $group_weight
+  }
+}
+puts "placement: [llength $group_gates] gated clock nets weighted $group_weight"
+
 # Place globally for timing
 # At 62% the rows outside the SRAMs hold cells at about 47% on average, so a target of 60% lets
 # units pack near their pins and still leaves room for the tree and repair.
@@ -96,6 +112,29 @@ foreach inst [concat $west_cells $scan_port_buffers] {
   $inst setPlacementStatus PLACED
 }
 report_step_time "incremental placement" $step
+
+# Report how far the gated groups spread
+# The weights are taken off again, since they are meant for the placer alone.
+set spreads {}
+foreach gate $group_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  $net setWeight 1
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lappend spreads [microns [expr {$width + $height}]]
+}
+set spreads [lsort -real $spreads]
+puts [format "placement: gated groups %.0f um wide plus high at the median, %.0f um at most" \
+  [lindex $spreads [expr {[llength $spreads] / 2}]] [lindex $spreads end]]
 
 # Repair slew, load and fanout
 set step [clock milliseconds]

@@ -115,13 +115,17 @@ foreach inst $trunk_buffers {
 puts "clock trunks: [llength $trunk_buffers] trunk cells"
 report_step_time "trunks" $step
 
-# Copy each register-group gate for every cluster of up to 24 of its registers within 100 um
+# Copy each register-group gate for every cluster of up to 8 of its registers within 100 um
 # A gate has drive 1. With one subtree behind each gate, a window entry's 53 registers came 0.95 ns after
 # their gate, and the tap trees pad every free register to the latest gated branch. A copy beside each
 # cluster shortens that branch, and every copy has the gate's enable and test enable. Clusters cut by count
 # alone spread over several hundred microns in some groups (lane decide and final registers, window data),
 # whose branches ran 0.84 ns behind the gate on t3 and set the latest tap of each clock; a cluster is
 # therefore also cut until its bounding box is at most 100 um wide plus high.
+# Since placement holds each group together, most clusters reach the count before the span. A gate that
+# then drove three leaf buffers over 100 um came 0.07 ns later than any branch of the spread placement, and
+# clk_bank missed 3.0 ns, so each gate and copy drives one leaf of up to 8 registers.
+set copy_size 8
 set copy_span 100.0
 
 # Half-perimeter of a set of sinks' places, in database units, and the sinks sorted along the longer side
@@ -182,7 +186,7 @@ foreach inst [$block getInsts] {
 set copies 0
 foreach inst $group_gates {
   set gated_net [[$inst findITerm GCLK] getNet]
-  set clusters [split_cluster [sinks_of $gated_net] 24 $copy_span]
+  set clusters [split_cluster [sinks_of $gated_net] $copy_size $copy_span]
   set number 0
   foreach cluster [lrange $clusters 1 end] {
     incr number
@@ -210,8 +214,8 @@ detailed_placement
 # its registers, driven by the gate itself
 # The tree builder gave each gate a root buffer and up to three levels below it (0.46 ns behind the gate
 # on the latest register of t3), where one level of buffers serves a cluster of 24 registers; on some
-# 4,200 gates it also ran out of memory. With one leaf buffer a cluster the gate drives at most three
-# buffers, and the tap trees below then balance the gated branches, the time behind each gate and its
+# 4,200 gates it also ran out of memory. With one leaf buffer a cluster each gate and copy drives one
+# buffer, and the tap trees below then balance the gated branches, the time behind each gate and its
 # buffers included, against the free registers. The leaves are held, since the later steps would size or
 # remove cells that were put in by hand.
 # Cut a set of sinks along its longer side into the fewest parts of at most size sinks

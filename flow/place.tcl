@@ -25,9 +25,9 @@ foreach iterm [[[ord::get_db_block] findNet rst_n] getITerms] {
 # Weight the gated clock nets
 # Placed by their data alone, the fields of a window or merge entry spread over up to 1.5 mm, and the clock
 # tree then copies the group's gate for every 100 um cluster of its registers. A weight of 4 on each gate's
-# net keeps a group within a few hundred microns. On the four-lane placement weights of 3 and 8 let the
-# second pass diverge (setup -2.0 ns or worse), where 2, 4 and 5 did not, so check the setup below after a
-# change of netlist.
+# net draws each group together, and the tree needs a third fewer copies. On the four-lane placement weights
+# of 3 and 8 let the second pass diverge (setup -2.0 ns or worse), where 2, 4 and 5 did not, so check the
+# setup below after a change of netlist.
 set group_weight 4
 set group_gates {}
 foreach inst [[ord::get_db_block] getInsts] {

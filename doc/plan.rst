@@ -88,8 +88,11 @@ Cell events wait in a four-entry queue toward the classifier. While that queue i
 Hash and arbitration
 --------------------
 
-Each lane's row and column updates are captured in bank-domain registers placed beside the lane, in the
-lane's quarter of the band. The hash is the invertible exclusive-OR fold of the Marmot-FBC interface, Banks, so
+Each lane's row updates and its column updates are captured in two-entry buffers of bank-domain registers
+placed beside the lane, in the lane's quarter of the band. A buffer's ready is a register that stays high
+while a second update still fits, so a lane hands over one update of each kind in every bank cycle in which
+its bank takes one. A single capture register with a registered ready would take one update in two bank
+cycles and halve the lane rate. The hash is the invertible exclusive-OR fold of the Marmot-FBC interface, Banks, so
 a spill record names its line exactly. Each bank arbitrates among the lanes round robin, and the arbiters along
 the centre line take four requests per bank, one from each lane. A losing lane keeps its update in the capture register, and
 the register's ready stays low, so backpressure reaches ``lane_ready`` through the merge pipeline.
@@ -127,8 +130,10 @@ issue, within the four that are allowed.
 Nothing inside the pipeline stalls. One update can raise two events, the spill of the resident line and the
 line event of the new one, so each bank has an eight-entry event queue. An issue reserves two entries and the
 update stage returns those that it did not fill. With three updates in flight at most six entries are
-reserved, so a bank issues every bank cycle while its events drain, and stops only when fewer than two
-entries are free.
+reserved, so a bank with an empty queue issues every bank cycle, and stops only when fewer than two entries
+are free. One waiting event therefore lowers the bank's issue rate to three updates in four bank cycles
+until the collector takes it. At the specification's fractions the workload still runs the lanes at 100%, so
+these stalls fit in the slack that the lanes' queues give; a deeper queue would remove them.
 
 A counter readback takes the issue slot ahead of lane updates and sweeps, and reserves no event entry because
 it raises none. It passes through the same forwarding select, so it returns the word with every update issued
@@ -231,7 +236,11 @@ rate therefore holds while at least half of the records hit an open row entry an
 At ``LANES`` = 4 the lanes then send four row updates per bank cycle to the four row banks, and four column
 updates to the four column banks. That is the banks' full rate of one update per bank cycle each, which they
 reach when the hash spreads the updates and no two lanes meet in one bank. No bank cycle is left over, so
-where two lanes meet, the losing lane holds its update in its capture register until a later cycle.
+where two lanes meet, the losing lane holds its update in its capture register until a later cycle, and the
+lane rate falls below 100%. The rate of one record per fast cycle is therefore stated for traffic without
+bank conflicts. The workload sends each lane's rows and columns to the row and column bank of the lane's own
+number, so it measures the rate without conflicts. Random traffic meets conflicts, and its rate is no
+target.
 
 The list side sets the other limits. In one list cycle (four fast cycles) the lanes offer 4 x ``LANES``
 records, which is 16 at ``LANES`` = 4. The classifier takes one event per list cycle, the spill buffer takes
@@ -559,8 +568,9 @@ because they have no function until an ECO uses one. The floorplan check and the
 exactly the flops whose names end in ``_flop`` under the ``spare_`` prefix and whose outputs are open, and
 the clock report those of them whose clock pin hangs on a tie cell. Each
 tie cell drives at most 8 pins, the fanout limit, and every spare cell is held dont_touch, so that no repair
-step buffers, sizes or removes one. Every spare is named ``spare_<region>_<group>_<cell>``, so you can find
-all of them with one query.
+step buffers, sizes or removes one. Every spare is named ``spare_<region>_<group>_<role>``, with the roles
+``nand2``, ``nor2``, ``and2``, ``inv``, ``buf``, ``mux2``, ``flop`` and ``tie``, so you can find all of
+them with one query.
 
 An ECO may run a wire of up to 150 um, measured along the wires, from the logic that it changes to a spare.
 At the slow corner's 0.19 fF/um that is about 29 fF, well within the 60 fF allowed to a drive-1 cell (see
@@ -568,7 +578,15 @@ Electrical targets), so neither side of the change needs a new buffer. Every pla
 the fewest tiles of at most 150 x 150 um, and a group is placed at the centre of each tile. No point of a
 unit's region is then more than 75 + 75 = 150 um from a group's centre. A group is lined up about 40 um long
 in one row, and legalization moves it a little, so a single cell can lie farther off. In the final layout of
-run ``spare1`` the origin of every spare cell lies within 43 um of its tile's centre (median 15 um).
+run ``spare1`` the origin of every spare cell lies within 43 um of its tile's centre (median 15 um), so a
+spare cell can lie up to about 195 um from the farthest point of its tile, along the wires. That wire adds
+about 37 fF, so an ECO whose changed net already carries more than about 20 fF on a drive-1 cell adds the
+group's ``sg13g2_buf_2``.
+
+Every clock leaf and reset net may already drive 8 sinks, the fanout limit. An ECO that clocks or resets a
+spare flop therefore takes a tree net that has a free load within reach, or drives the group's buffer as a
+new leaf from such a net. The layout does not yet keep a free load beside every group, and no check counts
+them.
 
 .. list-table::
    :header-rows: 1
@@ -668,8 +686,9 @@ would put an SRAM more than 0.6 ns ahead of the latest bank flop. SRAM input hol
 at fast on the address) is met with delay cells instead, about one ``sg13g2_dlygate4sd3_1`` on each address and
 control pin.
 
-The trunks share only the root. With 5% OCV on the early and the late side of about 2.3 ns of unshared
-clock, every ratio path loses 2 x 0.05 x 2.3 = 0.23 ns, and the timing budgets below carry that term. If it
+The trunks share only the root. With 5% OCV on the early and the late side of up to 2.9 ns of unshared
+clock (the insertion near the limit, less the shared root), every ratio path loses up to 2 x 0.05 x 2.9 =
+0.29 ns, and the timing budgets below carry that term. If it
 binds, the fallback is one fast trunk with the bank and list gates repeated at each tap.
 
 Clock gating
@@ -805,12 +824,20 @@ fabric reset clears.
 Clock tree for the gates
 ------------------------
 
-Placement puts each gate beside its group, since the gate's output net reaches only that group. The tree
-stage then copies each gate for every cluster of up to 24 of its registers whose bounding box is at most 100 um
-wide plus high, clustered by place, and puts each copy at its cluster's centre with the gate's enable and test
-enable. Below each gate and copy it puts one ``sg13g2_buf_8`` beside each cluster of up to 8 of its registers,
-driven by the gate itself, so that a gate drives at most three buffers and every gated register sits two cells
-below its gate. The tap trees are built after them and balance the registers behind each gate, the time behind
+The fields of a window or merge entry are placed by their data, one bit across the entries, because each
+bit's write data reaches the same bit of every entry and its output feeds that bit's compare and read
+multiplexer. A gate's own clock net, with weight 1, does not hold its group against that pull, and an entry
+spread over about 1 mm at four lanes. Placement therefore gives each gate's clock net a weight of 4 in both
+global placements, which brings the median group from 412 to 248 um wide plus high, and takes the weight
+off again for the later steps. Weights of 3 and 8 made the second pass diverge on the four-lane netlist, so
+a changed netlist needs the placement's setup and the logged spread checked before its layout is judged.
+
+The tree stage then copies each gate for every cluster of up to 8 of its registers whose bounding box is at
+most 100 um wide plus high, clustered by place, and puts each copy at its cluster's centre with the gate's
+enable and test enable. Below each gate and copy it puts one ``sg13g2_buf_8`` beside its registers, driven by
+the gate itself, so that a gate drives one buffer and every gated register sits two cells below its gate.
+With clusters of up to 24 a gate of drive 1 drove three buffers over 100 um, and its branch grew to 0.54 ns
+on the grouped placement (run record Gated groups at placement). The tap trees are built after them and balance the registers behind each gate, the time behind
 the gate included, with the free registers of the tap. A gate's own clock pin therefore comes earlier than its
 registers by the gate and its leaf buffer, S, about 0.3 ns at slow on the release layout; the enable budget
 above keeps the 0.6 ns of the first gated layout. Insertion, skew and ratio-path skew are measured at the
@@ -972,7 +999,7 @@ Timing budgets
 
 Every figure below is recomputed at the slow corner from the clock periods, a setup uncertainty of 3% of the
 capturing clock's period (0.139, 0.278, 0.556 and 0.6 ns) and the kit's Liberty. Every ratio path also loses
-the 0.23 ns OCV term. Hold padding on the crossings comes out of these budgets. Port budgets count from the
+the 0.29 ns OCV term. Hold padding on the crossings comes out of these budgets. Port budgets count from the
 mean clock arrival at the port registers.
 
 .. list-table::
@@ -1004,23 +1031,23 @@ mean clock arrival at the port registers.
      - 20.0 - 9.0 - 0.6
      - 10.40 ns
    * - Fast to bank (lane capture)
-     - 4.629 - 0.278 - 0.23
-     - 4.12 ns
+     - 4.629 - 0.278 - 0.29
+     - 4.06 ns
    * - Bank to fast (lane backpressure, spill drain)
-     - 4.629 - 0.139 - 0.23
-     - 4.26 ns
+     - 4.629 - 0.139 - 0.29
+     - 4.20 ns
    * - Fast to list (cell events)
-     - 4.629 - 0.556 - 0.23
-     - 3.84 ns
+     - 4.629 - 0.556 - 0.29
+     - 3.78 ns
    * - List to fast (list drain)
-     - 4.629 - 0.139 - 0.23
-     - 4.26 ns
+     - 4.629 - 0.139 - 0.29
+     - 4.20 ns
    * - Bank to list
-     - 9.258 - 0.556 - 0.23
-     - 8.47 ns
+     - 9.258 - 0.556 - 0.29
+     - 8.41 ns
    * - List to bank
-     - 9.258 - 0.278 - 0.23
-     - 8.75 ns
+     - 9.258 - 0.278 - 0.29
+     - 8.69 ns
    * - Scan input or ``scan_en`` to a flop, and last flop to ``scan_out``
      - 40.0 - 10.0 - 1.2
      - 28.80 ns
@@ -1028,19 +1055,22 @@ mean clock arrival at the port registers.
      - 0.92 ns at slow and 0.38 ns at fast, plus 0.05 ns
      - delay cells
    * - Divider tick and ``rst_gate_n`` to the bank and list gate enables
-     - 4.629 - 0.139 - 0.37 gate setup - 2.6 leaf insertion + 0.1 gate clock latency
-     - 1.62 ns
+     - 4.629 - 0.139 - 0.37 gate setup - 3.0 leaf insertion - 0.15 OCV + 0.1 gate clock latency
+     - 1.07 ns
 
 The gate enables are launched at the leaf of the fast tree and captured at the gates beside the
-``clk_fast`` pin, so their budget shrinks by every picosecond of insertion. The row is computed at the clock
-report's 2.6 ns insertion target, and the path is timed as a clock-gating check at every layout, so a tree
+``clk_fast`` pin, so their budget shrinks by every picosecond of insertion. The row is computed at the 3.0 ns insertion
+limit, with 5% OCV on the unshared 2.9 ns, and the path is timed as a clock-gating check at every layout, so a tree
 that comes out later than the target is judged by that check.
 
 The SRAM access figures are read from the macros' Liberty tables at a clock slew of about 0.19 ns and a load
 of about 5 fF. The smallest table entries are 7.41 ns and 6.42 ns, and the 1.05 factor is the late OCV derate.
 The setup of 0.32 ns is the rising-data entry of ``sg13g2_sdfrbp_1`` at the smallest slews. Falling data needs
 0.35 ns but leaves the SRAM about 0.11 ns earlier, so the rising case binds. Slower slews at the read register
-take more, and that comes out of the 0.81 ns. The merge buffer's compare and update and the window's distance compare are the deepest fast
+take more, and that comes out of the 0.81 ns, which must also hold any lead of the read register's clock on
+the SRAM's clock pin and 5% OCV on their unshared branches (about 2 x 0.05 x 0.8 = 0.08 ns). The tree
+balances the SRAM clock pins with the bank flops, the gated read register included, and sign-off's setup
+check at the slow corner is the measure of these paths. The merge buffer's compare and update and the window's distance compare are the deepest fast
 logic, and each is split over two fast stages for that reason.
 
 Names fixed for sign-off

@@ -569,7 +569,7 @@ exactly the flops whose names end in ``_flop`` under the ``spare_`` prefix and w
 the clock report those of them whose clock pin hangs on a tie cell. Each
 tie cell drives at most 8 pins, the fanout limit, and every spare cell is held dont_touch, so that no repair
 step buffers, sizes or removes one. Every spare is named ``spare_<region>_<group>_<role>``, with the roles
-``nand2``, ``nor2``, ``and2``, ``inv``, ``buf``, ``mux2``, ``flop`` and ``tie``, so you can find all of
+``nand2``, ``nor2``, ``and2``, ``inv``, ``buf``, ``mux2``, ``flop``, ``tie0`` and ``tie1``, so you can find all of
 them with one query.
 
 An ECO may run a wire of up to 150 um, measured along the wires, from the logic that it changes to a spare.

@@ -326,7 +326,8 @@ rising edges come from the same fast edge through the same cell type, so the clo
 generated clocks are defined on the gate outputs with ``-edges {1 2 5}`` and ``-edges {1 2 9}``, which gives
 a high phase of half a fast period. The divider's test enable is ``test_mode``, so every domain runs on
 ``scan_clk`` in the shift mode. The fabric clock passes ``fbc_clk_mux``, which selects ``clk_fast`` while
-``test_mode`` is high. Every gate is enabled while the synchronizer's output is low, so the divided clocks
+``test_mode`` is high. The mux is placed beside the ``hclk`` pin in the south centre, and ``clk_fast``
+reaches it from a buffer beside its own pin, so ``hclk`` never runs to the west end. Every gate is enabled while the synchronizer's output is low, so the divided clocks
 run at the fast rate during a core reset. The gates close when the synchronizer releases, one fast edge before
 the phase counter leaves reset with every unit (see Resets). No divided edge falls on the release itself, and
 the first ``clk_bank`` and ``clk_list`` edges after it come two and four fast edges later.

@@ -313,3 +313,44 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - 
      - 
+   * - ``trunk3`` (4 lanes, drawn trunks; run record Clock trunks drawn)
+     - flow of ``a36d566`` on ``q1``'s placement
+     - routed GDS, ECO, clock report; sign-off parasitics, routing, slack, clocks and electrical pass (``--only``)
+     - flow +0.216 (slow, func, the bank divider gate's enable)
+     - 0
+     - +0.104 (fast, func), +0.134 (fast, shift)
+     - 
+     - 0
+     - 95,233 synthesized
+     - 61.92% floorplan (frozen outline)
+   * - ``grp2`` (4 lanes, gated groups kept together, copies of up to 8; run record Gated groups at placement)
+     - flow of ``0e6e4f3`` on the four-lane floorplan of ``d80260b``
+     - routed GDS, ECO, clock report, equivalence; sign-off power, slack, clocks and electrical pass
+       (``--only``), 182.7 mW
+     - flow +0.244 (slow, func)
+     - 0
+     - +0.127 (fast)
+     - 
+     - 0
+     - 95,233 synthesized
+     - 61.92% floorplan (frozen outline)
+   * - ``rev`` (ECO rounds on cell revision 0.1.4)
+     - flow of ``q1`` with the two revision rounds of ``3d29b91``
+     - routed GDS, ECO, revision timing
+     - flow +0.284 (slow, func); on revision 0.1.4 -0.064
+     - 0
+     - +0.135 (fast, func), +0.142 (fast, shift); on revision 0.1.4 -0.057 and +0.127
+     - 
+     - 0
+     - 95,233 synthesized
+     - 61.92% floorplan (frozen outline)
+   * - ``q3`` (4 lanes, spares, drawn trunks, gated groups, revision rounds)
+     - flow of ``b3a1b61`` (the release flow)
+     - routed GDS, ECO, route check, clock report, floorplan check, equivalence
+     - +0.204 / +0.579 / +0.642 / +8.090 (flow after ECO; worst +0.165 at slow, func)
+     - 0
+     - +0.132 (fast, func), +0.143 (fast, shift)
+     - 
+     - 0
+     - 95,233 synthesized, 135,971 design cells and 2,484 spare cells placed
+     - 61.92% floorplan (frozen outline)

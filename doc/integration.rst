@@ -8,24 +8,25 @@ shift mode, ``scan_clk``. You integrate it from the views that ``make views`` wr
 Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
 interface, and the internal design in the Marmot-FBC plan.
 
-Figures marked "release 1.0" come from ``make signoff`` on a clean clone of commit ``265bc66``, whose
-layout release 1.0 (commit ``e96b009``) hands over, and from ``signoff run signoff/marmot_fbc.toml --record``
-on that build. Release 1.0.1 hands over the same layout with corrected views, and figures marked "release
-1.0.1" come from ``make signoff`` on a clean clone of its commit. Release 1.1 hands over a new layout of
-the same outline, pins and grid, with the register groups behind clock gates, and figures marked "release
-1.1" come from ``make signoff`` on a clean clone of commit ``be04e9e`` and from ``make clock-report`` and
-``make revision-timing`` on the same final layout. Release 1.1.1 hands over release 1.1's design with the
-clock tree rebuilt (gate copies for clusters of at most 100 um, hand-built two-cell gated branches, trunks
-held to Metal5), and figures marked "release 1.1.1" come from ``make signoff`` on a clean clone of commit
-``d3ebb96``, its own checks, and ``make revision-timing`` on its build. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
-earlier three-lane layout (flow of commit ``5f0c5be``) and describe how the views were checked.
+Release 2.0 hands over the block at four lanes (``LANES`` = 4) in its own outline, with the clock trunks drawn
+by the flow, the gated register groups held together at placement and spare cells for metal-only ECOs.
+Figures marked "release 2.0" come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``b3a1b61`` (run ``rel20``), from the own checks that it runs, and from ``make revision-timing`` on its build.
+The outline was sized from the four-lane netlist of run ``q1`` (flow of commit ``d80260b``) and frozen for
+this release. Release 1.1.1 (commit ``f141a2f``) stays the previous hand-off, with three lanes on a smaller
+outline, and its figures are given only for comparison.
 
-The block now has four lanes (``LANES`` = 4), so its outline is larger, the north edge carries 66 more pins
-and the power grid has more straps. Figures marked "run q1" come from the four-lane netlist and its floorplan
-and placement with the flow of commit ``d80260b``, and the floorplan check on them. The four-lane block has not
-been signed off. The sections on insertion, IR drop, power, the timing models and the cell library revision
-still give release 1.1.1's figures, which were measured at three lanes on the old outline. Read them as
-release 1.1.1's, not as four-lane figures. They are replaced when the four-lane release is signed off.
+Figures of the earlier releases carry their names. Figures marked "release 1.0" come from ``make signoff`` on
+a clean clone of commit ``265bc66``, whose layout release 1.0 (commit ``e96b009``) handed over, and from
+``signoff run signoff/marmot_fbc.toml --record`` on that build. Release 1.0.1 handed over the same layout with
+corrected views, and figures marked "release 1.0.1" come from ``make signoff`` on a clean clone of its
+commit. Release 1.1 put the register groups behind clock gates, and figures marked "release 1.1" come from
+``make signoff`` on a clean clone of commit ``be04e9e`` and from ``make clock-report`` and
+``make revision-timing`` on the same final layout. Release 1.1.1 handed over release 1.1's design with the
+clock tree rebuilt, and figures marked "release 1.1.1" come from ``make signoff`` on a clean clone of commit
+``d3ebb96``, its own checks, and ``make revision-timing`` on its build. Figures marked "views run" were
+measured by ``make views`` and ``make views-check`` on an earlier three-lane layout (flow of commit
+``5f0c5be``) and describe how the views were checked.
 
 Outline and placement
 ---------------------
@@ -37,11 +38,11 @@ Outline and placement
    * - Item
      - Value
    * - Outline
-     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (run q1); release 1.1.1's was 5,391.2 x
-       1,361.9 um
+     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (release 2.0); release 1.1.1's was 5,391.2
+       x 1,361.9 um
    * - Core
      - 5,466.72 x 1,368.36 um, 10 um inside the outline on every side, 61.92% utilization at the floorplan
-       (run q1)
+       (release 2.0)
    * - Origin
      - the LEF's origin is the outline's lower-left corner
    * - GDS cell
@@ -116,17 +117,17 @@ rectangle on Metal3 on the west edge, with one side on the outline. The LEF give
      - 4
      - Metal3
      -
-     - west end, 679 to 709 um from the south edge (run q1)
+     - west end, 679 to 709 um from the south edge (release 2.0)
 
 That is 459 signal pins at ``LANES`` = 4, 264 on the north edge, 191 on the south edge and 4 on the west edge
-(run q1, floorplan check). Release 1.1.1 had 393 with three lanes. The pins stand 4.32 um apart on the south
-edge, 6.72 um on the north edge and 10.08 um on the west edge (run q1). Every data input and output is
-registered at its pin inside the block, except that ``res_ready`` and the AHB address-phase inputs act on their
-pin registers' enables directly.
+(release 2.0, final DEF and LEF). Release 1.1.1 had 393 with three lanes. Neighbouring pins stand 4.32 or
+4.8 um apart on the south edge, 6.72 or 7.2 um within a gap on the north edge and 10.08 um on the west edge
+(release 2.0). Every data input and output is registered at its pin inside the block, except that
+``res_ready`` and the AHB address-phase inputs act on their pin registers' enables directly.
 
 Each lane's 66 pins enter through its own gap between the SRAMs of the north strip, so your pattern-compare
 block should place lane k's drivers opposite gap k. Every gap is about 485 um wide. The pin positions below are
-measured from the outline's west edge (run q1), and the LEF gives each pin exactly.
+measured from the outline's west edge (release 2.0), and the LEF gives each pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +165,11 @@ Supply pins and IR drop
    * - ``VDD``
      - POWER
      - 72 straps on TopMetal1, 2.2 um wide and 75.6 um apart, running north to south from 9.8 um to
-       1,378.6 um above the south edge (run q1)
+       1,378.6 um above the south edge (release 2.0)
    * - ``VSS``
      - GROUND
-     - 73 straps on TopMetal1, the same, placed between and beside the ``VDD`` straps (run q1)
+     - 73 straps on TopMetal1, the same, placed between and beside the ``VDD`` straps. In the LEF, 36 of them
+       reach 0.4 um farther at one end, to 9.4 um or 1,379.0 um (release 2.0)
 
 The block has one supply (``VDD``, with the SRAM array supply joined inside) and one ground (``VSS``). Connect
 every TopMetal1 strap from your TopMetal2 grid, for example by a macro grid with ``add_pdn_connect`` between
@@ -214,6 +216,12 @@ gates in ``fbc_clkgen``, with ``clk_fast`` as master: ``clk_bank`` with ``-edges
 Every crossing among the three is timed at one period of the faster clock, and there is no multicycle path.
 No port is on a divided clock, so the chip never sees them. You need them only when you time the block flat
 from its netlist and SPEF, in which case you read the block's SDC as it is.
+
+In release 2.0 the trunks that carry ``clk_fast``, ``clk_bank`` and ``clk_list`` from the divider along the
+middle band are drawn by the flow as straight Metal5 wires instead of being left to the router. They end up as
+ordinary routed wires in the final layout, so the netlist, the SPEF and the models hold them like any other
+net. Nothing at the ports changes: the clock pins, their places and the port budgets are as given here, and
+only the insertion figures below move with the tree.
 
 Insertion
 ~~~~~~~~~
@@ -476,6 +484,47 @@ none reaches a port.
      - open
      - port B only writes
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells for metal-only ECOs, so that a later fix of the block can be made by rewiring
+cells that are already placed. They stand in 276 groups spread over the regions of every unit, 2,484 cells and
+41,064 um2 in all (release 2.0, placement log). Each group holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Role
+     - Cell
+     - Use in an ECO
+   * - ``nand2``, ``nor2``, ``and2``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_1``
+     - gates for a changed condition
+   * - ``inv``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - an inversion, or a repeater on a rerouted net
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - a select or a hold path
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - a register, the block's own scan flop with reset
+   * - ``tie0``, ``tie1``
+     - ``sg13g2_tielo``
+     - the ties of the group's inputs
+
+Every spare is named ``spare_<region>_<group>_<role>``, for example ``spare_bank0_0_flop``, so that one query
+such as ``get_cells spare_*`` finds all of them in the netlist view and the final layout. The regions are
+``lane0`` to ``lane3``, ``bank0`` to ``bank7``, ``spill``, ``list``, ``south_centre`` and ``west``, and the
+Marmot-FBC plan gives their boxes and group counts in its section Spare cells.
+
+Every input of a spare is tied low by one of its group's tie cells and every output is left open, so the
+spares carry no function and add no timed path when you time the block flat. The spare flop's clock and reset
+are tied low with its other inputs, so it holds 0, is no clock sink and gives your timer no clock pin and no
+reset arc to check. The spare flops are in no scan chain, and the chain lengths under Test mode and scan count
+them out (release 2.0, scan stitch, no ``spare_`` flop among the 21,021).
+
 Hand-off views
 --------------
 
@@ -558,14 +607,15 @@ fitted to the block's own port timing:
   that one instance of the models in that port environment reads the block's own port slacks.
 * A clock-to-output table is fitted at 20 fF, and its change with the load takes the derate as well. The
   output pins carry no capacitance, because the tables already hold the port nets inside the block.
-* Nine ``scan_out`` bits carry clock-to-output arcs, although the functional mode false-paths them. Their arcs
-  are the writer's, scaled by the derates.
+* Twelve ``scan_out`` bits carry clock-to-output arcs in release 2.0, although the functional mode
+  false-paths them. Their arcs are the writer's, scaled by the derates.
 
 The fit holds for the specification's port environment. The setup and hold arcs are single values, so they do
-not follow the transition at your pins. A transition slower than the driver's (0.02 to 0.30 ns at the inputs
-at the slow corner, 0.12 to 0.14 ns at ``clk_fast``) makes the block's first stage slower than the model says, and a
-load other than 20 fF moves the clock-to-output delay along the writer's table. Time the block flat from the
-netlist, the SPEF and ``marmot_fbc_func.sdc`` where your drivers differ much from ``sg13g2_buf_4``.
+not follow the transition at your pins. A transition slower than the driver's (0.024 to 0.060 ns at the data
+inputs and 0.078 to 0.094 ns at ``clk_fast`` at the slow corner, release 2.0) makes the block's first stage
+slower than the model says, and a load other than 20 fF moves the clock-to-output delay along the writer's
+table. Time the block flat from the netlist, the SPEF and ``marmot_fbc_func.sdc`` where your drivers differ
+much from ``sg13g2_buf_4``.
 
 The models have these further limits:
 
@@ -614,19 +664,56 @@ Cell library revision
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
-0.1.4 of the same cells, and release 1.1.1's final layout does not meet timing on it. The figures below are
-release 1.1.1's, at three lanes, and the four-lane layout has not been timed on revision 0.1.4. Timed flat with the flow's
-extraction and derates (``make revision-timing`` on release 1.1.1's final layout), setup in the functional
-mode at the slow corner reads -0.143 ns (0.1.3: +0.138 ns), hold at the fast corner -0.034 ns in both modes
-(+0.133 and +0.135 ns) and removal at the fast corner -0.003 ns (+0.143 ns); recovery passes (+0.147 ns).
-Release 1.1 read -0.287, -0.140 and -0.099 ns with removal passing, release 1.0 -0.222, -0.094 and -0.031 ns
-(run record Cell Liberty revision 0.1.4 on the release layout); the shorter tree of release 1.1.1 takes back
-about half of release 1.1's miss, but not all. The cause is not the cells' delay tables, which are the same for
-every clock and trunk cell, but the input capacitance, which revision 0.1.4 gives as a range. The timer takes
-the top of the range for late arrivals and the bottom for early ones, so the clock trunks arrive later for one
-side of a check and earlier for the other, and paths from ports and between ``clk_fast`` and ``clk_bank`` take
-the whole spread. Time the block and its models on revision 0.1.3. If your chip must use 0.1.4, treat these
-figures as a risk for the block's ports and ask for a layout closed on that revision.
+0.1.4 of the same cells. In release 2.0 two of the flow's ECO rounds repair the layout on revision 0.1.4
+(functional setup and hold, then shift-mode hold) before the last round and the final timing return to 0.1.3.
+Timed flat with the flow's extraction and derates (``make revision-timing`` on release 2.0's final layout),
+the layout meets hold, recovery and removal on 0.1.4 in both modes and at both corners, and misses setup in the
+functional mode at the slow corner by 0.119 ns. The table gives the worst slack of each check over both
+corners, with the flow's final timing on 0.1.3 beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check, mode, corner of the worst slack
+     - Revision 0.1.4, release 2.0
+     - Revision 0.1.3, release 2.0
+     - Revision 0.1.4, release 1.1.1
+   * - Setup, func, slow
+     - -0.119 ns
+     - +0.165 ns
+     - -0.143 ns
+   * - Hold, func, fast
+     - +0.031 ns
+     - +0.132 ns
+     - -0.034 ns
+   * - Hold, shift, fast
+     - +0.106 ns
+     - +0.143 ns
+     - -0.034 ns
+   * - Recovery, func, slow
+     - +0.581 ns
+     - +0.849 ns
+     - +0.147 ns
+   * - Removal, func, fast
+     - +0.093 ns
+     - +0.132 ns
+     - -0.003 ns
+
+The setup miss lies on a port path, from ``lane_valid[2]`` with its 2.1 ns budget to
+``g_lane[2].u_lane.accepted_count[0]``, which is also the worst setup endpoint on 0.1.3. The worst paths
+captured by ``clk_bank`` and ``clk_list`` keep +0.259 and +0.272 ns on 0.1.4. Only the worst path of each
+clock was reported, so which other ``clk_fast`` paths miss, from ports or between registers, was not measured.
+Without these rounds, release 1.1 read -0.287 ns of setup, -0.140 ns of functional hold and -0.099 ns of shift
+hold on 0.1.4, and release 1.0 -0.222, -0.094 and -0.031 ns.
+
+The cause, found on release 1.0's layout (run record Cell Liberty revision 0.1.4 on the release layout), is
+not the cells' delay tables, which are the same for every clock and trunk cell, but the input capacitance,
+which revision 0.1.4 gives as a range. The timer takes the top of the range for late arrivals and the bottom
+for early ones, so the clock trunks arrive later for one side of a check and earlier for the other, and paths
+from ports and between ``clk_fast`` and ``clk_bank`` take the whole spread. Time the block and its models on
+revision 0.1.3. If your chip must use 0.1.4, treat the 0.119 ns as a risk for the lane inputs and the
+``clk_fast`` paths behind them.
 
 Figures and their basis
 -----------------------
@@ -639,8 +726,8 @@ Figures and their basis
      - Value
      - Basis
    * - Outline
-     - 5,486.72 x 1,388.36 um, run q1
-     - sized at 62% and 4:1 from the four-lane netlist and frozen for the four-lane release
+     - 5,486.72 x 1,388.36 um, release 2.0
+     - sized at 62% and 4:1 from the four-lane netlist of run ``q1`` and frozen for release 2.0
    * - Static IR drop
      - 0.107% (1.28 mV), release 1.1.1, three lanes
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,

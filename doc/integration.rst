@@ -54,10 +54,10 @@ Outline and placement
      - TopMetal2 over the whole outline
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so your router will not cross the block
-on those layers and reaches the supply pins from TopMetal2 through TopVia2. No shape of the block lies outside
-the outline (sign-off's routing check, release 1.0). Keep your cells and other macros at least 10 um from
-the north, south and west edges, so that your router can reach the pins without detours. The east edge has no
-pins. The 10 um halo is a recommendation that no check of this project has verified.
+on those layers and reaches the supply pins from TopMetal2 through TopVia2. No signal wire or pin of the block
+lies wholly outside the outline (sign-off's routing check, release 2.0). Keep your cells and other macros at
+least 10 um from the north, south and west edges, so that your router can reach the pins without detours. The
+east edge has no pins. The 10 um halo is a recommendation that no check of this project has verified.
 
 The FOREIGN point is written the way KLayout's LEF/DEF reader uses it: the reader moves the GDS cell by the
 negated point, so that the layout lands on the outline. This was checked with KLayout on a small test layout.
@@ -178,10 +178,10 @@ TopMetal2 and TopMetal1.
 The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
 block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
 grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
-its TopMetal1 pins, and release 1.1.1 read 0.107% (1.28 mV) at three lanes (release 1.1: 0.110%, release 1.0:
-0.146%). The four-lane block has not been measured. The drop in your grid up to the straps, and the
-drop along each strap between the points where your grid feeds it, are not part of that figure and must fit
-in the rest of the chip's budget.
+its TopMetal1 pins. Release 2.0 reads 0.119% (1.43 mV) on ``VDD`` and 0.095% (1.14 mV) on ``VSS``, both worst
+in gap 3 of the north strip (release 1.1.1: 0.107% at three lanes, release 1.0: 0.146%). The drop in your grid
+up to the straps, and the drop along each strap between the points where your grid feeds it, are not part of
+that figure and must fit in the rest of the chip's budget.
 
 Clocks
 ------
@@ -729,12 +729,12 @@ Figures and their basis
      - 5,486.72 x 1,388.36 um, release 2.0
      - sized at 62% and 4:1 from the four-lane netlist of run ``q1`` and frozen for release 2.0
    * - Static IR drop
-     - 0.107% (1.28 mV), release 1.1.1, three lanes
+     - 0.119% (1.43 mV) on ``VDD``, release 2.0 (release 1.1.1: 0.107%)
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 165.1 mW on ``test=workload``, release 1.1.1, three lanes (release 1.1: 139.7 mW, release 1.0.1:
-       246.3 mW)
+     - 182.9 mW on ``test=workload``, release 2.0 (release 1.1.1 at three lanes: 165.1 mW, release 1.1:
+       139.7 mW, release 1.0.1: 246.3 mW)
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
    * - Clock insertion

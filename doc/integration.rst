@@ -226,9 +226,6 @@ only the insertion figures below move with the tree.
 Insertion
 ~~~~~~~~~
 
-Every figure of this section is release 1.1.1's, measured at three lanes on its outline. The four-lane
-outline is 95 um longer, so its clock reaches farther, and the four-lane figures replace these at its release.
-
 The port budgets count from the mean clock arrival at the block's registers (SRAMs and clock gates left
 out), from the clock pin and with the block's own derates. Balance your clock tree so that the registers that
 talk to the block are clocked that much after the block's clock pin. The views check prints this mean at both
@@ -243,38 +240,41 @@ corners in its log, on the lines "mean arrival at the registers".
      - Mean arrival, fast_1p32V_m40C
      - Source
    * - ``clk_fast``
-     - 2.588 ns
-     - 1.304 ns
-     - release 1.1.1
+     - 2.460 ns
+     - 1.189 ns
+     - release 2.0
    * - ``hclk``
-     - 0.613 ns
-     - 0.274 ns
-     - release 1.1.1
+     - 0.659 ns
+     - 0.290 ns
+     - release 2.0
+
+``clk_fast``'s mean arrival is 0.128 ns earlier at slow and 0.115 ns earlier at fast than release 1.1.1's
+(2.588 and 1.304 ns), and ``hclk``'s is 0.046 ns later at slow and 0.016 ns later at fast (0.613 and
+0.274 ns). Balance your tree to the new figures.
 
 ``make clock-report`` gives the latest arrival (the insertion that the specification limits to 3.0 ns) and
 the skew of every clock, and the skew of the ratio paths between ``clk_fast``, ``clk_bank`` and
-``clk_list``, at both corners. Its figures are kept in "Excerpt of make clock-report on release 1.1.1".
-Release 1.1.1 is within the 3.0 ns limit on all three synchronous clocks; release 1.1 exceeded it (3.327 /
-3.258 / 3.227 ns at slow). ``clk_fast``'s mean arrival is 0.48 ns earlier at slow and 0.28 ns earlier at fast
-than release 1.1's (3.064 and 1.586 ns) and earlier than release 1.0.1's (2.715 and 1.419 ns); ``hclk`` is
-within 0.011 ns of release 1.1's. Balance your tree to the new figures.
+``clk_list``, at both corners. The spare flops, whose clock pins are tied, are set aside. Release 2.0 is
+within the 3.0 ns limit on all three synchronous clocks and misses the plan's 2.6 ns target on each, and
+``clk_bank``'s skew is over its 0.3 ns target. Release 1.1.1 read 2.807 / 2.918 / 2.680 ns at slow at three
+lanes.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure
+   * - Figure, release 2.0
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - Insertion, latest arrival, ``clk_fast`` / ``clk_bank`` / ``clk_list``
-     - 2.807 / 2.918 / 2.680 ns, limit 3.0 ns
-     - 1.435 / 1.485 / 1.355 ns
+     - 2.664 / 2.767 / 2.619 ns, limit 3.0 ns
+     - 1.288 / 1.330 / 1.279 ns
    * - Skew within ``clk_fast``, ``clk_bank``, ``clk_list``
-     - 0.184, 0.340, 0.044 ns
-     - 0.114, 0.162, 0.042 ns
+     - 0.145, 0.387, 0.063 ns
+     - 0.074, 0.173, 0.036 ns
    * - Worst ratio-path skew
-     - 0.253 ns, ``clk_fast`` to ``clk_bank``
-     - 0.153 ns, ``clk_bank`` to ``clk_fast``
+     - 0.191 ns, ``clk_bank`` to ``clk_fast``
+     - 0.085 ns, ``clk_fast`` to ``clk_bank``
 
 Port budgets
 ------------
@@ -629,8 +629,8 @@ The views check times one instance of both models of a corner, with the port bud
 counted from the block's clock pin, the chip's derates on every cell but the instance, and the sign-off
 driver and load. It compares every port's setup and hold slack with the flat block timed as sign-off does it,
 in OpenROAD, from the netlist, the scaled SPEF and the block's own constraints. A model may read at most
-0.010 ns more slack than the flat block, and at most 0.010 ns less. The figures are in "Excerpt of make
-views-check on release 1.1.1".
+0.010 ns more slack than the flat block, and at most 0.010 ns less. Release 2.0's models pass at both
+corners on 808 port slacks each, as release 1.1.1's did on 676 at three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +638,7 @@ views-check on release 1.1.1".
 
    * - Corner
      - Window of the check
-     - Model minus flat, release 1.1.1, three lanes (676 port slacks)
+     - Model minus flat, release 2.0 (808 port slacks)
      - Models of release 1.0, derated on the instance
    * - slow_1p08V_125C
      - -0.010 to +0.010 ns
@@ -650,8 +650,8 @@ views-check on release 1.1.1".
      - -0.122 to +0.110 ns
 
 The models of release 1.0 held nominal delays and one clock-to-output arc, from the late clock path, and were
-meant to be derated at the chip. Timed that way against the flat block on revision 0.1.3 (this release's
-views check, run once by hand on release 1.0's views, run record Timing models that bound the block), they
+meant to be derated at the chip. Timed that way against the flat block on revision 0.1.3 (the views check,
+run once by hand on release 1.0's views, run record Timing models that bound the block), they
 read up to 0.096 ns (slow) and 0.110 ns (fast) more slack, so replace them with those of release 1.0.1.
 ``make views-check-models-demo`` repeats that comparison on the writer's nominal models and passes only when the check
 fails on them.
@@ -739,13 +739,14 @@ Figures and their basis
        values and is an estimate.
    * - Clock insertion
      - see Insertion
-     - design target 2.6 ns against a limit of 3.0 ns at the slow corner; release 1.1.1 (three lanes) is
-       within the limit and misses the target, release 1.1 exceeded the limit
+     - design target 2.6 ns against a limit of 3.0 ns at the slow corner. Release 2.0 is within the limit and
+       misses the target on all three synchronous clocks, as release 1.1.1 did, and release 1.1 exceeded the
+       limit
    * - SRAM timing at the fast corner
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
    * - Port slack on the Liberty models
-     - within 0.010 ns of flat timing, release 1.1.1, three lanes
+     - within 0.0001 ns of flat timing, release 2.0 (window 0.010 ns)
      - fitted in the specification's port environment, checked against flat timing by the views check
    * - Pin halo
      - 10 um, recommendation

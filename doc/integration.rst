@@ -412,7 +412,7 @@ leaves reset.
 
 While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended, ``lane_ready``
 and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. ``lane_ready`` rises at the 2060th ``clk_fast``
-rising edge after ``rst_n`` rises (about 9.54 us, release 1.0, ``make reset-check``), where the reload has
+rising edge after ``rst_n`` rises (about 9.54 us, release 2.0, ``make reset-check``), where the reload has
 ended by then, which takes about 1.3 us with ``hclk`` at 50 MHz. The first record offered after ``lane_ready`` rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
 first ``hclk`` cycle after ``ahb_hresetn`` is released is taken. A core reset alone leaves the fabric
 registers as they are, and a fabric reset alone lets the core go on and then reloads its configuration. In
@@ -436,7 +436,7 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,313 or 1,314 flops, 21,021 in all, at four lanes (scan stitch of run q1, not yet checked by
+     - 1,314 flops in chains 0 to 12 and 1,313 in chains 13 to 15, 21,021 in all (release 2.0,
        ``make scan-shift``); 1,074 in every chain in release 1.1.1
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
@@ -523,7 +523,7 @@ Every input of a spare is tied low by one of its group's tie cells and every out
 spares carry no function and add no timed path when you time the block flat. The spare flop's clock and reset
 are tied low with its other inputs, so it holds 0, is no clock sink and gives your timer no clock pin and no
 reset arc to check. The spare flops are in no scan chain, and the chain lengths under Test mode and scan count
-them out (release 2.0, scan stitch, no ``spare_`` flop among the 21,021).
+them out (release 2.0, ``make scan-shift``: 21,021 scan flops in 16 chains, 276 spare flops left out).
 
 Hand-off views
 --------------

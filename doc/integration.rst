@@ -515,12 +515,12 @@ cells that are already placed. They stand in 276 groups spread over the regions 
      - the ties of the group's inputs
 
 Every spare is named ``spare_<region>_<group>_<role>``, for example ``spare_bank0_0_flop``, so that one query
-such as ``get_cells spare_*`` finds all of them in the netlist view and the final layout. The regions are
+such as ``get_cells spare_*`` finds all 2,484 of them in the netlist view. The regions are
 ``lane0`` to ``lane3``, ``bank0`` to ``bank7``, ``spill``, ``list``, ``south_centre`` and ``west``, and the
 Marmot-FBC plan gives their boxes and group counts in its section Spare cells.
 
-Every input of a spare is tied low by one of its group's tie cells and every output is left open, so the
-spares carry no function and add no timed path when you time the block flat. The spare flop's clock and reset
+Every input of a spare is tied low by one of its group's two tie cells, and every output but the ties' is left
+open, so the spares carry no function and add no timed path when you time the block flat. The spare flop's clock and reset
 are tied low with its other inputs, so it holds 0, is no clock sink and gives your timer no clock pin and no
 reset arc to check. The spare flops are in no scan chain, and the chain lengths under Test mode and scan count
 them out (release 2.0, ``make scan-shift``: 21,021 scan flops in 16 chains, 276 spare flops left out).

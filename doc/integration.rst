@@ -8,24 +8,25 @@ shift mode, ``scan_clk``. You integrate it from the views that ``make views`` wr
 Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
 interface, and the internal design in the Marmot-FBC plan.
 
-Figures marked "release 1.0" come from ``make signoff`` on a clean clone of commit ``265bc66``, whose
-layout release 1.0 (commit ``e96b009``) hands over, and from ``signoff run signoff/marmot_fbc.toml --record``
-on that build. Release 1.0.1 hands over the same layout with corrected views, and figures marked "release
-1.0.1" come from ``make signoff`` on a clean clone of its commit. Release 1.1 hands over a new layout of
-the same outline, pins and grid, with the register groups behind clock gates, and figures marked "release
-1.1" come from ``make signoff`` on a clean clone of commit ``be04e9e`` and from ``make clock-report`` and
-``make revision-timing`` on the same final layout. Release 1.1.1 hands over release 1.1's design with the
-clock tree rebuilt (gate copies for clusters of at most 100 um, hand-built two-cell gated branches, trunks
-held to Metal5), and figures marked "release 1.1.1" come from ``make signoff`` on a clean clone of commit
-``d3ebb96``, its own checks, and ``make revision-timing`` on its build. Figures marked "views run" were measured by ``make views`` and ``make views-check`` on an
-earlier three-lane layout (flow of commit ``5f0c5be``) and describe how the views were checked.
+Release 2.0 hands over the block at four lanes (``LANES`` = 4) in its own outline, with the clock trunks drawn
+by the flow, the gated register groups held together at placement and spare cells for metal-only ECOs.
+Figures marked "release 2.0" come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``b3a1b61`` (run ``rel20``), from the own checks that it runs, and from ``make revision-timing`` on its build.
+The outline was sized from the four-lane netlist of run ``q1`` (flow of commit ``d80260b``) and frozen for
+this release. Release 1.1.1 (commit ``f141a2f``) stays the previous hand-off, with three lanes on a smaller
+outline, and its figures are given only for comparison.
 
-The block now has four lanes (``LANES`` = 4), so its outline is larger, the north edge carries 66 more pins
-and the power grid has more straps. Figures marked "run q1" come from the four-lane netlist and its floorplan
-and placement with the flow of commit ``d80260b``, and the floorplan check on them. The four-lane block has not
-been signed off. The sections on insertion, IR drop, power, the timing models and the cell library revision
-still give release 1.1.1's figures, which were measured at three lanes on the old outline. Read them as
-release 1.1.1's, not as four-lane figures. They are replaced when the four-lane release is signed off.
+Figures of the earlier releases carry their names. Figures marked "release 1.0" come from ``make signoff`` on
+a clean clone of commit ``265bc66``, whose layout release 1.0 (commit ``e96b009``) handed over, and from
+``signoff run signoff/marmot_fbc.toml --record`` on that build. Release 1.0.1 handed over the same layout with
+corrected views, and figures marked "release 1.0.1" come from ``make signoff`` on a clean clone of its
+commit. Release 1.1 put the register groups behind clock gates, and figures marked "release 1.1" come from
+``make signoff`` on a clean clone of commit ``be04e9e`` and from ``make clock-report`` and
+``make revision-timing`` on the same final layout. Release 1.1.1 handed over release 1.1's design with the
+clock tree rebuilt, and figures marked "release 1.1.1" come from ``make signoff`` on a clean clone of commit
+``d3ebb96``, its own checks, and ``make revision-timing`` on its build. Figures marked "views run" were
+measured by ``make views`` and ``make views-check`` on an earlier three-lane layout (flow of commit
+``5f0c5be``) and describe how the views were checked.
 
 Outline and placement
 ---------------------
@@ -37,11 +38,11 @@ Outline and placement
    * - Item
      - Value
    * - Outline
-     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (run q1); release 1.1.1's was 5,391.2 x
-       1,361.9 um
+     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (release 2.0); release 1.1.1's was 5,391.2
+       x 1,361.9 um
    * - Core
      - 5,466.72 x 1,368.36 um, 10 um inside the outline on every side, 61.92% utilization at the floorplan
-       (run q1)
+       (release 2.0)
    * - Origin
      - the LEF's origin is the outline's lower-left corner
    * - GDS cell
@@ -53,10 +54,10 @@ Outline and placement
      - TopMetal2 over the whole outline
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so your router will not cross the block
-on those layers and reaches the supply pins from TopMetal2 through TopVia2. No shape of the block lies outside
-the outline (sign-off's routing check, release 1.0). Keep your cells and other macros at least 10 um from
-the north, south and west edges, so that your router can reach the pins without detours. The east edge has no
-pins. The 10 um halo is a recommendation that no check of this project has verified.
+on those layers and reaches the supply pins from TopMetal2 through TopVia2. No signal wire or pin of the block
+lies wholly outside the outline (sign-off's routing check, release 2.0). Keep your cells and other macros at
+least 10 um from the north, south and west edges, so that your router can reach the pins without detours. The
+east edge has no pins. The 10 um halo is a recommendation that no check of this project has verified.
 
 The FOREIGN point is written the way KLayout's LEF/DEF reader uses it: the reader moves the GDS cell by the
 negated point, so that the layout lands on the outline. This was checked with KLayout on a small test layout.
@@ -116,17 +117,17 @@ rectangle on Metal3 on the west edge, with one side on the outline. The LEF give
      - 4
      - Metal3
      -
-     - west end, 679 to 709 um from the south edge (run q1)
+     - west end, 679 to 709 um from the south edge (release 2.0)
 
 That is 459 signal pins at ``LANES`` = 4, 264 on the north edge, 191 on the south edge and 4 on the west edge
-(run q1, floorplan check). Release 1.1.1 had 393 with three lanes. The pins stand 4.32 um apart on the south
-edge, 6.72 um on the north edge and 10.08 um on the west edge (run q1). Every data input and output is
-registered at its pin inside the block, except that ``res_ready`` and the AHB address-phase inputs act on their
-pin registers' enables directly.
+(release 2.0, final DEF and LEF). Release 1.1.1 had 393 with three lanes. Neighbouring pins stand 4.32 or
+4.8 um apart on the south edge, 6.72 or 7.2 um within a gap on the north edge and 10.08 um on the west edge
+(release 2.0). Every data input and output is registered at its pin inside the block, except that
+``res_ready`` and the AHB address-phase inputs act on their pin registers' enables directly.
 
 Each lane's 66 pins enter through its own gap between the SRAMs of the north strip, so your pattern-compare
 block should place lane k's drivers opposite gap k. Every gap is about 485 um wide. The pin positions below are
-measured from the outline's west edge (run q1), and the LEF gives each pin exactly.
+measured from the outline's west edge (release 2.0), and the LEF gives each pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +165,11 @@ Supply pins and IR drop
    * - ``VDD``
      - POWER
      - 72 straps on TopMetal1, 2.2 um wide and 75.6 um apart, running north to south from 9.8 um to
-       1,378.6 um above the south edge (run q1)
+       1,378.6 um above the south edge (release 2.0)
    * - ``VSS``
      - GROUND
-     - 73 straps on TopMetal1, the same, placed between and beside the ``VDD`` straps (run q1)
+     - 73 straps on TopMetal1, the same, placed between and beside the ``VDD`` straps. In the LEF, 36 of them
+       reach 0.4 um farther at one end, to 9.4 um or 1,379.0 um (release 2.0)
 
 The block has one supply (``VDD``, with the SRAM array supply joined inside) and one ground (``VSS``). Connect
 every TopMetal1 strap from your TopMetal2 grid, for example by a macro grid with ``add_pdn_connect`` between
@@ -176,10 +178,10 @@ TopMetal2 and TopMetal1.
 The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
 block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
 grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
-its TopMetal1 pins, and release 1.1.1 read 0.107% (1.28 mV) at three lanes (release 1.1: 0.110%, release 1.0:
-0.146%). The four-lane block has not been measured. The drop in your grid up to the straps, and the
-drop along each strap between the points where your grid feeds it, are not part of that figure and must fit
-in the rest of the chip's budget.
+its TopMetal1 pins. Release 2.0 reads 0.119% (1.43 mV) on ``VDD`` and 0.095% (1.14 mV) on ``VSS``, both worst
+in gap 3 of the north strip (release 1.1.1: 0.107% at three lanes, release 1.0: 0.146%). The drop in your grid
+up to the straps, and the drop along each strap between the points where your grid feeds it, are not part of
+that figure and must fit in the rest of the chip's budget.
 
 Clocks
 ------
@@ -215,11 +217,14 @@ Every crossing among the three is timed at one period of the faster clock, and t
 No port is on a divided clock, so the chip never sees them. You need them only when you time the block flat
 from its netlist and SPEF, in which case you read the block's SDC as it is.
 
+In release 2.0 the trunks that carry ``clk_fast``, ``clk_bank`` and ``clk_list`` from the divider along the
+middle band are drawn by the flow as straight Metal5 wires instead of being left to the router. They end up as
+ordinary routed wires in the final layout, so the netlist, the SPEF and the models hold them like any other
+net. Nothing at the ports changes: the clock pins, their places and the port budgets are as given here, and
+only the insertion figures below move with the tree.
+
 Insertion
 ~~~~~~~~~
-
-Every figure of this section is release 1.1.1's, measured at three lanes on its outline. The four-lane
-outline is 95 um longer, so its clock reaches farther, and the four-lane figures replace these at its release.
 
 The port budgets count from the mean clock arrival at the block's registers (SRAMs and clock gates left
 out), from the clock pin and with the block's own derates. Balance your clock tree so that the registers that
@@ -235,38 +240,41 @@ corners in its log, on the lines "mean arrival at the registers".
      - Mean arrival, fast_1p32V_m40C
      - Source
    * - ``clk_fast``
-     - 2.588 ns
-     - 1.304 ns
-     - release 1.1.1
+     - 2.460 ns
+     - 1.189 ns
+     - release 2.0
    * - ``hclk``
-     - 0.613 ns
-     - 0.274 ns
-     - release 1.1.1
+     - 0.659 ns
+     - 0.290 ns
+     - release 2.0
+
+``clk_fast``'s mean arrival is 0.128 ns earlier at slow and 0.115 ns earlier at fast than release 1.1.1's
+(2.588 and 1.304 ns), and ``hclk``'s is 0.046 ns later at slow and 0.016 ns later at fast (0.613 and
+0.274 ns). Balance your tree to the new figures.
 
 ``make clock-report`` gives the latest arrival (the insertion that the specification limits to 3.0 ns) and
 the skew of every clock, and the skew of the ratio paths between ``clk_fast``, ``clk_bank`` and
-``clk_list``, at both corners. Its figures are kept in "Excerpt of make clock-report on release 1.1.1".
-Release 1.1.1 is within the 3.0 ns limit on all three synchronous clocks; release 1.1 exceeded it (3.327 /
-3.258 / 3.227 ns at slow). ``clk_fast``'s mean arrival is 0.48 ns earlier at slow and 0.28 ns earlier at fast
-than release 1.1's (3.064 and 1.586 ns) and earlier than release 1.0.1's (2.715 and 1.419 ns); ``hclk`` is
-within 0.011 ns of release 1.1's. Balance your tree to the new figures.
+``clk_list``, at both corners. The spare flops, whose clock pins are tied, are set aside. Release 2.0 is
+within the 3.0 ns limit on all three synchronous clocks and misses the plan's 2.6 ns target on each, and
+``clk_bank``'s skew is over its 0.3 ns target. Release 1.1.1 read 2.807 / 2.918 / 2.680 ns at slow at three
+lanes.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure
+   * - Figure, release 2.0
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - Insertion, latest arrival, ``clk_fast`` / ``clk_bank`` / ``clk_list``
-     - 2.807 / 2.918 / 2.680 ns, limit 3.0 ns
-     - 1.435 / 1.485 / 1.355 ns
+     - 2.664 / 2.767 / 2.619 ns, limit 3.0 ns
+     - 1.288 / 1.330 / 1.279 ns
    * - Skew within ``clk_fast``, ``clk_bank``, ``clk_list``
-     - 0.184, 0.340, 0.044 ns
-     - 0.114, 0.162, 0.042 ns
+     - 0.145, 0.387, 0.063 ns
+     - 0.074, 0.173, 0.036 ns
    * - Worst ratio-path skew
-     - 0.253 ns, ``clk_fast`` to ``clk_bank``
-     - 0.153 ns, ``clk_bank`` to ``clk_fast``
+     - 0.191 ns, ``clk_bank`` to ``clk_fast``
+     - 0.085 ns, ``clk_fast`` to ``clk_bank``
 
 Port budgets
 ------------
@@ -404,7 +412,7 @@ leaves reset.
 
 While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended, ``lane_ready``
 and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. ``lane_ready`` rises at the 2060th ``clk_fast``
-rising edge after ``rst_n`` rises (about 9.54 us, release 1.0, ``make reset-check``), where the reload has
+rising edge after ``rst_n`` rises (about 9.54 us, release 2.0, ``make reset-check``), where the reload has
 ended by then, which takes about 1.3 us with ``hclk`` at 50 MHz. The first record offered after ``lane_ready`` rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
 first ``hclk`` cycle after ``ahb_hresetn`` is released is taken. A core reset alone leaves the fabric
 registers as they are, and a fabric reset alone lets the core go on and then reloads its configuration. In
@@ -428,7 +436,7 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,313 or 1,314 flops, 21,021 in all, at four lanes (scan stitch of run q1, not yet checked by
+     - 1,314 flops in chains 0 to 12 and 1,313 in chains 13 to 15, 21,021 in all (release 2.0,
        ``make scan-shift``); 1,074 in every chain in release 1.1.1
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
@@ -475,6 +483,47 @@ none reaches a port.
    * - ``B_DOUT`` of the two-port SRAMs
      - open
      - port B only writes
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells for metal-only ECOs, so that a later fix of the block can be made by rewiring
+cells that are already placed. They stand in 276 groups spread over the regions of every unit, 2,484 cells and
+41,064 um2 in all (release 2.0, placement log). Each group holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Role
+     - Cell
+     - Use in an ECO
+   * - ``nand2``, ``nor2``, ``and2``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_1``
+     - gates for a changed condition
+   * - ``inv``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - an inversion, or a repeater on a rerouted net
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - a select or a hold path
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+     - a register, the block's own scan flop with reset
+   * - ``tie0``, ``tie1``
+     - ``sg13g2_tielo``
+     - the ties of the group's inputs
+
+Every spare is named ``spare_<region>_<group>_<role>``, for example ``spare_bank0_0_flop``, so that one query
+such as ``get_cells spare_*`` finds all 2,484 of them in the netlist view. The regions are
+``lane0`` to ``lane3``, ``bank0`` to ``bank7``, ``spill``, ``list``, ``south_centre`` and ``west``, and the
+Marmot-FBC plan gives their boxes and group counts in its section Spare cells.
+
+Every input of a spare is tied low by one of its group's two tie cells, and every output but the ties' is left
+open, so the spares carry no function and add no timed path when you time the block flat. The spare flop's clock and reset
+are tied low with its other inputs, so it holds 0, is no clock sink and gives your timer no clock pin and no
+reset arc to check. The spare flops are in no scan chain, and the chain lengths under Test mode and scan count
+them out (release 2.0, ``make scan-shift``: 21,021 scan flops in 16 chains, 276 spare flops left out).
 
 Hand-off views
 --------------
@@ -558,14 +607,15 @@ fitted to the block's own port timing:
   that one instance of the models in that port environment reads the block's own port slacks.
 * A clock-to-output table is fitted at 20 fF, and its change with the load takes the derate as well. The
   output pins carry no capacitance, because the tables already hold the port nets inside the block.
-* Nine ``scan_out`` bits carry clock-to-output arcs, although the functional mode false-paths them. Their arcs
-  are the writer's, scaled by the derates.
+* Twelve ``scan_out`` bits carry clock-to-output arcs in release 2.0, although the functional mode
+  false-paths them. Their arcs are the writer's, scaled by the derates.
 
 The fit holds for the specification's port environment. The setup and hold arcs are single values, so they do
-not follow the transition at your pins. A transition slower than the driver's (0.02 to 0.30 ns at the inputs
-at the slow corner, 0.12 to 0.14 ns at ``clk_fast``) makes the block's first stage slower than the model says, and a
-load other than 20 fF moves the clock-to-output delay along the writer's table. Time the block flat from the
-netlist, the SPEF and ``marmot_fbc_func.sdc`` where your drivers differ much from ``sg13g2_buf_4``.
+not follow the transition at your pins. A transition slower than the driver's (0.024 to 0.060 ns at the data
+inputs and 0.078 to 0.094 ns at ``clk_fast`` at the slow corner, release 2.0) makes the block's first stage
+slower than the model says, and a load other than 20 fF moves the clock-to-output delay along the writer's
+table. Time the block flat from the netlist, the SPEF and ``marmot_fbc_func.sdc`` where your drivers differ
+much from ``sg13g2_buf_4``.
 
 The models have these further limits:
 
@@ -579,8 +629,8 @@ The views check times one instance of both models of a corner, with the port bud
 counted from the block's clock pin, the chip's derates on every cell but the instance, and the sign-off
 driver and load. It compares every port's setup and hold slack with the flat block timed as sign-off does it,
 in OpenROAD, from the netlist, the scaled SPEF and the block's own constraints. A model may read at most
-0.010 ns more slack than the flat block, and at most 0.010 ns less. The figures are in "Excerpt of make
-views-check on release 1.1.1".
+0.010 ns more slack than the flat block, and at most 0.010 ns less. Release 2.0's models pass at both
+corners on 808 port slacks each, as release 1.1.1's did on 676 at three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +638,7 @@ views-check on release 1.1.1".
 
    * - Corner
      - Window of the check
-     - Model minus flat, release 1.1.1, three lanes (676 port slacks)
+     - Model minus flat, release 2.0 (808 port slacks)
      - Models of release 1.0, derated on the instance
    * - slow_1p08V_125C
      - -0.010 to +0.010 ns
@@ -600,8 +650,8 @@ views-check on release 1.1.1".
      - -0.122 to +0.110 ns
 
 The models of release 1.0 held nominal delays and one clock-to-output arc, from the late clock path, and were
-meant to be derated at the chip. Timed that way against the flat block on revision 0.1.3 (this release's
-views check, run once by hand on release 1.0's views, run record Timing models that bound the block), they
+meant to be derated at the chip. Timed that way against the flat block on revision 0.1.3 (the views check,
+run once by hand on release 1.0's views, run record Timing models that bound the block), they
 read up to 0.096 ns (slow) and 0.110 ns (fast) more slack, so replace them with those of release 1.0.1.
 ``make views-check-models-demo`` repeats that comparison on the writer's nominal models and passes only when the check
 fails on them.
@@ -614,19 +664,56 @@ Cell library revision
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
-0.1.4 of the same cells, and release 1.1.1's final layout does not meet timing on it. The figures below are
-release 1.1.1's, at three lanes, and the four-lane layout has not been timed on revision 0.1.4. Timed flat with the flow's
-extraction and derates (``make revision-timing`` on release 1.1.1's final layout), setup in the functional
-mode at the slow corner reads -0.143 ns (0.1.3: +0.138 ns), hold at the fast corner -0.034 ns in both modes
-(+0.133 and +0.135 ns) and removal at the fast corner -0.003 ns (+0.143 ns); recovery passes (+0.147 ns).
-Release 1.1 read -0.287, -0.140 and -0.099 ns with removal passing, release 1.0 -0.222, -0.094 and -0.031 ns
-(run record Cell Liberty revision 0.1.4 on the release layout); the shorter tree of release 1.1.1 takes back
-about half of release 1.1's miss, but not all. The cause is not the cells' delay tables, which are the same for
-every clock and trunk cell, but the input capacitance, which revision 0.1.4 gives as a range. The timer takes
-the top of the range for late arrivals and the bottom for early ones, so the clock trunks arrive later for one
-side of a check and earlier for the other, and paths from ports and between ``clk_fast`` and ``clk_bank`` take
-the whole spread. Time the block and its models on revision 0.1.3. If your chip must use 0.1.4, treat these
-figures as a risk for the block's ports and ask for a layout closed on that revision.
+0.1.4 of the same cells. In release 2.0 two of the flow's ECO rounds repair the layout on revision 0.1.4
+(functional setup and hold, then shift-mode hold) before the last round and the final timing return to 0.1.3.
+Timed flat with the flow's extraction and derates (``make revision-timing`` on release 2.0's final layout),
+the layout meets hold, recovery and removal on 0.1.4 in both modes and at both corners, and misses setup in the
+functional mode at the slow corner by 0.119 ns. The table gives the worst slack of each check over both
+corners, with the flow's final timing on 0.1.3 beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check, mode, corner of the worst slack
+     - Revision 0.1.4, release 2.0
+     - Revision 0.1.3, release 2.0
+     - Revision 0.1.4, release 1.1.1
+   * - Setup, func, slow
+     - -0.119 ns
+     - +0.165 ns
+     - -0.143 ns
+   * - Hold, func, fast
+     - +0.031 ns
+     - +0.132 ns
+     - -0.034 ns
+   * - Hold, shift, fast
+     - +0.106 ns
+     - +0.143 ns
+     - -0.034 ns
+   * - Recovery, func, slow
+     - +0.581 ns
+     - +0.849 ns
+     - +0.147 ns
+   * - Removal, func, fast
+     - +0.093 ns
+     - +0.132 ns
+     - -0.003 ns
+
+The setup miss lies on a port path, from ``lane_valid[2]`` with its 2.1 ns budget to
+``g_lane[2].u_lane.accepted_count[0]``, which is also the worst setup endpoint on 0.1.3. The worst paths
+captured by ``clk_bank`` and ``clk_list`` keep +0.259 and +0.272 ns on 0.1.4. Only the worst path of each
+clock was reported, so which other ``clk_fast`` paths miss, from ports or between registers, was not measured.
+Without these rounds, release 1.1 read -0.287 ns of setup, -0.140 ns of functional hold and -0.099 ns of shift
+hold on 0.1.4, and release 1.0 -0.222, -0.094 and -0.031 ns.
+
+The cause, found on release 1.0's layout (run record Cell Liberty revision 0.1.4 on the release layout), is
+not the cells' delay tables, which are the same for every clock and trunk cell, but the input capacitance,
+which revision 0.1.4 gives as a range. The timer takes the top of the range for late arrivals and the bottom
+for early ones, so the clock trunks arrive later for one side of a check and earlier for the other, and paths
+from ports and between ``clk_fast`` and ``clk_bank`` take the whole spread. Time the block and its models on
+revision 0.1.3. If your chip must use 0.1.4, treat the 0.119 ns as a risk for the lane inputs and the
+``clk_fast`` paths behind them.
 
 Figures and their basis
 -----------------------
@@ -639,26 +726,27 @@ Figures and their basis
      - Value
      - Basis
    * - Outline
-     - 5,486.72 x 1,388.36 um, run q1
-     - sized at 62% and 4:1 from the four-lane netlist and frozen for the four-lane release
+     - 5,486.72 x 1,388.36 um, release 2.0
+     - sized at 62% and 4:1 from the four-lane netlist of run ``q1`` and frozen for release 2.0
    * - Static IR drop
-     - 0.107% (1.28 mV), release 1.1.1, three lanes
+     - 0.119% (1.43 mV) on ``VDD``, release 2.0 (release 1.1.1: 0.107%)
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 165.1 mW on ``test=workload``, release 1.1.1, three lanes (release 1.1: 139.7 mW, release 1.0.1:
-       246.3 mW)
+     - 182.9 mW on ``test=workload``, release 2.0 (release 1.1.1 at three lanes: 165.1 mW, release 1.1:
+       139.7 mW, release 1.0.1: 246.3 mW)
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
    * - Clock insertion
      - see Insertion
-     - design target 2.6 ns against a limit of 3.0 ns at the slow corner; release 1.1.1 (three lanes) is
-       within the limit and misses the target, release 1.1 exceeded the limit
+     - design target 2.6 ns against a limit of 3.0 ns at the slow corner. Release 2.0 is within the limit and
+       misses the target on all three synchronous clocks, as release 1.1.1 did, and release 1.1 exceeded the
+       limit
    * - SRAM timing at the fast corner
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
    * - Port slack on the Liberty models
-     - within 0.010 ns of flat timing, release 1.1.1, three lanes
+     - within 0.0001 ns of flat timing, release 2.0 (window 0.010 ns)
      - fitted in the specification's port environment, checked against flat timing by the views check
    * - Pin halo
      - 10 um, recommendation

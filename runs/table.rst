@@ -354,3 +354,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 95,233 synthesized, 135,971 design cells and 2,484 spare cells placed
      - 61.92% floorplan (frozen outline)
+   * - Release 2.0 (clean clone of ``b3a1b61``, run ``rel20``; run record Release 2.0)
+     - flow of ``b3a1b61``; final netlist equal to ``q3``'s
+     - routed GDS, ECO, views, whole sign-off (``--record``), own checks, revision 0.1.4 timing
+     - flow +0.165 (slow, func, the ``lane_valid[2]`` input path); sign-off +0.178 (slow, func)
+     - 0
+     - sign-off +0.131 (fast, func), +0.143 (fast, shift)
+     - 
+     - 0 (sign-off drc, lvs and routing pass)
+     - 95,222 synthesized (sign-off's count), 160,651 placed with 2,484 spare cells
+     - 61.92% floorplan (frozen four-lane outline), 72.13% final

@@ -14,6 +14,14 @@ views in 79 minutes, ended ``SIGNOFF PASS marmot_fbc: 29 passed`` and passed eve
 checksum), so the clock report, equivalence and floorplan check of ``q3`` hold for it too. ``make
 revision-timing``, ``make power-groups`` and ``make gate-duty`` ran on the same build after it.
 
+The records commit ``17bfa89`` adds this record, ``runs/signoff.csv``, the excerpts, the layout picture and the
+release documents to ``b3a1b61``; it changes no file that a flow stage reads. ``signoff run
+signoff/marmot_fbc.toml --release`` on a clean clone of ``17bfa89``, with the lock beside it and an empty
+``HOME``, on the build of ``rel20``, ended ``SIGNOFF PASS marmot_fbc: 30 passed``, the record check included, in
+40 minutes (``runs/excerpts/signoff_release_2.0_release.txt``). Release 2.0 is commit ``17bfa89``. ``.ci/run``
+on a clean clone of ``b3a1b61`` with an empty ``HOME`` ran ``make ci`` to its last target in 23 minutes 42
+seconds while the release run shared the machine, and its log shows no failed step.
+
 What changed
 ------------
 

@@ -702,8 +702,9 @@ corners, with the flow's final timing on 0.1.3 beside it.
 
 The setup miss lies on a port path, from ``lane_valid[2]`` with its 2.1 ns budget to
 ``g_lane[2].u_lane.accepted_count[0]``, which is also the worst setup endpoint on 0.1.3. The worst paths
-captured by ``clk_bank`` and ``clk_list`` keep +0.259 and +0.272 ns on 0.1.4. Only the worst path of each
-clock was reported, so which other ``clk_fast`` paths miss, from ports or between registers, was not measured.
+captured by ``clk_bank`` and ``clk_list`` keep +0.259 and +0.272 ns on 0.1.4. ``make revision-paths`` on the
+same build finds three ``clk_fast`` endpoints that miss on 0.1.4, all on paths from ports, and no other miss in
+either mode at either corner (``runs/excerpts/revision_paths_release_2.0.txt``).
 Without these rounds, release 1.1 read -0.287 ns of setup, -0.140 ns of functional hold and -0.099 ns of shift
 hold on 0.1.4, and release 1.0 -0.222, -0.094 and -0.031 ns.
 

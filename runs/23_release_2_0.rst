@@ -170,13 +170,15 @@ trunks, now set the insertion (run record Clock trunks drawn). ``clk_bank``'s sk
 
 On cell revision 0.1.4 the two ECO rounds on that revision bring hold, recovery and removal within their
 limits at both corners. Setup still misses by 0.119 ns on the path from the ``lane_valid[2]`` port to
-``g_lane[2].u_lane.accepted_count[0]``, an input path whose port budget and register are fixed, and which the
-repair did not shorten (``runs/excerpts/revision_timing_release_2.0.txt``). The block is signed off on
-revision 0.1.3.
+``g_lane[2].u_lane.accepted_count[0]`` (``runs/excerpts/revision_timing_release_2.0.txt``). ``make
+revision-paths`` on the same build finds three ``clk_fast`` endpoints that miss on revision 0.1.4, all on paths
+from ports, and nothing else in either mode at either corner (``runs/excerpts/revision_paths_release_2.0.txt``).
+The input budget counts from the mean clock arrival, and this register's clock comes 0.29 ns before that mean
+on revision 0.1.3 (2.309 against 2.598 ns) and 0.54 ns before it on revision 0.1.4 (2.129 against 2.665 ns),
+where the tree's cells are faster into their loads. The data path itself grows by only 0.037 ns, so the repair
+could not mend it; a later clock for the port registers would. The block is signed off on revision 0.1.3.
 
 Not checked
 -----------
 
-* The flow's final timing and the clock report give each clock group's worst path only, so which other
-  ``clk_fast`` paths miss on revision 0.1.4 is not known. ``make revision-paths`` was not run on this build.
 * Clock power at the gate-copy level was not split further than ``make power-groups`` gives it.

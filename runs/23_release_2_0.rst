@@ -20,7 +20,9 @@ signoff/marmot_fbc.toml --release`` on a clean clone of ``17bfa89``, with the lo
 ``HOME``, on the build of ``rel20``, ended ``SIGNOFF PASS marmot_fbc: 30 passed``, the record check included, in
 40 minutes (``runs/excerpts/signoff_release_2.0_release.txt``). Release 2.0 is commit ``17bfa89``. ``.ci/run``
 on a clean clone of ``b3a1b61`` with an empty ``HOME`` ran ``make ci`` to its last target in 23 minutes 42
-seconds while the release run shared the machine, and its log shows no failed step.
+seconds while the release run shared the machine, and its log shows no failed step. On a clean clone of
+``12081eb``, the README commit after the release, it exited 0 after 25 minutes 13 seconds, with ``make
+revision-paths`` beside it for its first minutes.
 
 What changed
 ------------

@@ -849,10 +849,11 @@ register of release 1.0 paid one leaf buffer. With copies cut by count alone (re
 several hundred microns kept branches of up to 0.84 ns behind their gates, the tap trees padded every other
 register to them, and insertion reached 3.33 ns. Cutting the clusters to 100 um and building the two-cell
 branches by hand brought it under the 3.0 ns limit at the price of about 3,800 copies and 26 mW of clock
-power; the 2.6 ns target is not reached. The trunks are four times as wide as a plain wire and repeated every
-eighth of the core; their wires weave between the rail via stacks under the TopMetal1 straps, and each jog's
-two 20 ohm cuts make the trunk the largest part of the insertion (run records Clock tree for the
-register-group gates and Insertion within the limit).
+power; the 2.6 ns target is not reached. Up to release 1.1.1 the router wove the trunks between the rail via
+stacks under the TopMetal1 straps, and each jog's two 20 ohm cuts made the trunk the largest part of the
+insertion (run records Clock tree for the register-group gates and Insertion within the limit). In release
+2.0 the trunks are drawn straight (see Clock structure), the groups are held together at placement, and the
+tap trees and their padding set the insertion (run records Clock trunks drawn and Release 2.0).
 
 Electrical targets
 ------------------

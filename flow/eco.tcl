@@ -56,7 +56,8 @@ switch $repair {
     repair_timing -hold -hold_margin 0.05 -setup_margin 0.1
   }
   hold {
-    repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
+    # ECO_HOLD_MARGIN lets a round pad to less than 0.1 ns (the revision's shift-mode round, flow/eco.mk)
+    repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 0.1] -setup_margin 0.1
   }
   default {
     error "eco: unknown repair '$repair'"

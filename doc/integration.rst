@@ -11,7 +11,7 @@ interface, and the internal design in the Marmot-FBC plan.
 Release 2.0 hands over the block at four lanes (``LANES`` = 4) in its own outline, with the clock trunks drawn
 by the flow, the gated register groups held together at placement and spare cells for metal-only ECOs.
 Figures marked "release 2.0" come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
-``b3a1b61`` (run ``rel20``), from the own checks that it runs, and from ``make revision-timing`` on its build.
+``6c90aec`` (run ``rel20b``), from the own checks that it runs, and from ``make revision-timing`` on its build.
 The outline was sized from the four-lane netlist of run ``q1`` (flow of commit ``d80260b``) and frozen for
 this release. Release 1.1.1 (commit ``f141a2f``) stays the previous hand-off, with three lanes on a smaller
 outline, and its figures are given only for comparison.
@@ -665,10 +665,11 @@ Cell library revision
 
 The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
 0.1.4 of the same cells. In release 2.0 two of the flow's ECO rounds repair the layout on revision 0.1.4
-(functional setup and hold, then shift-mode hold) before the last round and the final timing return to 0.1.3.
+(functional setup and hold, then shift-mode hold to a 0.03 ns margin) before the last round and the final
+timing return to 0.1.3.
 Timed flat with the flow's extraction and derates (``make revision-timing`` on release 2.0's final layout),
 the layout meets hold, recovery and removal on 0.1.4 in both modes and at both corners, and misses setup in the
-functional mode at the slow corner by 0.119 ns. The table gives the worst slack of each check over both
+functional mode at the slow corner by 0.009 ns. The table gives the worst slack of each check over both
 corners, with the flow's final timing on 0.1.3 beside it.
 
 .. list-table::
@@ -680,20 +681,20 @@ corners, with the flow's final timing on 0.1.3 beside it.
      - Revision 0.1.3, release 2.0
      - Revision 0.1.4, release 1.1.1
    * - Setup, func, slow
-     - -0.119 ns
-     - +0.165 ns
+     - -0.009 ns
+     - +0.273 ns
      - -0.143 ns
    * - Hold, func, fast
      - +0.031 ns
      - +0.132 ns
      - -0.034 ns
    * - Hold, shift, fast
-     - +0.106 ns
-     - +0.143 ns
+     - +0.078 ns
+     - +0.138 ns
      - -0.034 ns
    * - Recovery, func, slow
-     - +0.581 ns
-     - +0.849 ns
+     - +0.583 ns
+     - +0.851 ns
      - +0.147 ns
    * - Removal, func, fast
      - +0.093 ns
@@ -702,9 +703,9 @@ corners, with the flow's final timing on 0.1.3 beside it.
 
 The setup miss lies on a port path, from ``lane_valid[2]`` with its 2.1 ns budget to
 ``g_lane[2].u_lane.accepted_count[0]``, which is also the worst setup endpoint on 0.1.3. The worst paths
-captured by ``clk_bank`` and ``clk_list`` keep +0.259 and +0.272 ns on 0.1.4. ``make revision-paths`` on the
-same build finds three ``clk_fast`` endpoints that miss on 0.1.4, all on paths from ports, and no other miss in
-either mode at either corner (``runs/excerpts/revision_paths_release_2.0.txt``).
+captured by ``clk_bank`` and ``clk_list`` keep +0.260 and +0.300 ns on 0.1.4. ``make revision-paths`` on the
+same build finds two ``clk_fast`` endpoints that miss on 0.1.4 (by 0.011 ns at worst in its session), both on
+paths from ports, and no other miss in either mode at either corner (``runs/excerpts/revision_paths_release_2.0.txt``).
 Without these rounds, release 1.1 read -0.287 ns of setup, -0.140 ns of functional hold and -0.099 ns of shift
 hold on 0.1.4, and release 1.0 -0.222, -0.094 and -0.031 ns.
 
@@ -713,7 +714,7 @@ not the cells' delay tables, which are the same for every clock and trunk cell, 
 which revision 0.1.4 gives as a range. The timer takes the top of the range for late arrivals and the bottom
 for early ones, so the clock trunks arrive later for one side of a check and earlier for the other, and paths
 from ports and between ``clk_fast`` and ``clk_bank`` take the whole spread. Time the block and its models on
-revision 0.1.3. If your chip must use 0.1.4, treat the 0.119 ns as a risk for the lane inputs and the
+revision 0.1.3. If your chip must use 0.1.4, treat the 0.009 ns as a risk for the lane inputs and the
 ``clk_fast`` paths behind them.
 
 Figures and their basis
@@ -734,7 +735,7 @@ Figures and their basis
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 182.9 mW on ``test=workload``, release 2.0 (release 1.1.1 at three lanes: 165.1 mW, release 1.1:
+     - 182.8 mW on ``test=workload``, release 2.0 (release 1.1.1 at three lanes: 165.1 mW, release 1.1:
        139.7 mW, release 1.0.1: 246.3 mW)
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.

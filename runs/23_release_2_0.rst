@@ -6,23 +6,28 @@ netlist, with the clock trunks drawn by the flow, the gated register groups kept
 spare cells for metal-only ECOs. Function, interface per lane, clocks, modes and limits are those of release
 1.1.1, which stays the previous, three-lane hand-off (commit ``f141a2f``).
 
-The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``b3a1b61`` (empty ``build/``,
-empty ``HOME``, the lock beside it), called ``rel20`` below. It rebuilt the block from synthesis to GDS and the
-views in 79 minutes, ended ``SIGNOFF PASS marmot_fbc: 29 passed`` and passed every own check and demonstration
+The release run is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of ``6c90aec`` (empty ``build/``,
+empty ``HOME``, the lock beside it), called ``rel20b`` below. It rebuilt the block from synthesis to GDS and the
+views in 72 minutes, ended ``SIGNOFF PASS marmot_fbc: 29 passed`` and passed every own check and demonstration
 (``own checks and sign-off: exit 0``; ``runs/excerpts/signoff_release_2.0.txt`` and
-``own_checks_release_2.0.txt``). Its routed database is the one of run ``q3`` (the final netlist has the same
-checksum), so the clock report, equivalence and floorplan check of ``q3`` hold for it too. ``make
-revision-timing``, ``make power-groups`` and ``make gate-duty`` ran on the same build after it.
+``own_checks_release_2.0.txt``). ``make revision-timing`` and ``make revision-paths`` ran on the same build beside
+its sign-off, and ``make power-groups``, ``make gate-duty`` and ``make layout-picture`` after it. The records
+commit adds this record, ``runs/signoff.csv``, the excerpts, the layout picture and the release documents to
+``6c90aec``; it changes no file that a flow stage reads.
 
-The records commit ``17bfa89`` adds this record, ``runs/signoff.csv``, the excerpts, the layout picture and the
-release documents to ``b3a1b61``; it changes no file that a flow stage reads. ``signoff run
-signoff/marmot_fbc.toml --release`` on a clean clone of ``17bfa89``, with the lock beside it and an empty
-``HOME``, on the build of ``rel20``, ended ``SIGNOFF PASS marmot_fbc: 30 passed``, the record check included, in
-40 minutes (``runs/excerpts/signoff_release_2.0_release.txt``). Release 2.0 is commit ``17bfa89``. ``.ci/run``
-on a clean clone of ``b3a1b61`` with an empty ``HOME`` ran ``make ci`` to its last target in 23 minutes 42
-seconds while the release run shared the machine, and its log shows no failed step. On a clean clone of
-``12081eb``, the README commit after the release, it exited 0 after 25 minutes 13 seconds, with ``make
-revision-paths`` beside it for its first minutes.
+The first build
+---------------
+
+The first build of release 2.0 was run ``rel20``: ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``b3a1b61``, 79 minutes, ``SIGNOFF PASS marmot_fbc: 29 passed``, every own check passed; ``signoff run
+--release`` on a clean clone of its records commit ``17bfa89`` ended ``SIGNOFF PASS marmot_fbc: 30 passed``. Its
+CI run stopped after 1,369 s in the ECO stage with ``no space left on device``: the machine's disk was full of
+earlier builds, while a clean ``make ci`` writes 8.0 GB. That build therefore never became the release. The
+earlier builds were removed, ``.ci/run`` now reads the free space first and stops with its figure below 12 GB
+(``6c90aec``), and before the release was built again the revision's shift-mode ECO round was changed
+(``b1988af``, section Cell revision 0.1.4 below). ``rel20b`` differs from ``rel20`` only from the round
+``7_4_revision_shift`` on: its ``7_3_revision`` netlist has the same checksum, and its final netlist equals that
+of run ``x1``.
 
 What changed
 ------------
@@ -36,7 +41,8 @@ What changed
 * Each register-group gate's clock net weighs 4 in global placement, and gate copies serve up to 8 registers
   (run record Gated groups at placement).
 * Spare cells, 276 groups of nine cells, are added after global placement (the plan, Spare cells).
-* The ECO stage repairs in two more rounds on cell revision 0.1.4 (``3d29b91``, run ``rev`` in the run table).
+* The ECO stage repairs in two more rounds on cell revision 0.1.4 (``3d29b91``, run ``rev`` in the run table),
+  and the second of them, shift-mode hold, pads to 0.03 ns instead of 0.1 ns (``b1988af``).
 
 Before and after
 ----------------
@@ -51,7 +57,7 @@ clock report on its layout).
    * - Figure
      - Release 1.1.1 (``rel111``)
      - Four lanes before the layout work (``q1``)
-     - Release 2.0 (``rel20``)
+     - Release 2.0 (``rel20b``)
    * - Lanes, lane rate on ``test=workload``
      - 3, 100
      - 4, 100
@@ -67,7 +73,7 @@ clock report on its layout).
    * - Placed cells / cell area (sign-off)
      - 131,352 / 2,335,824 um2
      - not measured
-     - 160,651 / 2,832,077 um2, spares included
+     - 157,082 / 2,806,156 um2, spares included
    * - Die / core
      - 5,391.20 x 1,361.90 um (7,342,275 um2) / 5,371.20 x 1,341.90 um
      - 5,486.72 x 1,388.36 um (7,617,543 um2) / 5,466.72 x 1,368.36 um
@@ -75,7 +81,7 @@ clock report on its layout).
    * - Utilization at the floorplan / final (sign-off)
      - 58.95% (of the outline frozen at 62%) / 67.98%
      - 61.92% / not measured
-     - 61.92% / 72.13%
+     - 61.92% / 71.78%
    * - Signal pins, north / south / west
      - 393: 198 / 191 / 4
      - 459: 264 / 191 / 4
@@ -83,15 +89,15 @@ clock report on its layout).
    * - Power on ``test=workload`` (goal 200 mW, then 220 mW)
      - 165.129 mW
      - 205.817 mW
-     - 182.946 mW
+     - 182.808 mW
    * - Registers / clock network / macros / combinational
      - 37.136 / 67.338 / 49.483 / 11.173 mW
      - 45.779 / 88.398 / 57.524 / 14.116 mW
-     - 45.836 / 65.750 / 57.523 / 13.837 mW
+     - 45.836 / 65.732 / 57.523 / 13.717 mW
    * - Lanes together / bank pipelines / clock trunks and shared tree / top-level repair buffers
      - 62.676 (20.9 a lane) / 15.743 / 19.226 / 7.549 mW
      - not measured
-     - 68.518 (17.1 a lane) / 15.771 / 19.671 / 9.672 mW
+     - 68.507 (17.1 a lane) / 15.767 / 19.667 / 9.553 mW
    * - Register-group gates / copies / leaf buffers
      - 450 / 3,757 / 4,463
      - 559 / 5,225 / 5,963
@@ -127,15 +133,15 @@ clock report on its layout).
    * - Setup, worst, sign-off, func slow / shift slow
      - +0.172 / +25.897 ns
      - not measured
-     - +0.178 / +26.236 ns
+     - +0.287 / +26.236 ns
    * - Hold, worst, sign-off, func fast / shift fast
      - +0.132 / +0.135 ns
      - not measured
-     - +0.131 / +0.143 ns
+     - +0.131 / +0.138 ns
    * - Recovery / removal, flow's final timing, slow / fast
      - +0.441 / +0.143 ns
      - +0.806 / +0.155 ns
-     - +0.849 / +0.132 ns
+     - +0.851 / +0.132 ns
    * - Static IR drop
      - 0.107% (1.28 mV)
      - 0.119% (1.43 mV)
@@ -147,7 +153,7 @@ clock report on its layout).
    * - Cell revision 0.1.4 (analysis): setup func slow; hold func / shift fast; removal fast
      - -0.143; -0.034 / -0.034; -0.003 ns
      - -0.060; -0.105 / -0.084; +0.005 ns
-     - -0.119; +0.031 / +0.106; +0.093 ns
+     - -0.009; +0.031 / +0.078; +0.093 ns
 
 The ``q1`` power and IR figures come from a sign-off run of its layout that was stopped before its end and a
 second one with the remaining checks (``so_q1`` and ``so_q1b`` under the build area); its other columns come
@@ -156,10 +162,10 @@ from ``make clock-report``, the flow's final timing and ``make revision-timing``
 Reading the table
 -----------------
 
-Four lanes cost 17.8 mW over release 1.1.1, well within the job's goal of 220 mW (55 mW a lane). A lane now
+Four lanes cost 17.7 mW over release 1.1.1, well within the goal of 220 mW (55 mW a lane). A lane now
 draws 17.1 mW against 20.9 mW at three lanes, because its gated groups sit together and need fewer copies.
 Kept together at placement, the groups need 3,541 copies against 5,225 on the four-lane placement of the old
-flow, and the clock network draws 65.8 mW against 88.4 mW there and 67.3 mW at three lanes. The macros draw
+flow, and the clock network draws 65.7 mW against 88.4 mW there and 67.3 mW at three lanes. The macros draw
 8.0 mW more, as the banks take more updates on the four-lane workload.
 
 Insertion fell on every clock although the block is 95 um longer. On one placement the drawn trunks reached
@@ -170,15 +176,59 @@ is still missed on all three clocks, by 0.064, 0.167 and 0.019 ns: the tap trees
 trunks, now set the insertion (run record Clock trunks drawn). ``clk_bank``'s skew (0.387 ns) is over the
 0.3 ns target and within the 0.6 ns limit.
 
-On cell revision 0.1.4 the two ECO rounds on that revision bring hold, recovery and removal within their
-limits at both corners. Setup still misses by 0.119 ns on the path from the ``lane_valid[2]`` port to
-``g_lane[2].u_lane.accepted_count[0]`` (``runs/excerpts/revision_timing_release_2.0.txt``). ``make
-revision-paths`` on the same build finds three ``clk_fast`` endpoints that miss on revision 0.1.4, all on paths
-from ports, and nothing else in either mode at either corner (``runs/excerpts/revision_paths_release_2.0.txt``).
-The input budget counts from the mean clock arrival, and this register's clock comes 0.29 ns before that mean
-on revision 0.1.3 (2.309 against 2.598 ns) and 0.54 ns before it on revision 0.1.4 (2.129 against 2.665 ns),
-where the tree's cells are faster into their loads. The data path itself grows by only 0.037 ns, so the repair
-could not mend it; a later clock for the port registers would. The block is signed off on revision 0.1.3.
+Cell revision 0.1.4
+-------------------
+
+On ``rel20`` the two ECO rounds on revision 0.1.4 brought hold, recovery and removal within their limits at
+both corners there, and setup missed by 0.119 ns on the path from the ``lane_valid[2]`` port to
+``g_lane[2].u_lane.accepted_count[0]``. ``make revision-paths`` found three ``clk_fast`` endpoints that miss on
+0.1.4, all on paths from ports. The path ended in three ``sg13g2_buf_1`` hold buffers (0.33 ns at slow) that the
+round ``7_4_revision_shift`` had put there: a shift-mode session times the functional D pins for hold, since
+the scan flop's Liberty checks D whatever its SCE, but it cannot see functional setup. At a margin of 0.1 ns
+that round padded 3,635 ends. Three ECO orders were tried, each from ``rel20``'s databases, with the flow's
+final timing read on both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Run
+     - Setup func slow, 0.1.4 / 0.1.3 (flow)
+     - Hold func / shift fast, 0.1.4
+     - Hold buffers in the final layout
+   * - Functional round, then shift-mode hold at 0.1 ns (the first build)
+     - ``rel20``
+     - -0.119 / +0.165 ns
+     - +0.031 / +0.106 ns
+     - 10,116
+   * - Shift-mode hold at 0.03 ns first, then the functional round
+     - ``x2``
+     - -0.017 / +0.257 ns (a lane skid entry)
+     - +0.026 / +0.064 ns
+     - 6,571
+   * - Functional round, then shift-mode hold at 0.03 ns (the release)
+     - ``x1``, ``rel20b``
+     - -0.009 / +0.273 ns
+     - +0.031 / +0.078 ns
+     - 6,547
+
+The release keeps the third, the smallest change to the flow, with the best figures on both revisions. At
+0.03 ns the shift-mode round pads 56 ends, yet still puts two buffers on the ``lane_valid[2]`` path, whose
+shift-mode hold on 0.1.4 lay under 0.03 ns. In the second attempt the functional round after the shift-mode
+round could not mend setup either, because the same lane inputs carry hold buffers that the functional mode
+needs at the fast corner (one of them on the ``lane_valid[0]`` port net).
+
+What is left is the port budget on 0.1.4 (``runs/excerpts/revision_paths_release_2.0.txt``). The path report
+times the reference register's clock late (2.598 ns on 0.1.3, derated) and this register's early (2.308 ns);
+without the 5% derates both lie near the mean arrival of 2.460 ns, and sign-off's port-skew check puts every
+port register of ``clk_fast`` within 0.06 ns of it. On 0.1.4 the capture clock arrives 0.179 ns earlier and the
+reference 0.067 ns later, because that revision gives input capacitance as a range that the timer takes at the
+top for late and at the bottom for early arrivals (integration notes, Cell library revision); the data path
+grows by 0.035 ns. ``make revision-paths`` on ``rel20b`` finds two ``clk_fast`` endpoints from ports that miss
+on 0.1.4, by 0.011 ns at worst in its session, and nothing else in either mode at either corner. A
+shift-mode round that could see functional setup (both modes in one session, which the router's timer
+offers as scenes) or a later clock on the lane input registers are the next steps; neither was tried. The
+block is signed off on revision 0.1.3, and ``signoff/pending`` holds the target with these figures.
 
 Not checked
 -----------

@@ -354,7 +354,7 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 95,233 synthesized, 135,971 design cells and 2,484 spare cells placed
      - 61.92% floorplan (frozen outline)
-   * - Release 2.0 (clean clone of ``b3a1b61``, run ``rel20``; run record Release 2.0)
+   * - First build of release 2.0 (clean clone of ``b3a1b61``, run ``rel20``; run record Release 2.0)
      - flow of ``b3a1b61``; final netlist equal to ``q3``'s
      - routed GDS, ECO, views, whole sign-off (``--record``), own checks, revision 0.1.4 timing
      - flow +0.165 (slow, func, the ``lane_valid[2]`` input path); sign-off +0.178 (slow, func)
@@ -364,3 +364,34 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0 (sign-off drc, lvs and routing pass)
      - 95,222 synthesized (sign-off's count), 160,651 placed with 2,484 spare cells
      - 61.92% floorplan (frozen four-lane outline), 72.13% final
+   * - ``x1`` (revision shift-mode round padding to 0.03 ns)
+     - flow of ``fbac9f0`` with that round's margin at 0.03 ns (``b1988af``), from ``rel20``'s ``7_3_revision``
+     - the last two ECO rounds, final timing on both revisions
+     - +0.313 / +0.580 / +0.666 / +8.090 (flow after ECO; worst +0.273 at slow, func); on revision 0.1.4 -0.009
+     - 0
+     - +0.132 (fast, func), +0.138 (fast, shift); on revision 0.1.4 +0.031 and +0.078
+     - 
+     - 
+     - 157,093 placed, 6,547 hold buffers (``rel20``: 160,662 and 10,116)
+     - 
+   * - ``x2`` (revision rounds swapped: shift-mode hold at 0.03 ns first, functional after)
+     - flow of ``fbac9f0`` with the two revision rounds swapped, from ``rel20``'s ``7_2_setup``
+     - the last three ECO rounds, final timing on both revisions
+     - +0.280 / +0.534 / +0.659 / +8.090 (flow after ECO; worst +0.257 at slow, func); on revision 0.1.4 -0.017
+     - 0
+     - +0.132 (fast, func), +0.140 (fast, shift); on revision 0.1.4 +0.026 and +0.064
+     - 
+     - 
+     - 157,118 placed, 6,571 hold buffers
+     - 
+   * - Release 2.0 (clean clone of ``6c90aec``, run ``rel20b``; run record Release 2.0)
+     - flow of ``6c90aec``; final netlist equal to ``x1``'s
+     - routed GDS, ECO, views, whole sign-off (``--record``), own checks, revision 0.1.4 timing and paths
+     - flow +0.273 (slow, func, the ``lane_valid[2]`` input path); sign-off +0.287 (slow, func); on revision
+       0.1.4 -0.009
+     - 0
+     - sign-off +0.131 (fast, func), +0.138 (fast, shift)
+     - 
+     - 0 (sign-off drc, lvs and routing pass)
+     - 95,222 synthesized (sign-off's count), 157,082 placed with 2,484 spare cells
+     - 61.92% floorplan (frozen four-lane outline), 71.78% final

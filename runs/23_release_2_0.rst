@@ -13,7 +13,13 @@ views in 72 minutes, ended ``SIGNOFF PASS marmot_fbc: 29 passed`` and passed eve
 ``own_checks_release_2.0.txt``). ``make revision-timing`` and ``make revision-paths`` ran on the same build beside
 its sign-off, and ``make power-groups``, ``make gate-duty`` and ``make layout-picture`` after it. The records
 commit adds this record, ``runs/signoff.csv``, the excerpts, the layout picture and the release documents to
-``6c90aec``; it changes no file that a flow stage reads.
+``6c90aec``; it changes no file that a flow stage reads. ``signoff run signoff/marmot_fbc.toml -j 6 --release``
+on a clean clone of the records commit ``dc82977``, with the lock beside it and an empty ``HOME``, on the build of
+``rel20b`` (run ``rel20br``), ended ``SIGNOFF PASS marmot_fbc: 30 passed``, the record check included, in 37
+minutes (``runs/excerpts/signoff_release_2.0_release.txt``). Release 2.0 is commit ``dc82977``. ``.ci/run`` on a
+clean clone of ``6c90aec`` with an empty ``HOME`` (rehearsal ``ci20c``) exited 0 after 25 minutes 2 seconds,
+with the ``--release`` run beside it for its last 16 minutes; its final netlist has the checksum of ``rel20b``'s,
+and it left 7.9 GB in ``build/``.
 
 The first build
 ---------------

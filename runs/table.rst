@@ -395,3 +395,23 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0 (sign-off drc, lvs and routing pass)
      - 95,222 synthesized (sign-off's count), 157,082 placed with 2,484 spare cells
      - 61.92% floorplan (frozen four-lane outline), 71.78% final
+   * - ``rel20br`` (release check of 2.0)
+     - clean clone of ``dc82977`` on ``rel20b``'s build
+     - ``signoff run --release``: SIGNOFF PASS marmot_fbc, 30 passed
+     - sign-off +0.287 (slow, func)
+     - 0
+     - sign-off +0.131 (fast, func), +0.138 (fast, shift)
+     - 
+     - 0
+     - 95,222 synthesized (sign-off's count)
+     - 
+   * - ``ci20c`` (CI rehearsal)
+     - clean clone of ``6c90aec``, empty ``HOME``, ``.ci/run``
+     - ``make ci`` through the ECO stage, route and floorplan checks, equivalence: exit 0 in 25 min 2 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final netlist equal to ``rel20b``'s
+     - 

@@ -415,3 +415,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - final netlist equal to ``rel20b``'s
      - 
+   * - ``ci20d`` (CI rehearsal)
+     - clean clone of ``84c0d15``, empty ``HOME``, ``.ci/run``, alone on the machine
+     - ``make ci`` through the ECO stage, route and floorplan checks, equivalence: exit 0 in 22 min 24 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - final netlist equal to ``rel20b``'s
+     - 

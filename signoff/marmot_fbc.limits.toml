@@ -87,4 +87,7 @@ output_ns = [0.0, 9.0]
 figure = "bench_lane_rate_pct"
 min = 100
 
-# The outline joins at the freeze of the four-lane netlist: 4:1 at 62% starting utilization
+# The outline frozen with the four-lane netlist: 4:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7620000

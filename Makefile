@@ -23,7 +23,13 @@ ifeq ($(strip $(SLOW_LIBS)),)
 $(error $(LIBRARIES) gave no Liberty for the slow corner)
 endif
 
+# Release 2.1's design, and the base it is built on
+# Release 2.1 is a metal-only ECO on release 2.0's routed layout, which make rebuilds first. Release 2.0's
+# design differs from rtl/ in fbc_ahb.v alone, so its copy of that file is kept in eco/base/ and takes the
+# place of rtl/'s in the base synthesis, in the same order.
 RTL := $(sort $(wildcard rtl/*.v))
+BASE_CHANGED := eco/base/fbc_ahb.v
+BASE_RTL := $(foreach file,$(RTL),$(or $(filter %/$(notdir $(file)),$(BASE_CHANGED)),$(file)))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl spare_cells.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
@@ -62,13 +68,13 @@ bench:
 synth: $(BUILD)/1_synth.v
 
 $(STAMPS)/synth: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(RTL) $(SYNTHESIS_SCRIPT) $(LIBRARIES) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
+	@$(STAMP) $@ $(BASE_RTL) $(SYNTHESIS_SCRIPT) $(LIBRARIES) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth | $(LOGS)
-	@echo "synth: $(words $(RTL)) RTL files"
+	@echo "synth: $(words $(BASE_RTL)) RTL files of the base, $(BASE_CHANGED) among them"
 	rm -rf $(BUILD)/synth_hints
 	mkdir -p $(BUILD)/reports
-	BUILD=$(abspath $(BUILD)) RTL_FILES="$(abspath $(RTL))" SDC=$(abspath $(FLOW_SDC)) \
+	BUILD=$(abspath $(BUILD)) RTL_FILES="$(abspath $(BASE_RTL))" SDC=$(abspath $(FLOW_SDC)) \
 		timeout $(SYNTH_HOURS)h $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
 	$(CONNECT_GATE_TEST) $(BUILD)/1_synth_mapped.v $@
 	cat $(BUILD)/reports/synth_units.txt

@@ -266,8 +266,9 @@ says. Reads of addresses not listed return zero with an OKAY response, and write
    * - 0x0000
      - ``ID``
      - R
-     - 0x46424301
-     - block identification
+     - 0x46424302
+     - 31:8 0x464243, the block; 7:0 the revision, 2 (release 2.1, a metal revision of release 2.0, which
+       read 1)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -282,7 +283,7 @@ says. Reads of addresses not listed return zero with an OKAY response, and write
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - 0 FLUSH_DONE, 1 CORE_READY_RISE
+     - 0 FLUSH_DONE, 1 CORE_READY_RISE, 2 CORE_RESET_RISE
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
@@ -349,8 +350,8 @@ says. Reads of addresses not listed return zero with an OKAY response, and write
      -
      - word ``index`` of bank ``b`` at 0x8000 + 0x1000 x b + 4 x index
 
-``CTRL``, ``IRQ_ENABLE`` and the configuration registers 0x0020 to 0x0038 reset to the values above when
-``ahb_hresetn`` is asserted. The core keeps its own copies of the configuration registers.
+``CTRL``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the configuration registers 0x0020 to 0x0038 reset to the values
+above when ``ahb_hresetn`` is asserted. The core keeps its own copies of the configuration registers.
 
 Local registers answer with no wait state. ``ahb_hreadyout`` for the data phase is decided from the
 address-phase inputs, so an IDLE transfer, or a transfer with ``ahb_hsel`` low, never waits.
@@ -403,7 +404,39 @@ Interrupt
 ~~~~~~~~~
 
 ``ahb_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. CORE_READY_RISE is set when
-``STATUS.CORE_READY`` rises.
+``STATUS.CORE_READY`` rises, and CORE_RESET_RISE when ``STATUS.CORE_RESET`` rises. A core reset loses the records
+and counts inside the core (section Resets), and CORE_RESET_RISE tells the host so at once, where
+CORE_READY_RISE comes only after the clear sweep and the reload, some 10 us later.
+
+Each bit of ``IRQ_STATUS`` reads 1 in the same read in which its cause is first seen in ``STATUS``, and is
+held from the next ``hclk`` rising edge on. ``ahb_irq`` follows at that edge. A bit stays set until the host
+writes 1 to it. ``STATUS.CORE_RESET`` is the core reset seen through a two-flop synchronizer on ``hclk``, so it
+rises at the second or third ``hclk`` rising edge after ``rst_n`` falls, and falls in the same way after the
+core has left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - CORE_RESET_RISE
+   * - A core reset of the minimum length, 200 ns, or longer, with ``ahb_hresetn`` high
+     - Set once, within three ``hclk`` cycles of ``rst_n`` falling. ``STATUS.CORE_RESET`` stays high for at
+       least the 200 ns, so no core reset of that length is missed.
+   * - A write of 1 to the bit in the same ``hclk`` cycle as a new rise
+     - The rise wins and the bit stays set. A write of 0 leaves the bit as it is.
+   * - ``ahb_hresetn`` asserted while the core is in reset
+     - The bit is cleared with the rest of ``IRQ_STATUS``, and ``STATUS.CORE_RESET`` reads 0 while
+       ``ahb_hresetn`` is low. If the core is still in reset when ``ahb_hresetn`` is released,
+       ``STATUS.CORE_RESET`` rises at the second ``hclk`` rising edge after the release and sets the bit
+       again, so the host learns that the core is in reset. ``IRQ_ENABLE`` is 0 after the fabric reset, so
+       ``ahb_irq`` stays low until the host enables the bit.
+   * - A core reset that begins and ends while ``ahb_hresetn`` is low
+     - Not seen, and the bit stays 0. The core's reload after it is seen as ``STATUS.RELOAD_BUSY`` and
+       CORE_READY_RISE as usual.
+   * - ``test_mode`` high
+     - Every clock runs from ``clk_fast`` (section Ports), the fabric too, and ``rst_n`` acts on the core
+       directly. The bit is set in the same way, counted in ``clk_fast`` cycles. ``test_mode`` changes only
+       while both resets are low, which clears the bit.
 
 Resets
 ------

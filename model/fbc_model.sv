@@ -35,7 +35,8 @@ package fbc_model_pkg;
   localparam bit [15:0] ADDR_STAT_DROPPED  = 16'h400C;
   localparam bit [15:0] ADDR_COUNTERS      = 16'h8000;
 
-  localparam bit [31:0] ID_VALUE = 32'h46424301;
+  // 31:8 the block, 7:0 the revision: 2 is release 2.1, a metal revision of release 2.0 (which read 1)
+  localparam bit [31:0] ID_VALUE = 32'h46424302;
 
   localparam int STATUS_CORE_READY  = 0;
   localparam int STATUS_FLUSH_BUSY  = 1;
@@ -43,6 +44,9 @@ package fbc_model_pkg;
   localparam int STATUS_CORE_RESET  = 3;
   localparam int IRQ_FLUSH_DONE      = 0;
   localparam int IRQ_CORE_READY_RISE = 1;
+  localparam int IRQ_CORE_RESET_RISE = 2;
+  // Every bit of IRQ_STATUS and IRQ_ENABLE
+  localparam bit [31:0] IRQ_ALL = 32'h0000_0007;
 
   // Bank hash
 
@@ -151,7 +155,7 @@ package fbc_model_pkg;
         ADDR_AGE, ADDR_LIST_TIMEOUT:      return 32'h0000_FFFF;
         ADDR_LINE_MIN:                    return 32'h0000_00FF;
         ADDR_RECORD_ENABLE:               return 32'h0000_0007;
-        ADDR_IRQ_ENABLE:                  return 32'h0000_0003;
+        ADDR_IRQ_ENABLE:                  return IRQ_ALL;
         default:                          return 32'h0;
       endcase
     endfunction

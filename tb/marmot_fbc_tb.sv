@@ -145,6 +145,15 @@ module marmot_fbc_tb;
     irq_seen = ahb_irq;
   end
 
+  // Times of the last rise and fall of ahb_irq, which the interrupt tests compare with fabric edges
+  real irq_rise_time = -1.0;
+  real irq_fall_time = -1.0;
+  always @(posedge ahb_irq) irq_rise_time = $realtime;
+  always @(negedge ahb_irq) irq_fall_time = $realtime;
+
+  // IRQ_STATUS and IRQ_ENABLE bit 2, CORE_RESET_RISE
+  localparam bit [31:0] RESET_RISE = 32'h1 << IRQ_CORE_RESET_RISE;
+
   localparam int RES_ALWAYS = 0;
   localparam int RES_TOGGLE = 1;
   localparam int RES_RANDOM = 2;
@@ -553,7 +562,7 @@ module marmot_fbc_tb;
     endtask
 
     task automatic clear_irq();
-      ahb_write(ADDR_IRQ_STATUS, 32'h3);
+      ahb_write(ADDR_IRQ_STATUS, IRQ_ALL);
     endtask
 
     task automatic check_stats(string where);
@@ -1308,7 +1317,7 @@ module marmot_fbc_tb;
         expect_reg(config_addresses[i], 32'h5A5A_A5A5 & fbc_config::write_mask(config_addresses[i]), "pattern");
       end
       ahb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
-      expect_reg(ADDR_IRQ_ENABLE, 32'h3, "IRQ_ENABLE");
+      expect_reg(ADDR_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE");
       ahb_write(ADDR_ID, 32'h0);
       ahb_write(ADDR_STATUS, 32'hF);
       ahb_write(ADDR_STAT_ACCEPTED, 32'h1234);
@@ -1424,6 +1433,8 @@ module marmot_fbc_tb;
         push(2, 0, row_in_bank(2, 9), 3, 32'h1 << (i % 32));
       wait_lanes_empty(2000, "threshold after the fabric reset");
       flush_and_check("after the fabric reset");
+
+      test_reset_rise_enable("ahb");
     endtask
 
     task automatic probe_row_thresh(int thresh, string where, int base);
@@ -1485,7 +1496,8 @@ module marmot_fbc_tb;
         fail("counter read during the clear sweep did not end with ERROR");
       reload_model();
       wait_core_ready("after the core reset");
-      expect_reg(ADDR_IRQ_STATUS, 32'h2, "CORE_READY_RISE after the core reset", 32'h2);
+      expect_reg(ADDR_IRQ_STATUS, RESET_RISE | 32'h2, "CORE_RESET_RISE and CORE_READY_RISE after the core reset",
+                 RESET_RISE | 32'h2);
       expect_reg(ADDR_ROW_THRESH, 20, "fabric copy after the core reset");
       expect_reg(ADDR_COUNTERS + 16'h6000, 0, "counter after the core reset");
       clear_irq();
@@ -1551,6 +1563,9 @@ module marmot_fbc_tb;
       flush_and_check("after a reset with the result port blocked");
 
       sweep_transfer_resets(1, 0);
+
+      test_reset_rise_once(0, "core_reset");
+      test_reset_rise_clear_race("core_reset");
     endtask
 
     task automatic test_fabric_reset();
@@ -1598,6 +1613,9 @@ module marmot_fbc_tb;
       flush_and_check("fabric reset during transfers");
 
       sweep_transfer_resets(0, 1);
+
+      test_reset_rise_fabric_reset("fabric_reset");
+      test_reset_rise_inside_fabric_reset("fabric_reset");
     endtask
 
     // Drive test_mode and rst_n from the module's test-pin process
@@ -1727,6 +1745,8 @@ module marmot_fbc_tb;
         expect_reg(ADDR_ROW_THRESH, 40 + d, "threshold after a stopped-clock reset");
       end
       clear_irq();
+
+      test_reset_rise_once(1, "resets: test mode");
     endtask
 
     // Stop clk_fast low after a falling edge, then pulse rst_n for its minimum time in test mode.
@@ -2083,6 +2103,352 @@ module marmot_fbc_tb;
       wait_lanes_empty(40000, kind);
       sb.age_can_act();
       flush_and_check({kind, " sweep"});
+    endtask
+
+    // Interrupt bit CORE_RESET_RISE (Marmot-FBC interface, Interrupt)
+    // These tests time transfers against fabric edges. A batch of local transfers runs back to back with no
+    // wait state, so transfer i's address phase is sampled at the batch's first edge plus i fabric periods.
+    // A read returns the register as it stands in the cycle before that edge (IRQ_STATUS with its new causes),
+    // and a write takes effect at the edge after it, the edge of its data phase.
+
+    // Pull rst_n low for low_ns, through the test pins in test mode
+    task automatic timed_core_reset(real low_ns, bit pins);
+      if (pins) begin
+        set_test_pins(1, 0);
+        sb.core_reset();
+        #(low_ns);
+        set_test_pins(1, 1);
+        quiet_until = fast_cycle + quiet_cycles;
+      end else begin
+        core_reset_pulse(low_ns);
+      end
+    endtask
+
+    // Run a batch whose first address phase is sampled at the next fabric edge but one, returned as first_edge.
+    // With fall_after >= 0, rst_n falls fall_after fabric periods after first_edge, for low_ns.
+    task automatic run_timed(ref ahb_xfer_t xs[$], input real fall_after, input real low_ns, input bit pins,
+                             input string where, output real first_edge);
+      real edge_time = 0.0;
+      @(negedge hclk);
+      #(hclk_period * 0.1);
+      fork
+        ahb_run(xs);
+        begin
+          @(negedge hclk);
+          expect_address_now(xs[0].addr, where);
+          @(posedge hclk);
+          edge_time = $realtime;
+          if (fall_after >= 0.0) begin
+            #(fall_after * hclk_period);
+            timed_core_reset(low_ns, pins);
+          end
+        end
+      join
+      first_edge = edge_time;
+      foreach (xs[i])
+        if (xs[i].error || xs[i].waits != 0)
+          fail($sformatf("%s: bench fault, timed transfer %0d to %h had error %0b and %0d wait states", where, i,
+                         xs[i].addr, xs[i].error, xs[i].waits));
+    endtask
+
+    // ahb_irq registers its level at a fabric edge, so it changes at that edge
+    task automatic expect_irq_change(bit rise, real at_edge, string where);
+      real t = rise ? irq_rise_time : irq_fall_time;
+      if (t < at_edge - 0.001 || t > at_edge + 0.5 * hclk_period)
+        fail($sformatf("%s: ahb_irq last %s at %0.3f ns, expected at the fabric edge at %0.3f ns", where,
+                       rise ? "rose" : "fell", t, at_edge));
+    endtask
+
+    // A core reset of the minimum length, read in every fabric cycle
+    // rst_n falls 0.4 of a period after xs[0]'s edge, so STATUS.CORE_RESET rises at the second edge after it,
+    // xs[2]'s. CORE_RESET_RISE must then read 1 from xs[3] on, within three cycles of the fall, ahb_irq rise at
+    // xs[3]'s edge, and a write of 1 clear it for good: it is set once, and STATUS.CORE_RESET, read in every
+    // cycle after that until it has fallen, sets nothing more. The bit is sticky, so the reads of IRQ_STATUS
+    // at the end show any setting since the clear. With pins, rst_n comes through the test pins, and the
+    // fabric runs on clk_fast.
+    task automatic test_reset_rise_once(bit pins, string where);
+      ahb_xfer_t xs[$];
+      real first_edge;
+      real fall_after = 0.4;
+      int cycles = int'(200.0 / hclk_period) + 12;
+      int last_status = -1;
+      real high_ns = 0.0;
+      $display("[%0t] %s: CORE_RESET_RISE on a core reset of the minimum length", $time, where);
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      expect_reg(ADDR_IRQ_STATUS, 0, {where, ": IRQ_STATUS before the core reset"});
+      expect_reg(ADDR_IRQ_ENABLE, RESET_RISE, {where, ": IRQ_ENABLE with CORE_RESET_RISE alone"});
+      hclk_cycles(2);
+      if (irq_seen !== 1'b0)
+        fail($sformatf("%s: ahb_irq high with IRQ_STATUS clear", where));
+      for (int i = 0; i < 6; i++)
+        xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 1, RESET_RISE));
+      for (int i = 0; i < 2 * cycles; i++)
+        xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      run_timed(xs, fall_after, 200.0, pins, where, first_edge);
+
+      for (int i = 0; i < 6; i++) begin
+        bit [31:0] expected = (i < 3) ? 32'h0 : RESET_RISE;
+        if (xs[i].rdata != expected)
+          fail($sformatf("%s: IRQ_STATUS reads %h %0.1f cycles after rst_n fell, expected %h", where, xs[i].rdata,
+                         i - fall_after, expected));
+      end
+      expect_irq_change(1, first_edge + 3 * hclk_period, {where, ", CORE_RESET_RISE set and enabled"});
+      if (!xs[6].rdata[STATUS_CORE_RESET] || xs[6].rdata[STATUS_CORE_READY])
+        fail($sformatf("%s: STATUS %h during the core reset", where, xs[6].rdata));
+      expect_irq_change(0, first_edge + 8 * hclk_period, {where, ", CORE_RESET_RISE cleared by a write of 1"});
+
+      // STATUS.CORE_RESET rose at xs[2]'s edge and, with the fabric on hclk, stays high for at least 200 ns; the
+      // bit is not set again. A read at an edge shows STATUS as it stood after the edge before.
+      for (int i = 8; i < xs.size(); i++) begin
+        real read_edge = first_edge + i * hclk_period;
+        if (xs[i].addr == ADDR_IRQ_STATUS) begin
+          if (xs[i].rdata != 0)
+            fail($sformatf("%s: IRQ_STATUS reads %h %0.1f cycles after rst_n fell, after CORE_RESET_RISE was cleared",
+                           where, xs[i].rdata, i - fall_after));
+        end else begin
+          if (!pins && read_edge < first_edge + 3 * hclk_period + 200.0 - 0.001 && !xs[i].rdata[STATUS_CORE_RESET])
+            fail($sformatf("%s: STATUS.CORE_RESET low %0.1f ns after it rose", where,
+                           read_edge - first_edge - 3 * hclk_period));
+          if (last_status == 1 && !xs[i].rdata[STATUS_CORE_RESET])
+            high_ns = read_edge - first_edge - 3 * hclk_period;
+          last_status = xs[i].rdata[STATUS_CORE_RESET];
+        end
+      end
+      if (last_status != 0)
+        fail($sformatf("%s: bench fault, STATUS.CORE_RESET still high after the last timed read", where));
+      if (irq_rise_time > first_edge + 4 * hclk_period)
+        fail($sformatf("%s: ahb_irq rose again at %0.3f ns after CORE_RESET_RISE was cleared", where, irq_rise_time));
+      reload_model();
+      wait_core_ready(where);
+      expect_reg(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_READY_RISE,
+                 {where, ": IRQ_STATUS after the core reset (CORE_RESET_RISE set once)"});
+      if (irq_rise_time > first_edge + 4 * hclk_period)
+        fail($sformatf("%s: ahb_irq rose again at %0.3f ns with CORE_READY_RISE not enabled", where, irq_rise_time));
+      clear_irq();
+      expect_reg(ADDR_IRQ_STATUS, 0, {where, ": IRQ_STATUS cleared"});
+      ahb_write(ADDR_IRQ_ENABLE, 0);
+      $display("[%0t] %s: CORE_RESET_RISE set once, STATUS.CORE_RESET high for %0.1f ns", $time, where, high_ns);
+    endtask
+
+    // A write of 1 to CORE_RESET_RISE in the same fabric cycle as a new rise: the rise wins
+    // rst_n falls a quarter period after xs[0]'s edge, so STATUS.CORE_RESET rises at the second edge after it,
+    // xs[2]'s, the address phase of the write. The write's data phase is then the cycle in which the rise is
+    // first seen, and its edge the one at which the bit is first held. STATUS reads before (xs[1], 0) and
+    // after (xs[3], 1) the write show that the case was hit: the rise can come no earlier than that second edge.
+    task automatic test_reset_rise_clear_race(string where);
+      ahb_xfer_t xs[$];
+      real first_edge;
+      $display("[%0t] %s: write of 1 to CORE_RESET_RISE in the cycle of its rise", $time, where);
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      expect_reg(ADDR_IRQ_STATUS, 0, {where, ": IRQ_STATUS before the core reset"});
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 1, RESET_RISE));
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 1, IRQ_ALL & ~RESET_RISE));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 1, RESET_RISE));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      run_timed(xs, 0.25, 200.0, 0, where, first_edge);
+
+      if (xs[0].rdata[STATUS_CORE_RESET] || xs[1].rdata[STATUS_CORE_RESET] || !xs[3].rdata[STATUS_CORE_RESET])
+        fail($sformatf("%s: bench fault, STATUS.CORE_RESET read %0b, %0b before and %0b after the write, so the write did not meet the rise",
+                       where, xs[0].rdata[STATUS_CORE_RESET], xs[1].rdata[STATUS_CORE_RESET], xs[3].rdata[STATUS_CORE_RESET]));
+      else
+        $display("[%0t] %s: case hit, STATUS.CORE_RESET rose at the edge of the write's address phase, %0.3f ns", $time,
+                 where, first_edge + 2 * hclk_period);
+      if (xs[4].rdata != RESET_RISE)
+        fail($sformatf("%s: IRQ_STATUS reads %h after a write of 1 in the cycle of the rise, expected %h (the rise wins)",
+                       where, xs[4].rdata, RESET_RISE));
+      expect_irq_change(1, first_edge + 3 * hclk_period, {where, ", the rise held at the write's edge"});
+      if (xs[6].rdata != RESET_RISE)
+        fail($sformatf("%s: IRQ_STATUS reads %h after a write of 0 to CORE_RESET_RISE, expected %h", where,
+                       xs[6].rdata, RESET_RISE));
+      if (xs[8].rdata != 0 || xs[9].rdata != 0)
+        fail($sformatf("%s: IRQ_STATUS reads %h, %h after a write of 1 to CORE_RESET_RISE", where, xs[8].rdata,
+                       xs[9].rdata));
+      expect_irq_change(0, first_edge + 8 * hclk_period, {where, ", CORE_RESET_RISE cleared"});
+      reload_model();
+      wait_core_ready(where);
+      expect_reg(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_READY_RISE, {where, ": IRQ_STATUS after the core reset"});
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, 0);
+    endtask
+
+    // A fabric reset while the core is in reset: CORE_RESET_RISE cleared with the rest of IRQ_STATUS, then set
+    // again when STATUS.CORE_RESET rises at the second edge after the release, with IRQ_ENABLE 0 so that
+    // ahb_irq stays low until the host enables the bit
+    task automatic test_reset_rise_fabric_reset(string where);
+      ahb_xfer_t xs[$];
+      real fabric_time;
+      real release_time;
+      real first_edge;
+      $display("[%0t] %s: fabric reset while the core is in reset", $time, where);
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      expect_reg(ADDR_IRQ_STATUS, 0, {where, ": IRQ_STATUS before the core reset"});
+      @(negedge hclk);
+      #(hclk_period * 0.2);
+      rst_n = 0;
+      sb.core_reset();
+      hclk_cycles(4);
+      expect_reg(ADDR_IRQ_STATUS, RESET_RISE, {where, ": CORE_RESET_RISE before the fabric reset"});
+      hclk_cycles(1);
+      if (irq_seen !== 1'b1)
+        fail($sformatf("%s: ahb_irq low with CORE_RESET_RISE set and enabled", where));
+
+      // Four cycles of fabric reset, released with a transfer in the first cycle after it
+      @(negedge hclk);
+      ahb_hresetn = 0;
+      fabric_time = $realtime;
+      ahb_hsel = 0;
+      ahb_htrans = 0;
+      host.reset();
+      hclk_cycles(2);
+      release_fabric_reset = 1;
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_ENABLE, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      run_timed(xs, -1.0, 0.0, 0, where, first_edge);
+      release_time = first_edge - 0.5 * hclk_period;
+      if (release_time - fabric_time < 4 * hclk_period - 0.01 || release_time - fabric_time > 4 * hclk_period + 0.01)
+        fail($sformatf("%s: bench fault, fabric reset low for %0.1f ns", where, release_time - fabric_time));
+      if (irq_fall_time < fabric_time || irq_fall_time > release_time)
+        fail($sformatf("%s: ahb_irq last fell at %0.3f ns, not in the fabric reset from %0.3f ns", where,
+                       irq_fall_time, fabric_time));
+      if (xs[0].rdata[STATUS_CORE_RESET])
+        fail($sformatf("%s: STATUS %h in the first cycle after the fabric reset", where, xs[0].rdata));
+      if (xs[1].rdata != 0)
+        fail($sformatf("%s: IRQ_STATUS reads %h after the fabric reset, before STATUS.CORE_RESET can rise", where,
+                       xs[1].rdata));
+      if (xs[2].rdata != RESET_RISE)
+        fail($sformatf("%s: IRQ_STATUS reads %h in the cycle after the second edge after the release, expected %h",
+                       where, xs[2].rdata, RESET_RISE));
+      if (!xs[3].rdata[STATUS_CORE_RESET])
+        fail($sformatf("%s: STATUS %h with the core in reset after the fabric reset", where, xs[3].rdata));
+      if (xs[4].rdata != 0)
+        fail($sformatf("%s: IRQ_ENABLE reads %h after the fabric reset", where, xs[4].rdata));
+      if (xs[5].rdata != RESET_RISE)
+        fail($sformatf("%s: IRQ_STATUS reads %h, CORE_RESET_RISE not held", where, xs[5].rdata));
+      hclk_cycles(4);
+      rst_n = 1;
+      quiet_until = fast_cycle + quiet_cycles;
+      reload_model();
+      wait_core_ready(where);
+      expect_reg(ADDR_IRQ_STATUS, RESET_RISE | (32'h1 << IRQ_CORE_READY_RISE),
+                 {where, ": IRQ_STATUS after the core left reset"});
+      if (irq_seen !== 1'b0 || irq_rise_time > fabric_time)
+        fail($sformatf("%s: ahb_irq rose at %0.3f ns after the fabric reset with IRQ_ENABLE 0", where, irq_rise_time));
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      hclk_cycles(2);
+      if (irq_seen !== 1'b1)
+        fail($sformatf("%s: ahb_irq low after CORE_RESET_RISE was enabled", where));
+      clear_irq();
+      hclk_cycles(2);
+      if (irq_seen !== 1'b0)
+        fail($sformatf("%s: ahb_irq high after CORE_RESET_RISE was cleared", where));
+      expect_reg(ADDR_IRQ_STATUS, 0, {where, ": IRQ_STATUS cleared"});
+      ahb_write(ADDR_IRQ_ENABLE, 0);
+    endtask
+
+    // A core reset that begins and ends while ahb_hresetn is low is not seen: CORE_RESET_RISE stays 0, and the
+    // reload shows as STATUS.RELOAD_BUSY and CORE_READY_RISE as usual. The same core reset with the fabric
+    // out of reset then sets the bit, so that its absence above means something.
+    task automatic test_reset_rise_inside_fabric_reset(string where);
+      ahb_xfer_t xs[$];
+      real first_edge;
+      $display("[%0t] %s: core reset inside a fabric reset", $time, where);
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      @(negedge hclk);
+      ahb_hresetn = 0;
+      ahb_hsel = 0;
+      ahb_htrans = 0;
+      host.reset();
+      #(hclk_period * 1.5);
+      core_reset_pulse(200.0);
+
+      // The core leaves reset at the third fast edge after rst_n rises; release the fabric well after that
+      #(100.0);
+      hclk_cycles(1);
+      release_fabric_reset = 1;
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      xs.push_back(xfer(ADDR_IRQ_ENABLE, 0));
+      run_timed(xs, -1.0, 0.0, 0, where, first_edge);
+      foreach (xs[i]) begin
+        if (xs[i].addr == ADDR_STATUS && xs[i].rdata[STATUS_CORE_RESET])
+          fail($sformatf("%s: STATUS %h after a core reset inside the fabric reset", where, xs[i].rdata));
+        if (xs[i].addr != ADDR_STATUS && xs[i].rdata != 0)
+          fail($sformatf("%s: register %h reads %h after the fabric reset", where, xs[i].addr, xs[i].rdata));
+      end
+      if (!xs[0].rdata[STATUS_RELOAD_BUSY])
+        fail($sformatf("%s: STATUS %h, no reload seen after the resets", where, xs[0].rdata));
+      reload_model();
+      wait_core_ready(where);
+      expect_reg(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_READY_RISE, {where, ": IRQ_STATUS after the reload"});
+      clear_irq();
+
+      // The same core reset with the fabric out of reset
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      @(negedge hclk);
+      #(hclk_period * 1.5);
+      core_reset_pulse(200.0);
+      expect_reg(ADDR_IRQ_STATUS, RESET_RISE, {where, ": IRQ_STATUS after the same core reset with the fabric running"});
+      hclk_cycles(1);
+      if (irq_seen !== 1'b1)
+        fail($sformatf("%s: ahb_irq low with CORE_RESET_RISE set and enabled", where));
+      reload_model();
+      wait_core_ready(where);
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, 0);
+      expect_reg(ADDR_IRQ_STATUS, 0, {where, ": IRQ_STATUS cleared"});
+    endtask
+
+    // IRQ_ENABLE bit 2 gates ahb_irq for CORE_RESET_RISE alone
+    task automatic test_reset_rise_enable(string where);
+      $display("[%0t] %s: IRQ_ENABLE.CORE_RESET_RISE and ahb_irq", $time, where);
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, IRQ_ALL & ~RESET_RISE);
+      expect_reg(ADDR_IRQ_ENABLE, IRQ_ALL & ~RESET_RISE, {where, ": IRQ_ENABLE without bit 2"});
+      core_reset_pulse(200.0);
+      expect_reg(ADDR_IRQ_STATUS, RESET_RISE, {where, ": IRQ_STATUS during the core reset"});
+      hclk_cycles(2);
+      if (irq_seen !== 1'b0)
+        fail($sformatf("%s: ahb_irq high with CORE_RESET_RISE set but not enabled", where));
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      hclk_cycles(2);
+      if (irq_seen !== 1'b1)
+        fail($sformatf("%s: ahb_irq low with CORE_RESET_RISE set and enabled", where));
+      ahb_write(ADDR_IRQ_ENABLE, IRQ_ALL & ~RESET_RISE);
+      hclk_cycles(2);
+      if (irq_seen !== 1'b0)
+        fail($sformatf("%s: ahb_irq high after IRQ_ENABLE bit 2 was cleared", where));
+      ahb_write(ADDR_IRQ_ENABLE, RESET_RISE);
+      ahb_write(ADDR_IRQ_STATUS, RESET_RISE);
+      hclk_cycles(2);
+      if (irq_seen !== 1'b0)
+        fail($sformatf("%s: ahb_irq high after CORE_RESET_RISE was cleared", where));
+      expect_reg(ADDR_IRQ_STATUS, 0, {where, ": CORE_RESET_RISE cleared"});
+      reload_model();
+      wait_core_ready(where);
+      expect_reg(ADDR_IRQ_STATUS, 32'h1 << IRQ_CORE_READY_RISE, {where, ": IRQ_STATUS after the core reset"});
+      clear_irq();
+      ahb_write(ADDR_IRQ_ENABLE, 0);
     endtask
 
     task automatic test_workload(bit overload);

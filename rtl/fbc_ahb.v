@@ -27,7 +27,7 @@ module fbc_ahb (
     input  wire        reload_request
 );
 
-    localparam [31:0] BLOCK_ID = 32'h46424301;
+    localparam [31:0] BLOCK_ID = 32'h46424302;
 
     localparam [3:0] ADDR_RELOAD_START = 4'd8;
     localparam [3:0] ADDR_RELOAD_END   = 4'd9;
@@ -47,8 +47,8 @@ module fbc_ahb (
     localparam [3:0] REG_RECORD_ENABLE = 4'd14;
 
     // Register file
-    reg [1:0]  irq_status;
-    reg [1:0]  irq_enable;
+    reg [2:0]  irq_status;
+    reg [2:0]  irq_enable;
     reg [11:0] row_thresh;
     reg [11:0] col_thresh;
     reg [3:0]  cluster_count;
@@ -72,6 +72,7 @@ module fbc_ahb (
     reg        flush_wait;
     reg        flush_view_last;
     reg        core_ready_last;
+    reg        core_reset_last;
 
     wire cfg_ack_seen;
     wire rd_ack_seen;
@@ -89,9 +90,9 @@ module fbc_ahb (
     wire [15:0] write_select;
     wire        flush_view;
     wire        start_flush;
-    wire [1:0]  irq_event;
-    wire [1:0]  irq_status_next;
-    wire [1:0]  irq_enable_next;
+    wire [2:0]  irq_event;
+    wire [2:0]  irq_status_next;
+    wire [2:0]  irq_enable_next;
     wire [11:0] row_thresh_next;
     wire [11:0] col_thresh_next;
     wire [3:0]  cluster_count_next;
@@ -185,9 +186,10 @@ module fbc_ahb (
     assign flush_view  = flush_send | flush_wait | flush_busy_seen;
     assign start_flush = write_select[REG_CTRL] & ahb_hwdata[0] & ~flush_view;
 
-    assign irq_event       = {core_ready_seen & ~core_ready_last, flush_view_last & ~flush_view};
-    assign irq_status_next = irq_event | (irq_status & ~(write_select[REG_IRQ_STATUS] ? ahb_hwdata[1:0] : 2'b00));
-    assign irq_enable_next = write_select[REG_IRQ_ENABLE] ? ahb_hwdata[1:0] : irq_enable;
+    assign irq_event       = {core_in_reset_seen & ~core_reset_last, core_ready_seen & ~core_ready_last,
+                              flush_view_last & ~flush_view};
+    assign irq_status_next = irq_event | (irq_status & ~(write_select[REG_IRQ_STATUS] ? ahb_hwdata[2:0] : 3'b000));
+    assign irq_enable_next = write_select[REG_IRQ_ENABLE] ? ahb_hwdata[2:0] : irq_enable;
 
     assign row_thresh_next    = write_select[REG_ROW_THRESH]    ? ahb_hwdata[11:0]  : row_thresh;
     assign col_thresh_next    = write_select[REG_COL_THRESH]    ? ahb_hwdata[11:0]  : col_thresh;
@@ -203,8 +205,8 @@ module fbc_ahb (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            irq_status      <= 2'b00;
-            irq_enable      <= 2'b00;
+            irq_status      <= 3'b000;
+            irq_enable      <= 3'b000;
             row_thresh      <= 12'd64;
             col_thresh      <= 12'd64;
             cluster_count   <= 4'd2;
@@ -217,6 +219,7 @@ module fbc_ahb (
             ahb_irq         <= 1'b0;
             flush_view_last <= 1'b0;
             core_ready_last <= 1'b0;
+            core_reset_last <= 1'b0;
         end else begin
             irq_status      <= irq_status_next;
             irq_enable      <= irq_enable_next;
@@ -232,6 +235,7 @@ module fbc_ahb (
             ahb_irq         <= |(irq_status_next & irq_enable_next);
             flush_view_last <= flush_view;
             core_ready_last <= core_ready_seen;
+            core_reset_last <= core_in_reset_seen;
         end
     end
 
@@ -247,8 +251,8 @@ module fbc_ahb (
                 REG_ID:            local_word = BLOCK_ID;
                 REG_CTRL:          local_word = ctrl_word;
                 REG_STATUS:        local_word = status_word;
-                REG_IRQ_STATUS:    local_word = {30'd0, irq_status_next};
-                REG_IRQ_ENABLE:    local_word = {30'd0, irq_enable_next};
+                REG_IRQ_STATUS:    local_word = {29'd0, irq_status_next};
+                REG_IRQ_ENABLE:    local_word = {29'd0, irq_enable_next};
                 REG_ROW_THRESH:    local_word = {20'd0, row_thresh_next};
                 REG_COL_THRESH:    local_word = {20'd0, col_thresh_next};
                 REG_CLUSTER:       local_word = {12'd0, col_distance_next, 4'd0, row_distance_next, 4'd0, cluster_count_next};

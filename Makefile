@@ -33,7 +33,8 @@ BASE_RTL := $(foreach file,$(RTL),$(or $(filter %/$(notdir $(file)),$(BASE_CHANG
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl spare_cells.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
-FINAL := $(BUILD)/7_eco
+BASE_FINAL := $(BUILD)/7_eco
+FINAL := $(BUILD)/8_metal
 FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
 STAMP := flow/stamp.sh
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -50,8 +51,9 @@ EQUIV_WALL_S := 1800
 export EQUIV_WALL_S
 
 STAGE_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL)) SDC=$(abspath $(FLOW_SDC)) NETLIST=$(abspath $(BUILD)/1_synth.v)
+BASE_STAGE_ENV = $(STAGE_ENV) FINAL=$(notdir $(BASE_FINAL))
 
-.PHONY: all bench synth floorplan place cts route finish eco views equiv equiv-route equiv-final equiv-merge-demo \
+.PHONY: all bench synth floorplan place cts route finish eco metal eco-synth base-check base-check-demo views equiv equiv-route equiv-final equiv-merge-demo \
 	early signoff ci ci-signoff floorplan-check floorplan-check-demo clean FORCE
 
 all: views
@@ -85,7 +87,8 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
-eco: $(FINAL).odb
+eco: $(BASE_FINAL).odb
+metal: $(FINAL).odb
 
 $(STAMPS)/floorplan: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
@@ -132,8 +135,57 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish | $(LOGS)
 	@echo "finish: $(BUILD)"
 	$(STAGE_ENV) timeout $(FINISH_HOURS)h $(ROUTE_SCRIPT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
-# Repair the last violations on the routed layout, which is then the final one
+# Repair the last violations on the routed layout, which is then release 2.0's final one and the base
 include flow/eco.mk
+
+# Release 2.1's design, synthesized for the equivalence check and the netlist runs
+ECO_SYNTH := $(BUILD)/eco_synth
+
+$(STAMPS)/eco_synth: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(RTL) $(SYNTHESIS_SCRIPT) $(LIBRARIES) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
+
+$(ECO_SYNTH)/1_synth.v: $(STAMPS)/eco_synth | $(LOGS)
+	@echo "eco synth: $(words $(RTL)) RTL files of release 2.1"
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)/reports
+	BUILD=$(abspath $(ECO_SYNTH)) RTL_FILES="$(abspath $(RTL))" SDC=$(abspath $(FLOW_SDC)) \
+		timeout $(SYNTH_HOURS)h $(SYNTHESIZE) 2>&1 | tee $(LOGS)/eco_synth.log
+	$(CONNECT_GATE_TEST) $(ECO_SYNTH)/1_synth_mapped.v $@
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+
+# Release 2.0's layout rebuilt, against the checksums of its release run
+BASE_SUMS := eco/base/release_2_0.sha256
+
+base-check: $(BASE_FINAL).odb
+	cd $(BUILD) && sha256sum --strict --check $(abspath $(BASE_SUMS))
+
+# Show the base check failing on a base netlist with one cell renamed
+base-check-demo: $(BASE_FINAL).odb
+	rm -rf $(BUILD)/base_bad
+	mkdir -p $(BUILD)/base_bad
+	sed '0,/u_ahb\._1476_/s//u_ahb._1476_x/' $(BASE_FINAL).v > $(BUILD)/base_bad/7_eco.v
+	cp $(BASE_FINAL).def $(BUILD)/base_bad/7_eco.def
+	! (cd $(BUILD)/base_bad && sha256sum --strict --check $(abspath $(BASE_SUMS))) 2>&1 | tee $(LOGS)/base_check_demo.log
+	grep -q "7_eco.v: FAILED" $(LOGS)/base_check_demo.log
+	@echo "base-check-demo: the check failed on the changed netlist, as it must"
+
+# Metal-only ECO of release 2.1 on the base, then its final timing by mode and corner
+$(STAMPS)/metal: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(BASE_FINAL).odb $(BUILD)/scan_chains.txt flow/metal_eco.tcl flow/clock_trunks.tcl flow/final_timing.tcl \
+		$(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
+
+$(STAMPS)/metal: $(BASE_FINAL).odb
+
+$(FINAL).odb: $(STAMPS)/metal | $(LOGS)
+	@echo "metal eco: $(BUILD)"
+	$(STAGE_ENV) ECO_INPUT=$(notdir $(BASE_FINAL)) ECO_OUTPUT=$(notdir $(FINAL)) \
+		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/$(notdir $(FINAL)).log
+	for corner in slow fast; do for mode in func shift; do \
+		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) \
+			timeout 1h $(ROUTE_SCRIPT) flow/final_timing.tcl > $(LOGS)/$(notdir $(FINAL))_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+		cat $(BUILD)/reports/$(notdir $(FINAL))_timing_$${mode}_$$corner.txt; \
+	done; done
 
 # Netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
@@ -146,7 +198,7 @@ equiv: $(BUILD)/1_synth.v
 		$(BUILD)/reference.findings $(BUILD)/synth_hints
 
 # Equivalence of a layout netlist and the RTL, with the scan outputs taken off both
-$(BUILD)/reference_noscan.v: $(STAMPS)/synth
+$(BUILD)/reference_noscan.v: $(STAMPS)/eco_synth
 	@echo "reference without scan outputs"
 	$(SYNTHESIS_REFERENCE) --remove-port scan_out --findings $(BUILD)/reference_noscan.findings \
 		-o $@ $(abspath $(RTL)) > $(LOGS)/reference_noscan.log 2>&1
@@ -262,17 +314,19 @@ DFT := build/dft
 SIMULATE := tools/simulate.sh
 FINAL_NETLIST := $(FINAL).v
 
+FINAL_CHAINS := $(FINAL)_scan_chains.txt
+
 scan-shift: $(FINAL).odb
 	python3 scripts/scan_shift.py --simulate $(SIMULATE) --netlist $(FINAL_NETLIST) \
-		--chains $(BUILD)/scan_chains.txt --out $(DFT)/scan/final
+		--chains $(FINAL_CHAINS) --out $(DFT)/scan/final
 
 scan-shift-demo: $(FINAL).odb
 	python3 scripts/scan_shift.py --simulate $(SIMULATE) --break-chains --netlist $(FINAL_NETLIST) \
-		--chains $(BUILD)/scan_chains.txt --out $(DFT)/scan/broken
+		--chains $(FINAL_CHAINS) --out $(DFT)/scan/broken
 
 # Reset values of the RTL and netlists
-reset-check: $(BUILD)/1_synth.v $(FINAL).odb
-	SIMULATE=$(SIMULATE) scripts/reset_check.sh --out $(DFT)/reset $(BUILD)/1_synth.v $(FINAL_NETLIST)
+reset-check: $(ECO_SYNTH)/1_synth.v $(FINAL).odb
+	SIMULATE=$(SIMULATE) scripts/reset_check.sh --out $(DFT)/reset $(ECO_SYNTH)/1_synth.v $(FINAL_NETLIST)
 
 reset-check-demo:
 	SIMULATE=$(SIMULATE) scripts/reset_check.sh --break-rtl --out $(DFT)/reset_broken
@@ -330,14 +384,14 @@ layout-picture: $(FINAL).odb
 FINAL_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/$(notdir $(FINAL))_timing_$(mode)_$(corner).txt))
 
 route-check: $(FINAL).odb
-	python3 scripts/check_route.py --log $(LOGS)/7_eco.log --pending signoff/pending $(FINAL_TIMING)
+	python3 scripts/check_route.py --log $(LOGS)/$(notdir $(FINAL)).log --pending signoff/pending $(FINAL_TIMING)
 
 # Show the route check failing on a negative slack and on a log without the unrouted-net count
 route-check-demo: $(FINAL).odb
 	sed -E 's/: [0-9.-]+ ns at /: -0.500 ns at /' $(word 1,$(FINAL_TIMING)) > $(BUILD)/route_bad_timing.txt
-	! python3 scripts/check_route.py --log $(LOGS)/7_eco.log --pending signoff/pending \
+	! python3 scripts/check_route.py --log $(LOGS)/$(notdir $(FINAL)).log --pending signoff/pending \
 		$(BUILD)/route_bad_timing.txt $(wordlist 2,4,$(FINAL_TIMING))
-	grep -v '^unrouted nets:' $(LOGS)/7_eco.log > $(BUILD)/route_bad.log
+	grep -v '^unrouted nets:' $(LOGS)/$(notdir $(FINAL)).log > $(BUILD)/route_bad.log
 	! python3 scripts/check_route.py --log $(BUILD)/route_bad.log --pending signoff/pending $(FINAL_TIMING)
 
 .PHONY: route-check route-check-demo
@@ -420,10 +474,10 @@ revision-demo: | $(LOGS)
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo \
+OWN_CHECKS := base-check base-check-demo equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo \
 	views-check views-check-demo views-check-models-demo
 
-signoff: views
+signoff: views $(ECO_SYNTH)/1_synth.v
 	status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; \
@@ -434,7 +488,11 @@ signoff: views
 ci-signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff early floorplan-check floorplan-check-demo route-check route-check-demo equiv-final equiv-merge-demo
+ci: ci-signoff early floorplan-check floorplan-check-demo base-check base-check-demo route-check route-check-demo \
+	equiv-final equiv-merge-demo
+
+# Release excerpts of the run logs
+include scripts/excerpts.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -35,10 +35,29 @@ foreach group $groups {
   incr colour
 }
 
-# Draw the whole die with cells and macros, without wires
+# Mark the spare cells that an ECO uses, those with an output on a net
+set used 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match spare_*_tie* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      incr used [select -type Inst -name [$inst getName] -highlight 6]
+      break
+    }
+  }
+}
+puts "colour 6: $used spare cells in use"
+
+# Draw the whole die, or the area that AREA gives in microns, with cells and macros, without wires
 set die [$block getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 2000}]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width $width \
+save_image -area $area -width $width \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

@@ -276,6 +276,23 @@ if {[llength $trunk_nets] == 0} {
   }
 }
 
+# List the input pins on a cell's output nets
+proc fanout_pins {name} {
+  set pins {}
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pins [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
 # Tell a spare flop, named as the flow names spares, whose clock pin hangs on a tie cell
 proc is_spare_flop {pin} {
   set name [get_full_name [get_property $pin instance]]
@@ -329,6 +346,49 @@ if {[llength $unclocked] > 0} {
   puts "clock report: [llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
   incr failures
 }
+
+# Report the spare flops that an ECO clocks: arrival, offset from the other sinks of their leaf net, and hold
+# The hold figure is the worst of the flop's own data pins and of the pins that its output reaches first,
+# which covers the paths into it and out of it.
+set spare_sinks 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name [get_property $pin instance]]
+  if {![string match spare_*_flop $name] || [llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  incr spare_sinks
+  set arrival [get_property $pin arrival_max_rise]
+  set leaf [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+  set others {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $name} {
+      lappend others [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  if {[llength $others] == 0} {
+    fail "$name shares its clock net [$leaf getName] with no other sink"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+  set hold ""
+  foreach end [concat [list $name/D $name/SCD] [fanout_pins $name]] {
+    set paths [find_timing_paths -path_delay min -to [get_pins $end] -group_path_count 1]
+    foreach path $paths {
+      set slack [expr {[$path slack] * 1e9}]
+      if {$hold eq "" || $slack < [lindex $hold 0]} {
+        set hold [list $slack $end]
+      }
+    }
+  }
+  if {$hold eq ""} {
+    fail "no hold path at $name or at the pins that it reaches"
+  }
+  puts [format "spare flop %s on %s: arrival %.3f ns, %+.3f ns from the leaf's other %d sinks, hold %+.3f ns at %s (%s)" \
+    $name [$leaf getName] $arrival [expr {$arrival - $mean}] [llength $others] {*}$hold $corner]
+  if {[lindex $hold 0] < 0} {
+    incr failures
+  }
+}
+puts "clock report: $spare_sinks spare flops clocked by an ECO"
 
 # Report insertion and skew within each clock, SRAM clock pins included
 foreach clock [concat $synchronous_clocks hclk] {

@@ -69,8 +69,52 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
+set wires_before [dict create]
+proc wire_record {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  return [list [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Record a held trunk stage by its shapes, since the trunk procs draw its wire anew
+proc wire_shapes {net} {
+  set shapes {}
+  if {[$net getWire] eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+set trunk_records [dict create]
+foreach record [trunk_layout] {
+  dict set trunk_records [[lindex $record 0] getName] 1
+}
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
+  set name [$net getName]
+  dict set pins_before $name [net_pins $net]
+  if {[dict exists $trunk_records $name]} {
+    dict set wires_before $name [wire_shapes $net]
+  } else {
+    dict set wires_before $name [wire_record $net]
+  }
 }
 
 # List the spare groups and their cells
@@ -157,25 +201,28 @@ if {[llength $groups] < 8} {
 # Each row gives the cell's kind, its group by rank (1 nearest), its output net and its inputs. Inputs that
 # a row leaves out stay on the tie cell, so a mux2 with A0 or A1 tied low serves as an AND gate. The groups
 # were chosen for the shortest total wire, with each flop in a group beside an hclk leaf net that has a free
-# load. The flops keep SCD and SCE tied low (plan, section Metal-only ECO of release 2.1).
+# load. Two spare buffers repeat the write decode of IRQ_ENABLE, whose drive-1 driver would otherwise reach
+# group 6, and the mux2 there, which reaches groups 2 and 5.
 set gates {
   core_reset_last     flop  1 {Q core_reset_last} {D core_in_reset_seen}
-  irq_enable_2        flop  2 {Q irq_enable_2} {D irq_enable_next_2}
+  irq_enable_2        flop  2 {Q irq_enable_2} {D irq_enable_next_2_repeated}
   irq_status_2        flop  4 {Q irq_status_2} {D irq_status_next_2}
   core_reset_rise     mux2  4 {X core_reset_rise} {S core_reset_last A0 core_in_reset_seen}
   status_clear_n      nand2 4 {Y status_clear_n} {A write_irq_status B write_data_2}
   status_kept         and2  4 {X status_kept} {A irq_status_2 B status_clear_n}
   irq_status_next_2_n nor2  4 {Y irq_status_next_2_n} {A core_reset_rise B status_kept}
   irq_status_next_2   inv   4 {Y irq_status_next_2} {A irq_status_next_2_n}
-  irq_enable_next_2   mux2  2 {X irq_enable_next_2} {S write_irq_enable A0 irq_enable_2 A1 write_data_2}
-  irq_2_n             nand2 5 {Y irq_2_n} {A irq_status_next_2 B irq_enable_next_2}
+  write_irq_enable_repeated buf 1 {X write_irq_enable_repeated} {A write_irq_enable}
+  irq_enable_next_2   mux2  2 {X irq_enable_next_2} {S write_irq_enable_repeated A0 irq_enable_2 A1 write_data_2}
+  irq_enable_next_2_repeated buf 6 {X irq_enable_next_2_repeated} {A irq_enable_next_2}
+  irq_2_n             nand2 5 {Y irq_2_n} {A irq_status_next_2 B irq_enable_next_2_repeated}
   irq_next_n_n        nand2 2 {Y irq_next_n_n} {A irq_next_base_n B irq_2_n}
   irq_next_n          inv   2 {Y irq_next_n} {A irq_next_n_n}
   haddr_4_alone       nor2  2 {Y haddr_4_alone} {A haddr_4_n B haddr_5}
   select_irq_enable   and2  2 {X select_irq_enable} {A haddr_3_2_low B haddr_4_alone}
   haddr_2_alone       and2  3 {X haddr_2_alone} {A haddr_2 B haddr_5_4_low}
   select_irq_status   mux2  3 {X select_irq_status} {S haddr_3 A1 haddr_2_alone}
-  enable_read_2       and2  5 {X enable_read_2} {A select_irq_enable B irq_enable_next_2}
+  enable_read_2       and2  5 {X enable_read_2} {A select_irq_enable B irq_enable_next_2_repeated}
   irq_read_2          mux2  5 {X irq_read_2} {S select_irq_status A0 enable_read_2 A1 irq_status_next_2}
   local_read_2        mux2  1 {X local_read_2} {S local_read A1 irq_read_2}
   read_data_next_2_n  nor2  1 {Y read_data_next_2_n} {A read_data_next_2_base B local_read_2}
@@ -221,6 +268,34 @@ proc net_loads {net} {
   return $count
 }
 
+# Tell whether a clock net lies behind a clock gate
+# The driver chain is followed up through buffers and inverters; a gate's output on the way means that the
+# net's registers load only while that gate is enabled, which a spare flop of the change must not.
+proc behind_gate {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
 # Find the nearest net with a free load among those on a pin of the fabric's registers
 # Each net is measured from the flop to its nearest pin, and a net within the spare reach of 150 um with
 # fewer than 8 loads, the kit's fanout limit, serves. A flop clocked from a leaf net keeps the leaf's
@@ -241,7 +316,7 @@ proc nearest_fabric_net {flop pin} {
   lassign [inst_centre $flop] x y
   set best ""
   dict for {name net} $seen {
-    if {[net_loads $net] >= 8} {
+    if {[net_loads $net] >= 8 || ($pin eq "CLK" && [behind_gate $net])} {
       continue
     }
     set distance ""
@@ -265,9 +340,10 @@ proc nearest_fabric_net {flop pin} {
   return $best
 }
 
-# Find the wires of other nets that lie over a cell's pins on Metal2
-# The nets of the change itself and the group's own tie nets are left out, because they are routed again.
-# Every other net near the change is held while the router works, so its wire can shut a pin in.
+# Find the wires of other nets that run over a cell's pins on Metal2
+# A wire that crosses a pin from one side to the other leaves no room for a via on it. The nets of the change
+# itself and the group's own tie nets are left out, because they are routed again. Every other net near the
+# change is held while the router works, so its wire can shut a pin in.
 set exempt [dict create]
 dict for {name net} $nets {
   dict set exempt [$net getName] 1
@@ -298,8 +374,10 @@ proc metal2_over_pins {inst pins} {
       set box [$shape getBox]
       foreach pin $pins {
         set pin_box [[$inst findITerm $pin] getBBox]
+        set across_x [expr {[$box xMin] <= [$pin_box xMin] && [$box xMax] >= [$pin_box xMax]}]
+        set across_y [expr {[$box yMin] <= [$pin_box yMin] && [$box yMax] >= [$pin_box yMax]}]
         if {[$box xMax] > [$pin_box xMin] && [$box xMin] < [$pin_box xMax]
-            && [$box yMax] > [$pin_box yMin] && [$box yMin] < [$pin_box yMax]} {
+            && [$box yMax] > [$pin_box yMin] && [$box yMin] < [$pin_box yMax] && ($across_x || $across_y)} {
           lappend covering "$pin under $name"
         }
       }
@@ -619,6 +697,28 @@ dict for {name record} $held {
 check_antennas -report_file $build/reports/${output}_antennas.rpt
 report_unrouted
 report_step_time "route" $step
+
+# Check that no other net's wire changed
+set others 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || $name in $changed} {
+    continue
+  }
+  if {[dict exists $trunk_records $name]} {
+    set record [wire_shapes $net]
+  } else {
+    set record [wire_record $net]
+  }
+  if {[dict get $wires_before $name] ne $record} {
+    puts "metal eco: the wire of $name changed"
+    incr others
+  }
+}
+if {$others > 0} {
+  error "metal eco: $others nets outside the change have other wires"
+}
+puts "metal eco: every net outside the change keeps its wire"
 
 # Check that no cell moved, changed or came and went
 set moved 0

@@ -424,15 +424,19 @@ core has left reset.
        least the 200 ns, so no core reset of that length is missed.
    * - A write of 1 to the bit in the same ``hclk`` cycle as a new rise
      - The rise wins and the bit stays set. A write of 0 leaves the bit as it is.
-   * - ``ahb_hresetn`` asserted while the core is in reset
+   * - The core in reset when ``ahb_hresetn`` is released, whichever reset began first
      - The bit is cleared with the rest of ``IRQ_STATUS``, and ``STATUS.CORE_RESET`` reads 0 while
-       ``ahb_hresetn`` is low. If the core is still in reset when ``ahb_hresetn`` is released,
-       ``STATUS.CORE_RESET`` rises at the second ``hclk`` rising edge after the release and sets the bit
-       again, so the host learns that the core is in reset. ``IRQ_ENABLE`` is 0 after the fabric reset, so
-       ``ahb_irq`` stays low until the host enables the bit.
+       ``ahb_hresetn`` is low. If the core is still in reset at the first ``hclk`` rising edge after the
+       release, ``STATUS.CORE_RESET`` rises at the second and sets the bit again, so the host learns that the
+       core is in reset. A core that leaves reset within about one ``hclk`` cycle of that first edge may or
+       may not be seen. ``IRQ_ENABLE`` is 0 after the fabric reset, so ``ahb_irq`` stays low until the host
+       enables the bit.
    * - A core reset that begins and ends while ``ahb_hresetn`` is low
      - Not seen, and the bit stays 0. The core's reload after it is seen as ``STATUS.RELOAD_BUSY`` and
        CORE_READY_RISE as usual.
+   * - A core reset shorter than its minimum length
+     - The bit may be missed, because the ``hclk`` synchronizer need not see a reset of less than about one
+       ``hclk`` cycle, while the core itself is reset.
    * - ``test_mode`` high
      - Every clock runs from ``clk_fast`` (section Ports), the fabric too, and ``rst_n`` acts on the core
        directly. The bit is set in the same way, counted in ``clk_fast`` cycles. ``test_mode`` changes only
@@ -499,3 +503,6 @@ Requests that meet
      - Each value takes effect at once in the core. The order against records in flight is free.
    * - A core read and a core reset
      - ERROR response.
+   * - A write to a local register and a read of it in the next transfer
+     - The read returns the value written. For ``IRQ_STATUS`` it returns the bits left after the write's
+       clear, with any new rise set.

@@ -1082,7 +1082,7 @@ Release 2.1 changes the fabric's register file by metal alone, on the routed lay
 base layers are made. ``ID`` reads 0x46424302, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` get bit 2,
 CORE_RESET_RISE (Marmot-FBC interface, Registers and Interrupt). In the RTL this adds three registers to
 ``fbc_ahb``: ``core_reset_last``, the synchronized core reset one ``hclk`` cycle later, and
-``irq_status[2]`` and ``irq_enable[2]``. Everything else is logic in front of five existing register inputs:
+``irq_status[2]`` and ``irq_enable[2]``. Everything else is logic in front of four existing register inputs:
 ``ahb_hrdata[0]``, ``[1]`` and ``[2]`` and, through the inverter in front of it, ``ahb_irq``.
 
 The base is release 2.0's final layout (``7_eco``). make rebuilds it from this checkout, with release 2.0's
@@ -1096,9 +1096,10 @@ Spare groups and gate mapping
 The stage finds every untouched spare group (inputs on its own tie nets, outputs open) and ranks them by
 their distance from the centre of the cells that the change connects to: the drivers of the base nets that
 it reads and the four cells whose input it moves. The five nearest serve the change, in the rank order
-below. A cell with a pin under another net's Metal2 wire can be shut in, because the router may not move
-that net (below), so such a cell is passed over for the same kind in the nearest further group. On release
-2.0's layout the mux2 and the inverter of group 2 are passed over, and group 6 gives both.
+below. A cell with a pin that another net's Metal2 wire crosses from side to side is shut in, because the
+router may not move that net (below), so such a cell is passed over for the same kind in the nearest group
+beyond the five. On release 2.0's layout the mux2 and the inverter of group 2 are passed over, and group 6
+gives both.
 
 .. list-table::
    :header-rows: 1
@@ -1128,7 +1129,9 @@ that net (below), so such a cell is passed over for the same kind in the nearest
 
 The gates were placed on the groups for the shortest total wire, with each flop in a group beside an
 ``hclk`` leaf net that has a free load. A mux2 with one data input left on its tie serves as an AND gate.
-Inputs that a row does not name stay tied low.
+Inputs that a row does not name stay tied low. The read path takes the registers' next states, as the RTL
+does, so a read in the cycle of a rise, or right after a write, returns the new value. Two spare buffers
+repeat nets that a drive-1 cell would otherwise carry to a far group (see Layers and routing).
 
 .. list-table::
    :header-rows: 1
@@ -1166,10 +1169,18 @@ Inputs that a row does not name stay tied low.
      - nor2, inv
      - 4
      - ``core_reset_rise | status_kept``; the rise wins over the clear
+   * - ``write_irq_enable_repeated``
+     - buf
+     - 1
+     - write of ``IRQ_ENABLE`` (``u_ahb._0333_``, from an ``sg13g2_nor3_1``), repeated
    * - ``irq_enable_next_2``
      - mux2
      - 2 (6)
      - write of ``IRQ_ENABLE`` ? ``ahb_hwdata[2]`` : ``irq_enable[2]``
+   * - ``irq_enable_next_2_repeated``
+     - buf
+     - 6
+     - ``irq_enable_next_2``, repeated to the flop and to group 5
    * - ``irq_2_n``
      - nand2
      - 5
@@ -1177,11 +1188,12 @@ Inputs that a row does not name stay tied low.
    * - ``irq_next_n``
      - nand2, inv
      - 2, 2 (6)
-     - old input of the inverter before ``ahb_irq`` & ``irq_2_n``, so that ``ahb_irq`` takes bit 2 too
+     - ``u_ahb._0741_``, the old input of the inverter before ``ahb_irq``, & ``irq_2_n``, so that ``ahb_irq``
+       takes bit 2 too
    * - ``haddr_4_alone``
      - nor2
      - 2
-     - ``haddr[4] & ~haddr[5]``
+     - ``haddr[4] & ~haddr[5]``, from ``~haddr[4]`` (``u_ahb._0488_``) and ``haddr[5]`` (``net83468``)
    * - ``select_irq_enable``
      - and2
      - 2
@@ -1197,7 +1209,8 @@ Inputs that a row does not name stay tied low.
    * - ``local_read_2``
      - mux2
      - 1
-     - that bit, on a local read of the register file's page
+     - that bit, on a local read of the register file's page (``u_ahb._0514_``, a read transfer with
+       ``haddr[15:6]`` = 0)
    * - ``read_data_next_2``
      - nor2, inv
      - 1
@@ -1205,21 +1218,22 @@ Inputs that a row does not name stay tied low.
    * - ``read_data_next_0``
      - and2
      - 1
-     - old input of ``ahb_hrdata[0]`` & ~(read of ``ID``)
+     - old input of ``ahb_hrdata[0]`` & ~(read of ``ID``), the second from ``u_ahb._0636_``
    * - ``read_data_next_1``
      - nand2
      - 1
-     - old input of ``ahb_hrdata[1]`` | read of ``ID``
+     - ~(complement of the old input of ``ahb_hrdata[1]``, ``u_ahb._0545_``) | read of ``ID``, as the nand2 of
+       ``u_ahb._0545_`` and ``u_ahb._0636_``
 
-The base nets that the change reads are found from the pins that drive them, and each one's function was
-found on release 2.0's netlist. None of them reaches a ninth load. The equivalence checks prove the whole
-change against release 2.1's RTL.
+The base nets that the change reads are found from the pins that drive them, and each one's function and
+polarity was found on release 2.0's netlist by simulating every input of the fabric's address decode. None
+of them reaches a ninth load. The equivalence checks prove the whole change against release 2.1's RTL.
 
 Clocks, resets and scan of the spare flops
 -------------------------------------------
 
-Each used spare flop is clocked from the nearest ``hclk`` leaf net with fewer than 8 loads, so it takes that
-leaf's arrival and needs no tree of its own, and reset from the nearest ``ahb_hresetn`` net with a free load
+Each used spare flop is clocked from the nearest ``hclk`` leaf net with fewer than 8 loads and no clock gate
+on its way from the root, so it takes that leaf's arrival and needs no tree of its own, and reset from the nearest ``ahb_hresetn`` net with a free load
 among those of the fabric's registers. Both must lie within the spare reach of 150 um. Each flop then joins
 the nearest scan chain link of the fabric by metal: it takes the output of a fabric register as its scan
 input, hands its own output to the flop that followed, and takes its scan enable from the nearest
@@ -1252,17 +1266,24 @@ Layers and routing
 ------------------
 
 No cell is added, moved, resized or removed, and the stage checks that every cell stands as in the base
-before it saves the layout. No repair command runs. A hold or slew miss on a changed net would be mended
-with a spare buffer or inverter pair in the same way, and release 2.1 needs none.
+before it saves the layout. No repair command runs, and hold or transition misses on changed nets are
+mended with spare buffers in the gate table. Hold needs none. The spare groups lie 110 to 170 um from the
+fabric's logic, so some new branches are far longer than the 150 um reach, and the write decodes of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` come from ``sg13g2_nor3_1`` cells. The decode of ``IRQ_ENABLE`` and the
+output of group 6's mux2 are repeated by spare buffers. Group 1, the only group within 100 um of those
+decodes, has one buffer, so the decode of ``IRQ_STATUS`` and the complement of the old ``ahb_hrdata[1]``
+input (``sg13g2_a221oi_1``) still exceed the 0.45 ns design transition (Electrical targets) on their new
+branches. Both are ``hclk`` paths with over 7 ns of slack, and the kit's limits hold.
 
 Global routing is opened before the edits, so that it routes again only the nets whose pins changed. A net
 that lost a pin (a tie net, or a net whose register input moved) is routed again from scratch, and a new
 net is routed in full. Both are kept to Metal2 and Metal3. A net that only gained pins keeps its wire, and
 the router adds branches to its new pins. Such a net is given no layer range if it has wire on Metal4 or
 Metal5, because the router would then take those wires off. While the router works, every other net whose
-wire comes within 20 um of a changed net's cells is held as special wiring of its own shapes and put back
-as it was afterwards, as are the clock trunks, because the router otherwise moves routed neighbours to make
-way.
+wire's bounding box meets the box of all the changed nets' cells, grown by 20 um, is held as special wiring
+of its own shapes and put back as it was afterwards, as are the clock trunks, because the router otherwise
+moves routed neighbours to make way. The stage then fails if any net outside the change has another wire
+than in the base.
 
 The ECO may change Metal1 to Metal5 and their vias. It aims to leave Metal4 and above untouched, and misses
 that aim: the branches of a few nets that keep their Metal4 or Metal5 wire climb to those layers, where the

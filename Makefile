@@ -378,7 +378,13 @@ layout-picture: $(FINAL).odb
 	DEF=$(abspath $(FINAL).def) PNG=$(abspath doc/images/layout.png) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
 
-.PHONY: power-groups enable-duty gate-duty layout-picture
+# Close-up of the spare cells that the metal-only ECO uses, for its run record
+layout-picture-spares: $(FINAL).odb
+	mkdir -p runs/images
+	DEF=$(abspath $(FINAL).def) PNG=$(abspath runs/images/spares_in_use.png) AREA=spares WIDTH=1400 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
+
+.PHONY: power-groups enable-duty gate-duty layout-picture layout-picture-spares
 
 # Router violations, unrouted nets and extracted slack of the final layout against the pending list
 FINAL_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/$(notdir $(FINAL))_timing_$(mode)_$(corner).txt))

@@ -36,25 +36,43 @@ foreach group $groups {
 }
 
 # Mark the spare cells that an ECO uses, those with an output on a net
-set used 0
+set used {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [string match spare_*_tie* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      incr used [select -type Inst -name [$inst getName] -highlight 6]
+      select -type Inst -name [$inst getName] -highlight 6
+      lappend used $inst
       break
     }
   }
 }
-puts "colour 6: $used spare cells in use"
+puts "colour 6: [llength $used] spare cells in use"
 
-# Draw the whole die, or the area that AREA gives in microns, with cells and macros, without wires
+# Draw the whole die, or with AREA=spares the spare cells in use and 60 um round them, with cells and
+# macros, without wires
 set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-if {[info exists ::env(AREA)]} {
-  set area $::env(AREA)
+if {[info exists ::env(AREA)] && $::env(AREA) eq "spares"} {
+  if {[llength $used] == 0} {
+    error "layout picture: no spare cell is in use"
+  }
+  set box [[lindex $used 0] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach inst $used {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set margin 60.0
+  set area [list [expr {max(0.0, [ord::dbu_to_microns $x0] - $margin)}] \
+    [expr {max(0.0, [ord::dbu_to_microns $y0] - $margin)}] \
+    [expr {min([ord::dbu_to_microns [$die xMax]], [ord::dbu_to_microns $x1] + $margin)}] \
+    [expr {min([ord::dbu_to_microns [$die yMax]], [ord::dbu_to_microns $y1] + $margin)}]]
 }
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 2000}]
 save_image -area $area -width $width \

@@ -13,7 +13,7 @@ gds = "build/marmot_fbc/8_metal.gds"
 start = "build/marmot_fbc/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 is a metal-only ECO on release 2.0's routed layout: the 23 spare cells that it uses are rewired in place and every other cell of release 2.0 keeps its place (Marmot-FBC plan, section Metal-only ECO of release 2.1), so no cell needs an exception"
+reason = "release 2.1 is a metal-only ECO on release 2.0's routed layout: the 25 spare cells that it uses are rewired in place and every other cell of release 2.0 keeps its place (Marmot-FBC plan, section Metal-only ECO of release 2.1), so no cell needs an exception"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

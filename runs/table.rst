@@ -425,3 +425,34 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - final netlist equal to ``rel20b``'s
      - 
+   * - ``m1`` to ``m14`` (metal ECO stage trials, run record Release 2.1)
+     - ``flow/metal_eco.tcl`` of its day on a copy of ``rel20b``'s base database
+     - metal ECO and its timing; ``m11`` also signed off for equiv, rtl, structure and frozen
+     - flow +0.273 (slow, func) in every run that routed
+     - 0
+     - +0.132 (fast, func)
+     - 
+     - 0 router violations in every run that routed but ``m5`` (6) and ``m6`` (2,529)
+     - release 2.0's cells, 23 to 25 spares rewired
+     - 
+   * - Release 2.1 (clean clone of ``a95a7ba``, run ``rel21``; run record Release 2.1)
+     - flow of ``a95a7ba``; base equal to ``rel20b``'s by checksum
+     - base rebuilt, metal-only ECO, views, whole sign-off (``--record``), own checks, revision 0.1.4 timing and
+       paths
+     - flow +0.273 (slow, func); sign-off +0.287 (slow, func); on revision 0.1.4 -0.009
+     - 0
+     - sign-off +0.132 (fast, func), +0.138 (fast, shift)
+     - 
+     - 0 (sign-off drc, lvs and routing pass)
+     - 95,238 synthesized from release 2.1's RTL (sign-off's count), 157,082 placed, 25 spares in use
+     - 61.92% floorplan, 71.78% final, release 2.0's
+   * - ``ci21a`` (CI rehearsal)
+     - clean clone of ``20e2225``, empty ``HOME``, ``.ci/run``, beside ``rel21``'s sign-off
+     - ``make ci`` through the metal ECO, base, route and floorplan checks, equivalence: exit 0 in 25 min 51 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

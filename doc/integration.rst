@@ -8,6 +8,16 @@ shift mode, ``scan_clk``. You integrate it from the views that ``make views`` wr
 Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
 interface, and the internal design in the Marmot-FBC plan.
 
+Release 2.1 hands over release 2.0's layout changed in metal alone: ``ID`` reads 0x46424302, and
+``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 2, CORE_RESET_RISE (Marmot-FBC interface, Registers and Interrupt).
+The base layers, the outline, the pins and every cell's place are release 2.0's, and 25 spare cells carry the
+change (see Spare cells). Figures marked "release 2.1" come from ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of commit ``a95a7ba`` (run ``rel21``) and from the own checks and ``make revision-timing`` on its
+build. Its setup, hold, recovery and removal slacks, insertion and skew are within 0.001 ns of release
+2.0's, its IR drop (0.119% on ``VDD``) and the models' fit (808 port slacks within 0.0001 ns of flat timing at
+each corner) are the same, and power is 182.8 mW on ``test=workload`` in both, so the figures marked "release
+2.0" hold for release 2.1 where no release 2.1 figure is given. Release 2.0 (commit ``dc82977``) stays the previous hand-off.
+
 Release 2.0 hands over the block at four lanes (``LANES`` = 4) in its own outline, with the clock trunks drawn
 by the flow, the gated register groups held together at placement and spare cells for metal-only ECOs.
 Figures marked "release 2.0" come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
@@ -436,8 +446,9 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,314 flops in chains 0 to 12 and 1,313 in chains 13 to 15, 21,021 in all (release 2.0,
-       ``make scan-shift``); 1,074 in every chain in release 1.1.1
+     - 1,314 flops in chains 0 to 6 and 8 to 12, 1,317 in chain 7 and 1,313 in chains 13 to 15, 21,024 in all
+       (release 2.1, ``make scan-shift``); chain 7 holds the three spare flops of the metal ECO. Release 2.0
+       had 1,314 in chain 7 and 21,021 in all, and release 1.1.1 1,074 in every chain
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
        chains hold no lockup latches.
@@ -519,11 +530,17 @@ such as ``get_cells spare_*`` finds all 2,484 of them in the netlist view. The r
 ``lane0`` to ``lane3``, ``bank0`` to ``bank7``, ``spill``, ``list``, ``south_centre`` and ``west``, and the
 Marmot-FBC plan gives their boxes and group counts in its section Spare cells.
 
-Every input of a spare is tied low by one of its group's two tie cells, and every output but the ties' is left
-open, so the spares carry no function and add no timed path when you time the block flat. The spare flop's clock and reset
-are tied low with its other inputs, so it holds 0, is no clock sink and gives your timer no clock pin and no
-reset arc to check. The spare flops are in no scan chain, and the chain lengths under Test mode and scan count
-them out (release 2.0, ``make scan-shift``: 21,021 scan flops in 16 chains, 276 spare flops left out).
+Every input of an unused spare is tied low by one of its group's two tie cells, and every output but the ties'
+is left open, so those spares carry no function and add no timed path when you time the block flat. An unused
+spare flop's clock and reset are tied low with its other inputs, so it holds 0, is no clock sink and gives your
+timer no clock pin and no reset arc to check. Unused spare flops are in no scan chain.
+
+Release 2.1 uses 25 spares in six groups of the south centre region (``spare_south_centre_0``, ``_1``, ``_2``,
+``_6``, ``_7`` and ``_8``) for its register change: 3 flops, 5 mux2, 5 and2, 4 nand2, 3 nor2, 3 inverters and
+2 buffers, named as above and listed in the Marmot-FBC plan, section Metal-only ECO of release 2.1. They are
+ordinary logic of the fabric now. The three flops are clocked from ``hclk`` leaf nets, reset by
+``ahb_hresetn``, and sit in scan chain 7, so ``make scan-shift`` counts 21,024 scan flops and 273 spare flops
+left out (release 2.1). 270 groups are untouched, and the six groups used have 17 logic cells left.
 
 Hand-off views
 --------------

@@ -12,7 +12,12 @@ empty ``HOME``), called ``rel21`` below. It rebuilt release 2.0's layout, synthe
 ECO stage, wrote the views and signed off in 78 minutes, and ended ``SIGNOFF PASS marmot_fbc: 29 passed`` with
 every own check and demonstration passed (``own checks and sign-off: exit 0``;
 ``runs/excerpts/signoff_release_2.1.txt`` and ``own_checks_release_2.1.txt``). The lock was not beside that
-clone, so its lock check was not applicable there; ``signoff lock`` passes in the checkout. ``make
+clone, so its lock check was not applicable there. The records commit ``f9cb503`` adds this record,
+``runs/signoff.csv``, the excerpts, the pictures and the release documents to ``a95a7ba``; no file that a flow
+stage reads differs. ``signoff run signoff/marmot_fbc.toml -j 6 --release`` on a clean clone of ``f9cb503``,
+with the lock beside it and an empty ``HOME``, on ``rel21``'s build (run ``rel21r``), ended ``SIGNOFF PASS
+marmot_fbc: 31 passed`` in 44 minutes, the lock, frozen and record checks included
+(``runs/excerpts/signoff_release_2.1_release.txt``). Release 2.1 is commit ``f9cb503``. ``make
 revision-timing``, ``make revision-paths``, ``make power-groups`` and ``make gate-duty`` ran on the same build
 after it, and the layout pictures were drawn from its final DEF.
 

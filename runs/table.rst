@@ -456,3 +456,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - 
      - 
+   * - ``rel21r`` (release check of 2.1)
+     - clean clone of ``f9cb503`` on ``rel21``'s build
+     - ``signoff run --release``: SIGNOFF PASS marmot_fbc, 31 passed (lock, frozen and record included)
+     - sign-off +0.287 (slow, func)
+     - 0
+     - sign-off +0.132 (fast, func), +0.138 (fast, shift)
+     - 
+     - 0
+     - 95,238 synthesized (sign-off's count)
+     - 

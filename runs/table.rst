@@ -466,3 +466,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 95,238 synthesized (sign-off's count)
      - 
+   * - ``ci21b`` (CI rehearsal)
+     - clean clone of ``f0694e8``, empty ``HOME``, the lock beside it, ``.ci/run``, alone on the machine
+     - ``make ci`` through the metal ECO, base, route and floorplan checks, equivalence: exit 0 in 27 min 11 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - base equal to ``rel20b``'s by checksum
+     - 

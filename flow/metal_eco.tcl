@@ -79,6 +79,15 @@ proc wire_record {net} {
   return [list [$wire count] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Give a via shape's via, a technology via or one of the block's own
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
 # Record a held trunk stage by its shapes, since the trunk procs draw its wire anew
 proc wire_shapes {net} {
   set shapes {}
@@ -91,11 +100,7 @@ proc wire_shapes {net} {
   while {[$iterator next $shape]} {
     set box [$shape getBox]
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [$via getName]
+      set layer [[shape_via $shape] getName]
     } else {
       set layer [[$shape getTechLayer] getName]
     }
@@ -398,11 +403,7 @@ proc upper_wire {net} {
   while {[$iterator next $shape]} {
     set layer [$shape getTechLayer]
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [$via getTopLayer]
+      set layer [[shape_via $shape] getTopLayer]
     }
     if {[$layer getRoutingLevel] >= 4} {
       return 1
@@ -411,9 +412,9 @@ proc upper_wire {net} {
   return 0
 }
 
-# Place each gate on its group's cell, or on the same kind in the nearest further group
-# A cell with a pin under another net's Metal2 wire is passed over, and the gate goes to the sixth group
-# or beyond.
+# Place each gate on its group's cell, or on the same kind in the nearest group beyond the five
+# A cell with a pin that another net's Metal2 wire crosses is passed over, and the gate goes to the sixth
+# group or beyond.
 set cells [dict create]
 set used {}
 foreach {name kind rank outputs inputs} $gates {
@@ -625,11 +626,7 @@ proc hold_net {net} {
   while {[$iterator next $shape]} {
     if {[$shape isVia]} {
       lassign [$shape getViaXY] x y
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      odb::dbSBox_create $swire $via $x $y NONE
+      odb::dbSBox_create $swire [shape_via $shape] $x $y NONE
     } else {
       set box [$shape getBox]
       odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE

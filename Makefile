@@ -23,18 +23,11 @@ ifeq ($(strip $(SLOW_LIBS)),)
 $(error $(LIBRARIES) gave no Liberty for the slow corner)
 endif
 
-# Release 2.1's design, and the base it is built on
-# Release 2.1 is a metal-only ECO on release 2.0's routed layout, which make rebuilds first. Release 2.0's
-# design differs from rtl/ in fbc_ahb.v alone, so its copy of that file is kept in eco/base/ and takes the
-# place of rtl/'s in the base synthesis, in the same order.
 RTL := $(sort $(wildcard rtl/*.v))
-BASE_CHANGED := eco/base/fbc_ahb.v
-BASE_RTL := $(foreach file,$(RTL),$(or $(filter %/$(notdir $(file)),$(BASE_CHANGED)),$(file)))
 CONSTRAINTS := constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_SDC := constraints/func.sdc
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl spare_cells.tcl cts.tcl clock_trunks.tcl route.tcl finish.tcl eco.tcl final_timing.tcl views.tcl)
-BASE_FINAL := $(BUILD)/7_eco
-FINAL := $(BUILD)/8_metal
+FINAL := $(BUILD)/7_eco
 FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) flow/stamp.sh,$(wildcard flow/*.tcl))
 STAMP := flow/stamp.sh
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -51,9 +44,8 @@ EQUIV_WALL_S := 1800
 export EQUIV_WALL_S
 
 STAGE_ENV = BUILD=$(abspath $(BUILD)) FINAL=$(notdir $(FINAL)) SDC=$(abspath $(FLOW_SDC)) NETLIST=$(abspath $(BUILD)/1_synth.v)
-BASE_STAGE_ENV = $(STAGE_ENV) FINAL=$(notdir $(BASE_FINAL))
 
-.PHONY: all bench synth floorplan place cts route finish eco metal eco-synth base-check base-check-demo views equiv equiv-route equiv-final equiv-merge-demo \
+.PHONY: all bench synth floorplan place cts route finish eco views equiv equiv-route equiv-final equiv-merge-demo \
 	early signoff ci ci-signoff floorplan-check floorplan-check-demo clean FORCE
 
 all: views
@@ -70,13 +62,13 @@ bench:
 synth: $(BUILD)/1_synth.v
 
 $(STAMPS)/synth: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BASE_RTL) $(SYNTHESIS_SCRIPT) $(LIBRARIES) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
+	@$(STAMP) $@ $(RTL) $(SYNTHESIS_SCRIPT) $(LIBRARIES) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth | $(LOGS)
-	@echo "synth: $(words $(BASE_RTL)) RTL files of the base, $(BASE_CHANGED) among them"
+	@echo "synth: $(words $(RTL)) RTL files"
 	rm -rf $(BUILD)/synth_hints
 	mkdir -p $(BUILD)/reports
-	BUILD=$(abspath $(BUILD)) RTL_FILES="$(abspath $(BASE_RTL))" SDC=$(abspath $(FLOW_SDC)) \
+	BUILD=$(abspath $(BUILD)) RTL_FILES="$(abspath $(RTL))" SDC=$(abspath $(FLOW_SDC)) \
 		timeout $(SYNTH_HOURS)h $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
 	$(CONNECT_GATE_TEST) $(BUILD)/1_synth_mapped.v $@
 	cat $(BUILD)/reports/synth_units.txt
@@ -87,8 +79,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
-eco: $(BASE_FINAL).odb
-metal: $(FINAL).odb
+eco: $(FINAL).odb
 
 $(STAMPS)/floorplan: FORCE | $(STAMPS)
 	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
@@ -135,57 +126,8 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish | $(LOGS)
 	@echo "finish: $(BUILD)"
 	$(STAGE_ENV) timeout $(FINISH_HOURS)h $(ROUTE_SCRIPT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
-# Repair the last violations on the routed layout, which is then release 2.0's final one and the base
+# Repair the last violations on the routed layout, which is then the final one
 include flow/eco.mk
-
-# Release 2.1's design, synthesized for the equivalence check and the netlist runs
-ECO_SYNTH := $(BUILD)/eco_synth
-
-$(STAMPS)/eco_synth: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(RTL) $(SYNTHESIS_SCRIPT) $(LIBRARIES) tools/gate_test_enable.py $(CONSTRAINTS) tools/tools.mk -- $(THREADS)
-
-$(ECO_SYNTH)/1_synth.v: $(STAMPS)/eco_synth | $(LOGS)
-	@echo "eco synth: $(words $(RTL)) RTL files of release 2.1"
-	rm -rf $(ECO_SYNTH)
-	mkdir -p $(ECO_SYNTH)/reports
-	BUILD=$(abspath $(ECO_SYNTH)) RTL_FILES="$(abspath $(RTL))" SDC=$(abspath $(FLOW_SDC)) \
-		timeout $(SYNTH_HOURS)h $(SYNTHESIZE) 2>&1 | tee $(LOGS)/eco_synth.log
-	$(CONNECT_GATE_TEST) $(ECO_SYNTH)/1_synth_mapped.v $@
-
-eco-synth: $(ECO_SYNTH)/1_synth.v
-
-# Release 2.0's layout rebuilt, against the checksums of its release run
-BASE_SUMS := eco/base/release_2_0.sha256
-
-base-check: $(BASE_FINAL).odb
-	cd $(BUILD) && sha256sum --strict --check $(abspath $(BASE_SUMS))
-
-# Show the base check failing on a base netlist with one cell renamed
-base-check-demo: $(BASE_FINAL).odb
-	rm -rf $(BUILD)/base_bad
-	mkdir -p $(BUILD)/base_bad
-	sed '0,/u_ahb\._1476_/s//u_ahb._1476_x/' $(BASE_FINAL).v > $(BUILD)/base_bad/7_eco.v
-	cp $(BASE_FINAL).def $(BUILD)/base_bad/7_eco.def
-	! (cd $(BUILD)/base_bad && sha256sum --strict --check $(abspath $(BASE_SUMS))) 2>&1 | tee $(LOGS)/base_check_demo.log
-	grep -q "7_eco.v: FAILED" $(LOGS)/base_check_demo.log
-	@echo "base-check-demo: the check failed on the changed netlist, as it must"
-
-# Metal-only ECO of release 2.1 on the base, then its final timing by mode and corner
-$(STAMPS)/metal: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(BASE_FINAL).odb $(BUILD)/scan_chains.txt flow/metal_eco.tcl flow/clock_trunks.tcl flow/final_timing.tcl \
-		$(FLOW_COMMON) $(CONSTRAINTS) -- $(THREADS)
-
-$(STAMPS)/metal: $(BASE_FINAL).odb
-
-$(FINAL).odb: $(STAMPS)/metal | $(LOGS)
-	@echo "metal eco: $(BUILD)"
-	$(STAGE_ENV) ECO_INPUT=$(notdir $(BASE_FINAL)) ECO_OUTPUT=$(notdir $(FINAL)) \
-		timeout $(ECO_HOURS)h $(ROUTE_SCRIPT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/$(notdir $(FINAL)).log
-	for corner in slow fast; do for mode in func shift; do \
-		$(STAGE_ENV) CORNERS=$$corner SDC=$(abspath constraints/$$mode.sdc) \
-			timeout 1h $(ROUTE_SCRIPT) flow/final_timing.tcl > $(LOGS)/$(notdir $(FINAL))_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
-		cat $(BUILD)/reports/$(notdir $(FINAL))_timing_$${mode}_$$corner.txt; \
-	done; done
 
 # Netlist of a layout stage, for the equivalence check
 $(BUILD)/%.v: $(BUILD)/%.odb
@@ -198,7 +140,7 @@ equiv: $(BUILD)/1_synth.v
 		$(BUILD)/reference.findings $(BUILD)/synth_hints
 
 # Equivalence of a layout netlist and the RTL, with the scan outputs taken off both
-$(BUILD)/reference_noscan.v: $(STAMPS)/eco_synth
+$(BUILD)/reference_noscan.v: $(STAMPS)/synth
 	@echo "reference without scan outputs"
 	$(SYNTHESIS_REFERENCE) --remove-port scan_out --findings $(BUILD)/reference_noscan.findings \
 		-o $@ $(abspath $(RTL)) > $(LOGS)/reference_noscan.log 2>&1
@@ -314,7 +256,7 @@ DFT := build/dft
 SIMULATE := tools/simulate.sh
 FINAL_NETLIST := $(FINAL).v
 
-FINAL_CHAINS := $(FINAL)_scan_chains.txt
+FINAL_CHAINS := $(BUILD)/scan_chains.txt
 
 scan-shift: $(FINAL).odb
 	python3 scripts/scan_shift.py --simulate $(SIMULATE) --netlist $(FINAL_NETLIST) \
@@ -325,8 +267,8 @@ scan-shift-demo: $(FINAL).odb
 		--chains $(FINAL_CHAINS) --out $(DFT)/scan/broken
 
 # Reset values of the RTL and netlists
-reset-check: $(ECO_SYNTH)/1_synth.v $(FINAL).odb
-	SIMULATE=$(SIMULATE) scripts/reset_check.sh --out $(DFT)/reset $(ECO_SYNTH)/1_synth.v $(FINAL_NETLIST)
+reset-check: $(BUILD)/1_synth.v $(FINAL).odb
+	SIMULATE=$(SIMULATE) scripts/reset_check.sh --out $(DFT)/reset $(BUILD)/1_synth.v $(FINAL_NETLIST)
 
 reset-check-demo:
 	SIMULATE=$(SIMULATE) scripts/reset_check.sh --break-rtl --out $(DFT)/reset_broken
@@ -378,13 +320,7 @@ layout-picture: $(FINAL).odb
 	DEF=$(abspath $(FINAL).def) PNG=$(abspath doc/images/layout.png) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
 
-# Close-up of the spare cells that the metal-only ECO uses, for its run record
-layout-picture-spares: $(FINAL).odb
-	mkdir -p runs/images
-	DEF=$(abspath $(FINAL).def) PNG=$(abspath runs/images/spares_in_use.png) AREA=spares WIDTH=1400 \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/layout_picture.tcl
-
-.PHONY: power-groups enable-duty gate-duty layout-picture layout-picture-spares
+.PHONY: power-groups enable-duty gate-duty layout-picture
 
 # Router violations, unrouted nets and extracted slack of the final layout against the pending list
 FINAL_TIMING = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/$(notdir $(FINAL))_timing_$(mode)_$(corner).txt))
@@ -480,10 +416,10 @@ revision-demo: | $(LOGS)
 # The command runs first and every own check runs after it, whatever failed, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS :=
-OWN_CHECKS := base-check base-check-demo equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo \
+OWN_CHECKS := equiv-final equiv-merge-demo floorplan-check floorplan-check-demo scan-shift scan-shift-demo reset-check reset-check-demo clock-report clock-report-demo \
 	views-check views-check-demo views-check-models-demo
 
-signoff: views $(ECO_SYNTH)/1_synth.v
+signoff: views
 	status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; \
@@ -494,8 +430,7 @@ signoff: views $(ECO_SYNTH)/1_synth.v
 ci-signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: ci-signoff early floorplan-check floorplan-check-demo base-check base-check-demo route-check route-check-demo \
-	equiv-final equiv-merge-demo
+ci: ci-signoff early floorplan-check floorplan-check-demo route-check route-check-demo equiv-final equiv-merge-demo
 
 # Release excerpts of the run logs
 include scripts/excerpts.mk

@@ -27,8 +27,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Hold scan shift off
 # The flow runs on this file too. The kit's scan flops check SCD against CLK whatever SCE holds, so every
-# chain link is still timed and hold-repaired. A link between an hclk flop and a core flop would be a
-# crossing with no hold check, so no scan chain may join the two domains.
+# chain link is still timed and hold-repaired. The fabric's flops stand in one run of a chain between two
+# bank clock flops, so its two end links cross between hclk and clk_bank, where the crossing bounds below
+# hold them in this mode and the shift mode times them on scan_clk.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.tcl]

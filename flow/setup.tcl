@@ -25,8 +25,9 @@ set scan_twins {
 }
 
 # Read Liberty per corner
-# A session that repairs hold alone loads the fast corner alone, because with both loaded a divided clock
-# takes the slow corner's latency up to its gate at the fast corner too. LIBERTY_REVISION names another
+# Every stage and ECO round, hold rounds included, loads both corners. Each final timing report loads one
+# corner alone (CORNERS), because with both loaded a divided clock takes the slow corner's latency up to its
+# gate at the fast corner too. LIBERTY_REVISION names another
 # cell revision, for an analysis of the final layout and for the ECO rounds that repair on it; every stage
 # that judges the layout reads sign-off's.
 source $flow_dir/libraries.tcl

@@ -2,18 +2,10 @@ include = "signoff/marmot_fbc.limits.toml"
 design = "design.json"
 patience = 3
 
-# Release 2.1: release 2.1's RTL resynthesized, and the metal-only ECO's layout
 [files]
-synth = "build/marmot_fbc/eco_synth/1_synth.v"
-def = "build/marmot_fbc/8_metal.def"
-gds = "build/marmot_fbc/8_metal.gds"
-
-# Release 2.0's routed layout, which the ECO changes in metal alone
-[frozen]
-start = "build/marmot_fbc/7_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.1 is a metal-only ECO on release 2.0's routed layout: the 25 spare cells that it uses are rewired in place and every other cell of release 2.0 keeps its place (Marmot-FBC plan, section Metal-only ECO of release 2.1), so no cell needs an exception"
+synth = "build/marmot_fbc/1_synth.v"
+def = "build/marmot_fbc/7_eco.def"
+gds = "build/marmot_fbc/7_eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -677,6 +677,22 @@ module marmot_fbc_tb;
                unexpected, missing);
     endfunction
 
+    // List the cell records of one cell since result first, in their order on the port
+    function automatic string cell_history(int first, int lane, bit [7:0] die, bit [15:0] row, bit [7:0] col,
+                                           bit [4:0] bit_index);
+      string text = "";
+      for (int i = first; i < results_seen.size(); i++) begin
+        bit [63:0] r = results_seen[i];
+        if ((r[63:60] != TYPE_SINGLE && r[63:60] != TYPE_CLUSTER) || r[59:56] != 4'(lane) || r[55:48] != die ||
+            r[47:32] != row || r[31:24] != col || r[20:16] != bit_index)
+          continue;
+        if (text != "")
+          text = {text, ", "};
+        text = {text, (r[63:60] == TYPE_SINGLE) ? "SINGLE" : $sformatf("CLUSTER count %0d", r[11:0])};
+      end
+      return (text == "") ? "nothing" : text;
+    endfunction
+
     // Offer one timed record per lane
     task automatic offer_lanes(longint cycle, bit [63:0] records[LANES], output longint taken[LANES]);
       while (fast_cycle < cycle - 1)
@@ -980,6 +996,8 @@ module marmot_fbc_tb;
       flush_and_check("random cells");
 
       test_age_exact();
+      test_queue_full_covered_cell();
+      test_queue_full_repeat();
     endtask
 
     // The age compare is registered in two stages, so an entry or a cell leaves two fast cycles after it
@@ -1101,6 +1119,167 @@ module marmot_fbc_tb;
       configure(ADDR_LINE_MIN, 4);
       configure(ADDR_ROW_THRESH, 64);
       configure(ADDR_COL_THRESH, 64);
+    endtask
+
+    // Fill both list banks from lane 1 with the result port held, until the classifier stops
+    // Lane 1's cells sit three rows apart on rows of their own, so each one leaves as SINGLE.
+    task automatic stop_classifier(string where, ref bit [63:0] expected[$]);
+      longint last_count = lane_accepted[1];
+      int still = 0;
+      res_mode = RES_HOLD;
+      for (int i = 0; i < 1100; i++) begin
+        push(1, 8'h71, 16'(3 * i), 8'(i), 32'h1 << (i % 32));
+        expected.push_back(cell_record(TYPE_SINGLE, 1, 8'h71, 16'(3 * i), 8'(i), 5'(i % 32)));
+      end
+      for (int waited = 0; still < 300; waited++) begin
+        @(negedge clk_fast);
+        if (lane_accepted[1] != last_count) begin
+          last_count = lane_accepted[1];
+          still = 0;
+        end else begin
+          still++;
+        end
+        if (waited > 30000) begin
+          fail($sformatf("%s: lane 1 still taking records after %0d cycles", where, waited));
+          return;
+        end
+      end
+      if (lane_queue[1].size() == 0)
+        fail($sformatf("%s: bench fault, lane 1 took all its records, so the classifier did not stop", where));
+      $display("[%0t] %s: classifier stopped, lane 1 holds %0d of its 1100 records", $time, where,
+               lane_queue[1].size());
+    endtask
+
+    // Wait until lane 0 has taken every record queued for it
+    task automatic wait_lane_zero(int limit_cycles, string where);
+      for (int waited = 0; lane_queue[0].size() > 0 || offer[0]; waited++) begin
+        @(negedge clk_fast);
+        if (waited > limit_cycles) begin
+          fail($sformatf("%s: lane 0 still holds %0d records after %0d cycles", where, lane_queue[0].size(),
+                         limit_cycles));
+          return;
+        end
+      end
+    endtask
+
+    // Release the result port, then flush and check the epoch
+    task automatic drain_queue_test(string where);
+      res_mode = RES_ALWAYS;
+      wait_lanes_empty(30000, where);
+      sb.age_can_act();
+      flush_and_check(where);
+    endtask
+
+    // A cell past its age waits for room in a full cell-event queue while a line that covers it ages out
+    // Four isolated cells fill lane 0's queue at their age, and X comes due four cycles later. The 30
+    // two-fail records push X's own row and column entries out, so the 20 fails on X's row open a new
+    // entry, some 40 cycles younger than X.
+    task automatic test_queue_full_covered_cell();
+      string where = "cells: full cell queue, cell on an open row line";
+      bit [7:0] die = 8'h70;
+      int age = 2500;
+      int first_result = results_seen.size();
+      bit [63:0] expected[$];
+      string history;
+      longint x_taken;
+      longint line_taken;
+      $display("[%0t] %s", $time, where);
+      configure(ADDR_AGE, age);
+      configure(ADDR_LINE_MIN, 17);
+      configure(ADDR_CLUSTER, 32'h0000_000F);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      configure(ADDR_LIST_TIMEOUT, 0);
+      stop_classifier(where, expected);
+
+      // Send lane 0's records back to back
+      for (int i = 0; i < 4; i++) begin
+        push(0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 32'h1 << i);
+        expected.push_back(cell_record(TYPE_SINGLE, 0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 5'(i)));
+      end
+      push(0, die, 3600, 100, 32'h1 << 4);
+      for (int j = 0; j < 30; j++)
+        push(0, die, 16'(3700 + 4 * j), 8'(130 + 2 * j), mask_of(2, j));
+      push(0, die, 3600, 220, mask_of(20));
+      while (lane_queue[0].size() > 31)
+        @(negedge clk_fast);
+      x_taken = last_accept_cycle[0];
+      wait_lane_zero(1000, where);
+      line_taken = last_accept_cycle[0];
+      $display("[%0t] %s: X taken at cycle %0d, its row line opened %0d cycles later", $time, where, x_taken,
+               line_taken - x_taken);
+
+      // Hold the result port until well past the ages of X and its line
+      while (fast_cycle < line_taken + age + 600)
+        @(negedge clk_fast);
+      drain_queue_test(where);
+      history = cell_history(first_result, 0, die, 3600, 100, 4);
+      if (history != "nothing")
+        fail($sformatf("%s: X left as %s, though its row line held 20 fails (LINE_MIN 17) when X reached its age",
+                       where, history));
+      expect_cell_records(first_result, expected, where);
+    endtask
+
+    // A cell past its age that waits for a full cell-event queue must leave before a later record enters
+    // Z, a neighbour of Y, and then Y again are taken 50 cycles after Y is due to leave. Y must leave
+    // first, as SINGLE, so that Y again enters anew and counts Z.
+    task automatic test_queue_full_repeat();
+      string where = "cells: full cell queue, repeat of a cell past its age";
+      bit [7:0] die = 8'h70;
+      int age = 2500;
+      int first_result = results_seen.size();
+      bit [63:0] expected[$];
+      string history;
+      longint y_taken;
+      longint z_taken;
+      $display("[%0t] %s", $time, where);
+      configure(ADDR_AGE, age);
+      configure(ADDR_LINE_MIN, 255);
+      configure(ADDR_CLUSTER, 32'h0002_0201);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      configure(ADDR_LIST_TIMEOUT, 0);
+      stop_classifier(where, expected);
+
+      // Four isolated cells, then Y
+      for (int i = 0; i < 4; i++) begin
+        push(0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 32'h1 << i);
+        expected.push_back(cell_record(TYPE_SINGLE, 0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 5'(i)));
+      end
+      push(0, die, 3600, 100, 32'h1 << 3);
+      wait_lane_zero(400, where);
+      y_taken = last_accept_cycle[0];
+
+      // Z and Y again after Y is due
+      while (fast_cycle < y_taken + age + AGE_LAG + 50)
+        @(negedge clk_fast);
+      push(0, die, 3601, 100, 32'h1 << 5);
+      push(0, die, 3600, 100, 32'h1 << 3);
+      wait_lane_zero(400, where);
+      z_taken = last_accept_cycle[0];
+      $display("[%0t] %s: Z and Y again taken %0d cycles after Y", $time, where, z_taken - y_taken);
+      expected.push_back(cell_record(TYPE_SINGLE, 0, die, 3600, 100, 3));
+      expected.push_back(cell_record(TYPE_CLUSTER, 0, die, 3600, 100, 3, 1));
+      expected.push_back(cell_record(TYPE_CLUSTER, 0, die, 3601, 100, 5, 1));
+
+      while (fast_cycle < z_taken + 600)
+        @(negedge clk_fast);
+      drain_queue_test(where);
+      history = cell_history(first_result, 0, die, 3600, 100, 3);
+      if (history != "SINGLE, CLUSTER count 1")
+        fail($sformatf("%s: Y left as %s, expected SINGLE at its age and then CLUSTER count 1 for its repeat",
+                       where, history));
+      history = cell_history(first_result, 0, die, 3601, 100, 5);
+      if (history != "CLUSTER count 1")
+        fail($sformatf("%s: Z left as %s, expected CLUSTER count 1", where, history));
+      expect_cell_records(first_result, expected, where);
+
+      configure(ADDR_AGE, 0);
+      configure(ADDR_LINE_MIN, 4);
+      configure(ADDR_CLUSTER, fbc_config::reset_of(ADDR_CLUSTER));
+      configure(ADDR_ROW_THRESH, 64);
+      configure(ADDR_COL_THRESH, 64);
+      configure(ADDR_LIST_TIMEOUT, 4096);
     endtask
 
     task automatic test_conflicts();
@@ -1284,6 +1463,79 @@ module marmot_fbc_tb;
       check_stats("flush held by the result port");
       configure(ADDR_IRQ_ENABLE, 0);
       clear_irq();
+
+      test_flush_covered_cell();
+    endtask
+
+    // A cell decided in a flush against a column line that reaches its age during the flush
+    // X is the 16th and last cell of lane 0's window, and its column line (die 0x60, column 77) reaches
+    // AGE + 2 while the flush drains the windows.
+    task automatic test_flush_covered_cell();
+      string where = "flush: cell on a column line open at the flush";
+      bit [7:0] die = 8'h60;
+      bit [7:0] column = 8'd77;
+      int age = 300;
+      int first_result = results_seen.size();
+      bit [63:0] expected[$];
+      string history;
+      longint opened;
+      longint written;
+      longint stopped = -1;
+      $display("[%0t] %s", $time, where);
+      configure(ADDR_AGE, age);
+      configure(ADDR_LINE_MIN, 17);
+      configure(ADDR_CLUSTER, 32'h0000_000F);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      configure(ADDR_LIST_TIMEOUT, 1);
+      res_mode = RES_ALWAYS;
+
+      // Open the column line with 20 fails
+      push(0, die, 1000, column, 32'h000F_FFFF);
+      wait_lanes_empty(400, where);
+      opened = last_accept_cycle[0];
+
+      // Fill every window with 15 cells, then add X as lane 0's 16th
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 15; i++) begin
+          push(k, die + 8'(k), 16'(2000 + 4 * i), 8'(100 + 4 * i), 32'h1 << i);
+          expected.push_back(cell_record(TYPE_SINGLE, k, die + 8'(k), 16'(2000 + 4 * i), 8'(100 + 4 * i), 5'(i)));
+        end
+      push(0, die, 3000, column, 32'h1 << 4);
+      wait_lanes_empty(400, where);
+
+      // Write CTRL.FLUSH about 252 fast cycles after the line opened
+      // The write lands at the first fabric edge after ahb_write returns, some 7 to 11 fast cycles after the call.
+      while (fast_cycle < opened + 252 - 8)
+        @(negedge clk_fast);
+      written = fast_cycle;
+      fork
+        flush_and_check(where);
+        begin
+          while (lane_ready_seen !== '0)
+            @(negedge clk_fast);
+          stopped = fast_cycle;
+        end
+      join
+      $display("[%0t] %s: flush called %0d and lane_ready low %0d fast cycles after the line was taken", $time, where,
+               written - opened, stopped - opened);
+      if (stopped - opened >= age)
+        fail($sformatf("%s: bench fault, lane_ready fell %0d fast cycles after the line was taken, not before AGE",
+                       where, stopped - opened));
+
+      // X must be dropped, and every other cell is isolated
+      history = cell_history(first_result, 0, die, 3000, column, 4);
+      if (history != "nothing")
+        fail($sformatf("%s: X left as %s, though its column line held 21 fails (LINE_MIN 17) when the flush began",
+                       where, history));
+      expect_cell_records(first_result, expected, where);
+
+      configure(ADDR_AGE, 0);
+      configure(ADDR_LINE_MIN, 4);
+      configure(ADDR_CLUSTER, fbc_config::reset_of(ADDR_CLUSTER));
+      configure(ADDR_ROW_THRESH, 64);
+      configure(ADDR_COL_THRESH, 64);
+      configure(ADDR_LIST_TIMEOUT, 4096);
     endtask
 
     task automatic test_ahb();
@@ -1616,6 +1868,7 @@ module marmot_fbc_tb;
 
       test_reset_rise_fabric_reset("fabric_reset");
       test_reset_rise_inside_fabric_reset("fabric_reset");
+      test_reload_ready("fabric_reset");
     endtask
 
     // Drive test_mode and rst_n from the module's test-pin process
@@ -2417,6 +2670,168 @@ module marmot_fbc_tb;
       clear_irq();
       ahb_write(ADDR_IRQ_ENABLE, 0);
       expect_reg(ADDR_IRQ_STATUS, 0, {where, ": IRQ_STATUS cleared"});
+    endtask
+
+    // STATUS.CORE_READY through the reload after a fabric reset alone, for every low time of 4 to 9 cycles
+    // Odd low times reset the fabric in mid-traffic. The configuration is left at its reset values, so that
+    // the reload changes nothing under the traffic.
+    task automatic test_reload_ready(string where);
+      $display("[%0t] %s: STATUS.CORE_READY and CORE_READY_RISE over the reload after a fabric reset", $time, where);
+      reload_model();
+      for (int low_cycles = 4; low_cycles <= 9; low_cycles++)
+        for (int interleave = 0; interleave < 2; interleave++)
+          reload_ready_trial(low_cycles, interleave, low_cycles % 2, where);
+      wait_lanes_empty(20000, {where, ": traffic through the reload"});
+      sb.age_can_act();
+      flush_and_check({where, ": traffic through the reload"});
+    endtask
+
+    // Release the fabric 1 ns after a rising edge and read STATUS in every cycle from the next edge on
+    // With interleave, every other read is IRQ_STATUS, which reads CORE_READY_RISE in the same cycle as a
+    // STATUS read there would first show CORE_READY. A set bit therefore needs CORE_READY in every later
+    // STATUS read, and a clear bit needs it in no earlier one.
+    task automatic reload_ready_trial(int low_cycles, bit interleave, bit traffic, string where);
+      ahb_xfer_t xs[$];
+      string trial = $sformatf("%s: fabric reset of %0d cycles", where, low_cycles);
+      bit [31:0] rise_bit = 32'h1 << IRQ_CORE_READY_RISE;
+      int status_reads = 90;
+      int busy_read = -1;
+      int end_read = -1;
+      int ready_read = -1;
+      int fall_read = -1;
+      int both_read = -1;
+      int again_read = -1;
+      int set_read = -1;
+      int late_read = -1;
+      int cleared_read = -1;
+      int unready_read = -1;
+      int other_read = -1;
+      if (traffic)
+        trial = {trial, " in mid-traffic"};
+      if (interleave)
+        trial = {trial, ", STATUS and IRQ_STATUS interleaved"};
+      else
+        trial = {trial, ", STATUS back to back"};
+      $display("[%0t] %s", $time, trial);
+      clear_irq();
+      expect_reg(ADDR_IRQ_STATUS, 0, {trial, ": IRQ_STATUS before the reset"});
+      if (traffic) begin
+        for (int k = 0; k < LANES; k++)
+          for (int i = 0; i < 100; i++)
+            push(k, 8'(k + 40), 16'($urandom_range(60) * 2), 8'($urandom_range(40)), random_mask($urandom_range(1, 3)));
+        fast_cycles(100);
+      end
+
+      // Hold the fabric in reset for exactly low_cycles periods
+      @(posedge hclk);
+      #1;
+      ahb_hresetn = 0;
+      ahb_hsel = 0;
+      ahb_htrans = 0;
+      host.reset();
+      repeat (low_cycles) @(posedge hclk);
+      #1;
+      ahb_hresetn = 1;
+
+      // Read from the first edge after the release
+      for (int i = 0; i < status_reads; i++) begin
+        xs.push_back(xfer(ADDR_STATUS, 0));
+        if (interleave)
+          xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+      end
+      fork
+        begin
+          @(negedge hclk);
+          expect_address_now(ADDR_STATUS, {trial, ", first cycle after the release"});
+        end
+      join_none
+      ahb_run(xs);
+      foreach (xs[i])
+        if (xs[i].error || xs[i].waits != 0)
+          fail($sformatf("%s: bench fault, read %0d had error %0b and %0d wait states", trial, i, xs[i].error,
+                         xs[i].waits));
+
+      // Find the first read of each kind
+      foreach (xs[i]) begin
+        bit [31:0] word = xs[i].rdata;
+        if (xs[i].addr == ADDR_STATUS) begin
+          if (word[STATUS_CORE_READY] && word[STATUS_RELOAD_BUSY] && both_read < 0)
+            both_read = i;
+          if (word[STATUS_RELOAD_BUSY] && busy_read < 0)
+            busy_read = i;
+          if (word[STATUS_RELOAD_BUSY] && end_read >= 0 && again_read < 0)
+            again_read = i;
+          if (!word[STATUS_RELOAD_BUSY] && busy_read >= 0 && end_read < 0)
+            end_read = i;
+          if (word[STATUS_CORE_READY] && ready_read < 0)
+            ready_read = i;
+          if (!word[STATUS_CORE_READY] && ready_read >= 0 && fall_read < 0)
+            fall_read = i;
+          if (!word[STATUS_CORE_READY] && set_read >= 0 && unready_read < 0)
+            unready_read = i;
+          if ((word & ~32'h5) != 0 && other_read < 0)
+            other_read = i;
+        end else begin
+          if (word[IRQ_CORE_READY_RISE] && set_read < 0)
+            set_read = i;
+          if (!word[IRQ_CORE_READY_RISE] && set_read >= 0 && cleared_read < 0)
+            cleared_read = i;
+          if (!word[IRQ_CORE_READY_RISE] && ready_read >= 0 && late_read < 0)
+            late_read = i;
+          if ((word & ~rise_bit) != 0 && other_read < 0)
+            other_read = i;
+        end
+      end
+
+      // Judge STATUS
+      // Read i is taken in the (i + 1)th cycle after the release.
+      if (both_read >= 0)
+        fail($sformatf("%s: STATUS read %h with RELOAD_BUSY in cycle %0d after the release", trial,
+                       xs[both_read].rdata, both_read + 1));
+      if (busy_read < 0)
+        fail($sformatf("%s: no reload seen, STATUS.RELOAD_BUSY never read 1", trial));
+      else if (end_read < 0)
+        fail($sformatf("%s: the reload did not end within %0d cycles", trial, xs.size()));
+      if (ready_read < 0)
+        fail($sformatf("%s: STATUS.CORE_READY did not rise within %0d cycles", trial, xs.size()));
+      else if (end_read < 0 || ready_read < end_read)
+        fail($sformatf("%s: STATUS.CORE_READY rose in cycle %0d after the release (STATUS %h), before the reload ended",
+                       trial, ready_read + 1, xs[ready_read].rdata));
+      if (fall_read >= 0)
+        fail($sformatf("%s: STATUS.CORE_READY rose in cycle %0d after the release and fell again in cycle %0d (STATUS %h)",
+                       trial, ready_read + 1, fall_read + 1, xs[fall_read].rdata));
+      if (again_read >= 0)
+        fail($sformatf("%s: STATUS.RELOAD_BUSY read 1 again in cycle %0d after the release, after the reload had ended",
+                       trial, again_read + 1));
+      if (other_read >= 0)
+        fail($sformatf("%s: register %h read %h in cycle %0d after the release", trial, xs[other_read].addr,
+                       xs[other_read].rdata, other_read + 1));
+
+      // Judge CORE_READY_RISE against CORE_READY
+      if (interleave) begin
+        if (set_read < 0)
+          fail($sformatf("%s: IRQ_STATUS.CORE_READY_RISE not set within %0d cycles", trial, xs.size()));
+        else if (unready_read >= 0)
+          fail($sformatf("%s: IRQ_STATUS.CORE_READY_RISE set in cycle %0d after the release, with STATUS %h later in cycle %0d",
+                         trial, set_read + 1, xs[unready_read].rdata, unready_read + 1));
+        if (late_read >= 0)
+          fail($sformatf("%s: IRQ_STATUS reads %h in cycle %0d after the release, with STATUS.CORE_READY read 1 in cycle %0d",
+                         trial, xs[late_read].rdata, late_read + 1, ready_read + 1));
+        if (cleared_read >= 0)
+          fail($sformatf("%s: IRQ_STATUS.CORE_READY_RISE cleared itself in cycle %0d after the release", trial,
+                         cleared_read + 1));
+      end
+      if (interleave)
+        $display("[%0t] %s: RELOAD_BUSY fell in cycle %0d and CORE_READY rose in cycle %0d after the release, CORE_READY_RISE read 1 from cycle %0d",
+                 $time, trial, end_read + 1, ready_read + 1, set_read + 1);
+      else
+        $display("[%0t] %s: RELOAD_BUSY fell in cycle %0d and CORE_READY rose in cycle %0d after the release", $time,
+                 trial, end_read + 1, ready_read + 1);
+
+      reload_model();
+      wait_core_ready(trial);
+      expect_reg(ADDR_IRQ_STATUS, rise_bit, {trial, ": IRQ_STATUS after the reload"});
+      clear_irq();
     endtask
 
     // IRQ_ENABLE bit 2 gates ahb_irq for CORE_RESET_RISE alone

@@ -80,6 +80,8 @@ module fbc_ahb (
     wire core_ready_seen;
     wire flush_busy_seen;
     wire reload_request_seen;
+    wire reload_busy_view;
+    wire core_ready_view;
 
     wire        transfer;
     wire        core_address;
@@ -186,7 +188,13 @@ module fbc_ahb (
     assign flush_view  = flush_send | flush_wait | flush_busy_seen;
     assign start_flush = write_select[REG_CTRL] & ahb_hwdata[0] & ~flush_view;
 
-    assign irq_event       = {core_in_reset_seen & ~core_reset_last, core_ready_seen & ~core_ready_last,
+    // Show the core ready only once the fabric's own reload has ended
+    // After a fabric reset alone the synchronizer passes the core's old core_ready before the reload reaches
+    // the core, and the core's level is seen one cycle before the reload's last acknowledge.
+    assign reload_busy_view = reload_request_seen | reload_active | reload_ending;
+    assign core_ready_view  = core_ready_seen & ~reload_busy_view;
+
+    assign irq_event       = {core_in_reset_seen & ~core_reset_last, core_ready_view & ~core_ready_last,
                               flush_view_last & ~flush_view};
     assign irq_status_next = irq_event | (irq_status & ~(write_select[REG_IRQ_STATUS] ? ahb_hwdata[2:0] : 3'b000));
     assign irq_enable_next = write_select[REG_IRQ_ENABLE] ? ahb_hwdata[2:0] : irq_enable;
@@ -234,15 +242,14 @@ module fbc_ahb (
             record_enable   <= record_enable_next;
             ahb_irq         <= |(irq_status_next & irq_enable_next);
             flush_view_last <= flush_view;
-            core_ready_last <= core_ready_seen;
+            core_ready_last <= core_ready_view;
             core_reset_last <= core_in_reset_seen;
         end
     end
 
     // Read the local registers as they stand after this edge
     assign ctrl_word   = {31'd0, flush_view | start_flush};
-    assign status_word = {28'd0, core_in_reset_seen, reload_request_seen | reload_active | reload_ending,
-                          flush_busy_seen, core_ready_seen};
+    assign status_word = {28'd0, core_in_reset_seen, reload_busy_view, flush_busy_seen, core_ready_view};
 
     always @(*) begin
         local_word = 32'd0;

@@ -226,6 +226,7 @@ module fbc_lane (
     wire        row_evict_credit;
     wire        col_evict_credit;
     wire        merge_drain;
+    wire        merge_age_hold;
     wire        row_probe_hit;
     wire        col_probe_hit;
     wire        row_idle;
@@ -247,6 +248,7 @@ module fbc_lane (
         .in_key({first_die, first_row}),
         .in_count(first_count),
         .evict_credit(row_evict_credit),
+        .age_hold(merge_age_hold),
         .drain(merge_drain),
         .probe_key(decide_cell[40:17]),
         .probe_hit(row_probe_hit),
@@ -272,6 +274,7 @@ module fbc_lane (
         .in_key({first_die, first_col}),
         .in_count(first_count),
         .evict_credit(col_evict_credit),
+        .age_hold(merge_age_hold),
         .drain(merge_drain),
         .probe_key({decide_cell[40:33], decide_cell[16:9]}),
         .probe_hit(col_probe_hit),
@@ -295,6 +298,7 @@ module fbc_lane (
     wire        enter_pending;
     wire        window_idle;
     wire        leave_credit;
+    wire        tail_due;
     wire        window_drain;
 
     // Drain the window only once every record taken has entered it
@@ -320,6 +324,7 @@ module fbc_lane (
         .drain(window_drain),
         .leave_valid(leave_valid),
         .leave_cell(leave_cell),
+        .tail_due(tail_due),
         .enter_pending(enter_pending),
         .idle(window_idle)
     );
@@ -338,9 +343,11 @@ module fbc_lane (
     wire [4:0] col_reserved = {1'b0, col_held} + {4'd0, first_valid};
     wire [3:0] cell_reserved = {1'b0, cell_count} + {3'd0, final_event} + {3'd0, decide_valid} + {3'd0, enter_pending} + {3'd0, first_single};
 
+    // Keep the last free cell slot for a window cell past its age
+    // A record taken ahead of it would hold the cell in the window for as long as records come.
     wire row_room = (row_reserved < UPDATE_DEPTH);
     wire col_room = (col_reserved < UPDATE_DEPTH);
-    wire cell_room = (cell_reserved < CELL_DEPTH);
+    wire cell_room = ((cell_reserved + {3'd0, tail_due}) < CELL_DEPTH);
 
     assign skid_pop = skid_valid & row_room & col_room & cell_room;
 
@@ -354,6 +361,11 @@ module fbc_lane (
     wire cells_clear = ~skid_valid & ~first_valid & window_idle & ~decide_valid & ~final_valid;
 
     assign merge_drain = lane_drain & cells_clear;
+
+    // Hold the merge entries' age eviction while a window cell is past its age or a flush runs
+    // Such a cell waits in the window while the cell-event queue is full, and must still meet the lines
+    // that were open when it became due.
+    assign merge_age_hold = lane_drain | tail_due;
 
     // Decide each leaving cell against the open lines
     always @(posedge clk or negedge rst_n) begin

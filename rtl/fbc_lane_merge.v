@@ -14,6 +14,7 @@ module fbc_lane_merge #(
     input  wire [5:0]           in_count,
 
     input  wire                 evict_credit,
+    input  wire                 age_hold,
     input  wire                 drain,
 
     input  wire [KEY_WIDTH-1:0] probe_key,
@@ -89,7 +90,7 @@ module fbc_lane_merge #(
     wire stage_hits_tail = |(stage_hit_vector & tail_onehot);
     wire stage_may_overflow = |(stage_hit_vector & near_overflow);
     wire stage_blocks_evict = stage_valid & (~stage_hit | stage_hits_tail | stage_may_overflow);
-    wire evict_tail = (tail_old | drain) & ~empty & ~stage_blocks_evict & evict_credit;
+    wire evict_tail = ((tail_old & ~age_hold) | drain) & ~empty & ~stage_blocks_evict & evict_credit;
 
     // Correct the match for the update in flight
     // A record right behind an eviction must miss the victim, and one right
@@ -234,13 +235,15 @@ module fbc_lane_merge #(
         tail_age <= now - tail_time;
     end
 
+    // Keep an old tail entry old until it leaves
+    // Its age eviction may be held for longer than the age count takes to wrap.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tail_age_valid <= 1'b0;
             tail_old <= 1'b0;
         end else begin
             tail_age_valid <= ~empty & ~tail_changes;
-            tail_old <= tail_age_valid & ~tail_changes & (cfg_age != 16'd0) & (tail_age >= cfg_age);
+            tail_old <= ~tail_changes & (tail_old | (tail_age_valid & (cfg_age != 16'd0) & (tail_age >= cfg_age)));
         end
     end
 

@@ -22,6 +22,7 @@ module fbc_lane_window (
     output wire        leave_valid,
     output wire [40:0] leave_cell,
 
+    output wire        tail_due,
     output wire        enter_pending,
     output wire        idle
 );
@@ -251,15 +252,19 @@ module fbc_lane_window (
         tail_age <= now - tail_time;
     end
 
+    // Keep an old tail cell due until it leaves
+    // It may wait for room in the cell-event queue for longer than the age count takes to wrap.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tail_age_valid <= 1'b0;
             tail_old <= 1'b0;
         end else begin
             tail_age_valid <= ~empty & ~tail_changes;
-            tail_old <= tail_age_valid & ~tail_changes & (cfg_age != 16'd0) & (tail_age >= cfg_age);
+            tail_old <= ~tail_changes & (tail_old | (tail_age_valid & (cfg_age != 16'd0) & (tail_age >= cfg_age)));
         end
     end
+
+    assign tail_due = tail_old;
 
     assign enter_pending = stage_enter;
     assign idle = ~stage_valid & ~pending_valid & empty;

@@ -363,7 +363,10 @@ Each exception of the block's constraints is listed with the reason that its SDC
    * - func
      - ``set_case_analysis 0`` on ``scan_en``
      - scan shift is off. The kit's scan flops check SCD against CLK whatever SCE holds, so every chain link is
-       still timed, and no chain joins ``hclk`` and core flops.
+       still timed. The fabric's flops lie in one run of a chain between two ``clk_bank`` flops, so the
+       run's two links with the core are crossings between ``hclk`` and ``clk_bank``, one each way. The
+       functional mode bounds them by the crossing exceptions below, one bank period with no hold check, and
+       the shift mode times them on ``scan_clk``.
    * - func
      - ``set_max_delay 4.629 -ignore_clock_latency -from rst_n`` and ``set_false_path -hold -from rst_n``
      - ``rst_n`` is asserted asynchronously and only reaches the clear pins of the reset synchronizer, so its

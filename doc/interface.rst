@@ -148,7 +148,8 @@ Every record on ``res_data`` has the same layout. Unused fields are zero.
    * - 13
      - flushed: the spill was made by the flush sweep (spill records)
    * - 12
-     - reported: the line had already been sent as a line record (spill records)
+     - reported: the line reached its threshold, so a line record was made, and sent unless
+       ``RECORD_ENABLE.LINE`` is 0 (spill records)
    * - 11:0
      - count: the line count (line and spill records), or the neighbour count (CLUSTER)
 
@@ -173,9 +174,10 @@ population count of its mask.
 
 Each lane also has a window of the last 16 distinct single-cell fails. A single-cell fail that equals a cell in
 the window (die, row, column and bit) does not enter it again. A cell that enters is compared with every cell
-in the window on the same die. Two cells are neighbours when their rows differ by at most
-``CLUSTER.ROW_DISTANCE`` and their columns by at most ``CLUSTER.COLUMN_DISTANCE``. Each cell keeps its number
-of neighbours, which counts cells that entered before it and after it, up to 15.
+in the window on the same die. A 17th cell is not compared with the cell that it pushes out. Two cells are
+neighbours when their rows differ by at most ``CLUSTER.ROW_DISTANCE`` and their columns by at most
+``CLUSTER.COLUMN_DISTANCE``. Each cell keeps its number of neighbours, which counts cells that entered before it
+and after it, up to 15.
 
 A cell leaves the window when a 17th cell enters, when it is ``AGE`` + 2 fast cycles old (with ``AGE`` not
 zero, as for the line entries), or during a flush. It is then decided:
@@ -186,8 +188,15 @@ zero, as for the line entries), or during a flush. It is then decided:
 2. Otherwise it becomes a cell event. It is clustered when its neighbour count is at least
    ``CLUSTER.COUNT``, and isolated otherwise.
 
-Each lane holds four cell events. While that queue is full the lane stops taking records. Note that a cell
-dropped by rule 1 is still counted in its line, so no fail is lost.
+A cell that a 17th cell pushes out is decided against the merge entries after that record's own update. No
+merge entry of the lane leaves by age while a cell of its window is due to leave (``AGE`` + 2 fast cycles old
+and waiting for room in the cell-event queue), nor while a flush drains the window. Age eviction therefore
+closes no line between the time that a cell becomes due and its decision.
+
+Each lane holds four cell events. While that queue is full, records wait in the lane's two-record input
+buffer, and ``lane_ready`` falls once it is full. A cell that is due to leave takes the next free place in the
+queue ahead of a new record. Note that a cell dropped by rule 1 is still counted in its line, so no fail is
+lost.
 
 Banks
 ~~~~~
@@ -253,7 +262,7 @@ Registers
 ---------
 
 Registers are 32 bits wide and word aligned. Every access is taken as a word access, whatever ``ahb_hsize``
-says. Reads of addresses not listed return zero with an OKAY response, and writes to them are ignored.
+says. Addresses and bits that are not listed read 0, with an OKAY response, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +276,7 @@ says. Reads of addresses not listed return zero with an OKAY response, and write
      - ``ID``
      - R
      - 0x46424302
-     - 31:8 0x464243, the block; 7:0 the revision, 2 (release 2.1, a metal revision of release 2.0, which
-       read 1)
+     - 31:8 0x464243, the block; 7:0 the revision, 2 (releases 2.1 and 2.2; release 2.0 read 1)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -278,7 +286,7 @@ says. Reads of addresses not listed return zero with an OKAY response, and write
      - ``STATUS``
      - R
      - 0
-     - 0 CORE_READY, 1 FLUSH_BUSY, 2 RELOAD_BUSY, 3 CORE_RESET
+     - 0 CORE_READY, 1 FLUSH_BUSY, 2 RELOAD_BUSY, 3 CORE_RESET. CORE_READY reads 0 while RELOAD_BUSY reads 1.
    * - 0x000C
      - ``IRQ_STATUS``
      - RW1C
@@ -359,12 +367,13 @@ address-phase inputs, so an IDLE transfer, or a transfer with ``ahb_hsel`` low, 
 Core reads
 ~~~~~~~~~~
 
-Reads marked "core" wait, with ``ahb_hreadyout`` low, until the core answers. A counter readback takes the
-bank's issue slot ahead of lane updates and sweeps, and reserves no event entry, so its latency is bounded
-(under 20 ``hclk`` cycles) whatever the result port does. It returns the word with every update issued before
-it and none issued after. Updates still in a lane's merge buffer are not in it, so the order of a readback and
-traffic in flight is free. A core read while the core is in reset or clearing, or one that a core reset
-interrupts, ends with a two-cycle ERROR response. Writes to core addresses are ignored.
+Reads marked "core" wait, with ``ahb_hreadyout`` low, until the core answers. Every core read, the statistics
+included, has at most 18 wait states, whatever the result port does. A counter readback takes the bank's issue
+slot ahead of lane updates and sweeps, and reserves no event entry, so a full event queue does not hold it up.
+It returns the word with every update issued before it and none issued after. Updates still in a lane's merge
+buffer are not in it, so the order of a readback and traffic in flight is free. A core read while the core is
+in reset or clearing, or one that a core reset interrupts, ends with a two-cycle ERROR response. Writes to core
+addresses are ignored and complete with no wait state.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -380,15 +389,16 @@ then sends every configuration register. From that request until the last regist
 return to their reset values and the fabric runs the same reload, so that the core's copies never differ from
 what the host reads. Records already accepted finish with the values that the core holds at each step.
 
-A transfer that a reset of either side interrupts either completes with the value written, or does not happen
-and is repeated by the reload.
+A register transfer that a reset of either side interrupts either completes with the value written, or does
+not happen and is repeated by the reload.
 
 Flush
 ~~~~~
 
 Writing 1 to ``CTRL.FLUSH`` runs these steps in order:
 
-1. ``lane_ready`` goes low on every lane.
+1. ``lane_ready`` goes low on every lane. With the core ready, it falls within 10 ``hclk`` cycles of the end
+   of the write's data phase, a configuration word in flight included.
 2. Each lane decides every cell of its window, and then evicts every merge entry as an update. Cells are
    decided first, so that the lines that cover them are still open.
 3. The hash stage and the bank event queues drain.
@@ -398,7 +408,16 @@ Writing 1 to ``CTRL.FLUSH`` runs these steps in order:
 6. When the result port has taken every record, ``STATUS.FLUSH_BUSY`` and ``CTRL.FLUSH`` fall,
    ``IRQ_STATUS.FLUSH_DONE`` is set and ``lane_ready`` returns.
 
-A write of 1 to ``CTRL.FLUSH`` during a flush is ignored. Counter reads are served during a flush.
+``FLUSH_BUSY`` rises once the core has begun the flush, some ``hclk`` cycles after the write, so poll
+``CTRL.FLUSH`` for the end. A write of 1 to ``CTRL.FLUSH`` during a flush is ignored. Counter reads are served
+during a flush.
+
+A flush written while the core is in reset, clearing or reloading runs once the core is ready. A core reset
+ends a running flush. ``CTRL.FLUSH`` falls, FLUSH_DONE is set, and the flush's records are lost with the rest
+of the core's. A flush request that a fabric reset interrupts either runs or is lost. After a fabric reset,
+``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` show a flush that the core still runs in every read whose address
+phase ends at the third ``hclk`` rising edge after the release or later, and read 0 before. Such a flush sets
+FLUSH_DONE when it ends, unless it ends before it is shown.
 
 Interrupt
 ~~~~~~~~~
@@ -475,8 +494,9 @@ release is taken.
 
 A core reset alone leaves the fabric registers as they are. Records and counts inside the core are lost, and
 the counter banks are cleared. A fabric reset alone lets the core go on with its traffic, and then reloads the
-core's configuration as described above. In ``test_mode`` the reset synchronizer and the retiming stage are
-bypassed, and ``rst_n`` acts directly.
+core's configuration as described above. ``STATUS.CORE_READY`` reads 0 from the release of ``ahb_hresetn``
+until the reload has ended, and CORE_READY_RISE is set then. In ``test_mode`` the reset synchronizer and the
+retiming stage are bypassed, and ``rst_n`` acts directly.
 
 Requests that meet
 ------------------

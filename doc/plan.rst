@@ -82,8 +82,11 @@ otherwise becomes a clustered or isolated cell event by its neighbour count. Dec
 cluster from being reported as one SINGLE before its later cells arrive, and lets a line that opens after the
 cell absorb it. The exact rule is in the Marmot-FBC interface, Counting.
 
-Cell events wait in a four-entry queue toward the classifier. While that queue is full the lane holds
-``lane_ready`` low.
+Cell events wait in a four-entry queue toward the classifier. The skid buffer releases a record only when the
+record's updates and its possible cell event still fit behind those in flight, and it keeps the last free
+place of the cell-event queue for a cell that is due to leave. While that cell waits, age eviction in the
+merge buffers is held, so that the lines that cover it stay open. The Marmot-FBC interface, Counting, gives
+what this means at ``lane_ready``.
 
 Hash and arbitration
 --------------------
@@ -129,11 +132,11 @@ issue, within the four that are allowed.
 
 Nothing inside the pipeline stalls. One update can raise two events, the spill of the resident line and the
 line event of the new one, so each bank has an eight-entry event queue. An issue reserves two entries and the
-update stage returns those that it did not fill. With three updates in flight at most six entries are
-reserved, so a bank with an empty queue issues every bank cycle, and stops only when fewer than two entries
-are free. One waiting event therefore lowers the bank's issue rate to three updates in four bank cycles
-until the collector takes it. At the specification's fractions the workload still runs the lanes at 100%, so
-these stalls fit in the slack that the lanes' queues give; a deeper queue would remove them.
+update stage returns those that it did not fill. An issue needs its two entries free beside the four that
+the two updates ahead of it reserve, so a bank issues every bank cycle while at most two events wait. A third
+waiting event lowers its rate to two updates in three bank cycles until the collector takes one. At the
+specification's fractions the workload still runs the lanes at 100%, so these stalls fit in the slack that the
+lanes' queues give; a deeper queue would remove them.
 
 A counter readback takes the issue slot ahead of lane updates and sweeps, and reserves no event entry because
 it raises none. It passes through the same forwarding select, so it returns the word with every update issued
@@ -227,6 +230,44 @@ report lines twice.
 
 The order seen at the ports is that of the Marmot-FBC interface, Flush.
 
+The FLUSH word goes ahead of every marked register, so at most one configuration word is on the handshake
+before it, sent at the latest at the ``hclk`` edge that ends the write's data phase (time 0 below). The bound on
+step 1 in the interface follows from the synchronizers of the handshake. A change reaches the register behind
+a two-flop synchronizer at the third edge of the receiving clock, counting the first edge after the change.
+In the control unit that is within 3 x 9.258 = 27.8 ns. The fabric's edges lie on the 20 ns grid of time 0,
+so a change at up to 27.8 ns is taken at 40 ns at the latest and acted on at 80 ns, and one at up to 107.8 ns
+is taken at 120 ns and acted on at 160 ns. ``lane_stop`` reaches ``lane_ready`` at the next fast edge, 4.6 ns
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step, latest time
+     - Idle handshake
+     - A word in flight
+   * - Control unit acknowledges the word in flight
+     -
+     - 27.8 ns
+   * - Fabric drops that request
+     -
+     - 80 ns
+   * - Control unit drops the acknowledge
+     -
+     - 107.8 ns
+   * - Fabric requests the FLUSH word
+     - 20 ns
+     - 160 ns
+   * - Control unit loads it and raises ``lane_stop``
+     - 47.8 ns
+     - 187.8 ns
+   * - ``lane_ready`` falls
+     - 52.4 ns, 2.6 ``hclk`` cycles
+     - 192.4 ns, 9.6 ``hclk`` cycles
+
+The first fast edge that takes no record comes one fast cycle after the fall, at 9.85 ``hclk`` cycles at
+worst, which the interface gives as 10.
+
 Rates
 =====
 
@@ -246,11 +287,25 @@ The list side sets the other limits. In one list cycle (four fast cycles) the la
 records, which is 16 at ``LANES`` = 4. The classifier takes one event per list cycle, the spill buffer takes
 one spill per list cycle and the result port drains one list record and one spill record per list cycle. One
 record per fast cycle on every lane therefore holds while classifier events (cell events and line events
-together) are at most one in 4 x ``LANES`` records, and spills are at most one in 4 x ``LANES`` records. At
-``LANES`` = 4 both fractions are one in 16. Above them the cell-event queues and the bank event queues hold
-``lane_ready`` low and nothing is lost.
+together) are at most one in 4 x ``LANES`` records, and spills are at most one in 4 x ``LANES`` records, in
+every run of 8 x ``LANES`` records that the lanes take. At ``LANES`` = 4 that is at most two of each in every
+32 records. Above them the cell-event queues and the bank event queues hold ``lane_ready`` low and nothing is
+lost.
 
-The sustained workload is built to these fractions and prints ``FIGURE lane_rate_pct N``, where N is 100 x
+The run follows from the queues in which events wait for the classifier and the spill buffer. A lane takes
+records while fewer than four of its cell events wait or are in flight (``CELL_DEPTH``), so it holds three. A
+bank issues every bank cycle while at most two events wait (Counter bank pipeline), and the spill collector
+holds one more line record and one more spill, so three events of either kind wait behind a bank. If every
+run of n records carries at most n / (4 x ``LANES``) events of a kind, the backlog of that kind stays within
+n / (4 x ``LANES``) events, and one more while the classifier's registered grant or the spill buffer's write
+slot comes round. For n = 8 x ``LANES`` that is three, which each of these queues holds. The count takes the
+events in the spacing of the records that made them. Line events pass the merge buffers, the hash and the
+banks and so reach the classifier later than cell events, and the line events and spills of one bank share
+its queue, so traffic near both limits in one bank can still lower the rate. The workload's figure is the
+measure.
+
+The sustained workload keeps to these fractions on average, with its threshold crossings and line
+replacements spread over each lane's rows, and prints ``FIGURE lane_rate_pct N``, where N is 100 x
 records accepted / (``LANES`` x fast cycles) over its measured window. Its target is 100.
 
 Memories

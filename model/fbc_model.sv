@@ -35,7 +35,7 @@ package fbc_model_pkg;
   localparam bit [15:0] ADDR_STAT_DROPPED  = 16'h400C;
   localparam bit [15:0] ADDR_COUNTERS      = 16'h8000;
 
-  // 31:8 the block, 7:0 the revision: 2 is release 2.1, a metal revision of release 2.0 (which read 1)
+  // 31:8 the block, 7:0 the revision: 2 is releases 2.1 and 2.2 (release 2.0 read 1)
   localparam bit [31:0] ID_VALUE = 32'h46424302;
 
   localparam int STATUS_CORE_READY  = 0;

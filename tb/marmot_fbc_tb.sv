@@ -996,8 +996,10 @@ module marmot_fbc_tb;
       flush_and_check("random cells");
 
       test_age_exact();
-      test_queue_full_covered_cell();
-      test_queue_full_repeat();
+      test_queue_full_covered_cell(1);
+      test_queue_full_covered_cell(0);
+      test_queue_full_repeat(2);
+      test_queue_full_repeat(0);
     endtask
 
     // The age compare is registered in two stages, so an entry or a cell leaves two fast cycles after it
@@ -1121,45 +1123,47 @@ module marmot_fbc_tb;
       configure(ADDR_COL_THRESH, 64);
     endtask
 
-    // Fill both list banks from lane 1 with the result port held, until the classifier stops
-    // Lane 1's cells sit three rows apart on rows of their own, so each one leaves as SINGLE.
-    task automatic stop_classifier(string where, ref bit [63:0] expected[$]);
-      longint last_count = lane_accepted[1];
+    // Fill both list banks from one lane with the result port held, until the classifier stops
+    // The stopping lane's cells sit three rows apart on rows of their own, so each one leaves as SINGLE.
+    task automatic stop_classifier(string where, int stopper, ref bit [63:0] expected[$]);
+      longint last_count = lane_accepted[stopper];
       int still = 0;
       res_mode = RES_HOLD;
       for (int i = 0; i < 1100; i++) begin
-        push(1, 8'h71, 16'(3 * i), 8'(i), 32'h1 << (i % 32));
-        expected.push_back(cell_record(TYPE_SINGLE, 1, 8'h71, 16'(3 * i), 8'(i), 5'(i % 32)));
+        push(stopper, 8'h71, 16'(3 * i), 8'(i), 32'h1 << (i % 32));
+        expected.push_back(cell_record(TYPE_SINGLE, stopper, 8'h71, 16'(3 * i), 8'(i), 5'(i % 32)));
       end
       for (int waited = 0; still < 300; waited++) begin
         @(negedge clk_fast);
-        if (lane_accepted[1] != last_count) begin
-          last_count = lane_accepted[1];
+        if (lane_accepted[stopper] != last_count) begin
+          last_count = lane_accepted[stopper];
           still = 0;
         end else begin
           still++;
         end
         if (waited > 30000) begin
-          fail($sformatf("%s: lane 1 still taking records after %0d cycles", where, waited));
+          fail($sformatf("%s: lane %0d still taking records after %0d cycles", where, stopper, waited));
           return;
         end
       end
-      if (lane_queue[1].size() == 0)
-        fail($sformatf("%s: bench fault, lane 1 took all its records, so the classifier did not stop", where));
-      $display("[%0t] %s: classifier stopped, lane 1 holds %0d of its 1100 records", $time, where,
-               lane_queue[1].size());
+      if (lane_queue[stopper].size() == 0)
+        fail($sformatf("%s: bench fault, lane %0d took all its records, so the classifier did not stop", where,
+                       stopper));
+      $display("[%0t] %s: classifier stopped, lane %0d holds %0d of its 1100 records", $time, where, stopper,
+               lane_queue[stopper].size());
     endtask
 
-    // Wait until lane 0 has taken every record queued for it
-    task automatic wait_lane_zero(int limit_cycles, string where);
-      for (int waited = 0; lane_queue[0].size() > 0 || offer[0]; waited++) begin
-        @(negedge clk_fast);
-        if (waited > limit_cycles) begin
-          fail($sformatf("%s: lane 0 still holds %0d records after %0d cycles", where, lane_queue[0].size(),
-                         limit_cycles));
-          return;
+    // Wait until the given lanes have taken every record queued for them
+    task automatic wait_lanes_taken(bit [LANES-1:0] lanes, int limit_cycles, string where);
+      for (int k = 0; k < LANES; k++)
+        for (int waited = 0; lanes[k] && (lane_queue[k].size() > 0 || offer[k]); waited++) begin
+          @(negedge clk_fast);
+          if (waited > limit_cycles) begin
+            fail($sformatf("%s: lane %0d still holds %0d records after %0d cycles", where, k, lane_queue[k].size(),
+                           limit_cycles));
+            return;
+          end
         end
-      end
     endtask
 
     // Release the result port, then flush and check the epoch
@@ -1171,14 +1175,15 @@ module marmot_fbc_tb;
     endtask
 
     // A cell past its age waits for room in a full cell-event queue while a line that covers it ages out
-    // Four isolated cells fill lane 0's queue at their age, and X comes due four cycles later. The 30
-    // two-fail records push X's own row and column entries out, so the 20 fails on X's row open a new
-    // entry, some 40 cycles younger than X.
-    task automatic test_queue_full_covered_cell();
-      string where = "cells: full cell queue, cell on an open row line";
-      bit [7:0] die = 8'h70;
+    // Every lane but the stopping one runs the case at once, each on a die of its own. Four isolated cells
+    // fill the lane's queue at their age, and X comes due four cycles later. The 30 two-fail records push X's
+    // own row and column entries out, so the 20 fails on X's row open a new entry, some 40 cycles younger
+    // than X.
+    task automatic test_queue_full_covered_cell(int stopper);
+      string where = $sformatf("cells: full cell queue, cell on an open row line, lane %0d stopped", stopper);
       int age = 2500;
       int first_result = results_seen.size();
+      bit [LANES-1:0] lanes = ~(LANES'(1) << stopper);
       bit [63:0] expected[$];
       string history;
       longint x_taken;
@@ -1190,44 +1195,55 @@ module marmot_fbc_tb;
       configure(ADDR_ROW_THRESH, 4095);
       configure(ADDR_COL_THRESH, 4095);
       configure(ADDR_LIST_TIMEOUT, 0);
-      stop_classifier(where, expected);
+      stop_classifier(where, stopper, expected);
 
-      // Send lane 0's records back to back
-      for (int i = 0; i < 4; i++) begin
-        push(0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 32'h1 << i);
-        expected.push_back(cell_record(TYPE_SINGLE, 0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 5'(i)));
+      // Send each lane's records back to back
+      for (int k = 0; k < LANES; k++) begin
+        bit [7:0] die = 8'(8'h40 + k);
+        if (!lanes[k])
+          continue;
+        for (int i = 0; i < 4; i++) begin
+          push(k, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 32'h1 << i);
+          expected.push_back(cell_record(TYPE_SINGLE, k, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 5'(i)));
+        end
+        push(k, die, 3600, 100, 32'h1 << 4);
+        for (int j = 0; j < 30; j++)
+          push(k, die, 16'(3700 + 4 * j), 8'(130 + 2 * j), mask_of(2, j));
+        push(k, die, 3600, 220, mask_of(20));
       end
-      push(0, die, 3600, 100, 32'h1 << 4);
-      for (int j = 0; j < 30; j++)
-        push(0, die, 16'(3700 + 4 * j), 8'(130 + 2 * j), mask_of(2, j));
-      push(0, die, 3600, 220, mask_of(20));
-      while (lane_queue[0].size() > 31)
-        @(negedge clk_fast);
-      x_taken = last_accept_cycle[0];
-      wait_lane_zero(1000, where);
-      line_taken = last_accept_cycle[0];
-      $display("[%0t] %s: X taken at cycle %0d, its row line opened %0d cycles later", $time, where, x_taken,
+      for (int k = 0; k < LANES; k++)
+        while (lanes[k] && lane_queue[k].size() > 31)
+          @(negedge clk_fast);
+      x_taken = fast_cycle;
+      wait_lanes_taken(lanes, 1000, where);
+      line_taken = fast_cycle;
+      $display("[%0t] %s: X taken by cycle %0d, the row lines opened by %0d cycles later", $time, where, x_taken,
                line_taken - x_taken);
 
       // Hold the result port until well past the ages of X and its line
       while (fast_cycle < line_taken + age + 600)
         @(negedge clk_fast);
       drain_queue_test(where);
-      history = cell_history(first_result, 0, die, 3600, 100, 4);
-      if (history != "nothing")
-        fail($sformatf("%s: X left as %s, though its row line held 20 fails (LINE_MIN 17) when X reached its age",
-                       where, history));
+      for (int k = 0; k < LANES; k++) begin
+        if (!lanes[k])
+          continue;
+        history = cell_history(first_result, k, 8'(8'h40 + k), 3600, 100, 4);
+        if (history != "nothing")
+          fail($sformatf("%s: lane %0d's X left as %s, though its row line held 20 fails (LINE_MIN 17) when X reached its age",
+                         where, k, history));
+      end
       expect_cell_records(first_result, expected, where);
     endtask
 
     // A cell past its age that waits for a full cell-event queue must leave before a later record enters
-    // Z, a neighbour of Y, and then Y again are taken 50 cycles after Y is due to leave. Y must leave
-    // first, as SINGLE, so that Y again enters anew and counts Z.
-    task automatic test_queue_full_repeat();
-      string where = "cells: full cell queue, repeat of a cell past its age";
-      bit [7:0] die = 8'h70;
+    // Every lane but the stopping one runs the case at once. Z, a neighbour of Y, and then Y again are taken
+    // 50 cycles after Y is due to leave. Y must leave first, as SINGLE, so that Y again enters anew and counts
+    // Z.
+    task automatic test_queue_full_repeat(int stopper);
+      string where = $sformatf("cells: full cell queue, repeat of a cell past its age, lane %0d stopped", stopper);
       int age = 2500;
       int first_result = results_seen.size();
+      bit [LANES-1:0] lanes = ~(LANES'(1) << stopper);
       bit [63:0] expected[$];
       string history;
       longint y_taken;
@@ -1239,39 +1255,53 @@ module marmot_fbc_tb;
       configure(ADDR_ROW_THRESH, 4095);
       configure(ADDR_COL_THRESH, 4095);
       configure(ADDR_LIST_TIMEOUT, 0);
-      stop_classifier(where, expected);
+      stop_classifier(where, stopper, expected);
 
       // Four isolated cells, then Y
-      for (int i = 0; i < 4; i++) begin
-        push(0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 32'h1 << i);
-        expected.push_back(cell_record(TYPE_SINGLE, 0, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 5'(i)));
+      for (int k = 0; k < LANES; k++) begin
+        bit [7:0] die = 8'(8'h40 + k);
+        if (!lanes[k])
+          continue;
+        for (int i = 0; i < 4; i++) begin
+          push(k, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 32'h1 << i);
+          expected.push_back(cell_record(TYPE_SINGLE, k, die, 16'(3400 + 40 * i), 8'(10 + 20 * i), 5'(i)));
+        end
+        push(k, die, 3600, 100, 32'h1 << 3);
       end
-      push(0, die, 3600, 100, 32'h1 << 3);
-      wait_lane_zero(400, where);
-      y_taken = last_accept_cycle[0];
+      wait_lanes_taken(lanes, 400, where);
+      y_taken = fast_cycle;
 
       // Z and Y again after Y is due
       while (fast_cycle < y_taken + age + AGE_LAG + 50)
         @(negedge clk_fast);
-      push(0, die, 3601, 100, 32'h1 << 5);
-      push(0, die, 3600, 100, 32'h1 << 3);
-      wait_lane_zero(400, where);
-      z_taken = last_accept_cycle[0];
-      $display("[%0t] %s: Z and Y again taken %0d cycles after Y", $time, where, z_taken - y_taken);
-      expected.push_back(cell_record(TYPE_SINGLE, 0, die, 3600, 100, 3));
-      expected.push_back(cell_record(TYPE_CLUSTER, 0, die, 3600, 100, 3, 1));
-      expected.push_back(cell_record(TYPE_CLUSTER, 0, die, 3601, 100, 5, 1));
+      for (int k = 0; k < LANES; k++) begin
+        bit [7:0] die = 8'(8'h40 + k);
+        if (!lanes[k])
+          continue;
+        push(k, die, 3601, 100, 32'h1 << 5);
+        push(k, die, 3600, 100, 32'h1 << 3);
+        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3600, 100, 3));
+        expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3600, 100, 3, 1));
+        expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3601, 100, 5, 1));
+      end
+      wait_lanes_taken(lanes, 400, where);
+      z_taken = fast_cycle;
+      $display("[%0t] %s: Z and Y again taken by %0d cycles after Y", $time, where, z_taken - y_taken);
 
       while (fast_cycle < z_taken + 600)
         @(negedge clk_fast);
       drain_queue_test(where);
-      history = cell_history(first_result, 0, die, 3600, 100, 3);
-      if (history != "SINGLE, CLUSTER count 1")
-        fail($sformatf("%s: Y left as %s, expected SINGLE at its age and then CLUSTER count 1 for its repeat",
-                       where, history));
-      history = cell_history(first_result, 0, die, 3601, 100, 5);
-      if (history != "CLUSTER count 1")
-        fail($sformatf("%s: Z left as %s, expected CLUSTER count 1", where, history));
+      for (int k = 0; k < LANES; k++) begin
+        if (!lanes[k])
+          continue;
+        history = cell_history(first_result, k, 8'(8'h40 + k), 3600, 100, 3);
+        if (history != "SINGLE, CLUSTER count 1")
+          fail($sformatf("%s: lane %0d's Y left as %s, expected SINGLE at its age and then CLUSTER count 1 for its repeat",
+                         where, k, history));
+        history = cell_history(first_result, k, 8'(8'h40 + k), 3601, 100, 5);
+        if (history != "CLUSTER count 1")
+          fail($sformatf("%s: lane %0d's Z left as %s, expected CLUSTER count 1", where, k, history));
+      end
       expect_cell_records(first_result, expected, where);
 
       configure(ADDR_AGE, 0);
@@ -1490,18 +1520,20 @@ module marmot_fbc_tb;
       configure(ADDR_LIST_TIMEOUT, 1);
       res_mode = RES_ALWAYS;
 
-      // Open the column line with 20 fails
-      push(0, die, 1000, column, 32'h000F_FFFF);
+      // Open a column line with 20 fails in every lane
+      for (int k = 0; k < LANES; k++)
+        push(k, die + 8'(k), 1000, column, 32'h000F_FFFF);
       wait_lanes_empty(400, where);
       opened = last_accept_cycle[0];
 
-      // Fill every window with 15 cells, then add X as lane 0's 16th
+      // Fill every window with 15 cells, then add each lane's X as its 16th
       for (int k = 0; k < LANES; k++)
         for (int i = 0; i < 15; i++) begin
           push(k, die + 8'(k), 16'(2000 + 4 * i), 8'(100 + 4 * i), 32'h1 << i);
           expected.push_back(cell_record(TYPE_SINGLE, k, die + 8'(k), 16'(2000 + 4 * i), 8'(100 + 4 * i), 5'(i)));
         end
-      push(0, die, 3000, column, 32'h1 << 4);
+      for (int k = 0; k < LANES; k++)
+        push(k, die + 8'(k), 3000, column, 32'h1 << 4);
       wait_lanes_empty(400, where);
 
       // Write CTRL.FLUSH about 252 fast cycles after the line opened
@@ -1523,11 +1555,13 @@ module marmot_fbc_tb;
         fail($sformatf("%s: bench fault, lane_ready fell %0d fast cycles after the line was taken, not before AGE",
                        where, stopped - opened));
 
-      // X must be dropped, and every other cell is isolated
-      history = cell_history(first_result, 0, die, 3000, column, 4);
-      if (history != "nothing")
-        fail($sformatf("%s: X left as %s, though its column line held 21 fails (LINE_MIN 17) when the flush began",
-                       where, history));
+      // Every X must be dropped, and every other cell is isolated
+      for (int k = 0; k < LANES; k++) begin
+        history = cell_history(first_result, k, die + 8'(k), 3000, column, 4);
+        if (history != "nothing")
+          fail($sformatf("%s: lane %0d's X left as %s, though its column line held 21 fails (LINE_MIN 17) when the flush began",
+                         where, k, history));
+      end
       expect_cell_records(first_result, expected, where);
 
       configure(ADDR_AGE, 0);

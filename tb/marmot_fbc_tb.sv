@@ -998,6 +998,8 @@ module marmot_fbc_tb;
       test_age_exact();
       test_queue_full_covered_cell(1);
       test_queue_full_covered_cell(0);
+      test_queue_full_second_cell(3);
+      test_queue_full_second_cell(0);
       test_queue_full_repeat(2);
       test_queue_full_repeat(0);
     endtask
@@ -1230,6 +1232,68 @@ module marmot_fbc_tb;
         history = cell_history(first_result, k, 8'(8'h40 + k), 3600, 100, 4);
         if (history != "nothing")
           fail($sformatf("%s: lane %0d's X left as %s, though its row line held 20 fails (LINE_MIN 17) when X reached its age",
+                         where, k, history));
+      end
+      expect_cell_records(first_result, expected, where);
+    endtask
+
+    // The cell right behind a waiting cell must still meet the line that covers it
+    // Every lane but the stopping one runs the case at once, with its records nine fast cycles apart. Four
+    // isolated cells fill the lane's queue. P opens the row and column of C1 and ages out before C1 is due,
+    // C1 then waits, and C2 opens column 60, which L makes a line of 9 fails. Column 60 reaches its age while
+    // C1 waits, and must stay open until C2 is decided.
+    task automatic test_queue_full_second_cell(int stopper);
+      string where = $sformatf("cells: full cell queue, second waiting cell on a line, lane %0d stopped", stopper);
+      int age = 64;
+      int first_result = results_seen.size();
+      bit [LANES-1:0] lanes = ~(LANES'(1) << stopper);
+      bit [63:0] expected[$];
+      bit [63:0] records[$];
+      string history;
+      longint taken;
+      $display("[%0t] %s", $time, where);
+      configure(ADDR_AGE, age);
+      configure(ADDR_LINE_MIN, 4);
+      configure(ADDR_CLUSTER, 32'h0000_000F);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      configure(ADDR_LIST_TIMEOUT, 0);
+      stop_classifier(where, stopper, expected);
+
+      // Send each lane's records nine fast cycles apart
+      for (int i = 0; i < 4; i++)
+        records.push_back({8'd0, 16'(100 + i), 8'(100 + i), 32'h1});
+      records.push_back({8'd0, 16'd10, 8'd30, 32'h3});
+      records.push_back({8'd0, 16'd10, 8'd30, 32'h1});
+      records.push_back({8'd0, 16'd50, 8'd60, 32'h1});
+      records.push_back({8'd0, 16'd51, 8'd60, 32'hFF});
+      foreach (records[r]) begin
+        for (int k = 0; k < LANES; k++)
+          if (lanes[k])
+            push(k, 8'(8'h50 + k), records[r][55:40], records[r][39:32], records[r][31:0]);
+        wait_lanes_taken(lanes, 400, where);
+        repeat (8)
+          @(negedge clk_fast);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (!lanes[k])
+          continue;
+        for (int i = 0; i < 4; i++)
+          expected.push_back(cell_record(TYPE_SINGLE, k, 8'(8'h50 + k), 16'(100 + i), 8'(100 + i), 0));
+        expected.push_back(cell_record(TYPE_SINGLE, k, 8'(8'h50 + k), 10, 30, 0));
+      end
+      taken = fast_cycle;
+
+      // Hold the result port until well past the ages of the cells and the line
+      while (fast_cycle < taken + age + 600)
+        @(negedge clk_fast);
+      drain_queue_test(where);
+      for (int k = 0; k < LANES; k++) begin
+        if (!lanes[k])
+          continue;
+        history = cell_history(first_result, k, 8'(8'h50 + k), 50, 60, 0);
+        if (history != "nothing")
+          fail($sformatf("%s: lane %0d's C2 left as %s, though its column line held 9 fails (LINE_MIN 4) when C2 reached its age",
                          where, k, history));
       end
       expect_cell_records(first_result, expected, where);

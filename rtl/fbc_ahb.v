@@ -190,7 +190,7 @@ module fbc_ahb (
 
     // Show the core ready only once the fabric's own reload has ended
     // After a fabric reset alone the synchronizer passes the core's old core_ready before the reload reaches
-    // the core, and the core's level is seen one cycle before the reload's last acknowledge.
+    // the core, and the core's new level can arrive with the reload's last acknowledge, before RELOAD_BUSY falls.
     assign reload_busy_view = reload_request_seen | reload_active | reload_ending;
     assign core_ready_view  = core_ready_seen & ~reload_busy_view;
 

@@ -343,7 +343,7 @@ module fbc_lane (
     wire [4:0] col_reserved = {1'b0, col_held} + {4'd0, first_valid};
     wire [3:0] cell_reserved = {1'b0, cell_count} + {3'd0, final_event} + {3'd0, decide_valid} + {3'd0, enter_pending} + {3'd0, first_single};
 
-    // Keep the last free cell slot for a window cell past its age
+    // Keep the last free cell slot for a window cell that is due
     // A record taken ahead of it would hold the cell in the window for as long as records come.
     wire row_room = (row_reserved < UPDATE_DEPTH);
     wire col_room = (col_reserved < UPDATE_DEPTH);
@@ -362,7 +362,7 @@ module fbc_lane (
 
     assign merge_drain = lane_drain & cells_clear;
 
-    // Hold the merge entries' age eviction while a window cell is past its age or a flush runs
+    // Hold the merge entries' age eviction while a window cell is due or a flush runs
     // Such a cell waits in the window while the cell-event queue is full, and must still meet the lines
     // that were open when it became due.
     assign merge_age_hold = lane_drain | tail_due;

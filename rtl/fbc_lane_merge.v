@@ -243,7 +243,7 @@ module fbc_lane_merge #(
             tail_old <= 1'b0;
         end else begin
             tail_age_valid <= ~empty & ~tail_changes;
-            tail_old <= ~tail_changes & (tail_old | (tail_age_valid & (cfg_age != 16'd0) & (tail_age >= cfg_age)));
+            tail_old <= ~tail_changes & (cfg_age != 16'd0) & (tail_old | (tail_age_valid & (tail_age >= cfg_age)));
         end
     end
 

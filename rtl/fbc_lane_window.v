@@ -260,11 +260,20 @@ module fbc_lane_window (
             tail_old <= 1'b0;
         end else begin
             tail_age_valid <= ~empty & ~tail_changes;
-            tail_old <= ~tail_changes & (tail_old | (tail_age_valid & (cfg_age != 16'd0) & (tail_age >= cfg_age)));
+            tail_old <= ~tail_changes & (cfg_age != 16'd0) & (tail_old | (tail_age_valid & (tail_age >= cfg_age)));
         end
     end
 
-    assign tail_due = tail_old;
+    // Carry the due state over to the next tail until its age has been read
+    // The next cell may be past its age too, and its age takes two cycles to read.
+    reg due_follow;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) due_follow <= 1'b0;
+        else due_follow <= (tail_old & victim_now) | (due_follow & ~tail_age_valid & ~empty);
+    end
+
+    assign tail_due = tail_old | due_follow;
 
     assign enter_pending = stage_enter;
     assign idle = ~stage_valid & ~pending_valid & empty;

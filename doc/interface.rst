@@ -188,14 +188,18 @@ zero, as for the line entries), or during a flush. It is then decided:
 2. Otherwise it becomes a cell event. It is clustered when its neighbour count is at least
    ``CLUSTER.COUNT``, and isolated otherwise.
 
-A cell that a 17th cell pushes out is decided against the merge entries after that record's own update. No
-merge entry of the lane leaves by age while a cell of its window is due to leave (``AGE`` + 2 fast cycles old
-and waiting for room in the cell-event queue), nor while a flush drains the window. Age eviction therefore
-closes no line between the time that a cell becomes due and its decision.
+A cell that a 17th cell pushes out is decided against the merge entries after that record's own update. A
+cell is due once it is ``AGE`` + 2 fast cycles old, and it leaves then unless it waits for room in the
+cell-event queue. The oldest cell stays due until it leaves, even if ``AGE`` is raised meanwhile, and a write
+of 0 to ``AGE`` ends it. No merge entry of the lane leaves by age while a cell of its window is due, nor while
+a flush drains the window, so a line entry that reaches its age in the same fast cycle as a cell, or later,
+still covers that cell. A new line in a full merge buffer still pushes out the oldest entry. After a wait of
+more than 65,536 - ``AGE`` fast cycles, the age count wraps for the cells behind the oldest one, and their
+decisions may then differ from those made without the wait.
 
 Each lane holds four cell events. While that queue is full, records wait in the lane's two-record input
-buffer, and ``lane_ready`` falls once it is full. A cell that is due to leave takes the next free place in the
-queue ahead of a new record. Note that a cell dropped by rule 1 is still counted in its line, so no fail is
+buffer, and ``lane_ready`` falls once it is full. A cell that is due takes the next free place in the queue
+ahead of a new record. Note that a cell dropped by rule 1 is still counted in its line, so no fail is
 lost.
 
 Banks
@@ -495,7 +499,7 @@ release is taken.
 A core reset alone leaves the fabric registers as they are. Records and counts inside the core are lost, and
 the counter banks are cleared. A fabric reset alone lets the core go on with its traffic, and then reloads the
 core's configuration as described above. ``STATUS.CORE_READY`` reads 0 from the release of ``ahb_hresetn``
-until the reload has ended, and CORE_READY_RISE is set then. In ``test_mode`` the reset synchronizer and the
+until the reload has ended and the core is ready, and CORE_READY_RISE is set when it rises. In ``test_mode`` the reset synchronizer and the
 retiming stage are bypassed, and ``rst_n`` acts directly.
 
 Requests that meet

@@ -1130,221 +1130,6 @@ balances the SRAM clock pins with the bank flops, the gated read register includ
 check at the slow corner is the measure of these paths. The merge buffer's compare and update and the window's distance compare are the deepest fast
 logic, and each is split over two fast stages for that reason.
 
-Metal-only ECO of release 2.1
-=============================
-
-Release 2.1 changes the fabric's register file by metal alone, on the routed layout of release 2.0, whose
-base layers are made. ``ID`` reads 0x46424302, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` get bit 2,
-CORE_RESET_RISE (Marmot-FBC interface, Registers and Interrupt). In the RTL this adds three registers to
-``fbc_ahb``: ``core_reset_last``, the synchronized core reset one ``hclk`` cycle later, and
-``irq_status[2]`` and ``irq_enable[2]``. Everything else is logic in front of four existing register inputs:
-``ahb_hrdata[0]``, ``[1]`` and ``[2]`` and, through the inverter in front of it, ``ahb_irq``.
-
-The base is release 2.0's final layout (``7_eco``). make rebuilds it from this checkout, with release 2.0's
-``fbc_ahb.v`` kept in ``eco/base/`` in place of the changed one, and ``make base-check`` holds its netlist
-and DEF to the checksums of release 2.0's release run (``rel20b``). The ECO stage, ``flow/metal_eco.tcl``
-(``make metal``), works on that database and writes ``8_metal``, which is release 2.1's final layout.
-
-Spare groups and gate mapping
------------------------------
-
-The stage finds every untouched spare group (inputs on its own tie nets, outputs open) and ranks them by
-their distance from the centre of the cells that the change connects to: the drivers of the base nets that
-it reads and the four cells whose input it moves. The five nearest serve the change, in the rank order
-below. A cell with a pin that another net's Metal2 wire crosses from side to side is shut in, because the
-router may not move that net (below), so such a cell is passed over for the same kind in the nearest group
-beyond the five. On release 2.0's layout the mux2 and the inverter of group 2 are passed over, and group 6
-gives both.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 40 20
-
-   * - Rank
-     - Group
-     - Distance from the centre
-   * - 1
-     - ``spare_south_centre_1``
-     - 30.5 um
-   * - 2
-     - ``spare_south_centre_7``
-     - 111.4 um
-   * - 3
-     - ``spare_south_centre_0``
-     - 129.1 um
-   * - 4
-     - ``spare_south_centre_2``
-     - 168.1 um
-   * - 5
-     - ``spare_south_centre_6``
-     - 169.5 um
-   * - 6
-     - ``spare_south_centre_8``
-     - fallback
-
-The gates were placed on the groups for the shortest total wire, with each flop in a group beside an
-``hclk`` leaf net that has a free load. A mux2 with one data input left on its tie serves as an AND gate.
-Inputs that a row does not name stay tied low. The read path takes the registers' next states, as the RTL
-does, so a read in the cycle of a rise, or right after a write, returns the new value. Two spare buffers
-repeat nets that a drive-1 cell would otherwise carry to a far group (see Layers and routing).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 8 8 58
-
-   * - Output
-     - Cell
-     - Rank
-     - Function
-   * - ``core_reset_last``
-     - flop
-     - 1
-     - D = ``core_in_reset_seen`` (``u_ahb.u_sync_core_in_reset.stage2``)
-   * - ``irq_enable[2]``
-     - flop
-     - 2
-     - D = ``irq_enable_next_2``
-   * - ``irq_status[2]``
-     - flop
-     - 4
-     - D = ``irq_status_next_2``
-   * - ``core_reset_rise``
-     - mux2
-     - 4
-     - ``core_in_reset_seen & ~core_reset_last``
-   * - ``status_clear_n``
-     - nand2
-     - 4
-     - ~(write of ``IRQ_STATUS`` & ``ahb_hwdata[2]``)
-   * - ``status_kept``
-     - and2
-     - 4
-     - ``irq_status[2] & status_clear_n``
-   * - ``irq_status_next_2``
-     - nor2, inv
-     - 4
-     - ``core_reset_rise | status_kept``; the rise wins over the clear
-   * - ``write_irq_enable_repeated``
-     - buf
-     - 1
-     - write of ``IRQ_ENABLE`` (``u_ahb._0333_``, from an ``sg13g2_nor3_1``), repeated
-   * - ``irq_enable_next_2``
-     - mux2
-     - 2 (6)
-     - write of ``IRQ_ENABLE`` ? ``ahb_hwdata[2]`` : ``irq_enable[2]``
-   * - ``irq_enable_next_2_repeated``
-     - buf
-     - 6
-     - ``irq_enable_next_2``, repeated to the flop and to group 5
-   * - ``irq_2_n``
-     - nand2
-     - 5
-     - ~(``irq_status_next_2 & irq_enable_next_2``)
-   * - ``irq_next_n``
-     - nand2, inv
-     - 2, 2 (6)
-     - ``u_ahb._0741_``, the old input of the inverter before ``ahb_irq``, & ``irq_2_n``, so that ``ahb_irq``
-       takes bit 2 too
-   * - ``haddr_4_alone``
-     - nor2
-     - 2
-     - ``haddr[4] & ~haddr[5]``, from ``~haddr[4]`` (``u_ahb._0488_``) and ``haddr[5]`` (``net83468``)
-   * - ``select_irq_enable``
-     - and2
-     - 2
-     - ``haddr[5:2]`` = 4, from the existing ``~haddr[3] & ~haddr[2]``
-   * - ``haddr_2_alone``, ``select_irq_status``
-     - and2, mux2
-     - 3
-     - ``haddr[5:2]`` = 3, from the existing ``~haddr[5] & ~haddr[4]``
-   * - ``enable_read_2``, ``irq_read_2``
-     - and2, mux2
-     - 5
-     - bit 2 of a read of ``IRQ_ENABLE`` or ``IRQ_STATUS``
-   * - ``local_read_2``
-     - mux2
-     - 1
-     - that bit, on a local read of the register file's page (``u_ahb._0514_``, a read transfer with
-       ``haddr[15:6]`` = 0)
-   * - ``read_data_next_2``
-     - nor2, inv
-     - 1
-     - old input of ``ahb_hrdata[2]`` | ``local_read_2``
-   * - ``read_data_next_0``
-     - and2
-     - 1
-     - old input of ``ahb_hrdata[0]`` & ~(read of ``ID``), the second from ``u_ahb._0636_``
-   * - ``read_data_next_1``
-     - nand2
-     - 1
-     - ~(complement of the old input of ``ahb_hrdata[1]``, ``u_ahb._0545_``) | read of ``ID``, as the nand2 of
-       ``u_ahb._0545_`` and ``u_ahb._0636_``
-
-The base nets that the change reads are found from the pins that drive them, and each one's function and
-polarity was found on release 2.0's netlist by simulating every input of the fabric's address decode. None
-of them reaches a ninth load. The equivalence checks prove the whole change against release 2.1's RTL.
-
-Clocks, resets and scan of the spare flops
--------------------------------------------
-
-Each used spare flop is clocked from the nearest ``hclk`` leaf net with fewer than 8 loads and no clock gate
-on its way from the root, so it takes that leaf's arrival and needs no tree of its own, and reset from the nearest ``ahb_hresetn`` net with a free load
-among those of the fabric's registers. Both must lie within the spare reach of 150 um. Each flop then joins
-the nearest scan chain link of the fabric by metal: it takes the output of a fabric register as its scan
-input, hands its own output to the flop that followed, and takes its scan enable from the nearest
-``scan_en`` net with a free load. Links through a synchronizer, or whose register output is a net of the
-change or has wire above Metal3, are passed over. The fabric's registers all lie on chain 7, which grows by
-three flops, and the stage writes the new chain order for ``make scan-shift``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 18 34
-
-   * - Flop
-     - Clock, loads before
-     - Reset, loads before
-     - Scan
-   * - ``spare_south_centre_1_flop``
-     - ``clknet_leaf_10__2002_``, 7
-     - ``net89411``, 7
-     - chain 7 after ``u_ahb.list_timeout[2]``
-   * - ``spare_south_centre_7_flop``
-     - ``clknet_leaf_9__2002_``, 7
-     - ``net4767``, 3
-     - chain 7 after ``u_ahb.reload_ending``
-   * - ``spare_south_centre_2_flop``
-     - ``clknet_leaf_22__2002_``, 7
-     - ``net4755``, 5
-     - chain 7 after ``u_ahb.list_timeout[8]``
-
-Layers and routing
-------------------
-
-No cell is added, moved, resized or removed, and the stage checks that every cell stands as in the base
-before it saves the layout. No repair command runs, and hold or transition misses on changed nets are
-mended with spare buffers in the gate table. Hold needs none. The spare groups lie 110 to 170 um from the
-fabric's logic, so some new branches are far longer than the 150 um reach, and the write decodes of
-``IRQ_STATUS`` and ``IRQ_ENABLE`` come from ``sg13g2_nor3_1`` cells. The decode of ``IRQ_ENABLE`` and the
-output of group 6's mux2 are repeated by spare buffers. Group 1, the only group within 100 um of those
-decodes, has one buffer, so the decode of ``IRQ_STATUS`` and the complement of the old ``ahb_hrdata[1]``
-input (``sg13g2_a221oi_1``) still exceed the 0.45 ns design transition (Electrical targets) on their new
-branches. Both are ``hclk`` paths with over 7 ns of slack, and the kit's limits hold.
-
-Global routing is opened before the edits, so that it routes again only the nets whose pins changed. A net
-that lost a pin (a tie net, or a net whose register input moved) is routed again from scratch, and a new
-net is routed in full. Both are kept to Metal2 and Metal3. A net that only gained pins keeps its wire, and
-the router adds branches to its new pins. Such a net is given no layer range if it has wire on Metal4 or
-Metal5, because the router would then take those wires off. While the router works, every other net whose
-wire's bounding box meets the box of all the changed nets' cells, grown by 20 um, is held as special wiring
-of its own shapes and put back as it was afterwards, as are the clock trunks, because the router otherwise
-moves routed neighbours to make way. The stage then fails if any net outside the change has another wire
-than in the base.
-
-The ECO may change Metal1 to Metal5 and their vias. It aims to leave Metal4 and above untouched, and misses
-that aim: the branches of a few nets that keep their Metal4 or Metal5 wire climb to those layers, where the
-held neighbours fill Metal2 and Metal3. TopMetal1, TopMetal2 and their vias are untouched, and sign-off's
-frozen check holds them.
-
 Names fixed for sign-off
 ========================
 

@@ -8,35 +8,26 @@ shift mode, ``scan_clk``. You integrate it from the views that ``make views`` wr
 Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
 interface, and the internal design in the Marmot-FBC plan.
 
-Release 2.1 hands over release 2.0's layout changed in metal alone: ``ID`` reads 0x46424302, and
-``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 2, CORE_RESET_RISE (Marmot-FBC interface, Registers and Interrupt).
-The base layers, the outline, the pins and every cell's place are release 2.0's, and 25 spare cells carry the
-change (see Spare cells). Figures marked "release 2.1" come from ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean clone of commit ``a95a7ba`` (run ``rel21``) and from the own checks and ``make revision-timing`` on its
-build. Its setup, hold, recovery and removal slacks, insertion and skew are within 0.001 ns of release
-2.0's, its IR drop (0.119% on ``VDD``) and the models' fit (808 port slacks within 0.0001 ns of flat timing at
-each corner) are the same, and power is 182.8 mW on ``test=workload`` in both, so the figures marked "release
-2.0" hold for release 2.1 where no release 2.1 figure is given. Release 2.0 (commit ``dc82977``) stays the previous hand-off.
+Release 2.2 hands over the block laid out anew from repaired RTL in the lanes and the fabric, with the flow,
+outline, floorplan and pin rules of release 2.0. ``STATUS.CORE_READY`` stays low after a fabric reset until the
+reload has ended (Marmot-FBC interface, Resets). In the lanes, a cell past its age waits for room in its
+cell-event queue with the line entries that cover it held open, and takes the next free slot, and a flush
+decides cells against the lines that are open when it begins (Marmot-FBC interface, Lanes and Flush). ``ID``
+reads 0x46424302, as in release 2.1. Figures marked "release 2.2" come from ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``42c9136`` (run ``rel22``), from the own checks that it
+runs, and from ``make revision-timing`` and ``make revision-paths`` on its build.
 
-Release 2.0 hands over the block at four lanes (``LANES`` = 4) in its own outline, with the clock trunks drawn
-by the flow, the gated register groups held together at placement and spare cells for metal-only ECOs.
-Figures marked "release 2.0" come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
-``6c90aec`` (run ``rel20b``), from the own checks that it runs, and from ``make revision-timing`` on its build.
-The outline was sized from the four-lane netlist of run ``q1`` (flow of commit ``d80260b``) and frozen for
-this release. Release 1.1.1 (commit ``f141a2f``) stays the previous hand-off, with three lanes on a smaller
-outline, and its figures are given only for comparison.
+Release 2.2 replaces release 2.1 (commit ``f9cb503``), which stays the previous hand-off. Release 2.1 changed
+release 2.0's layout in metal alone, whereas release 2.2 is a new layout, so no figure of release 2.0 or 2.1
+holds for release 2.2 unless it was measured again on ``rel22``. Figures marked "release 2.1" come from run
+``rel21`` (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``a95a7ba``) and the analyses on
+its build, and are given for comparison.
 
-Figures of the earlier releases carry their names. Figures marked "release 1.0" come from ``make signoff`` on
-a clean clone of commit ``265bc66``, whose layout release 1.0 (commit ``e96b009``) handed over, and from
-``signoff run signoff/marmot_fbc.toml --record`` on that build. Release 1.0.1 handed over the same layout with
-corrected views, and figures marked "release 1.0.1" come from ``make signoff`` on a clean clone of its
-commit. Release 1.1 put the register groups behind clock gates, and figures marked "release 1.1" come from
-``make signoff`` on a clean clone of commit ``be04e9e`` and from ``make clock-report`` and
-``make revision-timing`` on the same final layout. Release 1.1.1 handed over release 1.1's design with the
-clock tree rebuilt, and figures marked "release 1.1.1" come from ``make signoff`` on a clean clone of commit
-``d3ebb96``, its own checks, and ``make revision-timing`` on its build. Figures marked "views run" were
-measured by ``make views`` and ``make views-check`` on an earlier three-lane layout (flow of commit
-``5f0c5be``) and describe how the views were checked.
+Figures of earlier releases carry their names and come from ``make signoff`` on a clean clone of each
+release's commit and from the checks run on that build: release 1.0 (commit ``e96b009``) from ``265bc66``,
+whose layout it handed over, and release 1.1 from ``be04e9e``. Figures marked "views run" were measured by
+``make views`` and ``make views-check`` on an earlier three-lane layout (flow of commit ``5f0c5be``) and
+describe how the views were checked.
 
 Outline and placement
 ---------------------
@@ -48,11 +39,10 @@ Outline and placement
    * - Item
      - Value
    * - Outline
-     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (release 2.0); release 1.1.1's was 5,391.2
-       x 1,361.9 um
+     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (release 2.2)
    * - Core
-     - 5,466.72 x 1,368.36 um, 10 um inside the outline on every side, 61.92% utilization at the floorplan
-       (release 2.0)
+     - 5,466.72 x 1,368.36 um, 10 um inside the outline on every side, 61.97% utilization at the floorplan
+       (release 2.2)
    * - Origin
      - the LEF's origin is the outline's lower-left corner
    * - GDS cell
@@ -65,7 +55,7 @@ Outline and placement
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so your router will not cross the block
 on those layers and reaches the supply pins from TopMetal2 through TopVia2. No signal wire or pin of the block
-lies wholly outside the outline (sign-off's routing check, release 2.0). Keep your cells and other macros at
+lies wholly outside the outline (sign-off's routing check, release 2.2). Keep your cells and other macros at
 least 10 um from the north, south and west edges, so that your router can reach the pins without detours. The
 east edge has no pins. The 10 um halo is a recommendation that no check of this project has verified.
 
@@ -127,17 +117,17 @@ rectangle on Metal3 on the west edge, with one side on the outline. The LEF give
      - 4
      - Metal3
      -
-     - west end, 679 to 709 um from the south edge (release 2.0)
+     - west end, 679 to 709 um from the south edge (release 2.2)
 
 That is 459 signal pins at ``LANES`` = 4, 264 on the north edge, 191 on the south edge and 4 on the west edge
-(release 2.0, final DEF and LEF). Release 1.1.1 had 393 with three lanes. Neighbouring pins stand 4.32 or
-4.8 um apart on the south edge, 6.72 or 7.2 um within a gap on the north edge and 10.08 um on the west edge
-(release 2.0). Every data input and output is registered at its pin inside the block, except that
-``res_ready`` and the AHB address-phase inputs act on their pin registers' enables directly.
+(release 2.2, final DEF and LEF). Neighbouring pins stand 4.32 or 4.8 um apart on the south edge, 6.72 or
+7.2 um within a gap on the north edge and 10.08 um on the west edge (release 2.2). Every data input and
+output is registered at its pin inside the block, except that ``res_ready`` and the AHB address-phase inputs
+act on their pin registers' enables directly.
 
 Each lane's 66 pins enter through its own gap between the SRAMs of the north strip, so your pattern-compare
 block should place lane k's drivers opposite gap k. Every gap is about 485 um wide. The pin positions below are
-measured from the outline's west edge (release 2.0), and the LEF gives each pin exactly.
+measured from the outline's west edge (release 2.2), and the LEF gives each pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +165,11 @@ Supply pins and IR drop
    * - ``VDD``
      - POWER
      - 72 straps on TopMetal1, 2.2 um wide and 75.6 um apart, running north to south from 9.8 um to
-       1,378.6 um above the south edge (release 2.0)
+       1,378.6 um above the south edge (release 2.2)
    * - ``VSS``
      - GROUND
      - 73 straps on TopMetal1, the same, placed between and beside the ``VDD`` straps. In the LEF, 36 of them
-       reach 0.4 um farther at one end, to 9.4 um or 1,379.0 um (release 2.0)
+       reach 0.4 um farther at one end, to 9.4 um or 1,379.0 um (release 2.2)
 
 The block has one supply (``VDD``, with the SRAM array supply joined inside) and one ground (``VSS``). Connect
 every TopMetal1 strap from your TopMetal2 grid, for example by a macro grid with ``add_pdn_connect`` between
@@ -188,10 +178,10 @@ TopMetal2 and TopMetal1.
 The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
 block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
 grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
-its TopMetal1 pins. Release 2.0 reads 0.119% (1.43 mV) on ``VDD`` and 0.095% (1.14 mV) on ``VSS``, both worst
-in gap 3 of the north strip (release 1.1.1: 0.107% at three lanes, release 1.0: 0.146%). The drop in your grid
-up to the straps, and the drop along each strap between the points where your grid feeds it, are not part of
-that figure and must fit in the rest of the chip's budget.
+its TopMetal1 pins. Release 2.2 reads 0.200% (2.40 mV) on ``VDD``, worst in gap 2 of the north strip, and
+0.0925% (1.11 mV) on ``VSS``, worst at the ``clk_fast`` trunk's tap 2 in the middle band (release 2.1: 0.119%
+on ``VDD``). The drop in your grid up to the straps, and the drop along each strap between the points where
+your grid feeds it, are not part of that figure and must fit in the rest of the chip's budget.
 
 Clocks
 ------
@@ -227,11 +217,11 @@ Every crossing among the three is timed at one period of the faster clock, and t
 No port is on a divided clock, so the chip never sees them. You need them only when you time the block flat
 from its netlist and SPEF, in which case you read the block's SDC as it is.
 
-In release 2.0 the trunks that carry ``clk_fast``, ``clk_bank`` and ``clk_list`` from the divider along the
-middle band are drawn by the flow as straight Metal5 wires instead of being left to the router. They end up as
+The trunks that carry ``clk_fast``, ``clk_bank`` and ``clk_list`` from the divider along the middle band
+are drawn by the flow as straight Metal5 wires instead of being left to the router. They end up as
 ordinary routed wires in the final layout, so the netlist, the SPEF and the models hold them like any other
-net. Nothing at the ports changes: the clock pins, their places and the port budgets are as given here, and
-only the insertion figures below move with the tree.
+net. The clock pins, their places and the port budgets do not depend on the trunks, and only the insertion
+figures below follow the tree.
 
 Insertion
 ~~~~~~~~~
@@ -250,41 +240,40 @@ corners in its log, on the lines "mean arrival at the registers".
      - Mean arrival, fast_1p32V_m40C
      - Source
    * - ``clk_fast``
-     - 2.460 ns
-     - 1.189 ns
-     - release 2.0
+     - 2.438 ns
+     - 1.182 ns
+     - release 2.2
    * - ``hclk``
-     - 0.659 ns
-     - 0.290 ns
-     - release 2.0
+     - 0.671 ns
+     - 0.300 ns
+     - release 2.2
 
-``clk_fast``'s mean arrival is 0.128 ns earlier at slow and 0.115 ns earlier at fast than release 1.1.1's
-(2.588 and 1.304 ns), and ``hclk``'s is 0.046 ns later at slow and 0.016 ns later at fast (0.613 and
-0.274 ns). Balance your tree to the new figures.
+``clk_fast``'s mean arrival is 0.022 ns earlier at slow and 0.007 ns earlier at fast than release 2.1's
+(2.460 and 1.189 ns), and ``hclk``'s is 0.011 ns later at slow and 0.009 ns later at fast (0.660 and
+0.291 ns). Balance your tree to the figures of release 2.2.
 
 ``make clock-report`` gives the latest arrival (the insertion that the specification limits to 3.0 ns) and
 the skew of every clock, and the skew of the ratio paths between ``clk_fast``, ``clk_bank`` and
-``clk_list``, at both corners. The spare flops, whose clock pins are tied, are set aside. Release 2.0 is
+``clk_list``, at both corners. The spare flops, whose clock pins are tied, are set aside. Release 2.2 is
 within the 3.0 ns limit on all three synchronous clocks and misses the plan's 2.6 ns target on each, and
-``clk_bank``'s skew is over its 0.3 ns target. Release 1.1.1 read 2.807 / 2.918 / 2.680 ns at slow at three
-lanes.
+``clk_bank``'s skew is over its 0.3 ns target. Release 2.1 read 2.664 / 2.767 / 2.619 ns at slow.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, release 2.0
+   * - Figure, release 2.2
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - Insertion, latest arrival, ``clk_fast`` / ``clk_bank`` / ``clk_list``
-     - 2.664 / 2.767 / 2.619 ns, limit 3.0 ns
-     - 1.288 / 1.330 / 1.279 ns
+     - 2.696 / 2.700 / 2.643 ns, limit 3.0 ns
+     - 1.291 / 1.336 / 1.283 ns
    * - Skew within ``clk_fast``, ``clk_bank``, ``clk_list``
-     - 0.145, 0.387, 0.063 ns
-     - 0.074, 0.173, 0.036 ns
+     - 0.278, 0.340, 0.077 ns
+     - 0.107, 0.160, 0.028 ns
    * - Worst ratio-path skew
-     - 0.191 ns, ``clk_bank`` to ``clk_fast``
-     - 0.085 ns, ``clk_fast`` to ``clk_bank``
+     - 0.208 ns, ``clk_fast`` to ``clk_bank``
+     - 0.124 ns, ``clk_fast`` to ``clk_bank``
 
 Port budgets
 ------------
@@ -425,7 +414,7 @@ leaves reset.
 
 While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended, ``lane_ready``
 and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. ``lane_ready`` rises at the 2060th ``clk_fast``
-rising edge after ``rst_n`` rises (about 9.54 us, release 2.0, ``make reset-check``), where the reload has
+rising edge after ``rst_n`` rises (about 9.54 us, release 2.2, ``make reset-check``), where the reload has
 ended by then, which takes about 1.3 us with ``hclk`` at 50 MHz. The first record offered after ``lane_ready`` rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
 first ``hclk`` cycle after ``ahb_hresetn`` is released is taken. A core reset alone leaves the fabric
 registers as they are, and a fabric reset alone lets the core go on and then reloads its configuration. In
@@ -449,9 +438,8 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,314 flops in chains 0 to 6 and 8 to 12, 1,317 in chain 7 and 1,313 in chains 13 to 15, 21,024 in all
-       (release 2.1, ``make scan-shift``); chain 7 holds the three spare flops of the metal ECO. Release 2.0
-       had 1,314 in chain 7 and 21,021 in all, and release 1.1.1 1,074 in every chain
+     - 1,315 flops in chains 0 to 3 and 1,314 in chains 4 to 15, 21,028 in all (release 2.2, chain file and
+       ``make scan-shift``)
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
        chains hold no lockup latches.
@@ -501,9 +489,9 @@ none reaches a port.
 Spare cells
 -----------
 
-Release 2.0 carries spare cells for metal-only ECOs, so that a later fix of the block can be made by rewiring
+The block carries spare cells for metal-only ECOs, so that a later fix of the block can be made by rewiring
 cells that are already placed. They stand in 276 groups spread over the regions of every unit, 2,484 cells and
-41,064 um2 in all (release 2.0, placement log). Each group holds the cells below.
+41,064 um2 in all (release 2.2, placement log). Each group holds the cells below.
 
 .. list-table::
    :header-rows: 1
@@ -538,12 +526,9 @@ is left open, so those spares carry no function and add no timed path when you t
 spare flop's clock and reset are tied low with its other inputs, so it holds 0, is no clock sink and gives your
 timer no clock pin and no reset arc to check. Unused spare flops are in no scan chain.
 
-Release 2.1 uses 25 spares in six groups of the south centre region (``spare_south_centre_0``, ``_1``, ``_2``,
-``_6``, ``_7`` and ``_8``) for its register change: 3 flops, 5 mux2, 5 and2, 4 nand2, 3 nor2, 3 inverters and
-2 buffers, named as above and listed in the Marmot-FBC plan, section Metal-only ECO of release 2.1. They are
-ordinary logic of the fabric now. The three flops are clocked from ``hclk`` leaf nets, reset by
-``ahb_hresetn``, and sit in scan chain 7, so ``make scan-shift`` counts 21,024 scan flops and 273 spare flops
-left out (release 2.1). 270 groups are untouched, and the six groups used have 17 logic cells left.
+Release 2.2 uses no spare cell. In its final DEF no spare other than the 552 ties has an output on a net, and
+every input of the other 1,932 spares is on one of its group's two tie nets. The scan chains leave out all 276
+spare flops (release 2.2, ``make scan-shift``).
 
 Hand-off views
 --------------
@@ -627,12 +612,12 @@ fitted to the block's own port timing:
   that one instance of the models in that port environment reads the block's own port slacks.
 * A clock-to-output table is fitted at 20 fF, and its change with the load takes the derate as well. The
   output pins carry no capacitance, because the tables already hold the port nets inside the block.
-* Twelve ``scan_out`` bits carry clock-to-output arcs in release 2.0, although the functional mode
+* Twelve ``scan_out`` bits carry clock-to-output arcs in release 2.2, although the functional mode
   false-paths them. Their arcs are the writer's, scaled by the derates.
 
 The fit holds for the specification's port environment. The setup and hold arcs are single values, so they do
-not follow the transition at your pins. A transition slower than the driver's (0.024 to 0.060 ns at the data
-inputs and 0.078 to 0.094 ns at ``clk_fast`` at the slow corner, release 2.0) makes the block's first stage
+not follow the transition at your pins. A transition slower than the driver's (0.024 to 0.057 ns at the data
+inputs and 0.072 to 0.087 ns at ``clk_fast`` at the slow corner, release 2.2) makes the block's first stage
 slower than the model says, and a load other than 20 fF moves the clock-to-output delay along the writer's
 table. Time the block flat from the netlist, the SPEF and ``marmot_fbc_func.sdc`` where your drivers differ
 much from ``sg13g2_buf_4``.
@@ -649,8 +634,8 @@ The views check times one instance of both models of a corner, with the port bud
 counted from the block's clock pin, the chip's derates on every cell but the instance, and the sign-off
 driver and load. It compares every port's setup and hold slack with the flat block timed as sign-off does it,
 in OpenROAD, from the netlist, the scaled SPEF and the block's own constraints. A model may read at most
-0.010 ns more slack than the flat block, and at most 0.010 ns less. Release 2.0's models pass at both
-corners on 808 port slacks each, as release 1.1.1's did on 676 at three lanes.
+0.010 ns more slack than the flat block, and at most 0.010 ns less. Release 2.2's models pass at both
+corners on 808 port slacks each.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +643,7 @@ corners on 808 port slacks each, as release 1.1.1's did on 676 at three lanes.
 
    * - Corner
      - Window of the check
-     - Model minus flat, release 2.0 (808 port slacks)
+     - Model minus flat, release 2.2 (808 port slacks)
      - Models of release 1.0, derated on the instance
    * - slow_1p08V_125C
      - -0.010 to +0.010 ns
@@ -684,58 +669,60 @@ Cell library revision
 ~~~~~~~~~~~~~~~~~~~~~
 
 The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
-0.1.4 of the same cells. In release 2.0 two of the flow's ECO rounds repair the layout on revision 0.1.4
-(functional setup and hold, then shift-mode hold to a 0.03 ns margin) before the last round and the final
-timing return to 0.1.3.
-Timed flat with the flow's extraction and derates (``make revision-timing`` on release 2.0's final layout),
-the layout meets hold, recovery and removal on 0.1.4 in both modes and at both corners, and misses setup in the
-functional mode at the slow corner by 0.009 ns. The table gives the worst slack of each check over both
-corners, with the flow's final timing on 0.1.3 beside it.
+0.1.4 of the same cells. Two of the flow's ECO rounds repair the layout on revision 0.1.4 (functional setup
+and hold, then shift-mode hold to a 0.03 ns margin) before the last round and the final timing return to
+0.1.3. Timed flat with the flow's extraction and derates (``make revision-timing`` on release 2.2's final
+layout), the layout meets setup, recovery and removal on 0.1.4 in both modes and at both corners, meets hold
+in the shift mode, and misses hold in the functional mode at the fast corner by 0.030 ns. The table gives the
+worst slack of each check over both corners, with the flow's final timing on 0.1.3 beside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Check, mode, corner of the worst slack
-     - Revision 0.1.4, release 2.0
-     - Revision 0.1.3, release 2.0
-     - Revision 0.1.4, release 1.1.1
+     - Revision 0.1.4, release 2.2
+     - Revision 0.1.3, release 2.2
+     - Revision 0.1.4, release 2.1
    * - Setup, func, slow
+     - +0.044 ns
+     - +0.349 ns
      - -0.009 ns
-     - +0.273 ns
-     - -0.143 ns
    * - Hold, func, fast
+     - -0.030 ns
+     - +0.134 ns
      - +0.031 ns
-     - +0.132 ns
-     - -0.034 ns
    * - Hold, shift, fast
-     - +0.078 ns
+     - +0.075 ns
      - +0.138 ns
-     - -0.034 ns
+     - +0.078 ns
    * - Recovery, func, slow
+     - +0.456 ns
+     - +0.657 ns
      - +0.583 ns
-     - +0.851 ns
-     - +0.147 ns
    * - Removal, func, fast
-     - +0.093 ns
-     - +0.132 ns
-     - -0.003 ns
+     - +0.092 ns
+     - +0.135 ns
+     - +0.094 ns
 
-The setup miss lies on a port path, from ``lane_valid[2]`` with its 2.1 ns budget to
-``g_lane[2].u_lane.accepted_count[0]``, which is also the worst setup endpoint on 0.1.3. The worst paths
-captured by ``clk_bank`` and ``clk_list`` keep +0.260 and +0.300 ns on 0.1.4. ``make revision-paths`` on the
-same build finds two ``clk_fast`` endpoints that miss on 0.1.4 (by 0.011 ns at worst in its session), both on
-paths from ports, and no other miss in either mode at either corner (``runs/excerpts/revision_paths_release_2.0.txt``).
-Without these rounds, release 1.1 read -0.287 ns of setup, -0.140 ns of functional hold and -0.099 ns of shift
-hold on 0.1.4, and release 1.0 -0.222, -0.094 and -0.031 ns.
+The hold miss lies on a port path, from ``res_ready`` with its 0.0 ns minimum budget to
+``u_result.res_data[22]``. ``make revision-paths`` on the same build finds 38 ``clk_fast`` endpoints that miss
+functional hold at the fast corner on 0.1.4, all on paths from ports, whose slacks add up to -0.673 ns, and no
+other miss in either mode at either corner. None of them misses on 0.1.3. On the worst path the capture clock
+arrives 0.104 ns later on 0.1.4 and the reference register's clock, from which the budget counts, 0.083 ns
+earlier. The worst setup path on 0.1.4 is a port path too, from ``lane_valid[0]`` to
+``g_lane[0].u_lane.u_skid.entry[1][56]``, and the worst paths captured by ``clk_bank`` and ``clk_list`` keep
++0.243 and +0.239 ns. Without these rounds, release 1.1 read -0.287 ns of setup, -0.140 ns of functional hold
+and -0.099 ns of shift hold on 0.1.4, and release 1.0 -0.222, -0.094 and -0.031 ns.
 
 The cause, found on release 1.0's layout (run record Cell Liberty revision 0.1.4 on the release layout), is
 not the cells' delay tables, which are the same for every clock and trunk cell, but the input capacitance,
 which revision 0.1.4 gives as a range. The timer takes the top of the range for late arrivals and the bottom
 for early ones, so the clock trunks arrive later for one side of a check and earlier for the other, and paths
 from ports and between ``clk_fast`` and ``clk_bank`` take the whole spread. Time the block and its models on
-revision 0.1.3. If your chip must use 0.1.4, treat the 0.009 ns as a risk for the lane inputs and the
-``clk_fast`` paths behind them.
+revision 0.1.3. If your chip must use 0.1.4, treat the 0.030 ns as a hold risk at the ``clk_fast`` inputs at
+the fast corner. A minimum input delay of 0.030 ns in place of 0.0 ns on those inputs would cover the worst
+path, because hold slack grows with the input delay one for one, but no run of this project has timed it.
 
 Figures and their basis
 -----------------------
@@ -748,27 +735,26 @@ Figures and their basis
      - Value
      - Basis
    * - Outline
-     - 5,486.72 x 1,388.36 um, release 2.0
-     - sized at 62% and 4:1 from the four-lane netlist of run ``q1`` and frozen for release 2.0
+     - 5,486.72 x 1,388.36 um, release 2.2
+     - sized at 62% and 4:1 from the four-lane netlist of run ``q1`` (flow of commit ``d80260b``) and frozen
+       since release 2.0
    * - Static IR drop
-     - 0.119% (1.43 mV) on ``VDD``, release 2.0 (release 1.1.1: 0.107%)
+     - 0.200% (2.40 mV) on ``VDD``, release 2.2 (release 2.1: 0.119%)
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 182.8 mW on ``test=workload``, release 2.0 (release 1.1.1 at three lanes: 165.1 mW, release 1.1:
-       139.7 mW, release 1.0.1: 246.3 mW)
+     - 182.8 mW on ``test=workload``, release 2.2 (release 2.1: 182.8 mW)
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
    * - Clock insertion
      - see Insertion
-     - design target 2.6 ns against a limit of 3.0 ns at the slow corner. Release 2.0 is within the limit and
-       misses the target on all three synchronous clocks, as release 1.1.1 did, and release 1.1 exceeded the
-       limit
+     - design target 2.6 ns against a limit of 3.0 ns at the slow corner. Release 2.2 is within the limit and
+       misses the target on all three synchronous clocks, as release 2.1 did
    * - SRAM timing at the fast corner
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
    * - Port slack on the Liberty models
-     - within 0.0001 ns of flat timing, release 2.0 (window 0.010 ns)
+     - within 0.0001 ns of flat timing, release 2.2 (window 0.010 ns)
      - fitted in the specification's port environment, checked against flat timing by the views check
    * - Pin halo
      - 10 um, recommendation

@@ -476,3 +476,45 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - base equal to ``rel20b``'s by checksum
      - 
+   * - ``t1`` (release 2.2's first repair with the hold from the window's leave condition)
+     - RTL before ``a2db64f``, flow of ``bb784dc``
+     - global route, then stopped (run record Release 2.2)
+     - -0.622 / +0.107 / +0.796 / +7.512 (global route)
+     - 
+     - 
+     - 
+     - 
+     - 95,348 synthesized
+     - 
+   * - ``t2`` (release 2.2's first repair, registered hold)
+     - RTL of ``a2db64f``, flow of ``bb784dc``
+     - routed GDS, ECO; ``signoff run --only slack,electrical``
+     - +0.104 / +0.340 / +0.818 / +7.547 (global route); flow +0.102 (slow, func) after the ECO; sign-off
+       +0.127
+     - 0
+     - flow +0.090 (fast, func); sign-off +0.126
+     - 
+     - 
+     - 
+     - 72.2% final
+   * - Release 2.2 (clean clone of ``42c9136``, run ``rel22``; run record Release 2.2)
+     - flow of ``42c9136``
+     - routed GDS, ECO, views, whole sign-off (``--record``, lock beside), own checks, revision 0.1.4 timing
+       and paths
+     - +0.349 (flow, slow, func); sign-off +0.350; on revision 0.1.4 setup +0.044
+     - 0
+     - sign-off +0.133 (fast, func), flow +0.138 (fast, shift); on revision 0.1.4 -0.030 (fast, func)
+     - 
+     - 0 (sign-off drc, lvs and routing pass)
+     - 95,324 synthesized (sign-off's count)
+     - 61.97% floorplan (frozen four-lane outline)
+   * - ``ci22`` (CI rehearsal)
+     - clean clone of ``22d6411``, empty ``HOME``, the lock beside it, ``.ci/run``, beside ``rel22``'s sign-off
+     - ``make ci``: exit 0 in 37 min 13 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

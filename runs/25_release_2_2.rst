@@ -152,7 +152,7 @@ The CI rehearsal ``ci22`` (``.ci/run`` on a clean clone of ``22d6411``, empty ``
 exited 0 in 37 minutes 13 seconds, with ``rel22``'s sign-off running beside it; its mutants check left only
 the three survivors of release 2.0. An earlier rehearsal on ``5a36411`` showed the survivor that ``08cbdbe``
 answers and was stopped there, and a sign-off run on ``08cbdbe`` was stopped for the review's finding.
-``signoff run --release`` on the release commit follows in the next commit.
+Release 2.2 is commit ``2cd9434``, which adds this record, ``runs/signoff.csv``, the excerpts, the picture and the release documents; no file that a flow stage reads differs from ``42c9136``. ``signoff run signoff/marmot_fbc.toml -j 6 --release`` on a clean clone of ``2cd9434``, with the lock beside it and an empty ``HOME``, on ``rel22``'s build (run ``rel22r``), ended ``SIGNOFF PASS marmot_fbc: 30 passed`` in 61 minutes (``runs/excerpts/signoff_release_2.2_release.txt``).
 
 What was not run
 ----------------

@@ -518,3 +518,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - 
      - 
+   * - ``rel22r`` (release check of 2.2)
+     - clean clone of ``2cd9434`` on ``rel22``'s build
+     - ``signoff run --release``: SIGNOFF PASS marmot_fbc: 30 passed
+     - sign-off +0.350 (slow, func)
+     - 0
+     - sign-off +0.133 (fast, func)
+     - 
+     - 0
+     - 95,324 synthesized (sign-off's count)
+     - 

@@ -693,6 +693,20 @@ module marmot_fbc_tb;
       return (text == "") ? "nothing" : text;
     endfunction
 
+    // Fail each given lane that sent a record for a cell that a line covered, the lane's die being die_base + lane
+    task automatic expect_cells_dropped(int first, bit [LANES-1:0] lanes, bit [7:0] die_base, bit [15:0] row,
+                                        bit [7:0] col, bit [4:0] bit_index, string name, string reason,
+                                        string where);
+      for (int k = 0; k < LANES; k++) begin
+        string history;
+        if (!lanes[k])
+          continue;
+        history = cell_history(first, k, die_base + 8'(k), row, col, bit_index);
+        if (history != "nothing")
+          fail($sformatf("%s: lane %0d's %s left as %s, though %s", where, k, name, history, reason));
+      end
+    endtask
+
     // Offer one timed record per lane
     task automatic offer_lanes(longint cycle, bit [63:0] records[LANES], output longint taken[LANES]);
       while (fast_cycle < cycle - 1)
@@ -1168,8 +1182,10 @@ module marmot_fbc_tb;
         end
     endtask
 
-    // Release the result port, then flush and check the epoch
-    task automatic drain_queue_test(string where);
+    // Hold the result port until the given fast cycle, then release it, flush and check the epoch
+    task automatic drain_queue_test(longint hold_until, string where);
+      while (fast_cycle < hold_until)
+        @(negedge clk_fast);
       res_mode = RES_ALWAYS;
       wait_lanes_empty(30000, where);
       sb.age_can_act();
@@ -1187,7 +1203,6 @@ module marmot_fbc_tb;
       int first_result = results_seen.size();
       bit [LANES-1:0] lanes = ~(LANES'(1) << stopper);
       bit [63:0] expected[$];
-      string history;
       longint x_taken;
       longint line_taken;
       $display("[%0t] %s", $time, where);
@@ -1223,17 +1238,9 @@ module marmot_fbc_tb;
                line_taken - x_taken);
 
       // Hold the result port until well past the ages of X and its line
-      while (fast_cycle < line_taken + age + 600)
-        @(negedge clk_fast);
-      drain_queue_test(where);
-      for (int k = 0; k < LANES; k++) begin
-        if (!lanes[k])
-          continue;
-        history = cell_history(first_result, k, 8'(8'h40 + k), 3600, 100, 4);
-        if (history != "nothing")
-          fail($sformatf("%s: lane %0d's X left as %s, though its row line held 20 fails (LINE_MIN 17) when X reached its age",
-                         where, k, history));
-      end
+      drain_queue_test(line_taken + age + 600, where);
+      expect_cells_dropped(first_result, lanes, 8'h40, 3600, 100, 4, "X",
+                           "its row line held 20 fails (LINE_MIN 17) when X reached its age", where);
       expect_cell_records(first_result, expected, where);
     endtask
 
@@ -1249,7 +1256,6 @@ module marmot_fbc_tb;
       bit [LANES-1:0] lanes = ~(LANES'(1) << stopper);
       bit [63:0] expected[$];
       bit [63:0] records[$];
-      string history;
       longint taken;
       $display("[%0t] %s", $time, where);
       configure(ADDR_AGE, age);
@@ -1285,17 +1291,9 @@ module marmot_fbc_tb;
       taken = fast_cycle;
 
       // Hold the result port until well past the ages of the cells and the line
-      while (fast_cycle < taken + age + 600)
-        @(negedge clk_fast);
-      drain_queue_test(where);
-      for (int k = 0; k < LANES; k++) begin
-        if (!lanes[k])
-          continue;
-        history = cell_history(first_result, k, 8'(8'h50 + k), 50, 60, 0);
-        if (history != "nothing")
-          fail($sformatf("%s: lane %0d's C2 left as %s, though its column line held 9 fails (LINE_MIN 4) when C2 reached its age",
-                         where, k, history));
-      end
+      drain_queue_test(taken + age + 600, where);
+      expect_cells_dropped(first_result, lanes, 8'h50, 50, 60, 0, "C2",
+                           "its column line held 9 fails (LINE_MIN 4) when C2 reached its age", where);
       expect_cell_records(first_result, expected, where);
     endtask
 
@@ -1352,9 +1350,7 @@ module marmot_fbc_tb;
       z_taken = fast_cycle;
       $display("[%0t] %s: Z and Y again taken by %0d cycles after Y", $time, where, z_taken - y_taken);
 
-      while (fast_cycle < z_taken + 600)
-        @(negedge clk_fast);
-      drain_queue_test(where);
+      drain_queue_test(z_taken + 600, where);
       for (int k = 0; k < LANES; k++) begin
         if (!lanes[k])
           continue;
@@ -1571,7 +1567,6 @@ module marmot_fbc_tb;
       int age = 300;
       int first_result = results_seen.size();
       bit [63:0] expected[$];
-      string history;
       longint opened;
       longint written;
       longint stopped = -1;
@@ -1620,12 +1615,8 @@ module marmot_fbc_tb;
                        where, stopped - opened));
 
       // Every X must be dropped, and every other cell is isolated
-      for (int k = 0; k < LANES; k++) begin
-        history = cell_history(first_result, k, die + 8'(k), 3000, column, 4);
-        if (history != "nothing")
-          fail($sformatf("%s: lane %0d's X left as %s, though its column line held 21 fails (LINE_MIN 17) when the flush began",
-                         where, k, history));
-      end
+      expect_cells_dropped(first_result, '1, die, 3000, column, 4, "X",
+                           "its column line held 21 fails (LINE_MIN 17) when the flush began", where);
       expect_cell_records(first_result, expected, where);
 
       configure(ADDR_AGE, 0);

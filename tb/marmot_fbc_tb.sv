@@ -1182,6 +1182,26 @@ module marmot_fbc_tb;
         end
     endtask
 
+    // Configure a case on AGE and LINE_MIN: no line records, so that an open line entry only covers cells
+    task automatic age_case_config(int age, int line_min, bit [31:0] cluster, int list_timeout = 0);
+      configure(ADDR_AGE, age);
+      configure(ADDR_LINE_MIN, line_min);
+      configure(ADDR_CLUSTER, cluster);
+      configure(ADDR_ROW_THRESH, 4095);
+      configure(ADDR_COL_THRESH, 4095);
+      configure(ADDR_LIST_TIMEOUT, list_timeout);
+    endtask
+
+    // Put back the configuration that the tests after such a case expect
+    task automatic age_case_restore();
+      configure(ADDR_AGE, 0);
+      configure(ADDR_LINE_MIN, 4);
+      configure(ADDR_CLUSTER, fbc_config::reset_of(ADDR_CLUSTER));
+      configure(ADDR_ROW_THRESH, 64);
+      configure(ADDR_COL_THRESH, 64);
+      configure(ADDR_LIST_TIMEOUT, 4096);
+    endtask
+
     // Hold the result port until the given fast cycle, then release it, flush and check the epoch
     task automatic drain_queue_test(longint hold_until, string where);
       while (fast_cycle < hold_until)
@@ -1206,12 +1226,7 @@ module marmot_fbc_tb;
       longint x_taken;
       longint line_taken;
       $display("[%0t] %s", $time, where);
-      configure(ADDR_AGE, age);
-      configure(ADDR_LINE_MIN, 17);
-      configure(ADDR_CLUSTER, 32'h0000_000F);
-      configure(ADDR_ROW_THRESH, 4095);
-      configure(ADDR_COL_THRESH, 4095);
-      configure(ADDR_LIST_TIMEOUT, 0);
+      age_case_config(age, 17, 32'h0000_000F);
       stop_classifier(where, stopper, expected);
 
       // Send each lane's records back to back
@@ -1258,12 +1273,7 @@ module marmot_fbc_tb;
       bit [63:0] records[$];
       longint taken;
       $display("[%0t] %s", $time, where);
-      configure(ADDR_AGE, age);
-      configure(ADDR_LINE_MIN, 4);
-      configure(ADDR_CLUSTER, 32'h0000_000F);
-      configure(ADDR_ROW_THRESH, 4095);
-      configure(ADDR_COL_THRESH, 4095);
-      configure(ADDR_LIST_TIMEOUT, 0);
+      age_case_config(age, 4, 32'h0000_000F);
       stop_classifier(where, stopper, expected);
 
       // Send each lane's records nine fast cycles apart
@@ -1311,12 +1321,7 @@ module marmot_fbc_tb;
       longint y_taken;
       longint z_taken;
       $display("[%0t] %s", $time, where);
-      configure(ADDR_AGE, age);
-      configure(ADDR_LINE_MIN, 255);
-      configure(ADDR_CLUSTER, 32'h0002_0201);
-      configure(ADDR_ROW_THRESH, 4095);
-      configure(ADDR_COL_THRESH, 4095);
-      configure(ADDR_LIST_TIMEOUT, 0);
+      age_case_config(age, 255, 32'h0002_0201);
       stop_classifier(where, stopper, expected);
 
       // Four isolated cells, then Y
@@ -1363,13 +1368,103 @@ module marmot_fbc_tb;
           fail($sformatf("%s: lane %0d's Z left as %s, expected CLUSTER count 1", where, k, history));
       end
       expect_cell_records(first_result, expected, where);
+      age_case_restore();
+    endtask
 
-      configure(ADDR_AGE, 0);
-      configure(ADDR_LINE_MIN, 4);
-      configure(ADDR_CLUSTER, fbc_config::reset_of(ADDR_CLUSTER));
-      configure(ADDR_ROW_THRESH, 64);
-      configure(ADDR_COL_THRESH, 64);
-      configure(ADDR_LIST_TIMEOUT, 4096);
+    // Cells and line entries that wait behind a due cell for longer than the age count takes to wrap
+    // Every lane but lane 1, which stops the classifier, runs the case at once, each on a die of its own. C1 to
+    // C4 fill the lane's cell-event queue at their age, Y1 then waits, and Y2 and the row and column entries
+    // of E (20 fails) wait behind it. The result port rises wait_cycles after E. 5000 cycles later Z, a
+    // neighbour of Y2, Y2 again, X on E's row and W on E's column are taken, and CTRL.FLUSH is written 3000
+    // cycles after that. Y2 has been due since long before the port rose, so it leaves as SINGLE once the
+    // queue has room, before Z arrives, and E's entries leave by age once no cell is due, so X and W are not
+    // covered. How long the port is held must not change the records: a wait of 66,000 cycles passes the
+    // 16-bit age count's wrap (65,536 - AGE) for Y2 and E, and one of 30,000 does not.
+    task automatic age_wrap_trial(int wait_cycles);
+      string where = $sformatf("age_wrap: result port held %0d cycles after E", wait_cycles);
+      int age = 20000;
+      int stopper = 1;
+      int first_result = results_seen.size();
+      bit [LANES-1:0] lanes = ~(LANES'(1) << stopper);
+      bit [63:0] expected[$];
+      longint e_taken;
+      longint z_taken;
+      $display("[%0t] %s", $time, where);
+      age_case_config(age, 17, 32'h0002_0201);
+      stop_classifier(where, stopper, expected);
+
+      // C1 to C4, Y1, Y2 and E, one a cycle, no two of them neighbours
+      for (int k = 0; k < LANES; k++) begin
+        bit [7:0] die = 8'(8'h60 + k);
+        if (!lanes[k])
+          continue;
+        for (int i = 0; i < 4; i++) begin
+          push(k, die, 16'(3100 + 10 * i), 70, 32'h1 << i);
+          expected.push_back(cell_record(TYPE_SINGLE, k, die, 16'(3100 + 10 * i), 70, 5'(i)));
+        end
+        push(k, die, 3200, 80, 32'h1 << 4);
+        push(k, die, 3000, 20, 32'h1 << 5);
+        push(k, die, 3300, 90, 32'h000F_FFFF);
+        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3200, 80, 4));
+        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3000, 20, 5));
+      end
+      wait_lanes_taken(lanes, 400, where);
+      e_taken = fast_cycle;
+
+      // Hold the port, then take Z, Y2 again, X and W 5000 cycles after it rose
+      while (fast_cycle < e_taken + wait_cycles)
+        @(negedge clk_fast);
+      res_mode = RES_ALWAYS;
+      while (fast_cycle < e_taken + wait_cycles + 5000)
+        @(negedge clk_fast);
+      for (int k = 0; k < LANES; k++) begin
+        bit [7:0] die = 8'(8'h60 + k);
+        if (!lanes[k])
+          continue;
+        push(k, die, 3001, 20, 32'h1 << 6);
+        push(k, die, 3000, 20, 32'h1 << 5);
+        push(k, die, 3300, 100, 32'h1 << 7);
+        push(k, die, 3310, 90, 32'h1 << 8);
+        expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3001, 20, 6, 1));
+        expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3000, 20, 5, 1));
+        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3300, 100, 7));
+        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3310, 90, 8));
+      end
+      wait_lanes_taken(lanes, 400, where);
+      z_taken = fast_cycle;
+      while (fast_cycle < z_taken + 3000)
+        @(negedge clk_fast);
+      sb.age_can_act();
+      flush_and_check(where);
+
+      for (int k = 0; k < LANES; k++) begin
+        bit [7:0] die = 8'(8'h60 + k);
+        string history;
+        if (!lanes[k])
+          continue;
+        history = cell_history(first_result, k, die, 3000, 20, 5);
+        if (history != "SINGLE, CLUSTER count 1")
+          fail($sformatf("%s: lane %0d's Y2 left as %s, expected SINGLE once the queue had room, then CLUSTER count 1 for its repeat",
+                         where, k, history));
+        history = cell_history(first_result, k, die, 3001, 20, 6);
+        if (history != "CLUSTER count 1")
+          fail($sformatf("%s: lane %0d's Z left as %s, expected CLUSTER count 1", where, k, history));
+        history = cell_history(first_result, k, die, 3300, 100, 7);
+        if (history != "SINGLE")
+          fail($sformatf("%s: lane %0d's X left as %s, expected SINGLE, since E's row entry was past its age", where,
+                         k, history));
+        history = cell_history(first_result, k, die, 3310, 90, 8);
+        if (history != "SINGLE")
+          fail($sformatf("%s: lane %0d's W left as %s, expected SINGLE, since E's column entry was past its age",
+                         where, k, history));
+      end
+      expect_cell_records(first_result, expected, where);
+      age_case_restore();
+    endtask
+
+    task automatic test_age_wrap();
+      age_wrap_trial(30000);
+      age_wrap_trial(66000);
     endtask
 
     task automatic test_conflicts();
@@ -1571,12 +1666,7 @@ module marmot_fbc_tb;
       longint written;
       longint stopped = -1;
       $display("[%0t] %s", $time, where);
-      configure(ADDR_AGE, age);
-      configure(ADDR_LINE_MIN, 17);
-      configure(ADDR_CLUSTER, 32'h0000_000F);
-      configure(ADDR_ROW_THRESH, 4095);
-      configure(ADDR_COL_THRESH, 4095);
-      configure(ADDR_LIST_TIMEOUT, 1);
+      age_case_config(age, 17, 32'h0000_000F, 1);
       res_mode = RES_ALWAYS;
 
       // Open a column line with 20 fails in every lane
@@ -1618,13 +1708,7 @@ module marmot_fbc_tb;
       expect_cells_dropped(first_result, '1, die, 3000, column, 4, "X",
                            "its column line held 21 fails (LINE_MIN 17) when the flush began", where);
       expect_cell_records(first_result, expected, where);
-
-      configure(ADDR_AGE, 0);
-      configure(ADDR_LINE_MIN, 4);
-      configure(ADDR_CLUSTER, fbc_config::reset_of(ADDR_CLUSTER));
-      configure(ADDR_ROW_THRESH, 64);
-      configure(ADDR_COL_THRESH, 64);
-      configure(ADDR_LIST_TIMEOUT, 4096);
+      age_case_restore();
     endtask
 
     task automatic test_ahb();
@@ -1907,6 +1991,85 @@ module marmot_fbc_tb;
 
       test_reset_rise_once(0, "core_reset");
       test_reset_rise_clear_race("core_reset");
+    endtask
+
+    // A core reset while the FLUSH word crosses to the core gives one flush outcome for the one write
+    // rst_n falls 0 to 7.75 fabric cycles after the end of the write's data phase, a quarter cycle apart, and
+    // stays low for 250 ns, each trial with the core ready and idle, AGE 0. For 28 us after the fall IRQ_STATUS
+    // and CTRL are read in turn, and FLUSH_DONE is cleared by a write of 1 each time that it reads 1. The
+    // flush may end at the reset or run once the core is ready, but FLUSH_DONE must be set once, and CTRL.FLUSH,
+    // once it has read 0, must not read 1 again without a write.
+    task automatic flush_reset_trial(int quarter, ref int outcomes[2]);
+      string where = $sformatf("flush_reset: rst_n falls %0.2f fabric cycles after the FLUSH write", 0.25 * quarter);
+      ahb_xfer_t xs[$];
+      real first_edge;
+      real fall_after = 1.0 + 0.25 * quarter;
+      real fall_time;
+      int done_count = 0;
+      bit done_held = 0;
+      bit ctrl_fell = 0;
+      bit ctrl_rose_again = 0;
+      bit ctrl_after_reset = 0;
+      bit [31:0] data;
+
+      // The write, then reads of IRQ_STATUS and CTRL in turn through the reset
+      xs.push_back(xfer(ADDR_CTRL, 1, 32'h1));
+      for (int i = 0; i < 12; i++) begin
+        xs.push_back(xfer(ADDR_IRQ_STATUS, 0));
+        xs.push_back(xfer(ADDR_CTRL, 0));
+      end
+      run_timed(xs, fall_after, 250.0, 0, where, first_edge);
+      fall_time = first_edge + fall_after * hclk_period;
+      for (int i = 1; i < xs.size(); i++) begin
+        if (xs[i].addr == ADDR_IRQ_STATUS) begin
+          if (xs[i].rdata[IRQ_FLUSH_DONE] && !done_held)
+            done_count++;
+          done_held = xs[i].rdata[IRQ_FLUSH_DONE];
+        end else if (xs[i].rdata[0]) begin
+          ctrl_rose_again |= ctrl_fell;
+        end else begin
+          ctrl_fell = 1;
+        end
+      end
+
+      // Go on reading until 28 us after the fall, clearing FLUSH_DONE when it reads 1
+      while ($realtime < fall_time + 28000.0) begin
+        read_reg(ADDR_IRQ_STATUS, data);
+        if (data[IRQ_FLUSH_DONE]) begin
+          if (!done_held)
+            done_count++;
+          ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_FLUSH_DONE);
+        end
+        done_held = 0;
+        read_reg(ADDR_CTRL, data);
+        if (data[0]) begin
+          ctrl_rose_again |= ctrl_fell;
+          ctrl_after_reset = 1;
+        end else begin
+          ctrl_fell = 1;
+        end
+      end
+
+      if (done_count != 1)
+        fail($sformatf("%s: FLUSH_DONE set %0d times for one write of CTRL.FLUSH", where, done_count));
+      if (ctrl_rose_again)
+        fail($sformatf("%s: CTRL.FLUSH read 1 again after it had read 0, with no second write", where));
+      if (!ctrl_fell)
+        fail($sformatf("%s: CTRL.FLUSH still 1 28 us after the core reset", where));
+      outcomes[ctrl_after_reset]++;
+      reload_model();
+      wait_core_ready(where);
+      clear_irq();
+    endtask
+
+    task automatic test_flush_reset();
+      int outcomes[2] = '{0, 0};
+      configure(ADDR_AGE, 0);
+      $display("[%0t] flush_reset: core reset while the FLUSH word crosses to the core", $time);
+      for (int quarter = 0; quarter < 32; quarter++)
+        flush_reset_trial(quarter, outcomes);
+      $display("[%0t] flush_reset: %0d flushes ended at the reset, %0d ran once the core was ready", $time,
+               outcomes[0], outcomes[1]);
     endtask
 
     task automatic test_fabric_reset();
@@ -3076,6 +3239,8 @@ module marmot_fbc_tb;
       "core_reset":   bench.test_core_reset();
       "fabric_reset": bench.test_fabric_reset();
       "resets":       bench.test_resets();
+      "age_wrap":     bench.test_age_wrap();
+      "flush_reset":  bench.test_flush_reset();
       "workload":     bench.test_workload(0);
       "overload":     bench.test_workload(1);
       "random":       bench.test_random();

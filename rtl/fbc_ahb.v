@@ -69,6 +69,7 @@ module fbc_ahb (
     reg [3:0]  reload_step;
     reg        reload_ending;
     reg        flush_send;
+    reg        flush_wire;
     reg        flush_wait;
     reg        flush_view_last;
     reg        core_ready_last;
@@ -92,6 +93,7 @@ module fbc_ahb (
     wire [15:0] write_select;
     wire        flush_view;
     wire        start_flush;
+    wire        flush_withdraw;
     wire [2:0]  irq_event;
     wire [2:0]  irq_status_next;
     wire [2:0]  irq_enable_next;
@@ -185,7 +187,7 @@ module fbc_ahb (
     // Apply the write of the current data phase
     assign write_select = write_pending ? (16'd1 << write_index) : 16'd0;
 
-    assign flush_view  = flush_send | flush_wait | flush_busy_seen;
+    assign flush_view  = flush_send | flush_wire | flush_wait | flush_busy_seen;
     assign start_flush = write_select[REG_CTRL] & ahb_hwdata[0] & ~flush_view;
 
     // Show the core ready only once the fabric's own reload has ended
@@ -331,16 +333,29 @@ module fbc_ahb (
         end
     end
 
+    // Withdraw a flush word that meets a core reset
+    // The reset clears the core's acknowledge, so the core would load the word again after the reset, even if it
+    // had begun the flush. The word is sent again once the core is seen out of reset. The 200 ns minimum reset
+    // keeps the core in reset until the request has fallen.
+    assign flush_withdraw = flush_wire & core_in_reset_seen;
+
     // Track the flush request until the core shows it
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flush_send <= 1'b0;
+            flush_wire <= 1'b0;
             flush_wait <= 1'b0;
         end else begin
-            if (start_flush) begin
+            if (start_flush | flush_withdraw) begin
                 flush_send <= 1'b1;
             end else if (send_flush) begin
                 flush_send <= 1'b0;
+            end
+
+            if (send_flush) begin
+                flush_wire <= 1'b1;
+            end else if (cfg_ack_seen | flush_withdraw) begin
+                flush_wire <= 1'b0;
             end
 
             if (send_flush) begin
@@ -356,7 +371,7 @@ module fbc_ahb (
     assign cfg_free     = ~cfg_req & ~cfg_ack_seen & fabric_running;
     assign reload_begin = reload_request_seen & ~reload_active & ~reload_ending;
     assign send_reload  = cfg_free & reload_active;
-    assign send_flush   = cfg_free & ~reload_active & flush_send;
+    assign send_flush   = cfg_free & ~reload_active & flush_send & ~core_in_reset_seen;
     assign send_dirty   = cfg_free & ~reload_active & ~flush_send & (dirty != 7'd0);
 
     assign dirty_index = dirty[0] ? 3'd0 :
@@ -407,7 +422,7 @@ module fbc_ahb (
 
             if (send_reload | send_flush | send_dirty) begin
                 cfg_req <= 1'b1;
-            end else if (cfg_ack_seen) begin
+            end else if (cfg_ack_seen | flush_withdraw) begin
                 cfg_req <= 1'b0;
             end
 

@@ -40,6 +40,7 @@ module fbc_lane_merge #(
     reg  [7:0]           entry_count [0:ENTRIES-1];
     reg  [ENTRIES-1:0]   entry_restarted;
     reg  [15:0]          entry_time [0:ENTRIES-1];
+    reg  [1:0]           entry_epoch [0:ENTRIES-1];
     /* verilator lint_on MULTIDRIVEN */
 
     reg  [3:0] head;
@@ -57,6 +58,7 @@ module fbc_lane_merge #(
     reg  [7:0]           out_count;
 
     reg  [15:0] tail_age;
+    reg  [1:0]  tail_age_epoch;
     reg         tail_age_valid;
     reg         tail_old;
 
@@ -137,6 +139,7 @@ module fbc_lane_merge #(
     reg [KEY_WIDTH-1:0] tail_key;
     reg [7:0]           tail_count;
     reg [15:0]          tail_time;
+    reg [1:0]           tail_epoch;
     integer k;
 
     always @(*) begin
@@ -144,17 +147,32 @@ module fbc_lane_merge #(
         tail_key = {KEY_WIDTH{1'b0}};
         tail_count = 8'd0;
         tail_time = 16'd0;
+        tail_epoch = 2'd0;
         for (k = 0; k < ENTRIES; k = k + 1) begin
             hit_count = hit_count | (stage_hit_vector[k] ? entry_count[k] : 8'd0);
             tail_key = tail_key | (tail_onehot[k] ? entry_key[k] : {KEY_WIDTH{1'b0}});
             tail_count = tail_count | (tail_onehot[k] ? entry_count[k] : 8'd0);
             tail_time = tail_time | (tail_onehot[k] ? entry_time[k] : 16'd0);
+            tail_epoch = tail_epoch | (tail_onehot[k] ? entry_epoch[k] : 2'd0);
         end
     end
 
     wire stage_overflow = stage_valid & stage_hit & (|(stage_hit_vector & overflow));
     wire evict_on_miss = stage_allocate & full;
     wire send_victim = evict_on_miss | evict_tail;
+
+    // Count the age epochs of each entry
+    // An entry can wait behind the tail for longer than the 16-bit age count takes to wrap. It counts the wraps
+    // of now[14:0] since it entered, up to three, which gives its true age at the tail however long it waits.
+    wire epoch_tick = &now[14:0];
+    wire epoch_clk;
+
+    fbc_clk_gate u_gate_epoch (
+        .clk         (clk),
+        .enable      (stage_allocate | epoch_tick),
+        .test_enable (scan_en),
+        .gated_clk   (epoch_clk)
+    );
 
     // Update the entries
     generate
@@ -187,6 +205,11 @@ module fbc_lane_merge #(
             always @(posedge key_clk) begin
                 entry_key[i] <= stage_key;
                 entry_time[i] <= now;
+            end
+
+            always @(posedge epoch_clk) begin
+                if (allocate_here) entry_epoch[i] <= {1'b0, epoch_tick};
+                else if (epoch_tick & (entry_epoch[i] != 2'd3)) entry_epoch[i] <= entry_epoch[i] + 2'd1;
             end
 
             // Gate the count and the restarted flag
@@ -233,7 +256,11 @@ module fbc_lane_merge #(
 
     always @(posedge clk) begin
         tail_age <= now - tail_time;
+        tail_age_epoch <= tail_epoch;
     end
+
+    // Read two epochs with the top bit clear as one wrap, and three as past any AGE
+    wire tail_past_age = (tail_age >= cfg_age) | (tail_age_epoch == 2'd3) | ((tail_age_epoch == 2'd2) & ~tail_age[15]);
 
     // Keep an old tail entry old until it leaves
     // Its age eviction may be held for longer than the age count takes to wrap.
@@ -243,7 +270,7 @@ module fbc_lane_merge #(
             tail_old <= 1'b0;
         end else begin
             tail_age_valid <= ~empty & ~tail_changes;
-            tail_old <= ~tail_changes & (cfg_age != 16'd0) & (tail_old | (tail_age_valid & (tail_age >= cfg_age)));
+            tail_old <= ~tail_changes & (cfg_age != 16'd0) & (tail_old | (tail_age_valid & tail_past_age));
         end
     end
 

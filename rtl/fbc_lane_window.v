@@ -37,6 +37,7 @@ module fbc_lane_window (
     reg  [7:0]         cell_col [0:ENTRIES-1];
     reg  [4:0]         cell_bit [0:ENTRIES-1];
     reg  [15:0]        cell_time [0:ENTRIES-1];
+    reg  [1:0]         cell_epoch [0:ENTRIES-1];
     /* verilator lint_on MULTIDRIVEN */
     reg  [3:0]         cell_neighbours [0:ENTRIES-1];
 
@@ -57,6 +58,7 @@ module fbc_lane_window (
     reg  [3:0]         pending_count;
 
     reg  [15:0] tail_age;
+    reg  [1:0]  tail_age_epoch;
     reg         tail_age_valid;
     reg         tail_old;
 
@@ -169,6 +171,19 @@ module fbc_lane_window (
 
     wire [3:0] pending_plus_one = (pending_count == 4'd15) ? 4'd15 : pending_count + 4'd1;
 
+    // Count the age epochs of each cell
+    // A cell can wait behind the tail for longer than the 16-bit age count takes to wrap. It counts the wraps
+    // of now[14:0] since it entered, up to three, which gives its true age at the tail however long it waits.
+    wire epoch_tick = &now[14:0];
+    wire epoch_clk;
+
+    fbc_clk_gate u_gate_epoch (
+        .clk         (clk),
+        .enable      (stage_enter | epoch_tick),
+        .test_enable (scan_en),
+        .gated_clk   (epoch_clk)
+    );
+
     // Update the cells
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : g_cell
@@ -206,6 +221,11 @@ module fbc_lane_window (
                 cell_time[i] <= now;
             end
 
+            always @(posedge epoch_clk) begin
+                if (enter_here) cell_epoch[i] <= {1'b0, epoch_tick};
+                else if (epoch_tick & (cell_epoch[i] != 2'd3)) cell_epoch[i] <= cell_epoch[i] + 2'd1;
+            end
+
             always @(posedge clk) begin
                 if (enter_here) cell_neighbours[i] <= 4'd0;
                 else if (pending_here) cell_neighbours[i] <= pending_next;
@@ -217,14 +237,17 @@ module fbc_lane_window (
     // Read the leaving cell at the tail
     reg [40:0] tail_cell;
     reg [15:0] tail_time;
+    reg [1:0]  tail_epoch;
     integer t;
 
     always @(*) begin
         tail_cell = 41'd0;
         tail_time = 16'd0;
+        tail_epoch = 2'd0;
         for (t = 0; t < ENTRIES; t = t + 1) begin
             tail_cell = tail_cell | (tail_onehot[t] ? {cell_die[t], cell_row[t], cell_col[t], cell_bit[t], cell_neighbours[t]} : 41'd0);
             tail_time = tail_time | (tail_onehot[t] ? cell_time[t] : 16'd0);
+            tail_epoch = tail_epoch | (tail_onehot[t] ? cell_epoch[t] : 2'd0);
         end
     end
 
@@ -250,7 +273,11 @@ module fbc_lane_window (
 
     always @(posedge clk) begin
         tail_age <= now - tail_time;
+        tail_age_epoch <= tail_epoch;
     end
+
+    // Read two epochs with the top bit clear as one wrap, and three as past any AGE
+    wire tail_past_age = (tail_age >= cfg_age) | (tail_age_epoch == 2'd3) | ((tail_age_epoch == 2'd2) & ~tail_age[15]);
 
     // Keep an old tail cell due until it leaves
     // It may wait for room in the cell-event queue for longer than the age count takes to wrap.
@@ -260,7 +287,7 @@ module fbc_lane_window (
             tail_old <= 1'b0;
         end else begin
             tail_age_valid <= ~empty & ~tail_changes;
-            tail_old <= ~tail_changes & (cfg_age != 16'd0) & (tail_old | (tail_age_valid & (tail_age >= cfg_age)));
+            tail_old <= ~tail_changes & (cfg_age != 16'd0) & (tail_old | (tail_age_valid & tail_past_age));
         end
     end
 

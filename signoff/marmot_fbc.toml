@@ -81,7 +81,7 @@ reason = "four-phase request and acknowledge levels and slow status levels, each
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.cfg_addr", "u_ahb.cfg_data"]
-reason = "the fabric holds the configuration write from cfg_req rising until cfg_ack is seen, and the core loads it only on its synchronized cfg_req"
+reason = "the fabric holds the configuration write from cfg_req rising until cfg_ack is seen, or until it withdraws a FLUSH word once it sees the core in reset, and the core loads a word only on its synchronized cfg_req"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,5 +99,5 @@ reason = "the core holds the read data and error from rd_ack rising until rd_req
 [[extra_bench]]
 top = "marmot_fbc_tb"
 files = ["model/fbc_model.sv", "tb/fbc_ahb_checker.sv", "tb/fbc_hold_checker.sv", "tb/marmot_fbc_tb.sv"]
-plusargs = ["+test=ahb", "+test=core_reset", "+test=fabric_reset", "+test=resets"]
+plusargs = ["+test=ahb", "+test=core_reset", "+test=fabric_reset", "+test=resets", "+test=flush_reset"]
 timescale = "1ns/1ps"

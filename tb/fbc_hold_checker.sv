@@ -8,6 +8,7 @@ module fbc_fabric_hold_checker (
   input logic [3:0]  cfg_addr,
   input logic [31:0] cfg_data,
   input logic        cfg_ack_seen,
+  input logic        core_in_reset_seen,
   input logic        rd_req,
   input logic [15:0] rd_addr,
   input logic        rd_ack_seen
@@ -41,10 +42,10 @@ module fbc_fabric_hold_checker (
              during_reset(rst_n));
 
     // Close the windows
-    // A read that the fabric withdraws for a core reset also closes, because the core in reset never
-    // loads its address.
-    if (cfg_open && ((rst_n && (cfg_ack_seen || reset_seen)) || cfg_addr !== cfg_addr_held ||
-                     cfg_data !== cfg_data_held))
+    // A read, or a FLUSH word, that the fabric withdraws for a core reset also closes, because the core in
+    // reset never loads its address or word.
+    if (cfg_open && ((rst_n && (cfg_ack_seen || reset_seen || (!cfg_req && core_in_reset_seen))) ||
+                     cfg_addr !== cfg_addr_held || cfg_data !== cfg_data_held))
       cfg_open <= 0;
     if (rd_open && ((rst_n && (rd_ack_seen || reset_seen || !rd_req)) || rd_addr !== rd_addr_held))
       rd_open <= 0;
@@ -111,15 +112,16 @@ endmodule
 // Bind into the units
 // A netlist has no such modules, and the binds then bind nothing.
 bind fbc_ahb fbc_fabric_hold_checker u_fabric_hold_checker (
-  .clk          (clk),
-  .rst_n        (rst_n),
-  .cfg_req      (cfg_req),
-  .cfg_addr     (cfg_addr),
-  .cfg_data     (cfg_data),
-  .cfg_ack_seen (cfg_ack_seen),
-  .rd_req       (rd_req),
-  .rd_addr      (rd_addr),
-  .rd_ack_seen  (rd_ack_seen)
+  .clk                (clk),
+  .rst_n              (rst_n),
+  .cfg_req            (cfg_req),
+  .cfg_addr           (cfg_addr),
+  .cfg_data           (cfg_data),
+  .cfg_ack_seen       (cfg_ack_seen),
+  .core_in_reset_seen (core_in_reset_seen),
+  .rd_req             (rd_req),
+  .rd_addr            (rd_addr),
+  .rd_ack_seen        (rd_ack_seen)
 );
 
 bind fbc_control fbc_core_hold_checker u_core_hold_checker (

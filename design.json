@@ -70,8 +70,6 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=resets",
-      "+test=age_wrap",
-      "+test=flush_reset",
       "+test=workload",
       "+test=overload",
       "+test=random +seed=1"

@@ -99,5 +99,5 @@ reason = "the core holds the read data and error from rd_ack rising until rd_req
 [[extra_bench]]
 top = "marmot_fbc_tb"
 files = ["model/fbc_model.sv", "tb/fbc_ahb_checker.sv", "tb/fbc_hold_checker.sv", "tb/marmot_fbc_tb.sv"]
-plusargs = ["+test=ahb", "+test=core_reset", "+test=fabric_reset", "+test=resets", "+test=flush_reset"]
+plusargs = ["+test=ahb", "+test=core_reset", "+test=fabric_reset", "+test=resets"]
 timescale = "1ns/1ps"

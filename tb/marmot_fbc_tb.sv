@@ -1016,6 +1016,7 @@ module marmot_fbc_tb;
       test_queue_full_second_cell(0);
       test_queue_full_repeat(2);
       test_queue_full_repeat(0);
+      test_age_wrap();
     endtask
 
     // The age compare is registered in two stages, so an entry or a cell leaves two fast cycles after it
@@ -1381,7 +1382,7 @@ module marmot_fbc_tb;
     // covered. How long the port is held must not change the records: a wait of 66,000 cycles passes the
     // 16-bit age count's wrap (65,536 - AGE) for Y2 and E, and one of 30,000 does not.
     task automatic age_wrap_trial(int wait_cycles);
-      string where = $sformatf("age_wrap: result port held %0d cycles after E", wait_cycles);
+      string where = $sformatf("cells: age count wrap, result port held %0d cycles after E", wait_cycles);
       int age = 20000;
       int stopper = 1;
       int first_result = results_seen.size();
@@ -1991,6 +1992,7 @@ module marmot_fbc_tb;
 
       test_reset_rise_once(0, "core_reset");
       test_reset_rise_clear_race("core_reset");
+      test_flush_reset();
     endtask
 
     // A core reset while the FLUSH word crosses to the core gives one flush outcome for the one write
@@ -2000,7 +2002,7 @@ module marmot_fbc_tb;
     // flush may end at the reset or run once the core is ready, but FLUSH_DONE must be set once, and CTRL.FLUSH,
     // once it has read 0, must not read 1 again without a write.
     task automatic flush_reset_trial(int quarter, ref int outcomes[2]);
-      string where = $sformatf("flush_reset: rst_n falls %0.2f fabric cycles after the FLUSH write", 0.25 * quarter);
+      string where = $sformatf("core_reset: FLUSH word at a core reset, rst_n falls %0.2f fabric cycles after the write", 0.25 * quarter);
       ahb_xfer_t xs[$];
       real first_edge;
       real fall_after = 1.0 + 0.25 * quarter;
@@ -2010,6 +2012,7 @@ module marmot_fbc_tb;
       bit ctrl_fell = 0;
       bit ctrl_rose_again = 0;
       bit ctrl_after_reset = 0;
+      bit settled = 0;
       bit [31:0] data;
 
       // The write, then reads of IRQ_STATUS and CTRL in turn through the reset
@@ -2033,6 +2036,8 @@ module marmot_fbc_tb;
       end
 
       // Go on reading until 28 us after the fall, clearing FLUSH_DONE when it reads 1
+      // A trial ends early, after one more IRQ_STATUS read, once the flush has ended and the core is ready,
+      // since no flush can start after that.
       while ($realtime < fall_time + 28000.0) begin
         read_reg(ADDR_IRQ_STATUS, data);
         if (data[IRQ_FLUSH_DONE]) begin
@@ -2041,12 +2046,18 @@ module marmot_fbc_tb;
           ahb_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_FLUSH_DONE);
         end
         done_held = 0;
+        if (settled)
+          break;
         read_reg(ADDR_CTRL, data);
         if (data[0]) begin
           ctrl_rose_again |= ctrl_fell;
           ctrl_after_reset = 1;
         end else begin
           ctrl_fell = 1;
+          if (done_count > 0) begin
+            read_reg(ADDR_STATUS, data);
+            settled = data[STATUS_CORE_READY];
+          end
         end
       end
 
@@ -2065,10 +2076,10 @@ module marmot_fbc_tb;
     task automatic test_flush_reset();
       int outcomes[2] = '{0, 0};
       configure(ADDR_AGE, 0);
-      $display("[%0t] flush_reset: core reset while the FLUSH word crosses to the core", $time);
+      $display("[%0t] core_reset: core reset while the FLUSH word crosses to the core", $time);
       for (int quarter = 0; quarter < 32; quarter++)
         flush_reset_trial(quarter, outcomes);
-      $display("[%0t] flush_reset: %0d flushes ended at the reset, %0d ran once the core was ready", $time,
+      $display("[%0t] core_reset: %0d flushes ended at the reset, %0d ran once the core was ready", $time,
                outcomes[0], outcomes[1]);
     endtask
 
@@ -3198,7 +3209,7 @@ module marmot_fbc_tb;
   end
 
   // Watchdog
-  real limit_us = 1200.0;
+  real limit_us = 2500.0;
   initial begin
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
@@ -3239,8 +3250,6 @@ module marmot_fbc_tb;
       "core_reset":   bench.test_core_reset();
       "fabric_reset": bench.test_fabric_reset();
       "resets":       bench.test_resets();
-      "age_wrap":     bench.test_age_wrap();
-      "flush_reset":  bench.test_flush_reset();
       "workload":     bench.test_workload(0);
       "overload":     bench.test_workload(1);
       "random":       bench.test_random();

@@ -12,8 +12,6 @@ RUNS=(
   "+test=core_reset"
   "+test=fabric_reset"
   "+test=resets"
-  "+test=age_wrap"
-  "+test=flush_reset"
   "+test=workload"
   "+test=overload"
   "+test=random +seed=1"
@@ -52,7 +50,7 @@ for run in "${RUNS[@]}"; do
   log="$LOGS/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 60 "$BUILD/marmot_fbc_tb" $run +period_ns=$PERIOD_NS +verilator+error+limit+100 > "$log" 2>&1
+  timeout 120 "$BUILD/marmot_fbc_tb" $run +period_ns=$PERIOD_NS +verilator+error+limit+100 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)

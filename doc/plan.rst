@@ -88,6 +88,14 @@ place of the cell-event queue for a cell that is due to leave. While that cell w
 merge buffers is held, so that the lines that cover it stay open. The Marmot-FBC interface, Counting, gives
 what this means at ``lane_ready``.
 
+The age of a cell or an entry is read only at the tail, as the 16-bit difference between the lane's cycle
+count and the time stamp taken when it entered. Behind a waiting cell that difference can wrap, so every cell
+and entry also counts the wraps of the low 15 bits of the cycle count since it entered, up to three. At the
+tail, one such wrap or none leaves the difference exact. Two, with the difference's top bit clear, mean that
+the difference itself has wrapped once, and three mean more than 65,536 cycles. A cell or entry past its age is
+therefore read as such however long it waited. The count costs two flops for each of the 48 cells and entries of a lane, behind one clock gate in the
+window and one in each merge buffer.
+
 Hash and arbitration
 --------------------
 
@@ -229,6 +237,14 @@ report lines twice.
      - ``result_idle``
 
 The order seen at the ports is that of the Marmot-FBC interface, Flush.
+
+A core reset clears the control unit's acknowledge, so a FLUSH word still raised after the reset would be
+loaded again, even by a core that had begun the flush before it. The fabric therefore withdraws a FLUSH word
+whose acknowledge it has not seen when ``STATUS.CORE_RESET`` rises, and sends it again once that bit has
+fallen. The bit rises at the second or third ``hclk`` edge after ``rst_n`` falls and the request falls at the
+next edge, within 80 ns. The core stays in reset for at least the 200 ns of ``rst_n`` and three fast cycles
+more, so it sees the request low before it can load a word again. The one flush then runs once the core is ready, and a flush whose word was acknowledged before
+the reset was seen ends at the reset.
 
 The FLUSH word goes ahead of every marked register, so at most one configuration word is on the handshake
 before it, sent at the latest at the ``hclk`` edge that ends the write's data phase (time 0 below). The bound on
@@ -773,6 +789,10 @@ condition. Where the enable equals that condition exactly, the group's registers
      - compare stage, and the pending neighbour count
      - 54, 8
      - a record enters the window, a cell enters
+   * -
+     - age epochs of every cell
+     - 32
+     - a cell enters, or the low 15 bits of the cycle count wrap
    * - ``fbc_lane_merge``, row and column
      - key and time of an entry (16)
      - 40 or 32
@@ -781,6 +801,10 @@ condition. Where the enable equals that condition exactly, the group's registers
      - count and restart flag of an entry (16)
      - 9
      - allocation, or a hit on the entry
+   * -
+     - age epochs of every entry
+     - 32
+     - an entry is allocated, or the low 15 bits of the cycle count wrap
    * -
      - compare stage
      - 47 or 39

@@ -163,7 +163,7 @@ module fbc_lane_merge #(
 
     // Count the age epochs of each entry
     // An entry can wait behind the tail for longer than the 16-bit age count takes to wrap. It counts the wraps
-    // of now[14:0] since it entered, up to three, which gives its true age at the tail however long it waits.
+    // of now[14:0] since it entered, up to three, so that one past its age still reads so at the tail.
     wire epoch_tick = &now[14:0];
     wire epoch_clk;
 

@@ -22,7 +22,11 @@ module fbc_fabric_hold_checker (
   logic        rd_req_last = 0;
   logic [15:0] rd_addr_held = 0;
   logic        reset_seen = 0;
+  logic        core_reset_last = 0;
+  logic        core_reset_last2 = 0;
   bit          announced = 0;
+
+  wire flush_withdrawn = !cfg_req && cfg_req_last && cfg_addr_held == 4'd10 && core_reset_last && !core_reset_last2;
 
   function automatic string during_reset(logic reset_n);
     if (reset_n)
@@ -42,14 +46,17 @@ module fbc_fabric_hold_checker (
              during_reset(rst_n));
 
     // Close the windows
-    // A read, or a FLUSH word, that the fabric withdraws for a core reset also closes, because the core in
-    // reset never loads its address or word.
-    if (cfg_open && ((rst_n && (cfg_ack_seen || reset_seen || (!cfg_req && core_in_reset_seen))) ||
-                     cfg_addr !== cfg_addr_held || cfg_data !== cfg_data_held))
+    // A read that the fabric withdraws for a core reset also closes, because the core in reset never loads
+    // its address. So does a FLUSH word whose request falls at the first edge after the core reset is seen,
+    // the one edge at which the fabric withdraws it.
+    if (cfg_open && ((rst_n && (cfg_ack_seen || reset_seen || flush_withdrawn)) || cfg_addr !== cfg_addr_held ||
+                     cfg_data !== cfg_data_held))
       cfg_open <= 0;
     if (rd_open && ((rst_n && (rd_ack_seen || reset_seen || !rd_req)) || rd_addr !== rd_addr_held))
       rd_open <= 0;
     reset_seen <= !rst_n;
+    core_reset_last  <= core_in_reset_seen;
+    core_reset_last2 <= core_reset_last;
 
     // Open a window on each new request
     if (rst_n && cfg_req && !cfg_req_last) begin

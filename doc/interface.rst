@@ -193,9 +193,9 @@ cell is due once it is ``AGE`` + 2 fast cycles old, and it leaves then unless it
 cell-event queue. The oldest cell stays due until it leaves, even if ``AGE`` is raised meanwhile, and a write
 of 0 to ``AGE`` ends it. No merge entry of the lane leaves by age while a cell of its window is due, nor while
 a flush drains the window, so a line entry that reaches its age in the same fast cycle as a cell, or later,
-still covers that cell. A new line in a full merge buffer still pushes out the oldest entry. A cell or a merge
-entry that has reached ``AGE`` + 2 fast cycles stays past its age however long it waits, so the decisions do not
-depend on how long the result port holds the lane off.
+still covers that cell. A new line in a full merge buffer still pushes out the oldest entry. The age of every
+other cell and entry is read when it reaches the oldest place, against the ``AGE`` then set, and it is exact
+however long the cell or entry has waited there.
 
 Each lane holds four cell events. While that queue is full, records wait in the lane's two-record input
 buffer, and ``lane_ready`` falls once it is full. A cell that is due takes the next free place in the queue
@@ -416,10 +416,12 @@ Writing 1 to ``CTRL.FLUSH`` runs these steps in order:
 ``CTRL.FLUSH`` for the end. A write of 1 to ``CTRL.FLUSH`` during a flush is ignored. Counter reads are served
 during a flush.
 
-A flush written while the core is in reset, clearing or reloading runs once the core is ready. A core reset
-ends a running flush. ``CTRL.FLUSH`` falls, FLUSH_DONE is set, and the flush's records are lost with the rest
-of the core's. A flush whose word is still on its way to the core when a core reset begins runs once the core
-is ready and sets FLUSH_DONE once; ``CTRL.FLUSH`` reads 1 until it ends. A flush request that a fabric reset interrupts either runs or is lost. After a fabric reset,
+A flush written while the core is in reset, clearing or reloading runs once the core is ready. So does a
+flush whose word the core has not yet acknowledged to the fabric when ``STATUS.CORE_RESET`` rises, which can
+happen for a few ``hclk`` cycles after the write, even with ``STATUS.FLUSH_BUSY`` already high. ``CTRL.FLUSH``
+then reads 1 until that flush ends. Any other running flush ends at a core reset. ``CTRL.FLUSH`` falls,
+FLUSH_DONE is set, and the flush's records are lost with the rest of the core's. Each write of 1 sets
+FLUSH_DONE once, and ``CTRL.FLUSH`` never rises without a write. A flush request that a fabric reset interrupts either runs or is lost. After a fabric reset,
 ``CTRL.FLUSH`` and ``STATUS.FLUSH_BUSY`` show a flush that the core still runs in every read whose address
 phase ends at the third ``hclk`` rising edge after the release or later, and read 0 before. Such a flush sets
 FLUSH_DONE when it ends, unless it ends before it is shown.

@@ -92,8 +92,8 @@ The age of a cell or an entry is read only at the tail, as the 16-bit difference
 count and the time stamp taken when it entered. Behind a waiting cell that difference can wrap, so every cell
 and entry also counts the wraps of the low 15 bits of the cycle count since it entered, up to three. At the
 tail, one such wrap or none leaves the difference exact. Two, with the difference's top bit clear, mean that
-the difference itself has wrapped once, and three mean more than 65,536 cycles. A cell or entry past its age is
-therefore read as such however long it waited. The count costs two flops for each of the 48 cells and entries of a lane, behind one clock gate in the
+the difference itself has wrapped once, and three mean more than 65,536 cycles. The age is therefore read
+exactly, against the ``AGE`` then set, however long the cell or entry waited. The count costs two flops for each of the 48 cells and entries of a lane, behind one clock gate in the
 window and one in each merge buffer.
 
 Hash and arbitration

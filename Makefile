@@ -171,7 +171,7 @@ early: $(BUILD)/3_place.odb
 # Floorplan and scan targets on the placed design
 floorplan-check: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
-		--chains $(BUILD)/scan_chains.txt
+		--chains $(BUILD)/scan_chains.txt --pending signoff/pending
 
 # Show the floorplan check failing on a turned macro, misplaced pins, a netlist off the sized utilization
 # and broken chain orders

@@ -566,7 +566,9 @@ the release is taken.
 
 The outline is frozen for the release. The floorplan check holds the utilization at the floorplan at 62%
 within a quarter of a point and the die at the frozen figure, so a netlist whose cells move the utilization by
-more than a quarter of a point needs a new outline. Release 1.1.1's three-lane outline (die 5,391.20 x
+more than a quarter of a point needs a new outline. Release 2.3's age epochs (Lanes) moved it to 62.46%, and an outline sized again
+at 62% would need a die of about 7,674,000 um2, over the specification's goal of 7,620,000 um2. The outline
+therefore stays frozen, and the check reports that one figure as open while the pending list holds it. Release 1.1.1's three-lane outline (die 5,391.20 x
 1,361.90 um, 7,342,275 um2) was sized before the clock gates of release 1.1 and stood at 58.95% on their
 netlist.
 

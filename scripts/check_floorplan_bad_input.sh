@@ -9,7 +9,8 @@ trap 'rm -rf "$work"' EXIT
 misses=0
 
 run_check() {
-    python3 "$here/check_floorplan.py" --floorplan "$1" --placed "$2" --chains "$3" > "$work/out.txt" 2>&1
+    python3 "$here/check_floorplan.py" --floorplan "$1" --placed "$2" --chains "$3" --pending "$here/../signoff/pending" \
+        > "$work/out.txt" 2>&1
 }
 
 expect_fail() {

@@ -1374,70 +1374,129 @@ module marmot_fbc_tb;
 
     // Cells and line entries that wait behind a due cell for longer than the age count takes to wrap
     // Every lane but lane 1, which stops the classifier, runs the case at once, each on a die of its own. C1 to
-    // C4 fill the lane's cell-event queue at their age, Y1 then waits, and Y2 and the row and column entries
-    // of E (20 fails) wait behind it. The result port rises wait_cycles after E. 5000 cycles later Z, a
-    // neighbour of Y2, Y2 again, X on E's row and W on E's column are taken, and CTRL.FLUSH is written 3000
-    // cycles after that. Y2 has been due since long before the port rose, so it leaves as SINGLE once the
-    // queue has room, before Z arrives, and E's entries leave by age once no cell is due, so X and W are not
-    // covered. How long the port is held must not change the records: a wait of 66,000 cycles passes the
-    // 16-bit age count's wrap (65,536 - AGE) for Y2 and E, and one of 30,000 does not.
+    // C4 and Y1 to Y12 fill the window, E1 to E8 (20 fails each) open rows and columns, and Y13 to Y16 push the
+    // C cells out into the cell-event queue, so that waiting cells fill every window slot and waiting entries
+    // every merge slot, with the E entries youngest. The result port rises wait_cycles after the last of them.
+    // 5000 cycles later L (20 fails) and P are taken into the emptied buffers, and 20 cycles after that P2 (a
+    // neighbour of P), cells on L's row and column, Z (a neighbour of Y2), Y2 again, a neighbour of every other
+    // Y cell and cells on every E row and column. CTRL.FLUSH is written 3000 cycles later. Every Y cell has been
+    // due since long before the port rose, so it leaves as SINGLE before its neighbour arrives, and every E
+    // entry leaves by age once no cell is due, so no later cell is covered, while L and P stay, since they are
+    // young beside slots that have aged. A wait of 66,000 cycles passes the 16-bit age count's wrap
+    // (65,536 - AGE) for every waiting cell and entry, and one of 30,000 does not; both must give the same
+    // records.
     task automatic age_wrap_trial(int wait_cycles);
-      string where = $sformatf("cells: age count wrap, result port held %0d cycles after E", wait_cycles);
+      string where = $sformatf("cells: age count wrap, result port held %0d cycles", wait_cycles);
       int age = 20000;
       int stopper = 1;
       int first_result = results_seen.size();
       bit [LANES-1:0] lanes = ~(LANES'(1) << stopper);
       bit [63:0] expected[$];
+      bit [63:0] later[$];
+      bit [15:0] y_row[17];
+      bit [7:0] y_col[17];
+      bit [4:0] y_bit[17];
+      bit [15:0] e_row[9];
+      bit [7:0] e_col[9];
       longint e_taken;
+      longint p_taken;
       longint z_taken;
       $display("[%0t] %s", $time, where);
       age_case_config(age, 17, 32'h0002_0201);
       stop_classifier(where, stopper, expected);
 
-      // C1 to C4, Y1, Y2 and E, one a cycle, no two of them neighbours
+      // Place the cells and lines, no two cells neighbours, Y3 to Y16 on two rows 3 apart
+      y_row[1] = 3200;
+      y_col[1] = 80;
+      y_bit[1] = 4;
+      y_row[2] = 3000;
+      y_col[2] = 20;
+      y_bit[2] = 5;
+      for (int j = 3; j <= 16; j++) begin
+        y_row[j] = (j < 10) ? 16'd3400 : 16'd3403;
+        y_col[j] = 8'(100 + 3 * ((j < 10) ? j - 3 : j - 10));
+        y_bit[j] = 10;
+      end
+      e_row[1] = 3300;
+      e_col[1] = 90;
+      for (int j = 2; j <= 8; j++) begin
+        e_row[j] = 16'(3600 + 10 * j);
+        e_col[j] = 8'(150 + 5 * j);
+      end
+
+      // C1 to C4, Y1 to Y12, E1 to E8 and Y13 to Y16, one a cycle
       for (int k = 0; k < LANES; k++) begin
         bit [7:0] die = 8'(8'h60 + k);
         if (!lanes[k])
           continue;
         for (int i = 0; i < 4; i++) begin
-          push(k, die, 16'(3100 + 10 * i), 70, 32'h1 << i);
-          expected.push_back(cell_record(TYPE_SINGLE, k, die, 16'(3100 + 10 * i), 70, 5'(i)));
+          push(k, die, 16'(3100 + 3 * i), 70, 32'h1 << i);
+          expected.push_back(cell_record(TYPE_SINGLE, k, die, 16'(3100 + 3 * i), 70, 5'(i)));
         end
-        push(k, die, 3200, 80, 32'h1 << 4);
-        push(k, die, 3000, 20, 32'h1 << 5);
-        push(k, die, 3300, 90, 32'h000F_FFFF);
-        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3200, 80, 4));
-        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3000, 20, 5));
+        for (int j = 1; j <= 16; j++) begin
+          if (j == 13)
+            for (int e = 1; e <= 8; e++)
+              push(k, die, e_row[e], e_col[e], 32'h000F_FFFF);
+          push(k, die, y_row[j], y_col[j], 32'h1 << y_bit[j]);
+          expected.push_back(cell_record(TYPE_SINGLE, k, die, y_row[j], y_col[j], y_bit[j]));
+        end
       end
       wait_lanes_taken(lanes, 400, where);
       e_taken = fast_cycle;
 
-      // Hold the port, then take Z, Y2 again, X and W 5000 cycles after it rose
+      // Hold the port, then take L and P 5000 cycles after it rose, and the other cells 20 cycles later
       while (fast_cycle < e_taken + wait_cycles)
         @(negedge clk_fast);
       res_mode = RES_ALWAYS;
       while (fast_cycle < e_taken + wait_cycles + 5000)
         @(negedge clk_fast);
+      for (int k = 0; k < LANES; k++)
+        if (lanes[k]) begin
+          push(k, 8'(8'h60 + k), 3800, 240, 32'h000F_FFFF);
+          push(k, 8'(8'h60 + k), 3850, 200, 32'h1 << 14);
+        end
+      wait_lanes_taken(lanes, 400, where);
+      p_taken = fast_cycle;
+      while (fast_cycle < p_taken + 20)
+        @(negedge clk_fast);
       for (int k = 0; k < LANES; k++) begin
         bit [7:0] die = 8'(8'h60 + k);
         if (!lanes[k])
           continue;
+        push(k, die, 3851, 200, 32'h1 << 15);
+        push(k, die, 3800, 245, 32'h1 << 16);
+        push(k, die, 3805, 240, 32'h1 << 17);
         push(k, die, 3001, 20, 32'h1 << 6);
         push(k, die, 3000, 20, 32'h1 << 5);
-        push(k, die, 3300, 100, 32'h1 << 7);
-        push(k, die, 3310, 90, 32'h1 << 8);
+        expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3850, 200, 14, 1));
+        expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3851, 200, 15, 1));
         expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3001, 20, 6, 1));
         expected.push_back(cell_record(TYPE_CLUSTER, k, die, 3000, 20, 5, 1));
-        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3300, 100, 7));
-        expected.push_back(cell_record(TYPE_SINGLE, k, die, 3310, 90, 8));
+        later.push_back(cell_record(TYPE_SINGLE, k, die, 3300, 100, 7));
+        later.push_back(cell_record(TYPE_SINGLE, k, die, 3310, 90, 8));
+        for (int j = 3; j <= 16; j++)
+          later.push_back(cell_record(TYPE_SINGLE, k, die, y_row[j] + 16'd1, y_col[j], 11));
+        for (int j = 2; j <= 8; j++) begin
+          later.push_back(cell_record(TYPE_SINGLE, k, die, e_row[j], e_col[j] + 8'd3, 12));
+          later.push_back(cell_record(TYPE_SINGLE, k, die, e_row[j] + 16'd5, e_col[j], 13));
+        end
       end
-      wait_lanes_taken(lanes, 400, where);
+      foreach (later[r]) begin
+        push(int'(later[r][59:56]), later[r][55:48], later[r][47:32], later[r][31:24], 32'h1 << later[r][20:16]);
+        expected.push_back(later[r]);
+      end
+      wait_lanes_taken(lanes, 2000, where);
       z_taken = fast_cycle;
       while (fast_cycle < z_taken + 3000)
         @(negedge clk_fast);
       sb.age_can_act();
       flush_and_check(where);
 
+      // Name the first cells that broke the rule, then compare every cell record
+      expect_cells_dropped(first_result, lanes, 8'h60, 3800, 245, 16, "L's row cell",
+                           "L's row entry held 20 fails (LINE_MIN 17) and was younger than AGE", where);
+      expect_cells_dropped(first_result, lanes, 8'h60, 3805, 240, 17, "L's column cell",
+                           "L's column entry held 20 fails (LINE_MIN 17) and was younger than AGE", where);
       for (int k = 0; k < LANES; k++) begin
         bit [7:0] die = 8'(8'h60 + k);
         string history;
@@ -1447,16 +1506,17 @@ module marmot_fbc_tb;
         if (history != "SINGLE, CLUSTER count 1")
           fail($sformatf("%s: lane %0d's Y2 left as %s, expected SINGLE once the queue had room, then CLUSTER count 1 for its repeat",
                          where, k, history));
-        history = cell_history(first_result, k, die, 3001, 20, 6);
-        if (history != "CLUSTER count 1")
-          fail($sformatf("%s: lane %0d's Z left as %s, expected CLUSTER count 1", where, k, history));
         history = cell_history(first_result, k, die, 3300, 100, 7);
         if (history != "SINGLE")
-          fail($sformatf("%s: lane %0d's X left as %s, expected SINGLE, since E's row entry was past its age", where,
-                         k, history));
+          fail($sformatf("%s: lane %0d's cell on E1's row left as %s, expected SINGLE, since the entry was past its age",
+                         where, k, history));
         history = cell_history(first_result, k, die, 3310, 90, 8);
         if (history != "SINGLE")
-          fail($sformatf("%s: lane %0d's W left as %s, expected SINGLE, since E's column entry was past its age",
+          fail($sformatf("%s: lane %0d's cell on E1's column left as %s, expected SINGLE, since the entry was past its age",
+                         where, k, history));
+        history = cell_history(first_result, k, die, 3850, 200, 14);
+        if (history != "CLUSTER count 1")
+          fail($sformatf("%s: lane %0d's P left as %s, expected CLUSTER count 1, since it was younger than AGE when P2 came",
                          where, k, history));
       end
       expect_cell_records(first_result, expected, where);

@@ -1383,8 +1383,7 @@ module marmot_fbc_tb;
     // due since long before the port rose, so it leaves as SINGLE before its neighbour arrives, and every E
     // entry leaves by age once no cell is due, so no later cell is covered, while L and P stay, since they are
     // young beside slots that have aged. A wait of 66,000 cycles passes the 16-bit age count's wrap
-    // (65,536 - AGE) for every waiting cell and entry, and one of 30,000 does not; both must give the same
-    // records.
+    // (65,536 - AGE) for every waiting cell and entry but the first of each buffer, whose flag is held.
     task automatic age_wrap_trial(int wait_cycles);
       string where = $sformatf("cells: age count wrap, result port held %0d cycles", wait_cycles);
       int age = 20000;
@@ -1523,8 +1522,10 @@ module marmot_fbc_tb;
       age_case_restore();
     endtask
 
+    // Run the case twice, so that the cell and the entries that reach their age before the wrap, whose flags
+    // are held, sit in other slots the second time
     task automatic test_age_wrap();
-      age_wrap_trial(30000);
+      age_wrap_trial(66000);
       age_wrap_trial(66000);
     endtask
 

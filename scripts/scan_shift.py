@@ -136,6 +136,9 @@ def edit_scan_data(text, flop, new_net):
     old_net = pin.group(1)
     start = header.end() + pin.start(1)
     stop = header.end() + pin.end(1)
+    # End an escaped name with its space, which the match leaves out
+    if new_net.startswith("\\"):
+        new_net += " "
     return text[:start] + new_net + text[stop:], old_net
 
 

@@ -29,6 +29,7 @@ OWN_CHECK_LINES = [re.compile(pattern) for pattern in (
     r"^make(\[\d+\])?: \*\*\* ",
 )]
 OWN_CHECKS_EXIT = re.compile(r"^own checks and sign-off: exit \d+$")
+OWN_CHECKS_RERUN_EXIT = re.compile(r"^own checks: exit \d+$")
 
 # Informational messages and file reads of the layout tool
 TOOL_MESSAGE = re.compile(r"^(\[INFO [A-Z]+-\d+\] |generated-by: |read \S+ generated-by: )")
@@ -115,6 +116,23 @@ def excerpt_own_checks(args, kind):
               f"lines. The commands, the per-run lines of the reset and scan checks and the tools' output are "
               f"left out. A demonstration passes when its check fails on the broken input, and a bare PASS or "
               f"FAIL line is make clock-report's verdict at one corner. {left_out_text(len(kept), len(lines))}")
+    return header, kept, args.make_log
+
+
+def excerpt_own_checks_rerun(args, kind):
+    # The own checks run again alone on a release run's build, with its last line 'own checks: exit N'
+    lines = read_lines(args.make_log, "make log of the own checks")
+    end = next((index for index in range(len(lines)) if OWN_CHECKS_RERUN_EXIT.match(lines[index])), None)
+    if end is None:
+        raise SourceError(args.make_log, "no line 'own checks: exit N'")
+    kept = [line for line in lines[:end] if any(rule.match(line) for rule in OWN_CHECK_LINES)]
+    kept.append(lines[end])
+    if len(kept) < 2:
+        raise SourceError(args.make_log, "no verdict line of an own check before the exit line")
+    header = (f"Excerpt of the own checks run again on release {args.release}'s build ({args.run_text}, run "
+              f"{args.run}). Written by {GENERATOR} from the make log {args.make_log}, in its order (the checks "
+              f"run three at a time), with the lines that the excerpt of make signoff's own checks keeps. "
+              f"{left_out_text(len(kept), len(lines))}")
     return header, kept, args.make_log
 
 
@@ -324,6 +342,7 @@ KINDS = {
     "signoff": excerpt_signoff,
     "signoff_release": excerpt_signoff,
     "own_checks": excerpt_own_checks,
+    "own_checks_rerun": excerpt_own_checks_rerun,
     "clock_report": excerpt_clock_report,
     "views_check": excerpt_views_check,
     "worst_paths": excerpt_worst_paths,

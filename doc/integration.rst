@@ -8,20 +8,20 @@ shift mode, ``scan_clk``. You integrate it from the views that ``make views`` wr
 Hand-off views, without the RTL. The behaviour at the ports and registers is specified in the Marmot-FBC
 interface, and the internal design in the Marmot-FBC plan.
 
-Release 2.2 hands over the block laid out anew from repaired RTL in the lanes and the fabric, with the flow,
-outline, floorplan and pin rules of release 2.0. ``STATUS.CORE_READY`` stays low after a fabric reset until the
-reload has ended (Marmot-FBC interface, Resets). In the lanes, a cell past its age waits for room in its
-cell-event queue with the line entries that cover it held open, and takes the next free slot, and a flush
-decides cells against the lines that are open when it begins (Marmot-FBC interface, Lanes and Flush). ``ID``
-reads 0x46424302, as in release 2.1. Figures marked "release 2.2" come from ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit ``42c9136`` (run ``rel22``), from the own checks that it
-runs, and from ``make revision-timing`` and ``make revision-paths`` on its build.
+Release 2.3 hands over the block laid out anew from repaired RTL in the lanes and the fabric, with the flow,
+outline, floorplan and pin rules of releases 2.0 and 2.2. Every window cell and merge entry of a lane keeps
+its age exactly however long it waits behind a due cell, because each holds a two-bit count of the age
+counter's wraps (two flops per cell and entry). A FLUSH word that the core has not acknowledged to the fabric
+when ``STATUS.CORE_RESET`` rises runs once the core is ready, and FLUSH_DONE is set once (Marmot-FBC
+interface, sections Counting, Lanes and Flush). ``ID`` reads 0x46424302, as in release 2.2. Figures marked
+"release 2.3" come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``42ca481`` (run
+``rel23``), from the own checks that it runs, and from ``make revision-timing`` and ``make revision-paths``
+on its build.
 
-Release 2.2 replaces release 2.1 (commit ``f9cb503``), which stays the previous hand-off. Release 2.1 changed
-release 2.0's layout in metal alone, whereas release 2.2 is a new layout, so no figure of release 2.0 or 2.1
-holds for release 2.2 unless it was measured again on ``rel22``. Figures marked "release 2.1" come from run
-``rel21`` (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``a95a7ba``) and the analyses on
-its build, and are given for comparison.
+Release 2.3 replaces release 2.2 (commit ``2cd9434``), which stays the previous hand-off. Release 2.3 is a new
+layout, so no figure of release 2.2 holds for it unless it was measured again on ``rel23``. Figures marked
+"release 2.2" come from run ``rel22`` (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``42c9136``) and the analyses on its build, and are given for comparison.
 
 Figures of earlier releases carry their names and come from ``make signoff`` on a clean clone of each
 release's commit and from the checks run on that build: release 1.0 (commit ``e96b009``) from ``265bc66``,
@@ -39,10 +39,10 @@ Outline and placement
    * - Item
      - Value
    * - Outline
-     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (release 2.2)
+     - 5,486.72 x 1,388.36 um (``SIZE`` of the LEF), 7,617,543 um2 (release 2.3)
    * - Core
-     - 5,466.72 x 1,368.36 um, 10 um inside the outline on every side, 61.97% utilization at the floorplan
-       (release 2.2)
+     - 5,466.72 x 1,368.36 um, 10 um inside the outline on every side, 62.46% utilization at the floorplan
+       (release 2.3)
    * - Origin
      - the LEF's origin is the outline's lower-left corner
    * - GDS cell
@@ -55,7 +55,7 @@ Outline and placement
 
 The LEF blocks Metal1 to Metal5 and TopMetal1 over the whole outline, so your router will not cross the block
 on those layers and reaches the supply pins from TopMetal2 through TopVia2. No signal wire or pin of the block
-lies wholly outside the outline (sign-off's routing check, release 2.2). Keep your cells and other macros at
+lies wholly outside the outline (sign-off's routing check, release 2.3). Keep your cells and other macros at
 least 10 um from the north, south and west edges, so that your router can reach the pins without detours. The
 east edge has no pins. The 10 um halo is a recommendation that no check of this project has verified.
 
@@ -117,17 +117,17 @@ rectangle on Metal3 on the west edge, with one side on the outline. The LEF give
      - 4
      - Metal3
      -
-     - west end, 679 to 709 um from the south edge (release 2.2)
+     - west end, 679 to 709 um from the south edge (release 2.3)
 
 That is 459 signal pins at ``LANES`` = 4, 264 on the north edge, 191 on the south edge and 4 on the west edge
-(release 2.2, final DEF and LEF). Neighbouring pins stand 4.32 or 4.8 um apart on the south edge, 6.72 or
-7.2 um within a gap on the north edge and 10.08 um on the west edge (release 2.2). Every data input and
+(release 2.3, final DEF and LEF). Neighbouring pins stand 4.32 or 4.8 um apart on the south edge, 6.72 or
+7.2 um within a gap on the north edge and 10.08 um on the west edge (release 2.3). Every data input and
 output is registered at its pin inside the block, except that ``res_ready`` and the AHB address-phase inputs
 act on their pin registers' enables directly.
 
 Each lane's 66 pins enter through its own gap between the SRAMs of the north strip, so your pattern-compare
 block should place lane k's drivers opposite gap k. Every gap is about 485 um wide. The pin positions below are
-measured from the outline's west edge (release 2.2), and the LEF gives each pin exactly.
+measured from the outline's west edge (release 2.3), and the LEF gives each pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -165,11 +165,11 @@ Supply pins and IR drop
    * - ``VDD``
      - POWER
      - 72 straps on TopMetal1, 2.2 um wide and 75.6 um apart, running north to south from 9.8 um to
-       1,378.6 um above the south edge (release 2.2)
+       1,378.6 um above the south edge (release 2.3)
    * - ``VSS``
      - GROUND
      - 73 straps on TopMetal1, the same, placed between and beside the ``VDD`` straps. In the LEF, 36 of them
-       reach 0.4 um farther at one end, to 9.4 um or 1,379.0 um (release 2.2)
+       reach 0.4 um farther at one end, to 9.4 um or 1,379.0 um (release 2.3)
 
 The block has one supply (``VDD``, with the SRAM array supply joined inside) and one ground (``VSS``). Connect
 every TopMetal1 strap from your TopMetal2 grid, for example by a macro grid with ``add_pdn_connect`` between
@@ -178,10 +178,10 @@ TopMetal2 and TopMetal1.
 The specification limits the static IR drop to 3% of the supply on ``VDD`` and on ``VSS``, measured from the
 block's TopMetal1 pins to its cells. That 3% is the block's own share of the chip's IR-drop budget, and your
 grid must leave it to the block. Because the chip's feed points are not given, sign-off feeds the block over
-its TopMetal1 pins. Release 2.2 reads 0.200% (2.40 mV) on ``VDD``, worst in gap 2 of the north strip, and
-0.0925% (1.11 mV) on ``VSS``, worst at the ``clk_fast`` trunk's tap 2 in the middle band (release 2.1: 0.119%
-on ``VDD``). The drop in your grid up to the straps, and the drop along each strap between the points where
-your grid feeds it, are not part of that figure and must fit in the rest of the chip's budget.
+its TopMetal1 pins. Release 2.3 reads 0.109% (1.30 mV) on ``VDD``, worst in gap 2 of the north strip, and
+0.0966% (1.16 mV) on ``VSS``, worst in gap 3 of the north strip (release 2.2: 0.200% on ``VDD``). The drop in
+your grid up to the straps, and the drop along each strap between the points where your grid feeds it, are
+not part of that figure and must fit in the rest of the chip's budget.
 
 Clocks
 ------
@@ -240,40 +240,41 @@ corners in its log, on the lines "mean arrival at the registers".
      - Mean arrival, fast_1p32V_m40C
      - Source
    * - ``clk_fast``
-     - 2.438 ns
-     - 1.182 ns
-     - release 2.2
+     - 2.344 ns
+     - 1.153 ns
+     - release 2.3
    * - ``hclk``
-     - 0.671 ns
-     - 0.300 ns
-     - release 2.2
+     - 0.653 ns
+     - 0.290 ns
+     - release 2.3
 
-``clk_fast``'s mean arrival is 0.022 ns earlier at slow and 0.007 ns earlier at fast than release 2.1's
-(2.460 and 1.189 ns), and ``hclk``'s is 0.011 ns later at slow and 0.009 ns later at fast (0.660 and
-0.291 ns). Balance your tree to the figures of release 2.2.
+``clk_fast``'s mean arrival is 0.094 ns earlier at slow and 0.029 ns earlier at fast than release 2.2's
+(2.438 and 1.182 ns), and ``hclk``'s is 0.018 ns earlier at slow and 0.010 ns earlier at fast (0.671 and
+0.300 ns). Balance your tree to the figures of release 2.3.
 
 ``make clock-report`` gives the latest arrival (the insertion that the specification limits to 3.0 ns) and
 the skew of every clock, and the skew of the ratio paths between ``clk_fast``, ``clk_bank`` and
-``clk_list``, at both corners. The spare flops, whose clock pins are tied, are set aside. Release 2.2 is
-within the 3.0 ns limit on all three synchronous clocks and misses the plan's 2.6 ns target on each, and
-``clk_bank``'s skew is over its 0.3 ns target. Release 2.1 read 2.664 / 2.767 / 2.619 ns at slow.
+``clk_list``, at both corners. The spare flops, whose clock pins are tied, are set aside. Release 2.3 is
+within the 3.0 ns limit on all three synchronous clocks. It meets the plan's 2.6 ns target on ``clk_fast`` and
+``clk_list`` and misses it on ``clk_bank``, and ``clk_bank``'s skew is over its 0.3 ns target. Release 2.2
+read 2.696 / 2.700 / 2.643 ns at slow.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, release 2.2
+   * - Figure, release 2.3
      - slow_1p08V_125C
      - fast_1p32V_m40C
    * - Insertion, latest arrival, ``clk_fast`` / ``clk_bank`` / ``clk_list``
-     - 2.696 / 2.700 / 2.643 ns, limit 3.0 ns
-     - 1.291 / 1.336 / 1.283 ns
+     - 2.597 / 2.649 / 2.478 ns, limit 3.0 ns
+     - 1.266 / 1.283 / 1.212 ns
    * - Skew within ``clk_fast``, ``clk_bank``, ``clk_list``
-     - 0.278, 0.340, 0.077 ns
-     - 0.107, 0.160, 0.028 ns
+     - 0.248, 0.360, 0.101 ns
+     - 0.100, 0.147, 0.037 ns
    * - Worst ratio-path skew
-     - 0.208 ns, ``clk_fast`` to ``clk_bank``
-     - 0.124 ns, ``clk_fast`` to ``clk_bank``
+     - 0.233 ns, ``clk_bank`` to ``clk_fast``
+     - 0.088 ns, ``clk_bank`` to ``clk_fast``
 
 Port budgets
 ------------
@@ -414,7 +415,7 @@ leaves reset.
 
 While ``rst_n`` is low, and until the clear sweep (1024 bank cycles) and the reload have ended, ``lane_ready``
 and ``res_valid`` are low and ``STATUS.CORE_READY`` is low. ``lane_ready`` rises at the 2060th ``clk_fast``
-rising edge after ``rst_n`` rises (about 9.54 us, release 2.2, ``make reset-check``), where the reload has
+rising edge after ``rst_n`` rises (about 9.54 us, release 2.3, ``make reset-check``), where the reload has
 ended by then, which takes about 1.3 us with ``hclk`` at 50 MHz. The first record offered after ``lane_ready`` rises is taken, so the lanes and the result DMA need no separate start signal. A transfer on AHB-Lite in the
 first ``hclk`` cycle after ``ahb_hresetn`` is released is taken. A core reset alone leaves the fabric
 registers as they are, and a fabric reset alone lets the core go on and then reloads its configuration. In
@@ -438,7 +439,7 @@ fabric runs on ``clk_fast`` and the reset synchronizer and retiming flops are by
    * - Chains
      - 16 balanced mux-D chains, stitched by location, from ``scan_in[i]`` to ``scan_out[i]``
    * - Chain length
-     - 1,315 flops in chains 0 to 3 and 1,314 in chains 4 to 15, 21,028 in all (release 2.2, chain file and
+     - 1,340 flops in chains 0 to 12 and 1,339 in chains 13 to 15, 21,437 in all (release 2.3, chain file and
        ``make scan-shift``)
    * - Scan clock
      - ``scan_clk`` on the ``clk_fast`` pin, 40 ns (25 MHz). One scan clock serves every domain, so the
@@ -491,7 +492,7 @@ Spare cells
 
 The block carries spare cells for metal-only ECOs, so that a later fix of the block can be made by rewiring
 cells that are already placed. They stand in 276 groups spread over the regions of every unit, 2,484 cells and
-41,064 um2 in all (release 2.2, placement log). Each group holds the cells below.
+41,064 um2 in all (release 2.3, placement log). Each group holds the cells below.
 
 .. list-table::
    :header-rows: 1
@@ -526,9 +527,9 @@ is left open, so those spares carry no function and add no timed path when you t
 spare flop's clock and reset are tied low with its other inputs, so it holds 0, is no clock sink and gives your
 timer no clock pin and no reset arc to check. Unused spare flops are in no scan chain.
 
-Release 2.2 uses no spare cell. In its final DEF no spare other than the 552 ties has an output on a net, and
+Release 2.3 uses no spare cell. In its final DEF no spare other than the 552 ties has an output on a net, and
 every input of the other 1,932 spares is on one of its group's two tie nets. The scan chains leave out all 276
-spare flops (release 2.2, ``make scan-shift``).
+spare flops (release 2.3, ``make scan-shift``).
 
 Hand-off views
 --------------
@@ -612,12 +613,12 @@ fitted to the block's own port timing:
   that one instance of the models in that port environment reads the block's own port slacks.
 * A clock-to-output table is fitted at 20 fF, and its change with the load takes the derate as well. The
   output pins carry no capacitance, because the tables already hold the port nets inside the block.
-* Twelve ``scan_out`` bits carry clock-to-output arcs in release 2.2, although the functional mode
+* Thirteen ``scan_out`` bits carry clock-to-output arcs in release 2.3, although the functional mode
   false-paths them. Their arcs are the writer's, scaled by the derates.
 
 The fit holds for the specification's port environment. The setup and hold arcs are single values, so they do
-not follow the transition at your pins. A transition slower than the driver's (0.024 to 0.057 ns at the data
-inputs and 0.072 to 0.087 ns at ``clk_fast`` at the slow corner, release 2.2) makes the block's first stage
+not follow the transition at your pins. A transition slower than the driver's (0.024 to 0.065 ns at the data
+inputs and 0.076 to 0.091 ns at ``clk_fast`` at the slow corner, release 2.3) makes the block's first stage
 slower than the model says, and a load other than 20 fF moves the clock-to-output delay along the writer's
 table. Time the block flat from the netlist, the SPEF and ``marmot_fbc_func.sdc`` where your drivers differ
 much from ``sg13g2_buf_4``.
@@ -634,7 +635,7 @@ The views check times one instance of both models of a corner, with the port bud
 counted from the block's clock pin, the chip's derates on every cell but the instance, and the sign-off
 driver and load. It compares every port's setup and hold slack with the flat block timed as sign-off does it,
 in OpenROAD, from the netlist, the scaled SPEF and the block's own constraints. A model may read at most
-0.010 ns more slack than the flat block, and at most 0.010 ns less. Release 2.2's models pass at both
+0.010 ns more slack than the flat block, and at most 0.010 ns less. Release 2.3's models pass at both
 corners on 808 port slacks each.
 
 .. list-table::
@@ -643,7 +644,7 @@ corners on 808 port slacks each.
 
    * - Corner
      - Window of the check
-     - Model minus flat, release 2.2 (808 port slacks)
+     - Model minus flat, release 2.3 (808 port slacks)
      - Models of release 1.0, derated on the instance
    * - slow_1p08V_125C
      - -0.010 to +0.010 ns
@@ -671,58 +672,61 @@ Cell library revision
 The block is signed off on the cell Liberty of the flow platform, revision 0.1.3. The kit ships revision
 0.1.4 of the same cells. Two of the flow's ECO rounds repair the layout on revision 0.1.4 (functional setup
 and hold, then shift-mode hold to a 0.03 ns margin) before the last round and the final timing return to
-0.1.3. Timed flat with the flow's extraction and derates (``make revision-timing`` on release 2.2's final
-layout), the layout meets setup, recovery and removal on 0.1.4 in both modes and at both corners, meets hold
-in the shift mode, and misses hold in the functional mode at the fast corner by 0.030 ns. The table gives the
-worst slack of each check over both corners, with the flow's final timing on 0.1.3 beside it.
+0.1.3. Timed flat with the flow's extraction and derates (``make revision-timing`` on release 2.3's final
+layout), the layout meets hold, recovery and removal on 0.1.4 in both modes and at both corners, and misses
+setup in the functional mode at the slow corner by 0.089 ns. The table gives the worst slack of each check
+over both corners, with the flow's final timing on 0.1.3 beside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Check, mode, corner of the worst slack
+     - Revision 0.1.4, release 2.3
+     - Revision 0.1.3, release 2.3
      - Revision 0.1.4, release 2.2
-     - Revision 0.1.3, release 2.2
-     - Revision 0.1.4, release 2.1
    * - Setup, func, slow
+     - -0.089 ns
+     - +0.273 ns
      - +0.044 ns
-     - +0.349 ns
-     - -0.009 ns
    * - Hold, func, fast
+     - +0.014 ns
+     - +0.131 ns
      - -0.030 ns
-     - +0.134 ns
-     - +0.031 ns
    * - Hold, shift, fast
+     - +0.095 ns
+     - +0.139 ns
      - +0.075 ns
-     - +0.138 ns
-     - +0.078 ns
    * - Recovery, func, slow
+     - +0.082 ns
+     - +0.385 ns
      - +0.456 ns
-     - +0.657 ns
-     - +0.583 ns
    * - Removal, func, fast
+     - +0.079 ns
+     - +0.119 ns
      - +0.092 ns
-     - +0.135 ns
-     - +0.094 ns
 
-The hold miss lies on a port path, from ``res_ready`` with its 0.0 ns minimum budget to
-``u_result.res_data[22]``. ``make revision-paths`` on the same build finds 38 ``clk_fast`` endpoints that miss
-functional hold at the fast corner on 0.1.4, all on paths from ports, whose slacks add up to -0.673 ns, and no
-other miss in either mode at either corner. None of them misses on 0.1.3. On the worst path the capture clock
-arrives 0.104 ns later on 0.1.4 and the reference register's clock, from which the budget counts, 0.083 ns
-earlier. The worst setup path on 0.1.4 is a port path too, from ``lane_valid[0]`` to
-``g_lane[0].u_lane.u_skid.entry[1][56]``, and the worst paths captured by ``clk_bank`` and ``clk_list`` keep
-+0.243 and +0.239 ns. Without these rounds, release 1.1 read -0.287 ns of setup, -0.140 ns of functional hold
-and -0.099 ns of shift hold on 0.1.4, and release 1.0 -0.222, -0.094 and -0.031 ns.
+The setup miss lies on a crossing from ``clk_bank`` to ``clk_fast``, from ``u_control.cfg_row_distance[1]``
+to ``g_lane[0].u_lane.first_row_low[10]``. ``make revision-paths`` on the same build finds 32 ``clk_fast``
+endpoints that miss functional setup at the slow corner on 0.1.4, 30 of them on paths from ports, whose slacks
+add up to -0.919 ns, and no other miss in either mode at either corner. None of them misses on 0.1.3. On the
+worst path the launch clock arrives 0.120 ns later on 0.1.4, the capture clock 0.151 ns earlier, and the data
+path takes 0.127 ns longer. The worst paths captured by ``clk_bank`` and ``clk_list`` keep +0.083 and
++0.155 ns. The worst functional hold path on 0.1.4 is a port path, from ``lane_valid[1]`` to
+``g_lane[1].u_lane.u_skid.entry[1][48]``, with +0.014 ns. Without these rounds, release 1.1 read -0.287 ns
+of setup, -0.140 ns of functional hold and -0.099 ns of shift hold on 0.1.4, and release 1.0 -0.222, -0.094
+and -0.031 ns.
 
 The cause, found on release 1.0's layout (run record Cell Liberty revision 0.1.4 on the release layout), is
 not the cells' delay tables, which are the same for every clock and trunk cell, but the input capacitance,
 which revision 0.1.4 gives as a range. The timer takes the top of the range for late arrivals and the bottom
 for early ones, so the clock trunks arrive later for one side of a check and earlier for the other, and paths
 from ports and between ``clk_fast`` and ``clk_bank`` take the whole spread. Time the block and its models on
-revision 0.1.3. If your chip must use 0.1.4, treat the 0.030 ns as a hold risk at the ``clk_fast`` inputs at
-the fast corner. A minimum input delay of 0.030 ns in place of 0.0 ns on those inputs would cover the worst
-path, because hold slack grows with the input delay one for one, but no run of this project has timed it.
+revision 0.1.3. If your chip must use 0.1.4, treat the 0.089 ns as a setup risk at the block's ``clk_fast``
+registers at the slow corner. On the endpoints fed from ports, a maximum input delay 0.089 ns below the budget
+would cover the miss, because setup slack grows with a smaller input delay one for one. The worst path starts
+at a ``clk_bank`` register inside the block, and no budget of yours covers it. No run of this project has
+timed either case.
 
 Figures and their basis
 -----------------------
@@ -735,26 +739,30 @@ Figures and their basis
      - Value
      - Basis
    * - Outline
-     - 5,486.72 x 1,388.36 um, release 2.2
+     - 5,486.72 x 1,388.36 um, release 2.3
      - sized at 62% and 4:1 from the four-lane netlist of run ``q1`` (flow of commit ``d80260b``) and frozen
        since release 2.0
+   * - Utilization at the floorplan
+     - 62.46%, release 2.3 (release 2.2: 61.97%)
+     - target 62% within a quarter of a point, missed and open. The outline stays frozen, because an outline
+       sized again at 62% would exceed the specification's die-area goal
    * - Static IR drop
-     - 0.200% (2.40 mV) on ``VDD``, release 2.2 (release 2.1: 0.119%)
+     - 0.109% (1.30 mV) on ``VDD``, release 2.3 (release 2.2: 0.200%)
      - every TopMetal1 strap fed along its whole length. The drop near the SRAMs rests on their Liberty power,
        which is an estimate.
    * - Power
-     - 182.8 mW on ``test=workload``, release 2.2 (release 2.1: 182.8 mW)
+     - 188.2 mW on ``test=workload``, release 2.3 (release 2.2: 182.8 mW)
      - workload activity on the routed netlist. The SRAM share comes from the macros' scalar Liberty power
        values and is an estimate.
    * - Clock insertion
      - see Insertion
-     - design target 2.6 ns against a limit of 3.0 ns at the slow corner. Release 2.2 is within the limit and
-       misses the target on all three synchronous clocks, as release 2.1 did
+     - design target 2.6 ns against a limit of 3.0 ns at the slow corner. Release 2.3 is within the limit on
+       all three synchronous clocks and misses the target on ``clk_bank`` alone
    * - SRAM timing at the fast corner
      - estimate
      - the kit's SRAM views exist only at 1.32 V and -55 C, and the block's fast corner is -40 C
    * - Port slack on the Liberty models
-     - within 0.0001 ns of flat timing, release 2.2 (window 0.010 ns)
+     - within 0.0001 ns of flat timing, release 2.3 (window 0.010 ns)
      - fitted in the specification's port environment, checked against flat timing by the views check
    * - Pin halo
      - 10 um, recommendation

@@ -528,3 +528,46 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 95,324 synthesized (sign-off's count)
      - 
+   * - ``ci23`` (CI rehearsals of release 2.3, clean clones, empty ``HOME``, the lock beside them)
+     - ``44fdb9b``, ``0c4c37a``, ``3b092c5``, ``7e7c41b``
+     - ``.ci/run``: stopped at the docutils install (``44fdb9b``), at the design check (14 bench runs,
+       ``0c4c37a``), at the floorplan check (62.46%, ``3b092c5``); ``7e7c41b`` stopped by hand after its
+       mutants check left survivor 96
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 62.46% floorplan
+   * - Release 2.3 (clean clone of ``42ca481``, run ``rel23``; run record Release 2.3)
+     - flow of ``42ca481``
+     - routed GDS, ECO, views, whole sign-off (``--record``, lock beside), own checks (scan demonstration
+       failed, see ``rel23b``), revision 0.1.4 timing and paths
+     - +0.273 (flow, slow, func); sign-off +0.245; on revision 0.1.4 setup -0.089
+     - 0
+     - sign-off +0.117 (fast, func), flow +0.139 (fast, shift); on revision 0.1.4 +0.014 (fast, func)
+     - 
+     - 0 (sign-off drc, lvs and routing pass)
+     - 97,308 synthesized (sign-off's count)
+     - 62.46% floorplan, 72.9% final
+   * - ``rel23b`` (own checks of release 2.3 again)
+     - ``1df6c10`` on ``rel23``'s build
+     - every own check and demonstration: exit 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``ci23`` (CI rehearsal of release 2.3's flow commit)
+     - clean clone of ``42ca481``, empty ``HOME``, the lock beside it, ``.ci/run``, beside ``rel23``'s layout
+     - ``make ci``: exit 0 in 36 min 45 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

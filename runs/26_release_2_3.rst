@@ -168,9 +168,12 @@ chains 0, 1 and 2 as it must (``own_checks_rerun_release_2.3.txt``). No clean ``
 The CI rehearsal ``ci23`` (``.ci/run`` on a clean clone of ``42ca481``, empty ``HOME``, the system Python
 first on ``PATH``, the lock beside it) exited 0 in 36 minutes 45 seconds, with ``rel23``'s layout running
 beside it, and left 8.1 GB in ``build/``. Its mutants check left the same four survivors as ``rel23``.
-Release 2.3 is the commit that adds this record, ``runs/signoff.csv``, the excerpts, the picture and the
-release documents. The flow files that its stages read are those of ``42ca481``, and the own-check scripts
-those of ``1df6c10``, with ``scripts/excerpts.py`` of ``e721463``.
+Release 2.3 is commit ``f2b72ea``, which adds this record, ``runs/signoff.csv``, the excerpts, the picture and
+the release documents. The flow files that its stages read are those of ``42ca481``, and the own-check scripts
+those of ``1df6c10``, with ``scripts/excerpts.py`` of ``e721463``. ``signoff run signoff/marmot_fbc.toml -j 6
+--release`` on a clean clone of ``f2b72ea``, with the lock beside it and an empty ``HOME``, on ``rel23``'s build
+(run ``rel23r``), ended ``SIGNOFF PASS marmot_fbc: 30 passed`` in 71 minutes
+(``runs/excerpts/signoff_release_2.3_release.txt``).
 
 What was not run
 ----------------

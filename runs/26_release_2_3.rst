@@ -128,7 +128,10 @@ layout has an escaped net name, which the edit wrote without the space that ends
 
 ``1df6c10`` ends an escaped name with its space. Every own check and demonstration then ran again on
 ``rel23``'s build at ``1df6c10`` (run ``rel23b``) and passed, the scan demonstration failing the broken copy on
-chains 0, 1 and 2 as it must (``own_checks_rerun_release_2.3.txt``). No clean ``make signoff`` of
+chains 0, 1 and 2 as it must (``own_checks_rerun_release_2.3.txt``). ``rel23b`` wrote the clock report and
+views check logs in the build again before ``make excerpts`` read them, so the clock report and views check
+excerpts, which name ``rel23``, come from ``rel23b``'s files; their insertion, skew, ratio-path and gate enable
+lines and their views check lines equal those that ``rel23``'s make log holds for the same layout. No clean ``make signoff`` of
 ``1df6c10`` was run. Its figures against release 2.2's:
 
 .. list-table::

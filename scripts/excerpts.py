@@ -100,15 +100,22 @@ def excerpt_signoff(args, kind):
     return header, kept, source
 
 
-def excerpt_own_checks(args, kind):
-    lines, _, verdict = signoff_block(args.make_log, "make log")
-    end = next((index for index in range(verdict, len(lines)) if OWN_CHECKS_EXIT.match(lines[index])), None)
+def own_check_lines(source, lines, first, exit_rule, missing):
+    # Keep each own check's verdict lines from index first up to the exit line, which ends the excerpt
+    end = next((index for index in range(first, len(lines)) if exit_rule.match(lines[index])), None)
     if end is None:
-        raise SourceError(args.make_log, "no line 'own checks and sign-off: exit N' after the sign-off verdict")
-    kept = [line for line in lines[verdict + 1:end] if any(rule.match(line) for rule in OWN_CHECK_LINES)]
+        raise SourceError(source, missing)
+    kept = [line for line in lines[first:end] if any(rule.match(line) for rule in OWN_CHECK_LINES)]
     kept.append(lines[end])
     if len(kept) < 2:
-        raise SourceError(args.make_log, "no verdict line of an own check between the sign-off verdict and the exit line")
+        raise SourceError(source, "no verdict line of an own check before the exit line")
+    return kept
+
+
+def excerpt_own_checks(args, kind):
+    lines, _, verdict = signoff_block(args.make_log, "make log")
+    kept = own_check_lines(args.make_log, lines, verdict + 1, OWN_CHECKS_EXIT,
+                           "no line 'own checks and sign-off: exit N' after the sign-off verdict")
     header = (f"Excerpt of the own checks of make signoff on release {args.release} ({args.run_text}, run "
               f"{args.run}). Written by {GENERATOR} from the make log {args.make_log}, in its order (the checks "
               f"run three at a time). Kept are the verdict line of each check and of each demonstration, the "
@@ -122,13 +129,7 @@ def excerpt_own_checks(args, kind):
 def excerpt_own_checks_rerun(args, kind):
     # The own checks run again alone on a release run's build, with its last line 'own checks: exit N'
     lines = read_lines(args.make_log, "make log of the own checks")
-    end = next((index for index in range(len(lines)) if OWN_CHECKS_RERUN_EXIT.match(lines[index])), None)
-    if end is None:
-        raise SourceError(args.make_log, "no line 'own checks: exit N'")
-    kept = [line for line in lines[:end] if any(rule.match(line) for rule in OWN_CHECK_LINES)]
-    kept.append(lines[end])
-    if len(kept) < 2:
-        raise SourceError(args.make_log, "no verdict line of an own check before the exit line")
+    kept = own_check_lines(args.make_log, lines, 0, OWN_CHECKS_RERUN_EXIT, "no line 'own checks: exit N'")
     header = (f"Excerpt of the own checks run again on release {args.release}'s build ({args.run_text}, run "
               f"{args.run}). Written by {GENERATOR} from the make log {args.make_log}, in its order (the checks "
               f"run three at a time), with the lines that the excerpt of make signoff's own checks keeps. "

@@ -130,15 +130,13 @@ def edit_scan_data(text, flop, new_net):
         raise CheckError(f"no instance {flop} in the netlist")
     end = text.index(");", header.end())
     block = text[header.end():end]
-    pin = re.search(r"\.SCD\(\s*([^()]*?)\s*\)", block)
+    # An escaped name keeps the space that ends it
+    pin = re.search(r"\.SCD\(\s*(\\\S+ |[^()\s]*)\s*\)", block)
     if not pin:
         raise CheckError(f"{flop} has no SCD connection")
     old_net = pin.group(1)
     start = header.end() + pin.start(1)
     stop = header.end() + pin.end(1)
-    # End an escaped name with its space, which the match leaves out
-    if new_net.startswith("\\"):
-        new_net += " "
     return text[:start] + new_net + text[stop:], old_net
 
 

@@ -922,6 +922,32 @@ module marmot_fbc_tb;
             push(k, 8'(20 + k), 16'd900, 8'd50, 32'h1 << ((pass == 2) ? 15 - i : i));
       wait_lanes_empty(2000, "window repeats");
       flush_and_check("repeats of every window slot");
+
+      // Take every neighbour count past 15, with the cells offered back to back and then 12 fast cycles apart
+      // Twenty distinct cells on each lane lie within one row and one column of each other. The 17th to
+      // 20th push out the first four, and the other sixteen leave at the flush. The first cell has 15
+      // neighbours and the last enters with 15; each other cell has 16 or more, counted when it entered and
+      // when later cells entered, so its count reaches 15 and is then raised again. Every cell must leave as
+      // CLUSTER with the count held at 15.
+      configure(ADDR_CLUSTER, 32'h0002_0202);
+      for (int spaced = 0; spaced < 2; spaced++) begin
+        $display("[%0t] cells: neighbour counts past 15, %0d fast cycles apart", $time, spaced ? 12 : 0);
+        first_result = results_seen.size();
+        expected.delete();
+        for (int i = 0; i < 20; i++) begin
+          for (int k = 0; k < LANES; k++) begin
+            bit [15:0] row = 16'(700 + i % 2);
+            bit [7:0] col = 8'(60 + (i / 2) % 2);
+            push(k, 8'(30 + k), row, col, 32'h1 << i);
+            expected.push_back(cell_record(TYPE_CLUSTER, k, 8'(30 + k), row, col, 5'(i), 15));
+          end
+          if (spaced)
+            fast_cycles(12);
+        end
+        wait_lanes_empty(2000, "neighbour counts past 15");
+        flush_and_check("neighbour counts past 15");
+        expect_cell_records(first_result, expected, "neighbour counts past 15");
+      end
       configure(ADDR_LINE_MIN, 4);
 
       // Compact cluster on an empty lane

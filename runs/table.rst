@@ -581,3 +581,24 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 97,308 synthesized (sign-off's count)
      - 
+   * - Release 2.3.1 (clean clone of ``6e9a13c``, run ``rel231``; run record Release 2.3.1)
+     - flow of ``6e9a13c`` (release 2.3's RTL and flow, the bench's neighbour-count trials)
+     - routed GDS, ECO, views, whole sign-off (``--record``, lock beside), own checks (exit 0), revision 0.1.4
+       timing and paths
+     - +0.273 (flow, slow, func); sign-off +0.245; on revision 0.1.4 setup -0.089
+     - 0
+     - sign-off +0.117 (fast, func), flow +0.139 (fast, shift); on revision 0.1.4 +0.014 (fast, func)
+     - 
+     - 0 (sign-off drc, lvs and routing pass)
+     - 97,308 synthesized (sign-off's count)
+     - 62.46% floorplan, 72.9% final
+   * - ``ci231`` (CI rehearsal of release 2.3.1's flow commit)
+     - clean clone of ``6e9a13c``, empty ``HOME``, the lock beside it, ``.ci/run``, beside ``rel231``
+     - ``make ci``: exit 0 in 32 min 26 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

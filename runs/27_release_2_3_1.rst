@@ -23,7 +23,7 @@ The test
 other (rows 700 and 701, columns 60 and 61, bits 0 to 19, one die per lane), with ``LINE_MIN`` 255 and
 ``CLUSTER`` 0x00020202, first back to back and then 12 fast cycles apart. The 17th to 20th cells push out
 the first four, and the other sixteen leave at the flush. The first cell has 15 neighbours and the last
-enters with 15; every other one has 16 to 18, so its count reaches 15 and is raised again. All 80 cells of
+enters with 15; every other one has 16 to 19, so its count reaches 15 and is raised again. All 80 cells of
 each trial must leave as CLUSTER with count 15, checked against an exact list and against the model.
 
 Session runs of the bench (``tb/run.sh`` on the repository's RTL, and the same build on scratch copies of
@@ -56,7 +56,8 @@ marmot_fbc: 29 passed`` and ``own checks and sign-off: exit 0`` (``runs/excerpts
 Every figure equals release 2.3's (run ``rel23``): sign-off setup +0.245 ns and hold +0.117 ns, 97,308
 synthesized cells, power 188.192 mW, the clock report, the views check, the worst paths, the revision 0.1.4
 timing and paths and the power tables give the same lines (the excerpts of the two releases differ only in
-their headers, build paths, check times and the order in which checks finished), ``runs/signoff.csv`` was
+their headers, build paths, check times, the order in which checks finished, the bench's run time and the
+scan demonstration, which failed on ``rel23`` and passes on ``rel231``), ``runs/signoff.csv`` was
 written again unchanged, and the layout picture was drawn again byte for byte. The mutants check left the
 same four survivors as ``rel23`` (numbers 5, 27, 90 and 99: 28 of 30, 18 of 20), so the new trials catch
 none of them. The bench runs took 49 s in all, against the 40 s that sign-off asks of them
@@ -66,9 +67,11 @@ The CI rehearsal ``ci231`` (``.ci/run`` on a clean clone of ``6e9a13c``, empty `
 first on ``PATH``, the lock beside it) exited 0 in 32 minutes 26 seconds, with ``rel231`` running beside it,
 and left 8.1 GB in ``build/``; its mutants check gave 28 of 30 and 18 of 20.
 
-Release 2.3.1 is the commit that adds this record, the excerpts and the release documents; the flow files
-that its stages read are those of ``6e9a13c``. Its ``--release`` check runs on a clean clone of it, on
-``rel231``'s build.
+Release 2.3.1 is commit ``984810a``, which adds this record, the excerpts and the release documents; the flow
+files that its stages read are those of ``6e9a13c``. ``signoff run signoff/marmot_fbc.toml -j 6 --release`` on
+a clean clone of ``984810a``, with the lock beside it and an empty ``HOME``, on ``rel231``'s build (run
+``rel231r``), ended ``SIGNOFF PASS marmot_fbc: 30 passed`` in 49 minutes, the record check included
+(``runs/excerpts/signoff_release_2.3.1_release.txt``).
 
 What was not run
 ----------------

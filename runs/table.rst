@@ -602,3 +602,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 
      - 
      - 
+   * - ``rel231r`` (release check of 2.3.1)
+     - clean clone of ``984810a`` on ``rel231``'s build
+     - ``signoff run --release``: SIGNOFF PASS marmot_fbc: 30 passed
+     - sign-off +0.245 (slow, func)
+     - 0
+     - sign-off +0.117 (fast, func)
+     - 
+     - 0
+     - 97,308 synthesized (sign-off's count)
+     - 

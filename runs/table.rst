@@ -612,3 +612,13 @@ corner for setup and of both corners for hold, in ns, from the flow's own timing
      - 0
      - 97,308 synthesized (sign-off's count)
      - 
+   * - ``ci231b`` (CI rehearsal of the commit that names release 2.3.1)
+     - clean clone of ``8284d4d``, empty ``HOME``, the lock beside it, ``.ci/run``
+     - ``make ci``: exit 0 in 32 min 17 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -14,8 +14,9 @@ come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``6
 which laid the block out again from those files. The figures below marked "release 2.3" were measured on
 ``rel23``; on ``rel231`` the sign-off, the own checks, the clock report, the views check, the worst paths, the
 revision 0.1.4 timing and paths and the power tables give the same figures, the outline in the LEF and the
-spare cells' area in the placement log are the same, and the layout picture is drawn the same byte for byte.
-The pin positions and the other figures taken from the final DEF were not read again on ``rel231``.
+spare cells' area in the placement log and the reset check's 9.54 us to ``lane_ready`` are the same, and the
+layout picture is drawn the same byte for byte. The pin positions and the other figures taken from the final
+DEF were not read again on ``rel231``.
 
 Release 2.3 hands over the block laid out anew from repaired RTL in the lanes and the fabric, with the flow,
 outline, floorplan and pin rules of releases 2.0 and 2.2. Every window cell and merge entry of a lane keeps
